@@ -98,7 +98,8 @@ so its clock must run while the reset is asserted.
      - Port ``n`` drops received blocks, sends the idle block with
        ``tx_valid`` low, offers no cell and requests none. Its configuration
        registers stay readable and writable. A read of one of its counters
-       completes at once with SLVERR. The other ports and the top run on.
+       completes with SLVERR without waiting for the port clock. The other
+       ports and the top run on.
 
 After ``core_rst_n`` is released the free lists refill, which takes 256 core
 cycles, and the port clock domains stay in reset until that has finished.
@@ -202,7 +203,9 @@ A client is inside a frame after a control block of type 0x78, 0x33 or 0x66
 
 The playout rules are:
 
-* A client with no cell plays idle blocks. Its first cell after a start, a
+* A client with no cell plays idle blocks, which are not counted. A client
+  whose ``tx_enable`` is clear requests no cell, plays out the cells that it
+  already holds, and then plays idle blocks. Its first cell after a start, a
   reset or an underrun is held until the time base reaches the cell's
   timestamp plus the client's ``delay``, and idle blocks are played
   meanwhile.
@@ -356,13 +359,13 @@ Top registers, core clock domain, reset by ``core_rst_n``:
      - RW
      - 32
      - Most cells that queue ``q`` may hold, bits 9:0.
-   * - 0x0200 + 4q
+   * - 0x0280 + 4q
      - ``QUEUE_COUNT[q]``
      - RO
      - 0
      - Cells in queue ``q``, bits 9:0.
 
-Queue ``q`` exists for ``q`` below ``8 * CLIENTS``. Port ``n``'s registers
+Queue ``q`` exists for ``q`` below ``8 * CLIENTS``, at most 96. Port ``n``'s registers
 start at ``0x1000 + 0x400 * n``. Offsets within that window:
 
 .. list-table::

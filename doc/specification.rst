@@ -1,6 +1,134 @@
 Fallback switch specification
 =============================
 
+The fallback switch carries the client streams that the chip's slot calendar
+cannot cross-connect, up to ``CLIENTS`` of them on each of eight 50G ports.
+Each port partition cuts its clients' 64b/66b blocks into cells and offers
+them to the top. The top keeps every cell in one shared memory, queues it for
+its egress client, and hands it back when the partition of that client asks
+for it. The partition then plays the client's blocks out at constant rate. The
+top is a shared-buffer switch after *Switching System Architectures for
+Multimedia Communication*, chapter 6, and *ATM Switch Architectures for
+Broadband ISDN*, section 4.4. What you can observe at the ports and registers
+is defined in the *Interface specification*.
+
+The top level is ``fallback_switch``. With the estimates of 24,000 cells per
+partition and 17,000 of the top's own, the block has about 209,000 cells and
+37 SRAM macros.
+
+Data flow
+---------
+
+Data flows in a U through each partition. Client blocks enter on the
+south-west and are assembled into cells by the segmenter. Full cells cross to
+the core clock in the ingress FIFO and leave for the top on the north-west.
+Cells come back from the top on the north-east, cross to the port clock in the
+egress FIFO and are played out on the south-east.
+
+At the top, the write arbiter grants one offering partition in each core
+cycle, in round robin. The cell is written into the cell memory and its
+pointer is linked to the tail of the queue named in its header. A queue
+belongs to one egress client, which makes ``8 * CLIENTS`` queues. The dequeue
+calendar lets port ``n`` ask for the head cell of one of its clients only in
+core cycles whose count modulo 8 is ``n``. The queue manager answers with the
+head of that queue, or answers empty, and the read data goes to every
+partition with a valid for the one that asked.
+
+The cell memory has two bank groups of 256 cells. A cell goes to the group
+that is not read in the same cycle, and otherwise to the group with more free
+cells. Each group has its own free list. A pointer is always in exactly one
+place: a free list, a queue, or the read pipeline. The pointer audit keeps an
+ownership bit per cell and counts a double allocation or release, like the
+buffer-number monitor in *Switching System Architectures for Multimedia
+Communication*, section 6.5.
+
+Because a queue can be dequeued in consecutive cycles, the link memory's read
+data feeds both the new head of the queue and the next link read address in
+the same cycle. An enqueue that meets a dequeue of the same queue is bypassed,
+with the outcome given in the *Interface specification*, "Where requests
+meet".
+
+A client asks for its cells ahead of time, with at most three cells requested
+or resident. The partition issues a request only when it has reserved an
+egress FIFO slot for the answer, and an answer does not wait at the top. The
+playout holds a client's first cell until its release time, plays one block a
+slot, and inserts or deletes idle blocks between frames to hold the playout
+delay, by the rules of the *Interface specification*, "Client transmit".
+
+Units
+-----
+
+.. table:: Port partition
+
+   =====================  ==============  ==============================================================
+   Unit                   Clock           Contents
+   =====================  ==============  ==============================================================
+   ``port_clock_mux``     A, B, core,     Glitch-free mux of ``port_clk_a`` and ``port_clk_b`` with the
+                          scan            select synchronized into each leg, both legs built alike. A
+                                          detector on ``core_clk`` clears the enable of a leg that shows
+                                          no edge for 32 core cycles. A test mux after it selects
+                                          ``scan_clk``.
+   ``segmenter``          port            Per client the sequence number, running CRC, control bits and
+                                          block count. The assembly RAM is a pool of 64 two-word units
+                                          with a free map. A filling cell holds four unit numbers, and
+                                          units are freed as they are copied. Full cells go to the
+                                          ingress FIFO in order.
+   ``ingress_fifo``       port to core    Payload of 8 cells in the macro, headers in an 8-entry
+                                          register array, Gray cell pointers through two-flop
+                                          synchronizers.
+   ``cell_writer``        core            Two staging registers of one cell each. One is offered on
+                                          ``cell_wr_*`` while the other fills.
+   ``dequeue_requester``  core            Turns the playout's request toggles into ``deq_*`` requests,
+                                          one in the port's calendar slot, and reserves an egress slot
+                                          for each.
+   ``egress_fifo``        core to port    8 cell slots in the macro, headers in a register array. An
+                                          answer is written into its reserved slot. The port side
+                                          releases slots in any order, each release crossing back by a
+                                          toggle. An empty answer goes to its client without payload.
+   ``playout``            port            Per client a current-cell register, refilled position by
+                                          position from the client's oldest resident cell. Release and
+                                          age checks, idle insertion and deletion, the CRC check, and
+                                          the block for each announced slot.
+   ``time_receiver``      port            Synchronizes the Gray-coded time base bit by bit and converts it
+                                          to binary.
+   ``client_counters``    port            Per-client counters, read from the core side by a request and
+                                          acknowledge handshake.
+   ``port_registers``     core            Client configuration, ``PORT_CONTROL`` and the register bus
+                                          slave.
+   =====================  ==============  ==============================================================
+
+.. table:: Top
+
+   =====================  ==========  ==================================================================
+   Unit                   Clock       Contents
+   =====================  ==========  ==================================================================
+   ``write_arbiter``      core        Round robin over the eight ``cell_wr_valid``. A cell is written,
+                                      held for a cycle when the group not being read has no free cell,
+                                      or dropped and counted. Registers at each merge of the mux tree.
+   ``cell_memory``        core        Two bank groups, each of four payload slices and one header slice.
+   ``free_list`` (two)    core        One per group, 256 pointers four to a word, written one slot at a
+                                      time by the write mask. A prefetched word serves each pop at once,
+                                      and a push into that word also updates the copy. Refilled in 256
+                                      core cycles after reset.
+   ``queue_manager``      core        Head, tail, count and limit of each queue. Link pointers in the
+                                      link memory, four 16-bit slots a word.
+   ``dequeue_calendar``   core        Counts core cycles modulo 8 for the ports' request slots, and
+                                      reads the head cell or answers empty.
+   ``read_distribution``  core        Registers the read data and drives it to every partition with a
+                                      valid per partition.
+   ``pointer_audit``      core        A 512-bit ownership map, set at allocation and cleared at release.
+   ``time_base``          core        A 16-bit count of ticks of 8 core cycles (7.1 ns), Gray coded. It
+                                      changes less often than the slowest port clock samples it.
+   ``axi_lite_slave``     cfg         AXI4-Lite slave, one access at a time.
+   ``register_router``    core        Sends each AXI access to the top registers or to the register bus
+                                      of one partition, one access at a time.
+   ``switch_registers``   core        The top registers.
+   ``cfg_divider``        core, scan  ``cfg_clk`` as ``core_clk`` divided by two, ``cfg_phase``, and a
+                                      test mux to ``scan_clk``.
+   ``u_core_clock_mux``   core, scan  Clock mux in ``fallback_switch`` that selects ``scan_clk`` for the
+                                      core tree in ``test_mode``.
+   =====================  ==========  ==================================================================
+
 Partition boundary
 ------------------
 
@@ -121,3 +249,247 @@ at the last rising edge of ``rclk`` with ``ren_in`` high. A write with
 ``wen_in`` high stores the bits whose ``wmask_in`` is set. The single-port RAMs
 read or write at each rising edge of ``clk`` with ``ce_in`` high, ``rd_out``
 showing the word read.
+
+Cell format
+-----------
+
+The cell format, its CRC and the bit order on the buses between the partitions
+and the top are defined in the *Interface specification*, "Cell format". The
+segmenter takes the header's ``client`` field, the destination queue, from
+``CLIENT_CONFIG`` of the ingress client.
+
+Latency and throughput
+----------------------
+
+A 50G port carries one 64-bit block in each cycle of its 781.25 MHz word
+clock, which is 97.66 M cells/s of eight blocks, and eight ports need 0.78125
+G cells/s. The top writes one cell and reads one cell in each core cycle,
+which is 1.125 G cells/s each way and 1.44 times the need. The dequeue
+calendar gives each port one read in eight core cycles (140.6 M cells/s), the
+same factor over a full 50G port. When all ports offer, the round robin grants
+each of them one write in eight cycles, which is the same rate.
+
+A request reaches the first word of its cell in the egress FIFO in 8 core
+cycles after ``deq_valid`` leaves the partition's request register. The cycles
+are the top request register, the queue lookup, the memory address register,
+the memory read, the read data register, one repeater register, the partition
+input register and the first write into the egress FIFO.
+
+Because a port requests only in its calendar slot, no request waits. The
+partition boundary allows a second repeater register where placement needs
+one, which gives 9 cycles against the bound of 10 in the *Interface
+specification*, "Performance". The testbench asserts the bound. The write path
+has no latency bound, and its mux tree has a register at each merge.
+
+Clocks and modes
+----------------
+
+=================  ===============  =========  ===================================  =================
+Clock              Source           Period     Insertion delay target               Skew target
+=================  ===============  =========  ===================================  =================
+``core_clk``       Chip PLL         0.8889 ns  595 ps from the ``core_clk`` pin to  100 ps across the
+                                               every sink of both levels            hierarchy
+``cfg_clk``        ``cfg_divider``  1.7778 ns  420 ps from the ``core_clk`` pin     None set
+``port<n>_clk_a``  SerDes, 50G      1.28 ns    420 ps from the partition pin        80 ps
+                                               through the mux
+``port<n>_clk_b``  SerDes, 25G      2.56 ns    Within 40 ps of leg A                80 ps
+``scan_clk``       Test pin         10 ns      Not balanced                         None set
+=================  ===============  =========  ===================================  =================
+
+These are targets, and the clock tree runs give the measured values in the run
+records. Setup uncertainty is 3% of each period and hold uncertainty 8 ps.
+Timing uses 5% OCV derates, and 10% on the SRAM macros, which have typical
+views only. At most 35% of the cells may be SLVT. Because the port clocks are
+asynchronous to ``core_clk`` and to each other, mixed port rates add no path
+that the functional modes do not time. All three modes time one netlist and
+one layout.
+
+==========  =============  ===========  ===================================
+Mode        ``test_mode``  ``scan_en``  Clocks
+==========  =============  ===========  ===================================
+``func50``  0              0            Port clock mux on leg A by case analysis
+``func25``  0              0            Port clock mux on leg B by case analysis
+``shift``   1              1            ``scan_clk`` on all registers
+==========  =============  ===========  ===================================
+
+The CORE insertion delay is split between the levels. Inside the partition the
+tree from the ``core_clk`` pin to the sinks takes 200 ps. The top's tree brings
+``core_clk`` to the eight partition pins at 395 ps and to the top's sinks at the
+full target, which balances the core sinks of both levels.
+
+The divider is clocked from a tap near the root of the top's core tree and is
+left out of the CORE balance, because a divider balanced with the core sinks
+would put the cfg sinks near 800 ps. The cfg sinks then lead the core sinks by
+175 ps. A path from ``cfg_clk`` to ``core_clk`` is captured by the core edge
+that follows its launch by that lead, and hold repair must add delay on these
+paths. Paths from ``core_clk`` to ``cfg_clk`` keep about 690 ps for setup (one
+core period less the lead and the setup uncertainty).
+
+The shortest output pulse of the port clock mux while both legs run is a high
+phase of leg A (640 ps), against the 600 ps limit that a four-state simulation
+of the mux checks.
+
+Resets
+------
+
+Every reset input passes through a ``reset_sync`` into each clock domain that
+it resets. Inside a domain the reset is synchronous and active high, which
+lets each register become a scan flop. The outcomes that you can observe are
+given in the *Interface specification*, "Reset behaviour".
+
+=================  ================================================================
+Reset              What it resets
+=================  ================================================================
+``core_rst_n``     Queue manager, free lists, cell memory control, time base,
+                   counters and registers of the top and of all partitions, and
+                   all port domains.
+``cfg_rst_n``      The AXI slave alone.
+``port<n>_rst_n``  The port domain of ``u_port<n>`` (segmenter, ingress write side,
+                   egress read side, playout, counters) and the core side of its
+                   data path (cell writer, dequeue requester, egress write side).
+=================  ================================================================
+
+``core_rst_n`` resets the port domains too, because their FIFO pointers,
+request toggles and timestamps all refer to the core side. A port domain
+leaves reset only when ``switch_ready`` shows that the free lists have
+refilled.
+
+``port<n>_rst_n`` leaves ``port_registers`` alone, so that you can set a port's
+rate and clients while it is down. An answer that reaches the core side of the
+port while it is in reset is discarded, and its cell is lost. Cells still
+queued at the top for the port's clients stay queued.
+
+``cfg_rst_n`` leaves the core side of the register bus alone. An access that
+was in flight finishes there, and its answer is discarded.
+
+Floorplan
+---------
+
+The partition is square at 54% utilization on M1 to M6. Its cell area is
+estimated at 4,080 um² (24,000 cells at an average of 0.17 um², between a
+two-input NAND and a scan flop of ASAP7). Its macros add 750 um² (one
+fakeregfile_128x64 of 8.36 x 33.6 um and two fakeregfile_64x64 of 8.36 x 28
+um). The 4,830 um² at 54% need 8,940 um², a square of 95 um. The synthesis run
+records give the measured cell area, and the size is fixed at RTL freeze.
+
+The assembly RAM sits south-west near the receive pins, the ingress FIFO
+north-west under the cell write pins, and the egress FIFO north-east under the
+cell read pins. The playout registers fill the south-east over the transmit
+pins. Each macro has a keep-out of 2 um, and its pins face the logic that it
+serves.
+
+The north edge carries 1,257 pins: both cell buses of 578 pins, the dequeue,
+register bus and time signals, ``switch_ready``, ``core_clk`` and
+``core_rst_n``. At one pin per 76 nm they need both vertical layers, M3
+(36 nm pitch) and M5 (48 nm). The cell write pins take 578 of the 989 M5
+tracks over the west half. The cell read pins take 578 of the 2,308 M3 and M5
+tracks over the east half. The south edge carries the 161 client, port clock,
+reset and scan pins.
+
+The top routes signals on M1 to M7. The partitions stand along the south edge,
+``u_port0`` in the west to ``u_port7`` in the east, with 10 um between
+neighbours and 10 um at each end, which gives the end partitions the same room
+for the top's buffers and wires as the others. The width is 8 x 95 + 9 x 10 =
+850 um. From south to north the die holds these rows:
+
+==============  ======  ===================================================
+Row             Height  Contents
+==============  ======  ===================================================
+South margin    5 um    Top pins and their wires to the partitions' pins
+Partitions      95 um   ``u_port0`` to ``u_port7``
+Bus band        40 um   Write mux tree and read trunk
+Memory row      84 um   Slice pairs, queue manager, AXI slave and registers
+North margin    5 um    AXI and core clock pins
+==============  ======  ===================================================
+
+The rows add up to 229 um, and the die is 850 x 230 um, fixed at RTL freeze.
+
+Because the write mux tree merges neighbours first, no cut carries more than
+two cell buses besides the read trunk. The widest cut, at the centre, carries
+about 1,740 wires (two write buses of 578 and the read trunk of 585). There
+the band's M4 and M6 give 1,458 horizontal tracks and M6 over the memory
+macros 1,312 more, of which the buses use about two thirds. The global routing
+runs give the measured overflow.
+
+The cell memory stands in five slice pairs at the centre of the memory row.
+Each pair puts a group 0 macro and a group 1 macro face to face, mirrored so
+that their pins meet the slice's write register and read mux in the 6 um
+between them. Four pairs are fakeram_256x128 of 16.72 x 84 um and one is
+fakeram_256x64 of 16.72 x 42 um. A pair is then about 40 um wide, and the five
+pairs, 10 um apart, span about 240 um over ``u_port3`` and ``u_port4``. The
+queue manager with its link memory and free lists sits west of the pairs,
+because its 33.6 um macros would block most of the band at the widest cut. The
+AXI slave, the registers and ``cfg_divider`` sit at the north edge east of the
+pairs.
+
+The top's own cells and macros (17,000 cells at the same average and 13
+macros) cover about 16,300 um² of the 123,300 um² outside the partitions. The
+partition row and the buses set the size of the top, and its timing depends on
+wires more than on cells.
+
+Power
+-----
+
+=========  ============================================================  ===========
+Level      Grid                                                          Static drop
+=========  ============================================================  ===========
+Partition  M1 and M2 rails, M5 and M6 straps, supply pins on M6          1.0%
+Top        The partition's grid over its own area, M7 straps over the    2.0%
+           whole die, M8 and M9 straps
+=========  ============================================================  ===========
+
+The drops of the two levels add, and their shares make up the limit of 3% per
+rail. The bump feed points are on M9, where the power grid script places them,
+and the IR analysis uses them as its sources. Macro supply pins are on M4 and
+are reached from the M5 straps over the macros. For the IR analysis each
+single-port macro counts 2.0 mW and each two-clock macro 0.8 mW, and the cells
+take their activity from the testbench's workload run. The IR runs give the
+measured drops in the run records.
+
+Test
+----
+
+All functional registers are scan flops. In ``shift`` each register is clocked
+by ``scan_clk`` through the test mux of its clock tree. The test mux of the
+core tree is at the top, and the partitions' ``core_clk`` pins then carry
+``scan_clk`` too.
+
+=================  ==============================  ============================================
+Level              ``scan_in``, ``scan_out`` bits  Chains
+=================  ==============================  ============================================
+``u_port<n>``      ``4n`` to ``4n+3``              Two on the core tree (``4n``, ``4n+1``) and
+                                                   two on the port clock tree (``4n+2``,
+                                                   ``4n+3``), pins on the south edge
+Top                32 to 35                        Four of about equal length, the cfg
+                                                   registers at the head of one, pins on the
+                                                   north edge
+=================  ==============================  ============================================
+
+No chain joins two clock trees without a lockup latch, and no chain ends on
+the first stage of a synchronizer. ``scan_en`` reaches the scan flops through
+a buffer tree that starts at the top pin and has one branch per partition. It
+is timed in ``shift`` only, because it is held low in the functional modes.
+
+Clients per port
+----------------
+
+``CLIENTS`` is 8 in the delivered netlist and may be set from 6 to 12. It
+moves these items:
+
+=====================================  ================================================
+Item                                   Effect
+=====================================  ================================================
+Queues at the top                      ``8 * CLIENTS``, from 48 to 96
+Per-client registers in the partition  Current-cell register, counters, configuration
+                                       and segmenter state. The partition's cell
+                                       count grows nearly in proportion.
+Assembly pool                          Peak use of 49 of the 64 units at 12 clients
+Register map                           Client windows up to offset 0x33C of the port's
+                                       0x400
+Field widths                           None, because four client bits and the 8-bit
+                                       ``client`` header field hold 12 clients and 96
+                                       queues
+=====================================  ================================================
+
+The floorplan above is sized for 8 clients, and another value needs a new
+partition size. The egress FIFO keeps its 8 cell slots whatever the value.
