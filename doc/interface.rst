@@ -6,7 +6,7 @@ client's blocks into 576-bit cells, keeps the cells in a shared memory of 512
 cells and plays them out at constant rate on the egress port and client that
 software has chosen for them. This document defines everything that you can
 observe at the block's ports and registers. The parameter ``CLIENTS`` (clients
-per port) is 8 in the delivered netlist and may be set from 6 to 12.
+per port) is 6 in the delivered netlist and may be set from 6 to 12.
 
 Clocks and resets
 -----------------
@@ -215,12 +215,17 @@ The playout rules are:
   ``IDLE_INSERTED``. Inside a frame it plays the error block and counts
   ``UNDERRUNS``, and the frame is lost to the receiver. Either way the next
   cell is released by time again.
-* At each slot between frames the playout compares the age of the next
-  block's cell (the time base minus its timestamp) with ``delay``. If the age
-  is more than two ticks short, it plays an idle block in place of the next
-  block and counts ``IDLE_INSERTED``. If the age is more than two ticks long
-  and the next block is the idle block, it skips that block, plays the
-  following one, and counts ``IDLE_DELETED``.
+* When a client plays the first block of a cell, the playout compares that
+  cell's age (the time base minus its timestamp) with ``delay``. If the age
+  is more than two ticks short, the client owes one idle block. If it is more
+  than two ticks long, the client owes one deletion. An owed idle block is
+  played at the client's next slot between frames, in place of the next
+  block, and counts ``IDLE_INSERTED``. An owed deletion is made at the next
+  slot between frames whose next block is the idle block, which is then
+  skipped for the block after it, and counts ``IDLE_DELETED``. A correction
+  not made by the first block of the following cell is replaced by that
+  cell's comparison. The age is taken at a cell's first block only, because
+  later blocks of a slow client's cell arrived well after its timestamp.
 * Idle blocks are never inserted or deleted inside a frame, and blocks are
   never reordered, repeated or changed.
 

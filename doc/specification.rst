@@ -199,7 +199,7 @@ Dequeue
 
 Register bus
    ``reg_req`` is high for one cycle. The partition answers with ``reg_done``
-   high for one cycle, after 1 cycle for a configuration register and after
+   high for one cycle, 2 cycles after the request for a configuration register and after
    the port-domain handshake for a counter. ``reg_error`` set with
    ``reg_done`` maps to SLVERR. A counter read completes at once with an error
    while the port domain is in reset, and a pending one completes with an
@@ -473,8 +473,10 @@ is timed in ``shift`` only, because it is held low in the functional modes.
 Clients per port
 ----------------
 
-``CLIENTS`` is 8 in the delivered netlist and may be set from 6 to 12. It
-moves these items:
+``CLIENTS`` was planned at 8 and may be set from 6 to 12. The first
+synthesis of the partition at 8 clients gave 56,339 cells against the
+estimate of 24,000, so the delivered netlist uses 6, the value nearest the
+estimate. The run records give the count at 6. It moves these items:
 
 =====================================  ================================================
 Item                                   Effect
@@ -491,5 +493,5 @@ Field widths                           None, because four client bits and the 8-
                                        queues
 =====================================  ================================================
 
-The floorplan above is sized for 8 clients, and another value needs a new
-partition size. The egress FIFO keeps its 8 cell slots whatever the value.
+The floorplan is sized from the synthesized netlist, so another value needs
+a new partition size. The egress FIFO keeps its 8 cell slots whatever the value.

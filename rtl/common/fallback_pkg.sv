@@ -3,7 +3,7 @@
 package fallback_pkg;
 
   // Sizing
-  parameter int CLIENTS = 8;
+  parameter int CLIENTS = 6;
   localparam int PORTS = 8;
   localparam int QUEUES = PORTS * CLIENTS;
   localparam int CELL_BITS = 576;

@@ -1,0 +1,767 @@
+// Egress playout
+
+module playout
+  import fallback_pkg::*;
+(
+  input  logic                  port_clk,
+  input  logic                  port_reset,
+  input  logic [15:0]           time_now,
+  input  logic [CLIENTS-1:0]    tx_enable,
+  input  logic [CLIENTS*16-1:0] client_delay,
+  input  logic [CLIENTS*8-1:0]  client_lead,
+  input  logic [CLIENTS*16-1:0] client_poll,
+
+  // Client transmit
+  input  logic                  tx_slot_valid,
+  input  logic [3:0]            tx_slot_client,
+  output logic                  tx_valid,
+  output logic [3:0]            tx_client,
+  output logic [1:0]            tx_header,
+  output logic [63:0]           tx_data,
+
+  // Requests to the dequeue requester
+  output logic [CLIENTS-1:0]    request_toggle,
+
+  // Egress buffer, port side
+  input  logic                  arrival_valid,
+  input  logic [2:0]            arrival_slot,
+  input  logic [3:0]            arrival_client,
+  input  logic                  arrival_empty,
+  input  logic [15:0]           arrival_timestamp,
+  input  logic [127:0]          slot_timestamp,
+  input  logic [63:0]           slot_control,
+  input  logic [127:0]          slot_term,
+  output logic                  read_enable,
+  output logic [2:0]            read_slot,
+  output logic [2:0]            read_index,
+  input  logic [63:0]           read_data,
+  output logic [7:0]            release_slots,
+
+  // Counter events
+  output logic [3:0]            slot_event_client,
+  output logic                  tx_block_event,
+  output logic                  idle_inserted_event,
+  output logic                  idle_deleted_event,
+  output logic                  underrun_event,
+  output logic                  cell_event,
+  output logic [3:0]            cell_event_client,
+  output logic                  crc_error_event,
+  output logic [3:0]            crc_error_client
+);
+
+  localparam int CLIENT_BITS = $clog2(CLIENTS);
+  localparam int POSITIONS = 8;
+
+  // Client state, driven by the client blocks at the end
+  logic [63:0]          cell_word [CLIENTS][POSITIONS];
+  logic [POSITIONS-1:0] word_valid [CLIENTS];
+  logic [POSITIONS-1:0] word_copied [CLIENTS];
+  logic [POSITIONS-1:0] word_pending [CLIENTS];
+  logic [POSITIONS-1:0] word_control [CLIENTS];
+  logic [POSITIONS-1:0] word_idle [CLIENTS];
+  logic [POSITIONS-1:0] word_start [CLIENTS];
+  logic [POSITIONS-1:0] word_end [CLIENTS];
+  logic [15:0]          cell_crc [CLIENTS];
+  logic [2:0]           play_pointer [CLIENTS];
+  logic [15:0]          current_timestamp [CLIENTS];
+  logic [2:0]           head_slot [CLIENTS];
+  logic [CLIENTS-1:0]   head_present;
+  logic [CLIENTS-1:0]   generation;
+  logic [CLIENTS-1:0]   released;
+  logic [CLIENTS-1:0]   in_frame;
+  logic [CLIENTS-1:0]   owe_insert;
+  logic [CLIENTS-1:0]   owe_delete;
+  logic [CLIENTS-1:0]   evaluated;
+
+  // Slot pipeline
+  logic                   slot_valid;
+  logic [3:0]             slot_client;
+  logic [CLIENT_BITS-1:0] slot_index;
+  logic                   slot_in_range;
+  logic [15:0]            slot_head_timestamp;
+  logic                   lookup_valid;
+  logic                   lookup_active;
+  logic [3:0]             lookup_client;
+  logic                   lookup_generation;
+  logic [15:0]            lookup_current_age;
+  logic [15:0]            lookup_head_age;
+  logic [15:0]            lookup_delay;
+  logic                   compare_valid;
+  logic                   compare_active;
+  logic [3:0]             compare_client;
+  logic                   compare_generation;
+  logic                   compare_current_due;
+  logic                   compare_current_early;
+  logic                   compare_current_late;
+  logic                   compare_head_due;
+  logic                   compare_head_early;
+  logic                   compare_head_late;
+
+  // Decision
+  logic [CLIENT_BITS-1:0]   decide_index;
+  logic [2:0]               pointer;
+  logic [2:0]               following;
+  logic [POSITIONS-1:0]     pointer_mask;
+  logic [POSITIONS-1:0]     following_mask;
+  logic                     block_present;
+  logic                     cell_present;
+  logic [POSITIONS-1:0]     ahead_mask;
+  logic                     ahead_present;
+  logic                     block_idle;
+  logic                     fresh;
+  logic                     due;
+  logic                     early;
+  logic                     late;
+  logic                     framed;
+  logic                     evaluation;
+  logic                     want_insert;
+  logic                     want_delete;
+  logic                     play;
+  logic                     skip;
+  logic                     hold;
+  logic                     underrun;
+  logic                     insert;
+  logic                     played_start;
+  logic                     played_end;
+  logic                     next_in_frame;
+  logic                     next_released;
+  logic [3:0]               advanced;
+  logic                     wrap;
+  logic [2:0]               next_pointer;
+  logic [1:0]               played_count;
+  logic [POSITIONS-1:0]     played_mask;
+  logic [POSITIONS-1:0]     select_mask;
+  logic [15:0]              decide_head_timestamp;
+
+  // Output
+  logic                     out_valid;
+  logic [3:0]               out_client;
+  logic                     out_stream;
+  logic                     out_error;
+  logic [CLIENTS*POSITIONS-1:0] out_select;
+  logic [63:0]              fetched_word;
+  logic                     fetched_control;
+
+  // Refill
+  logic [POSITIONS-1:0]     fillable [CLIENTS];
+  logic [POSITIONS-1:0]     fill_first [CLIENTS];
+  logic [CLIENTS-1:0]       fill_wanted;
+  logic [CLIENTS-1:0]       head_finishing;
+  logic [CLIENTS-1:0]       picked_after;
+  logic [2*CLIENTS-1:0]     grant_both;
+  logic [CLIENTS-1:0]       grant;
+  logic [CLIENT_BITS-1:0]   grant_client;
+  logic [2:0]               grant_position;
+  logic [2:0]               grant_slot;
+  logic [CLIENT_BITS-1:0]   read_client;
+  logic                     read_last;
+  logic                     load_valid;
+  logic [CLIENT_BITS-1:0]   load_client;
+  logic [2:0]               load_position;
+  logic [2:0]               load_slot;
+  logic                     load_last;
+  logic                     load_control;
+  logic [15:0]              load_term;
+  logic                     fill_valid;
+  logic [CLIENT_BITS-1:0]   fill_client;
+  logic [2:0]               fill_position;
+  logic [2:0]               fill_slot;
+  logic                     fill_last;
+  logic                     fill_control;
+  logic [15:0]              fill_term;
+  logic [63:0]              fill_data;
+  logic                     fill_idle;
+  logic                     fill_start;
+  logic                     fill_end;
+  logic                     crc_valid;
+  logic [CLIENT_BITS-1:0]   crc_client;
+  logic                     crc_first;
+  logic                     crc_last;
+  logic [15:0]              crc_upper_term;
+  logic [15:0]              crc_lower_term;
+  logic [15:0]              crc_base;
+  logic                     crc_bypass;
+  logic [15:0]              crc_result;
+  logic [15:0]              crc_next;
+  logic                     check_valid;
+  logic [CLIENT_BITS-1:0]   check_client;
+  logic [15:0]              last_term;
+  logic [15:0]              check_term;
+
+  function automatic logic [POSITIONS-1:0] lowest_position(input logic [POSITIONS-1:0] mask);
+    logic below;
+    below = 1'b0;
+    for (int position = 0; position < POSITIONS; position++) begin
+      lowest_position[position] = mask[position] & ~below;
+      below = below | mask[position];
+    end
+  endfunction
+
+  function automatic logic [2*CLIENTS-1:0] lowest_request(input logic [2*CLIENTS-1:0] mask);
+    logic below;
+    below = 1'b0;
+    for (int index = 0; index < 2 * CLIENTS; index++) begin
+      lowest_request[index] = mask[index] & ~below;
+      below = below | mask[index];
+    end
+  endfunction
+
+  // Shift a CRC over a zero word with one XOR tree per bit
+  function automatic logic [15:0] crc_shift(input logic [15:0] crc);
+    logic [15:0] image [16];
+    logic [15:0] mask;
+    for (int source = 0; source < 16; source++) begin
+      image[source] = crc16_word(16'(1) << source, 64'd0);
+    end
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      for (int source = 0; source < 16; source++) begin
+        mask[source] = image[source][bit_index];
+      end
+      crc_shift[bit_index] = ^(crc & mask);
+    end
+  endfunction
+
+  // Slot pins, straight into flops
+  always_ff @(posedge port_clk) begin
+    slot_valid <= tx_slot_valid;
+    slot_client <= tx_slot_client;
+  end
+
+  // Look up the slot's client and age its current and head cells
+  assign slot_index = slot_client[CLIENT_BITS-1:0];
+  assign slot_in_range = slot_client < 4'(CLIENTS);
+  assign slot_head_timestamp = head_present[slot_index] ? slot_timestamp[16*head_slot[slot_index] +: 16] : 16'd0;
+
+  always_ff @(posedge port_clk) begin
+    if (port_reset) begin
+      lookup_valid <= 1'b0;
+      lookup_active <= 1'b0;
+    end else begin
+      lookup_valid <= slot_valid;
+      lookup_active <= slot_valid & slot_in_range & tx_enable[slot_index];
+    end
+    lookup_client <= slot_client;
+    lookup_generation <= generation[slot_index];
+    lookup_current_age <= time_now - current_timestamp[slot_index];
+    lookup_head_age <= time_now - slot_head_timestamp;
+    lookup_delay <= client_delay[16*slot_index +: 16];
+  end
+
+  // Compare both ages with the delay
+  always_ff @(posedge port_clk) begin
+    if (port_reset) begin
+      compare_valid <= 1'b0;
+      compare_active <= 1'b0;
+    end else begin
+      compare_valid <= lookup_valid;
+      compare_active <= lookup_active;
+    end
+    compare_client <= lookup_client;
+    compare_generation <= lookup_generation;
+    compare_current_due <= lookup_current_age >= lookup_delay;
+    compare_current_early <= 17'(lookup_current_age) + 17'd2 < 17'(lookup_delay);
+    compare_current_late <= 17'(lookup_current_age) > 17'(lookup_delay) + 17'd2;
+    compare_head_due <= lookup_head_age >= lookup_delay;
+    compare_head_early <= 17'(lookup_head_age) + 17'd2 < 17'(lookup_delay);
+    compare_head_late <= 17'(lookup_head_age) > 17'(lookup_delay) + 17'd2;
+  end
+
+  // Read the client's live state
+  assign decide_index = compare_client[CLIENT_BITS-1:0];
+  assign pointer = play_pointer[decide_index];
+  assign following = pointer + 3'd1;
+  assign pointer_mask = POSITIONS'(1) << pointer;
+  assign following_mask = POSITIONS'(1) << following;
+  assign block_present = |(word_valid[decide_index] & pointer_mask);
+  assign cell_present = &(word_valid[decide_index] | (pointer_mask - POSITIONS'(1)));
+  assign ahead_mask = following_mask | (POSITIONS'(1) << (pointer + 3'd2)) | (POSITIONS'(1) << (pointer + 3'd3));
+  assign ahead_present = &(word_valid[decide_index] | ~ahead_mask);
+  assign block_idle = |(word_idle[decide_index] & pointer_mask);
+  assign framed = in_frame[decide_index];
+
+  // Use the head cell's ages when the current cell changed after the lookup.
+  // Until its first word is copied that cell has no block to play, so ages
+  // taken before it arrived are never used.
+  assign fresh = generation[decide_index] != compare_generation;
+  assign due = fresh ? compare_head_due : compare_current_due;
+  assign early = fresh ? compare_head_early : compare_current_early;
+  assign late = fresh ? compare_head_late : compare_current_late;
+
+  // Apply the playout rules. A held client plays idle blocks and counts
+  // none. It is released only with the rest of its current cell in place,
+  // because the refill copies no faster than a full-rate client plays and
+  // could not catch up later.
+  assign hold = compare_active & ~released[decide_index] & ~(block_present & due & cell_present);
+  assign underrun = compare_active & released[decide_index] & ~block_present;
+
+  // Compare the age once a cell, at its first block. The later blocks of a
+  // slow client's cell arrived long after its timestamp, so their ages would
+  // call for deletions that the stream does not need.
+  assign evaluation = compare_active & ~hold & block_present & ~evaluated[decide_index] & (pointer == 3'd0);
+  assign want_insert = evaluation ? early : owe_insert[decide_index];
+  assign want_delete = evaluation ? late : owe_delete[decide_index];
+  assign play = compare_active & ~hold & block_present & (framed | ~want_insert);
+  assign insert = compare_active & ~hold & ~play;
+  assign next_released = play | (released[decide_index] & block_present);
+
+  // Delete only with the three blocks after the idle block in place. Each
+  // deletion costs the refill a word that it cannot make up while the client
+  // takes every slot, and the client would later underrun, maybe in a frame.
+  assign skip = play & ~framed & want_delete & block_idle & ahead_present;
+
+  // Track frames over the block that is played
+  assign played_start = skip ? |(word_start[decide_index] & following_mask) : |(word_start[decide_index] & pointer_mask);
+  assign played_end = skip ? |(word_end[decide_index] & following_mask) : |(word_end[decide_index] & pointer_mask);
+  assign next_in_frame = played_start | (framed & ~played_end);
+
+  // Advance past the played block, and past the deleted idle block
+  assign advanced = {1'b0, pointer} + (skip ? 4'd2 : 4'd1);
+  assign wrap = advanced[3];
+  assign next_pointer = advanced[2:0];
+  assign played_count = skip ? 2'd2 : 2'd1;
+  assign played_mask = skip ? pointer_mask | following_mask : pointer_mask;
+  assign select_mask = skip ? following_mask : pointer_mask;
+  assign decide_head_timestamp = slot_timestamp[16*head_slot[decide_index] +: 16];
+
+  always_ff @(posedge port_clk) begin
+    if (port_reset) begin
+      out_valid <= 1'b0;
+      out_client <= '0;
+      out_stream <= 1'b0;
+      out_error <= 1'b0;
+      out_select <= '0;
+      slot_event_client <= '0;
+      tx_block_event <= 1'b0;
+      idle_inserted_event <= 1'b0;
+      idle_deleted_event <= 1'b0;
+      underrun_event <= 1'b0;
+    end else begin
+      out_valid <= compare_valid;
+      out_client <= compare_valid ? compare_client : 4'd0;
+      out_stream <= play;
+      out_error <= underrun & framed;
+      for (int client = 0; client < CLIENTS; client++) begin
+        out_select[POSITIONS*client +: POSITIONS] <= (play && decide_index == CLIENT_BITS'(client)) ? select_mask : '0;
+      end
+      slot_event_client <= compare_client;
+      tx_block_event <= play;
+      idle_inserted_event <= insert & ~framed;
+      idle_deleted_event <= skip;
+      underrun_event <= underrun & framed;
+    end
+  end
+
+  // Fetch the played word
+  always_comb begin
+    fetched_word = 64'd0;
+    fetched_control = 1'b0;
+    for (int client = 0; client < CLIENTS; client++) begin
+      for (int position = 0; position < POSITIONS; position++) begin
+        if (out_select[POSITIONS*client + position]) begin
+          fetched_word = fetched_word | cell_word[client][position];
+          fetched_control = fetched_control | word_control[client][position];
+        end
+      end
+    end
+  end
+
+  // Drive the client pins from flops
+  always_ff @(posedge port_clk) begin
+    if (port_reset) begin
+      tx_valid <= 1'b0;
+      tx_client <= '0;
+      tx_header <= HEADER_CONTROL;
+      tx_data <= IDLE_BLOCK;
+    end else begin
+      tx_valid <= out_valid;
+      tx_client <= out_client;
+      if (out_stream) begin
+        tx_header <= fetched_control ? HEADER_CONTROL : HEADER_DATA;
+        tx_data <= fetched_word;
+      end else begin
+        tx_header <= HEADER_CONTROL;
+        tx_data <= out_error ? ERROR_BLOCK : IDLE_BLOCK;
+      end
+    end
+  end
+
+  // Find each client's first position that its head cell can fill. A
+  // position stays pending from its pick to its copy, so that the next head
+  // cannot take it meanwhile.
+  always_comb begin
+    for (int client = 0; client < CLIENTS; client++) begin
+      fillable[client] = ~word_valid[client] & ~word_pending[client] & ~word_copied[client] & {POSITIONS{head_present[client]}};
+      fill_first[client] = lowest_position(fillable[client]);
+      fill_wanted[client] = |fillable[client];
+      head_finishing[client] = &(word_copied[client] | fill_first[client]);
+    end
+  end
+
+  // Serve the clients in turn after the one served last. The lower half of
+  // the doubled request vector holds the clients after it.
+  assign grant_both = lowest_request({fill_wanted, fill_wanted & picked_after});
+  assign grant = grant_both[CLIENTS-1:0] | grant_both[2*CLIENTS-1:CLIENTS];
+
+  always_comb begin
+    grant_client = '0;
+    grant_position = '0;
+    grant_slot = '0;
+    for (int client = 0; client < CLIENTS; client++) begin
+      if (grant[client]) begin
+        grant_client = grant_client | CLIENT_BITS'(client);
+        grant_slot = grant_slot | head_slot[client];
+        for (int position = 0; position < POSITIONS; position++) begin
+          if (fill_first[client][position]) begin
+            grant_position = grant_position | 3'(position);
+          end
+        end
+      end
+    end
+  end
+
+  // Read the word, then hold it for one cycle before the copy
+  always_ff @(posedge port_clk) begin
+    if (port_reset) begin
+      picked_after <= '0;
+      read_enable <= 1'b0;
+      load_valid <= 1'b0;
+      fill_valid <= 1'b0;
+    end else begin
+      if (|grant) begin
+        for (int client = 0; client < CLIENTS; client++) begin
+          picked_after[client] <= |(grant & ((CLIENTS'(1) << client) - CLIENTS'(1)));
+        end
+      end
+      read_enable <= |grant;
+      load_valid <= read_enable;
+      fill_valid <= load_valid;
+    end
+    read_client <= grant_client;
+    read_slot <= grant_slot;
+    read_index <= grant_position;
+    read_last <= |(grant & head_finishing);
+    load_client <= read_client;
+    load_slot <= read_slot;
+    load_position <= read_index;
+    load_last <= read_last;
+    load_control <= slot_control[8*read_slot + 32'(read_index)];
+    load_term <= slot_term[16*read_slot +: 16];
+    fill_client <= load_client;
+    fill_slot <= load_slot;
+    fill_position <= load_position;
+    fill_last <= load_last;
+    fill_control <= load_control;
+    fill_term <= load_term;
+    fill_data <= read_data;
+  end
+
+  // Classify the word for the playout rules
+  assign fill_idle = fill_control && fill_data == IDLE_BLOCK;
+  assign fill_start = fill_control && (fill_data[7:0] == 8'h78
+    || fill_data[7:0] == 8'h33
+    || fill_data[7:0] == 8'h66);
+  assign fill_end = fill_control && (fill_data[7:0] == 8'h87
+    || fill_data[7:0] == 8'h99
+    || fill_data[7:0] == 8'hAA
+    || fill_data[7:0] == 8'hB4
+    || fill_data[7:0] == 8'hCC
+    || fill_data[7:0] == 8'hD2
+    || fill_data[7:0] == 8'hE1
+    || fill_data[7:0] == 8'hFF);
+
+  // Free the slot with the copy of its last word
+  assign release_slots = (fill_valid && fill_last) ? 8'(1) << fill_slot : 8'd0;
+
+  // Run the CRC over the words as they are copied, which is in word order.
+  // The CRC is linear, so the shares of the word's two halves are taken one
+  // cycle ahead and the client's state is only shifted and added to them.
+  // The state is fetched a cycle ahead too, and the result just written
+  // replaces it when the same client copied a word in the cycle before.
+  assign crc_next = (crc_first ? crc16_word(CRC_INIT, 64'd0) : crc_shift(crc_bypass ? crc_result : crc_base))
+    ^ crc_upper_term
+    ^ crc_lower_term;
+
+  // Add the header term once the last word is in and count a mismatch
+  always_ff @(posedge port_clk) begin
+    if (port_reset) begin
+      crc_valid <= 1'b0;
+      crc_last <= 1'b0;
+      check_valid <= 1'b0;
+      cell_event <= 1'b0;
+      cell_event_client <= '0;
+      crc_error_event <= 1'b0;
+      crc_error_client <= '0;
+    end else begin
+      crc_valid <= fill_valid;
+      crc_last <= fill_valid && fill_last;
+      check_valid <= crc_last;
+      cell_event <= arrival_valid && !arrival_empty;
+      cell_event_client <= arrival_client;
+      crc_error_event <= check_valid && (crc16_header(crc_result, 48'd0) != check_term);
+      crc_error_client <= 4'(check_client);
+    end
+    crc_client <= fill_client;
+    crc_base <= cell_crc[fill_client];
+    crc_bypass <= crc_valid && crc_client == fill_client;
+    crc_result <= crc_next;
+    last_term <= fill_term;
+    crc_first <= fill_position == 3'd0;
+    crc_upper_term <= crc16_word(16'h0000, {fill_data[63:32], 32'd0});
+    crc_lower_term <= crc16_word(16'h0000, {32'd0, fill_data[31:0]});
+    check_client <= crc_client;
+    check_term <= last_term;
+  end
+
+  for (genvar client = 0; client < CLIENTS; client++) begin : g_client
+
+    logic [63:0]          word_state [POSITIONS];
+    logic [POSITIONS-1:0] valid_state;
+    logic [POSITIONS-1:0] copied_state;
+    logic [POSITIONS-1:0] pending_state;
+    logic [POSITIONS-1:0] control_state;
+    logic [POSITIONS-1:0] idle_state;
+    logic [POSITIONS-1:0] start_state;
+    logic [POSITIONS-1:0] end_state;
+    logic [15:0]          crc_state;
+    logic [2:0]           pointer_state;
+    logic [15:0]          timestamp_state;
+    logic                 current_state;
+    logic                 generation_state;
+    logic                 released_state;
+    logic                 frame_state;
+    logic                 owe_insert_state;
+    logic                 owe_delete_state;
+    logic                 evaluated_state;
+    logic [2:0]           resident_state [3];
+    logic [2:0]           resident_next [3];
+    logic [1:0]           resident_count;
+    logic [1:0]           requested;
+    logic [5:0]           blocks_left;
+    logic [1:0]           consumed;
+    logic [7:0]           poll_lower;
+    logic [7:0]           poll_upper;
+    logic                 lower_zero;
+    logic                 upper_zero;
+    logic                 toggle_state;
+    logic                 request_recent;
+
+    logic                 decided;
+    logic                 played;
+    logic                 wrapped;
+    logic                 picked;
+    logic                 filled;
+    logic                 summed;
+    logic                 popped;
+    logic                 answered;
+    logic                 pushed;
+    logic                 emptied;
+    logic [POSITIONS-1:0] pick_mask;
+    logic [POSITIONS-1:0] fill_mask;
+    logic [POSITIONS-1:0] clear_mask;
+    logic [2:0]           outstanding;
+    logic                 has_cell;
+    logic                 lead_reached;
+    logic                 poll_due;
+    logic                 request_now;
+    logic [1:0]           push_at;
+
+    // Export the state to the shared logic
+    for (genvar position = 0; position < POSITIONS; position++) begin : g_export
+      assign cell_word[client][position] = word_state[position];
+    end
+
+    assign word_valid[client] = valid_state;
+    assign word_copied[client] = copied_state;
+    assign word_pending[client] = pending_state;
+    assign word_control[client] = control_state;
+    assign word_idle[client] = idle_state;
+    assign word_start[client] = start_state;
+    assign word_end[client] = end_state;
+    assign cell_crc[client] = crc_state;
+    assign play_pointer[client] = pointer_state;
+    assign current_timestamp[client] = timestamp_state;
+    assign head_slot[client] = resident_state[0];
+    assign head_present[client] = resident_count != 2'd0;
+    assign generation[client] = generation_state;
+    assign released[client] = released_state;
+    assign in_frame[client] = frame_state;
+    assign owe_insert[client] = owe_insert_state;
+    assign owe_delete[client] = owe_delete_state;
+    assign evaluated[client] = evaluated_state;
+    assign request_toggle[client] = toggle_state;
+
+    // Events for this client
+    assign decided = compare_active && decide_index == CLIENT_BITS'(client);
+    assign played = decided && play;
+    assign wrapped = played && wrap;
+    assign picked = grant[client];
+    assign filled = fill_valid && fill_client == CLIENT_BITS'(client);
+    assign summed = crc_valid && crc_client == CLIENT_BITS'(client);
+    assign popped = picked && head_finishing[client];
+    assign answered = arrival_valid && arrival_client == 4'(client);
+    assign pushed = answered && !arrival_empty;
+    assign emptied = answered && arrival_empty;
+    assign pick_mask = picked ? fill_first[client] : '0;
+    assign fill_mask = filled ? POSITIONS'(1) << fill_position : '0;
+    assign clear_mask = played ? played_mask : '0;
+
+    // Ask for a cell by lead, or by poll while the client has none. Played
+    // blocks leave the count one cycle late, which only delays a request by
+    // as much. The poll timer restarts when it runs out even if the request
+    // has to wait, which happens only with three cells outstanding or a
+    // request just made. It rests at zero while the client is disabled, so
+    // that the first poll comes at once and with the poll setting of then.
+    assign outstanding = 3'(requested) + 3'(resident_count);
+    assign has_cell = blocks_left > {1'b0, requested, 3'b000};
+    assign lead_reached = 8'(blocks_left) <= client_lead[8*client +: 8];
+    assign poll_due = lower_zero & upper_zero;
+    assign request_now = tx_enable[client]
+      && !request_recent
+      && outstanding < 3'd3
+      && (has_cell ? lead_reached : poll_due);
+
+    // Queue the resident cells in arrival order. The head leaves the queue
+    // when its last word is picked, and its slot is released once that word
+    // is copied.
+    always_comb begin
+      resident_next = resident_state;
+      if (popped) begin
+        resident_next[0] = resident_state[1];
+        resident_next[1] = resident_state[2];
+      end
+      push_at = resident_count - 2'(popped);
+      if (pushed) begin
+        resident_next[push_at] = arrival_slot;
+      end
+    end
+
+    // Current-cell words and their classes
+    always_ff @(posedge port_clk) begin
+      for (int position = 0; position < POSITIONS; position++) begin
+        if (fill_mask[position]) begin
+          word_state[position] <= fill_data;
+          control_state[position] <= fill_control;
+          idle_state[position] <= fill_idle;
+          start_state[position] <= fill_start;
+          end_state[position] <= fill_end;
+        end
+      end
+      if (summed) begin
+        crc_state <= crc_next;
+      end
+      resident_state <= resident_next;
+    end
+
+    always_ff @(posedge port_clk) begin
+      if (port_reset) begin
+        valid_state <= '0;
+        copied_state <= '0;
+        pending_state <= '0;
+        pointer_state <= '0;
+        timestamp_state <= '0;
+        current_state <= 1'b0;
+        generation_state <= 1'b0;
+        released_state <= 1'b0;
+        frame_state <= 1'b0;
+        owe_insert_state <= 1'b0;
+        owe_delete_state <= 1'b0;
+        evaluated_state <= 1'b0;
+        resident_count <= '0;
+        requested <= '0;
+        blocks_left <= '0;
+        consumed <= '0;
+        poll_lower <= '0;
+        poll_upper <= '0;
+        lower_zero <= 1'b1;
+        upper_zero <= 1'b1;
+        toggle_state <= 1'b0;
+        request_recent <= 1'b0;
+      end else begin
+        valid_state <= (valid_state & ~clear_mask) | fill_mask;
+        pending_state <= (pending_state | pick_mask) & ~fill_mask;
+        if (popped) begin
+          copied_state <= '0;
+        end else begin
+          copied_state <= copied_state | pick_mask;
+        end
+
+        // Play
+        if (!tx_enable[client]) begin
+          released_state <= 1'b0;
+        end else if (decided) begin
+          released_state <= next_released;
+        end
+        if (played) begin
+          pointer_state <= next_pointer;
+          frame_state <= next_in_frame;
+        end
+
+        // Owed corrections, dropped when the client is held again
+        if (decided && next_released) begin
+          owe_insert_state <= want_insert & ~(insert & ~framed);
+          owe_delete_state <= want_delete & ~skip;
+        end else if (decided) begin
+          owe_insert_state <= 1'b0;
+          owe_delete_state <= 1'b0;
+        end
+        if (wrapped) begin
+          evaluated_state <= 1'b0;
+        end else if (decided && evaluation) begin
+          evaluated_state <= 1'b1;
+        end
+
+        // Take the next cell as current when the pointer wraps or a cell
+        // arrives for a client without one
+        if (wrapped) begin
+          if (head_present[client]) begin
+            timestamp_state <= decide_head_timestamp;
+            current_state <= 1'b1;
+            generation_state <= ~generation_state;
+          end else if (pushed) begin
+            timestamp_state <= arrival_timestamp;
+            current_state <= 1'b1;
+            generation_state <= ~generation_state;
+          end else begin
+            current_state <= 1'b0;
+          end
+        end else if (pushed && !current_state) begin
+          timestamp_state <= arrival_timestamp;
+          current_state <= 1'b1;
+          generation_state <= ~generation_state;
+        end
+
+        // Request. One toggle at most every other port cycle, so that the
+        // core clock samples every change.
+        resident_count <= resident_count + 2'(pushed) - 2'(popped);
+        requested <= requested + 2'(request_now) - 2'(answered);
+        consumed <= played ? played_count : 2'd0;
+        blocks_left <= blocks_left
+          + (request_now ? 6'd8 : 6'd0)
+          - (emptied ? 6'd8 : 6'd0)
+          - 6'(consumed);
+        if (!tx_enable[client]) begin
+          poll_lower <= '0;
+          poll_upper <= '0;
+          lower_zero <= 1'b1;
+          upper_zero <= 1'b1;
+        end else if (poll_due && !has_cell) begin
+          poll_lower <= client_poll[16*client +: 8];
+          poll_upper <= client_poll[16*client + 8 +: 8];
+          lower_zero <= client_poll[16*client +: 8] == 8'd0;
+          upper_zero <= client_poll[16*client + 8 +: 8] == 8'd0;
+        end else if (!poll_due) begin
+          poll_lower <= poll_lower - 8'd1;
+          lower_zero <= poll_lower == 8'd1;
+          if (lower_zero) begin
+            poll_upper <= poll_upper - 8'd1;
+            upper_zero <= poll_upper == 8'd1;
+          end
+        end
+        toggle_state <= toggle_state ^ request_now;
+        request_recent <= request_now;
+      end
+    end
+
+  end
+
+endmodule
