@@ -1,0 +1,175 @@
+# Fallback switch build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+MAKEFLAGS += --no-builtin-rules
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM := asap7
+PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
+BUILD ?= build
+PYTHON ?= python3
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+include tools/flow.mk
+
+# Levels
+LEVELS :=
+include $(sort $(wildcard flow/*/level.mk))
+
+.PHONY: all synth floorplan global_place place check signoff model FORCE
+.DEFAULT_GOAL := all
+all: place
+
+# Stage inputs by content
+# A stage's stamp holds the hash of its input files and settings. It is
+# rewritten only when the hash changes, so a stage reruns when its inputs
+# change, not when their dates do.
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(subst ','\'',$(subst NUM_CORES=$(NUM_CORES),,$(2)))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Level rules
+# $(1) is the level, a folder under flow/.
+define level_rules
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_RESULTS := $$($(1)_DIR)/flow/results
+$(1)_FLOW_FILES = flow/$(1)/config.mk $$(sort $$(wildcard flow/$(1)/*.tcl flow/common/*.tcl)) $$($(1)_SDC) $$($(1)_VIEWS)
+$(1)_FLOW = $$(layout_flow) DESIGN_CONFIG=$$(abspath flow/$(1)/config.mk) \
+  WORK_HOME=$$(abspath $$($(1)_DIR)/flow) \
+  RESULTS_DIR=$$(abspath $$($(1)_RESULTS)) \
+  LOG_DIR=$$(abspath $$($(1)_DIR)/flow/logs) \
+  REPORTS_DIR=$$(abspath $$($(1)_DIR)/flow/reports) \
+  OBJECTS_DIR=$$(abspath $$($(1)_DIR)/flow/objects) \
+  LEVEL_SDC=$$(abspath $$($(1)_SDC))
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global_place $(1)-place $(1)-images $(1)-timing \
+  $(1)-check $(1)-check-fails $(1)-equivalence $(1)-early $(1)-signoff
+$(1)-synth: $$($(1)_DIR)/synth.v
+$(1)-floorplan: $$($(1)_DIR)/floorplan.def
+$(1)-global_place: $$($(1)_DIR)/global_place.def
+$(1)-place: $$($(1)_DIR)/placed.def
+
+# Synthesis
+$$($(1)_DIR)/synth.inputs: FORCE
+	$$(call hash_inputs,$$($(1)_RTL) $$($(1)_SDC) $$($(1)_VIEWS) $$(SYNTHESIS_SCRIPT) tools/flow.mk,$$($(1)_TOP) $$($(1)_MACROS))
+
+$$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.inputs
+	@echo "$(1): synthesis"
+	@rm -rf $$($(1)_DIR)/synth_stages
+	@mkdir -p $$($(1)_DIR)/synth_reports $$($(1)_DIR)/synth_stages
+	$$(call synthesize,$(1),$$@.new,$$($(1)_DIR)/synth_stages,$$($(1)_DIR)/synth_reports) \
+	  > $$($(1)_DIR)/synth.log 2>&1
+	@mv $$@.new $$@
+	@grep -h "FLOW-040" $$($(1)_DIR)/synth.log || true
+
+# Floorplan: netlist into the flow, then floorplan, macros, taps and grid
+$$($(1)_DIR)/floorplan.inputs: FORCE | $$($(1)_DIR)/synth.v
+	$$(call hash_inputs,$$($(1)_DIR)/synth.v $$($(1)_FLOW_FILES),$$($(1)_FLOW))
+
+$$($(1)_DIR)/floorplan.def: $$($(1)_DIR)/floorplan.inputs
+	@echo "$(1): floorplan"
+	@mkdir -p $$($(1)_RESULTS)
+	cp $$($(1)_DIR)/synth.v $$($(1)_RESULTS)/1_2_yosys.v
+	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_FLOW) do-1_synth do-floorplan
+	cp $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_DIR)/floorplan.odb
+	$$(call write_def,$$($(1)_DIR)/floorplan.odb,$$@)
+
+# Global placement, scan stitching on its result
+$$($(1)_DIR)/global_place.inputs: FORCE | $$($(1)_DIR)/floorplan.def
+	$$(call hash_inputs,$$($(1)_DIR)/floorplan.def $$($(1)_FLOW_FILES),$$($(1)_FLOW))
+
+$$($(1)_DIR)/global_place.def: $$($(1)_DIR)/global_place.inputs
+	@echo "$(1): global placement"
+	$$($(1)_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_DIR)/global_place.odb
+	$$(call write_def,$$($(1)_DIR)/global_place.odb,$$@)
+
+# Repair and detailed placement
+$$($(1)_DIR)/placed.inputs: FORCE | $$($(1)_DIR)/global_place.def
+	$$(call hash_inputs,$$($(1)_DIR)/global_place.def $$($(1)_FLOW_FILES),$$($(1)_FLOW))
+
+$$($(1)_DIR)/placed.def: $$($(1)_DIR)/placed.inputs
+	@echo "$(1): detailed placement"
+	$$($(1)_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $$($(1)_RESULTS)/3_place.odb $$($(1)_DIR)/placed.odb
+	cp $$($(1)_RESULTS)/3_place.sdc $$($(1)_DIR)/placed.sdc
+	$$(call write_def,$$($(1)_DIR)/placed.odb,$$@)
+
+# Worst paths of the placed design at the slow corner
+$(1)-timing: $$($(1)_DIR)/placed.def
+	@mkdir -p $$($(1)_DIR)/reports
+	$$(if $$(SIGNOFF_MODE),SIGNOFF_MODE=$$(SIGNOFF_MODE)) LEVEL_DB=$$($(1)_DIR)/placed.odb LEVEL_SDC=$$($(1)_SDC) \
+	  LEVEL_LIBS='$$(SYNTHESIS_CELL_LIBS) $$($(1)_MACRO_LIBS)' PLATFORM_DIR=$$(PLATFORM_DIR) \
+	  $$(layout_script) flow/common/report_timing.tcl > $$($(1)_DIR)/reports/placed_timing$$(if $$(SIGNOFF_MODE),_$$(SIGNOFF_MODE)).txt
+
+# Pictures
+$(1)-images: $$($(1)_DIR)/placed.def
+	@mkdir -p $$($(1)_DIR)/images
+	for stage in floorplan global_place placed; do \
+	  LEVEL_LEFS='$$(LEFS) $$($(1)_MACRO_LEFS)' LEVEL_DEF=$$($(1)_DIR)/$$$$stage.def \
+	    LEVEL_IMAGE=$$($(1)_DIR)/images/$$$$stage.png $$(PICTURES) flow/common/save_images.tcl || exit 1; \
+	done
+
+# Floorplan and scan targets
+$(1)-check: $$($(1)_DIR)/placed.def
+	$$(PYTHON) scripts/check_floorplan.py --level $(1) --config flow/$(1)/config.mk $$<
+
+# The same check on a copy with one pin moved to the wrong edge must fail.
+$(1)-check-fails: $$($(1)_DIR)/placed.def
+	$$(PYTHON) scripts/check_floorplan.py --level $(1) --move-pin-for-test $$($(1)_DIR)/moved_pin.def $$<
+	@if $$(PYTHON) scripts/check_floorplan.py --level $(1) --config flow/$(1)/config.mk $$($(1)_DIR)/moved_pin.def; then \
+	  echo "$(1): the check passed a moved pin"; exit 1; \
+	else echo "$(1): the check caught the moved pin"; fi
+
+# Equivalence of the synthesized netlist with the RTL
+$(1)-equivalence: $$($(1)_DIR)/synth.v
+	@rm -rf $$($(1)_DIR)/equivalence
+	@mkdir -p $$($(1)_DIR)/equivalence/reference $$($(1)_DIR)/equivalence/netlist
+	cp $$($(1)_DIR)/synth.v $$($(1)_DIR)/equivalence/netlist/synth.v
+	cp -r $$($(1)_DIR)/synth_stages $$($(1)_DIR)/equivalence/stages
+	$$(call equivalence_reference,$(1),$$($(1)_DIR)/equivalence/reference/reference.v) > $$($(1)_DIR)/equivalence/reference.log 2>&1
+	$$(file > $$($(1)_DIR)/equivalence_job.yaml,$$(call equivalence_job,$(1),reference/reference.v,netlist/synth.v,stages,$$($(1)_CLOCKS)))
+	mv $$($(1)_DIR)/equivalence_job.yaml $$($(1)_DIR)/equivalence/job.yaml
+	cd $$$$(realpath $$($(1)_DIR)/equivalence) && $$(equivalence_check) job.yaml
+
+# Constraints and taps before routing
+$(1)-early: $$($(1)_DIR)/placed.def
+	signoff run $$($(1)_SIGNOFF) --early $$< --out $(BUILD)/signoff-early-$(1)
+
+$(1)-signoff: $$($(1)_DIR)/placed.def
+	signoff run $$($(1)_SIGNOFF)
+endef
+
+# Write a DEF of a layout database
+write_def = LEVEL_DB=$(1) LEVEL_DEF=$(2) $(layout_script) flow/common/write_def.tcl
+
+# Pictures come from the open viewer, which reads DEF.
+PICTURES = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Stages of every level
+synth: $(addsuffix -synth,$(LEVELS))
+floorplan: $(addsuffix -floorplan,$(LEVELS))
+global_place: $(addsuffix -global_place,$(LEVELS))
+place: $(addsuffix -place,$(LEVELS))
+check: $(addsuffix -check,$(LEVELS))
+signoff: $(foreach level,$(LEVELS),$(if $(wildcard $($(level)_SIGNOFF)),$(level)-signoff))
+
+model:
+	$(MAKE) -C model
+
+FORCE:
+
+# Show a variable, as make print-NAME
+print-%:
+	@echo '$($*)'
