@@ -1,0 +1,44 @@
+# Port partition abstract
+
+# Read the partition at one corner
+# Each corner has a session of its own, because with several corners loaded
+# every view gets the slow corner's clock-to-output.
+foreach library $::env(ABSTRACT_LIBS) {
+  read_liberty $library
+}
+read_db $::env(ABSTRACT_DB)
+
+# Read the partition's constraints in the abstract's mode
+# The copy has no set_driving_cell, which would otherwise be counted into
+# every arc of the model.
+set stage $::env(ABSTRACT_STAGE)
+if {$stage ne "placed"} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(ABSTRACT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {$stage ne "placed"} {
+  set_propagated_clock [all_clocks]
+}
+
+# Take the wires as the stage has them
+if {$stage in {placed cts}} {
+  estimate_parasitics -placement
+} else {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
+
+# Write the timing view
+# The model counts source latency into its arcs, so none is set.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $::env(ABSTRACT_LIBRARY) -cell_name [[ord::get_db_block] getName] \
+  $::env(ABSTRACT_LIB)
+puts "Wrote $::env(ABSTRACT_LIB) from $::env(ABSTRACT_DB)"
+
+# Write the physical view once
+# Every layer that the partition uses is blocked over its whole area, so the
+# top reaches it only at its pins and crosses it on M7 and above.
+if {[info exists ::env(ABSTRACT_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
+  puts "Wrote $::env(ABSTRACT_LEF)"
+}

@@ -1,0 +1,71 @@
+# Top level layout settings
+
+LEVEL_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+COMMON_FLOW := $(abspath $(LEVEL_FLOW)/../common)
+
+export DESIGN_NAME = fallback_switch
+export DESIGN_NICKNAME = fallback_switch
+export PLATFORM = asap7
+
+# Netlist and constraints
+# As in the partition, the netlist comes in as 1_2_yosys.v and the
+# constraints of the layout mode as 1_2_yosys.sdc.
+export SDC_FILE = $(LEVEL_SDC)
+export VERILOG_FILES =
+
+# Libraries
+# The memories and register files have one typical view, used at both
+# corners. The partition has a view of its own for each corner.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+export PARTITION_LEF = $(PARTITION_ABSTRACT_DIR)/fallback_port.lef
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef) $(PARTITION_LEF)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_ABSTRACT_DIR)/fallback_port_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_ABSTRACT_DIR)/fallback_port_fast.lib
+
+# Floorplan
+# The die holds eight partitions of 95.04 um with nine channels of 9.936 um
+# (23 steps of the 0.432 um placement grid), which makes it 849.744 um wide.
+# From south to north it holds a 6.48 um margin, the partitions, a 40 um bus
+# band, the 84 um memory row and the north margin, 230.04 um in all. The
+# partition placement stops if the partition's abstract leaves a channel
+# wider than PARTITION_CHANNEL_MAX, or does not fit.
+export DIE_AREA = 0 0 849.744 230.04
+export CORE_AREA = 2.16 2.16 847.584 227.88
+export PARTITION_SOUTH = 6.48
+export PARTITION_CHANNEL_MAX = 10.0
+export FOOTPRINT_TCL = $(LEVEL_FLOW)/partitions.tcl
+
+# Routing layers
+# Signals use M1 to M7. M8 and M9 carry power only.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Macros
+# Each slice pair of the cell memory keeps its write register and read mux
+# in the gap between its two macros, and the pairs stand a channel apart.
+export MACRO_PLACEMENT_TCL = $(LEVEL_FLOW)/macros.tcl
+export BUS_BAND = 40.0
+export PAIR_GAP = 6.48
+export PAIR_SPACING = 9.936
+export MACRO_HALO = 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_TAPCELL_TCL = $(LEVEL_FLOW)/taps.tcl
+
+# Power grid
+export PDN_TCL = $(LEVEL_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(LEVEL_FLOW)/feed_points.tcl
+
+# Placement
+# The top's own cells fill a few percent of the core. The density target
+# keeps each unit's cells together near the pins and macros that it serves.
+export PLACE_DENSITY = 0.60
+
+# Repair
+export POST_RESIZE_TCL = $(LEVEL_FLOW)/repair.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,75 @@
+# Fallback switch top level
+
+LEVELS += fallback_switch
+
+fallback_switch_TOP := fallback_switch
+fallback_switch_RTL ?= rtl/common/fallback_pkg.sv \
+  $(filter-out rtl/common/fallback_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+  $(sort $(wildcard rtl/top/*.sv))
+fallback_switch_SDC := constraints/fallback_switch.sdc
+fallback_switch_CLOCKS := core_clk cfg_clk scan_clk \
+  $(foreach port,0 1 2 3 4 5 6 7,port$(port)_clk_a port$(port)_clk_b)
+fallback_switch_SIGNOFF ?= signoff/fallback_switch.toml
+
+# Partition abstract
+# The top reads fallback_port as a block: one LEF, and a Liberty view per
+# corner (slow, typical and fast) in mode func50. The views come from the
+# partition's latest layout database, placement or later, unless
+# fallback_port_ABSTRACT_SOURCE names a stage.
+fallback_port_STAGES := placed cts routed final
+fallback_port_ABSTRACT_SOURCE ?= $(or $(lastword $(foreach stage,$(fallback_port_STAGES), \
+  $(if $(wildcard $(BUILD)/fallback_port/$(stage).odb),$(stage)))),placed)
+fallback_port_ABSTRACT_DIR = $(BUILD)/fallback_port/abstract
+fallback_port_ABSTRACT_LEF = $(fallback_port_ABSTRACT_DIR)/fallback_port.lef
+fallback_port_ABSTRACT_LIBS = $(foreach corner,slow typical fast,$(fallback_port_ABSTRACT_DIR)/fallback_port_$(corner).lib)
+fallback_port_ABSTRACT_INPUTS = $(BUILD)/fallback_port/$(fallback_port_ABSTRACT_SOURCE).def \
+  $(fallback_port_ABSTRACT_DIR)/fallback_port.sdc flow/fallback_switch/abstract.tcl
+
+# $(call corner_cell_libs,CORNER) with CORNER as the libraries name it
+corner_cell_libs = $(foreach vt,$(SYNTHESIS_VTS),$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+  $(wildcard $(SYNTHESIS_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))
+
+# $(call write_abstract,CORNER,CELL_LIBS,EXTRA)
+write_abstract = SIGNOFF_MODE=func50 PLATFORM_DIR=$(PLATFORM_DIR) \
+  ABSTRACT_DB=$(BUILD)/fallback_port/$(fallback_port_ABSTRACT_SOURCE).odb \
+  ABSTRACT_STAGE=$(fallback_port_ABSTRACT_SOURCE) \
+  ABSTRACT_SDC=$(fallback_port_ABSTRACT_DIR)/fallback_port.sdc \
+  ABSTRACT_LIBS='$(2) $(fallback_port_MACRO_LIBS)' \
+  ABSTRACT_LIBRARY=fallback_port_$(1) \
+  ABSTRACT_LIB=$(fallback_port_ABSTRACT_DIR)/fallback_port_$(1).lib $(3) \
+  $(layout_script) flow/fallback_switch/abstract.tcl > $(fallback_port_ABSTRACT_DIR)/$(1).log 2>&1
+
+.PHONY: fallback_port-abstract
+fallback_port-abstract: $(fallback_port_ABSTRACT_LEF) $(fallback_port_ABSTRACT_LIBS)
+
+# The views are written without the driving cell, which the model would
+# otherwise count into every arc.
+$(fallback_port_ABSTRACT_DIR)/fallback_port.sdc: $(fallback_port_SDC)
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(fallback_port_ABSTRACT_LEF) $(fallback_port_ABSTRACT_DIR)/fallback_port_slow.lib &: $(fallback_port_ABSTRACT_INPUTS)
+	@echo "fallback_port: abstract and slow view from $(fallback_port_ABSTRACT_SOURCE)"
+	$(call write_abstract,slow,$(SYNTHESIS_CELL_LIBS),ABSTRACT_LEF=$(fallback_port_ABSTRACT_LEF))
+
+$(fallback_port_ABSTRACT_DIR)/fallback_port_typical.lib: $(fallback_port_ABSTRACT_INPUTS)
+	@echo "fallback_port: typical view from $(fallback_port_ABSTRACT_SOURCE)"
+	$(call write_abstract,typical,$(call corner_cell_libs,TT))
+
+$(fallback_port_ABSTRACT_DIR)/fallback_port_fast.lib: $(fallback_port_ABSTRACT_INPUTS)
+	@echo "fallback_port: fast view from $(fallback_port_ABSTRACT_SOURCE)"
+	$(call write_abstract,fast,$(call corner_cell_libs,FF))
+
+# Macros
+# The partition is a block of its abstract. The flow takes its views from
+# PARTITION_ABSTRACT_DIR.
+fallback_switch_MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 fallback_port
+fallback_switch_MACRO_LEFS = $(foreach macro,$(filter-out fallback_port,$(fallback_switch_MACROS)), \
+  $(PLATFORM_DIR)/lef/$(macro).lef) $(fallback_port_ABSTRACT_LEF)
+fallback_switch_MACRO_LIBS = $(foreach macro,$(filter-out fallback_port,$(fallback_switch_MACROS)), \
+  $(PLATFORM_DIR)/lib/NLDM/$(macro).lib) $(fallback_port_ABSTRACT_DIR)/fallback_port_slow.lib
+fallback_switch_VIEWS = $(fallback_port_ABSTRACT_LEF) $(fallback_port_ABSTRACT_LIBS)
+export PARTITION_ABSTRACT_DIR = $(abspath $(fallback_port_ABSTRACT_DIR))
+
+# Build the partition's views before the top reads them
+$(BUILD)/fallback_switch/synth.inputs $(BUILD)/fallback_switch/floorplan.inputs: $(fallback_switch_VIEWS)
