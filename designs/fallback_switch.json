@@ -1,0 +1,230 @@
+{
+  "top": "fallback_switch",
+  "files": [
+    "rtl/common/fallback_pkg.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/clock_mux2.sv",
+    "rtl/common/clock_and2.sv",
+    "rtl/common/regfile_64x64.sv",
+    "rtl/common/regfile_128x64.sv",
+    "rtl/common/ram_256x128.sv",
+    "rtl/common/ram_256x64.sv",
+    "rtl/port/port_clock_mux.sv",
+    "rtl/port/time_receiver.sv",
+    "rtl/port/segmenter.sv",
+    "rtl/port/ingress_fifo.sv",
+    "rtl/port/cell_writer.sv",
+    "rtl/port/ingress_path.sv",
+    "rtl/port/dequeue_requester.sv",
+    "rtl/port/egress_fifo.sv",
+    "rtl/port/playout.sv",
+    "rtl/port/client_counters.sv",
+    "rtl/port/port_registers.sv",
+    "rtl/port/fallback_port.sv",
+    "rtl/top/write_arbiter.sv",
+    "rtl/top/cell_memory.sv",
+    "rtl/top/free_list.sv",
+    "rtl/top/queue_manager.sv",
+    "rtl/top/dequeue_calendar.sv",
+    "rtl/top/read_distribution.sv",
+    "rtl/top/pointer_audit.sv",
+    "rtl/top/switch_registers.sv",
+    "rtl/top/switch_core.sv",
+    "rtl/top/axi_lite_slave.sv",
+    "rtl/top/register_router.sv",
+    "rtl/top/time_base.sv",
+    "rtl/top/cfg_divider.sv",
+    "rtl/top/fallback_switch.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "port0_clk_a",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "port1_clk_a",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "port2_clk_a",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "port3_clk_a",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "port4_clk_a",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "port5_clk_a",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "port6_clk_a",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "port7_clk_a",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "port0_clk_b",
+      "period_ns": 2.56,
+      "target_ns": 2.56
+    },
+    {
+      "port": "port1_clk_b",
+      "period_ns": 2.56,
+      "target_ns": 2.56
+    },
+    {
+      "port": "port2_clk_b",
+      "period_ns": 2.56,
+      "target_ns": 2.56
+    },
+    {
+      "port": "port3_clk_b",
+      "period_ns": 2.56,
+      "target_ns": 2.56
+    },
+    {
+      "port": "port4_clk_b",
+      "period_ns": 2.56,
+      "target_ns": 2.56
+    },
+    {
+      "port": "port5_clk_b",
+      "period_ns": 2.56,
+      "target_ns": 2.56
+    },
+    {
+      "port": "port6_clk_b",
+      "period_ns": 2.56,
+      "target_ns": 2.56
+    },
+    {
+      "port": "port7_clk_b",
+      "period_ns": 2.56,
+      "target_ns": 2.56
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "port0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "port1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "port2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "port3_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "port4_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "port5_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "port6_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "port7_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "fallback_switch_tb",
+    "files": [
+      "tb/fallback_switch_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=func25",
+      "+test=mixed",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=port_reset",
+      "+test=limits",
+      "+test=underrun",
+      "+test=axi",
+      "+test=offset"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/reference.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/fallback_switch/config.mk",
+    "sdc": [
+      "constraints/fallback_switch.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_switched_gcells_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

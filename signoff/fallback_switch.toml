@@ -1,0 +1,43 @@
+# Top level sign-off
+include = "signoff/fallback_switch.limits.toml"
+design = "designs/fallback_switch.json"
+patience = 4
+
+[files]
+synth = "build/fallback_switch/synth.v"
+def = "build/fallback_switch/final.def"
+gds = "build/fallback_switch/final.gds"
+
+[[mode]]
+name = "func50"
+sdc = ["constraints/fallback_switch.sdc"]
+
+[[mode]]
+name = "func25"
+sdc = ["constraints/fallback_switch.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fallback_switch.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macro_models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macro_models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro_models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macro_models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
