@@ -1,0 +1,2837 @@
+// Fallback switch testbench
+
+`timescale 1ns/1ps
+
+module fallback_switch_tb;
+
+  localparam int PORTS = 8;
+  localparam int MAX_CLIENTS = 12;
+  localparam int MAX_QUEUES = PORTS * MAX_CLIENTS;
+  localparam int CELL_BLOCKS = 8;
+  localparam int MEMORY_CELLS = 512;
+
+  localparam logic [1:0] HEADER_DATA = 2'b01;
+  localparam logic [1:0] HEADER_CONTROL = 2'b10;
+  localparam logic [63:0] IDLE_DATA = 64'h0000_0000_0000_001E;
+  localparam logic [63:0] ERROR_DATA = 64'h3C78_F1E3_C78F_1E1E;
+
+  // Top registers
+  localparam logic [15:0] CONFIGURATION = 16'h0000;
+  localparam logic [15:0] STATUS = 16'h0004;
+  localparam logic [15:0] CELLS_WRITTEN = 16'h0008;
+  localparam logic [15:0] CELLS_READ = 16'h000C;
+  localparam logic [15:0] CELLS_DROPPED = 16'h0010;
+  localparam logic [15:0] WRITE_HOLDS = 16'h0014;
+  localparam logic [15:0] AUDIT_ERRORS = 16'h0018;
+  localparam logic [15:0] FREE_CELLS = 16'h001C;
+  localparam logic [15:0] QUEUE_LIMIT = 16'h0100;
+  localparam logic [15:0] QUEUE_COUNT = 16'h0280;
+
+  // Port registers, offsets in the port window
+  localparam int PORT_CONTROL = 'h000;
+  localparam int PORT_STATUS = 'h004;
+  localparam int PORT_RX_DROPPED = 'h008;
+
+  // Client registers, offsets from the client's base
+  localparam int CLIENT_CONFIG = 'h00;
+  localparam int CLIENT_DELAY = 'h04;
+  localparam int CLIENT_RATE = 'h08;
+  localparam int RX_BLOCKS = 'h20;
+  localparam int RX_CELLS = 'h24;
+  localparam int TX_BLOCKS = 'h28;
+  localparam int TX_CELLS = 'h2C;
+  localparam int IDLE_INSERTED = 'h30;
+  localparam int IDLE_DELETED = 'h34;
+  localparam int UNDERRUNS = 'h38;
+  localparam int CRC_ERRORS = 'h3C;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam int ORDER_TOGETHER = 0;
+  localparam int ORDER_ADDRESS_FIRST = 1;
+  localparam int ORDER_DATA_FIRST = 2;
+  localparam int AXI_TIMEOUT = 400;
+
+  // Port check phases
+  localparam int PORT_OFF = 0;
+  localparam int PORT_RESET = 1;
+  localparam int PORT_UNSURE = 2;
+  localparam int PORT_LIVE = 3;
+
+  // Source kinds and states
+  localparam int SOURCE_NONE = 0;
+  localparam int SOURCE_STREAM = 1;
+  localparam int SOURCE_DROPPED = 2;
+  localparam int STATE_IDLE = 0;
+  localparam int STATE_RUN = 1;
+  localparam int STATE_STOPPING = 2;
+  localparam int STATE_STOPPED = 3;
+  localparam int STATE_PAUSED = 4;
+  localparam int PAUSE_NONE = 0;
+  localparam int PAUSE_BETWEEN = 1;
+  localparam int PAUSE_INSIDE = 2;
+
+  // Loss allowances of an egress client
+  localparam int LOSS_NONE = 0;
+  localparam int LOSS_CELLS = 1;
+  localparam int LOSS_RESET = 2;
+
+  typedef struct packed {
+    logic [1:0]  header;
+    logic [63:0] data;
+    logic        cell_start;
+    logic [63:0] cell_ps;
+  } entry_t;
+
+  // ---------------------------------------------------------------------------
+  // Clocks and resets
+
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic port_clk_a [PORTS];
+  logic port_clk_b [PORTS];
+  logic port_rst_n [PORTS];
+  wire  port_clk [PORTS];
+
+  bit      clocks_go = 1'b0;
+  realtime core_period = 0.8889;
+  realtime period_a [PORTS];
+  realtime period_b [PORTS];
+  realtime phase_a [PORTS];
+  realtime phase_b [PORTS];
+  bit      run_a [PORTS];
+  bit      leg_b [PORTS];
+  longint  tick_ps = 7111;
+
+  initial begin
+    wait (clocks_go);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_clock
+    initial begin
+      port_clk_a[p] = 1'b0;
+      wait (clocks_go);
+      #(phase_a[p]);
+      forever begin
+        #(period_a[p] / 2.0);
+        port_clk_a[p] = run_a[p] ? ~port_clk_a[p] : 1'b0;
+      end
+    end
+
+    initial begin
+      port_clk_b[p] = 1'b0;
+      wait (clocks_go);
+      #(phase_b[p]);
+      forever begin
+        #(period_b[p] / 2.0);
+        port_clk_b[p] = ~port_clk_b[p];
+      end
+    end
+
+    assign port_clk[p] = leg_b[p] ? port_clk_b[p] : port_clk_a[p];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Device under test
+
+  logic        rx_valid [PORTS];
+  logic [3:0]  rx_client [PORTS];
+  logic [1:0]  rx_header [PORTS];
+  logic [63:0] rx_data [PORTS];
+  logic        tx_slot_valid [PORTS];
+  logic [3:0]  tx_slot_client [PORTS];
+  wire         tx_valid [PORTS];
+  wire  [3:0]  tx_client [PORTS];
+  wire  [1:0]  tx_header [PORTS];
+  wire  [63:0] tx_data [PORTS];
+
+  logic        s_axi_awvalid = 1'b0;
+  wire         s_axi_awready;
+  logic [15:0] s_axi_awaddr = '0;
+  logic        s_axi_wvalid = 1'b0;
+  wire         s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0]  s_axi_wstrb = '0;
+  wire         s_axi_bvalid;
+  logic        s_axi_bready = 1'b0;
+  wire  [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid = 1'b0;
+  wire         s_axi_arready;
+  logic [15:0] s_axi_araddr = '0;
+  wire         s_axi_rvalid;
+  logic        s_axi_rready = 1'b0;
+  wire  [31:0] s_axi_rdata;
+  wire  [1:0]  s_axi_rresp;
+
+  wire         cfg_phase;
+  logic        scan_clk = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [35:0] scan_in = '0;
+  wire  [35:0] scan_out;
+
+  fallback_switch dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .cfg_rst_n       (cfg_rst_n),
+    .cfg_phase       (cfg_phase),
+    .scan_clk        (scan_clk),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .s_axi_awvalid   (s_axi_awvalid),
+    .s_axi_awready   (s_axi_awready),
+    .s_axi_awaddr    (s_axi_awaddr),
+    .s_axi_wvalid    (s_axi_wvalid),
+    .s_axi_wready    (s_axi_wready),
+    .s_axi_wdata     (s_axi_wdata),
+    .s_axi_wstrb     (s_axi_wstrb),
+    .s_axi_bvalid    (s_axi_bvalid),
+    .s_axi_bready    (s_axi_bready),
+    .s_axi_bresp     (s_axi_bresp),
+    .s_axi_arvalid   (s_axi_arvalid),
+    .s_axi_arready   (s_axi_arready),
+    .s_axi_araddr    (s_axi_araddr),
+    .s_axi_rvalid    (s_axi_rvalid),
+    .s_axi_rready    (s_axi_rready),
+    .s_axi_rdata     (s_axi_rdata),
+    .s_axi_rresp     (s_axi_rresp),
+    .port0_clk_a           (port_clk_a[0]),
+    .port0_clk_b           (port_clk_b[0]),
+    .port0_rst_n           (port_rst_n[0]),
+    .port0_rx_valid        (rx_valid[0]),
+    .port0_rx_client       (rx_client[0]),
+    .port0_rx_header       (rx_header[0]),
+    .port0_rx_data         (rx_data[0]),
+    .port0_tx_slot_valid   (tx_slot_valid[0]),
+    .port0_tx_slot_client  (tx_slot_client[0]),
+    .port0_tx_valid        (tx_valid[0]),
+    .port0_tx_client       (tx_client[0]),
+    .port0_tx_header       (tx_header[0]),
+    .port0_tx_data         (tx_data[0]),
+    .port1_clk_a           (port_clk_a[1]),
+    .port1_clk_b           (port_clk_b[1]),
+    .port1_rst_n           (port_rst_n[1]),
+    .port1_rx_valid        (rx_valid[1]),
+    .port1_rx_client       (rx_client[1]),
+    .port1_rx_header       (rx_header[1]),
+    .port1_rx_data         (rx_data[1]),
+    .port1_tx_slot_valid   (tx_slot_valid[1]),
+    .port1_tx_slot_client  (tx_slot_client[1]),
+    .port1_tx_valid        (tx_valid[1]),
+    .port1_tx_client       (tx_client[1]),
+    .port1_tx_header       (tx_header[1]),
+    .port1_tx_data         (tx_data[1]),
+    .port2_clk_a           (port_clk_a[2]),
+    .port2_clk_b           (port_clk_b[2]),
+    .port2_rst_n           (port_rst_n[2]),
+    .port2_rx_valid        (rx_valid[2]),
+    .port2_rx_client       (rx_client[2]),
+    .port2_rx_header       (rx_header[2]),
+    .port2_rx_data         (rx_data[2]),
+    .port2_tx_slot_valid   (tx_slot_valid[2]),
+    .port2_tx_slot_client  (tx_slot_client[2]),
+    .port2_tx_valid        (tx_valid[2]),
+    .port2_tx_client       (tx_client[2]),
+    .port2_tx_header       (tx_header[2]),
+    .port2_tx_data         (tx_data[2]),
+    .port3_clk_a           (port_clk_a[3]),
+    .port3_clk_b           (port_clk_b[3]),
+    .port3_rst_n           (port_rst_n[3]),
+    .port3_rx_valid        (rx_valid[3]),
+    .port3_rx_client       (rx_client[3]),
+    .port3_rx_header       (rx_header[3]),
+    .port3_rx_data         (rx_data[3]),
+    .port3_tx_slot_valid   (tx_slot_valid[3]),
+    .port3_tx_slot_client  (tx_slot_client[3]),
+    .port3_tx_valid        (tx_valid[3]),
+    .port3_tx_client       (tx_client[3]),
+    .port3_tx_header       (tx_header[3]),
+    .port3_tx_data         (tx_data[3]),
+    .port4_clk_a           (port_clk_a[4]),
+    .port4_clk_b           (port_clk_b[4]),
+    .port4_rst_n           (port_rst_n[4]),
+    .port4_rx_valid        (rx_valid[4]),
+    .port4_rx_client       (rx_client[4]),
+    .port4_rx_header       (rx_header[4]),
+    .port4_rx_data         (rx_data[4]),
+    .port4_tx_slot_valid   (tx_slot_valid[4]),
+    .port4_tx_slot_client  (tx_slot_client[4]),
+    .port4_tx_valid        (tx_valid[4]),
+    .port4_tx_client       (tx_client[4]),
+    .port4_tx_header       (tx_header[4]),
+    .port4_tx_data         (tx_data[4]),
+    .port5_clk_a           (port_clk_a[5]),
+    .port5_clk_b           (port_clk_b[5]),
+    .port5_rst_n           (port_rst_n[5]),
+    .port5_rx_valid        (rx_valid[5]),
+    .port5_rx_client       (rx_client[5]),
+    .port5_rx_header       (rx_header[5]),
+    .port5_rx_data         (rx_data[5]),
+    .port5_tx_slot_valid   (tx_slot_valid[5]),
+    .port5_tx_slot_client  (tx_slot_client[5]),
+    .port5_tx_valid        (tx_valid[5]),
+    .port5_tx_client       (tx_client[5]),
+    .port5_tx_header       (tx_header[5]),
+    .port5_tx_data         (tx_data[5]),
+    .port6_clk_a           (port_clk_a[6]),
+    .port6_clk_b           (port_clk_b[6]),
+    .port6_rst_n           (port_rst_n[6]),
+    .port6_rx_valid        (rx_valid[6]),
+    .port6_rx_client       (rx_client[6]),
+    .port6_rx_header       (rx_header[6]),
+    .port6_rx_data         (rx_data[6]),
+    .port6_tx_slot_valid   (tx_slot_valid[6]),
+    .port6_tx_slot_client  (tx_slot_client[6]),
+    .port6_tx_valid        (tx_valid[6]),
+    .port6_tx_client       (tx_client[6]),
+    .port6_tx_header       (tx_header[6]),
+    .port6_tx_data         (tx_data[6]),
+    .port7_clk_a           (port_clk_a[7]),
+    .port7_clk_b           (port_clk_b[7]),
+    .port7_rst_n           (port_rst_n[7]),
+    .port7_rx_valid        (rx_valid[7]),
+    .port7_rx_client       (rx_client[7]),
+    .port7_rx_header       (rx_header[7]),
+    .port7_rx_data         (rx_data[7]),
+    .port7_tx_slot_valid   (tx_slot_valid[7]),
+    .port7_tx_slot_client  (tx_slot_client[7]),
+    .port7_tx_valid        (tx_valid[7]),
+    .port7_tx_client       (tx_client[7]),
+    .port7_tx_header       (tx_header[7]),
+    .port7_tx_data         (tx_data[7])
+  );
+
+  // ---------------------------------------------------------------------------
+  // Test state
+
+  string test_name = "workload";
+
+  // Clients per port, read from CONFIGURATION at power-on
+  int    clients = 6;
+  int    queues = 48;
+  int    failures = 0;
+  int    max_failures = 1;
+  int    unsigned seed = 1;
+  int    epoch = 0;
+  int    trace_queue = -1;
+  realtime window_length = 1500.0;
+  real   lead_ns = 100.0;
+
+  // Port calendars, one entry a port cycle, each a client number or -1 for none
+  int rx_calendar [PORTS][16];
+  int rx_length [PORTS];
+  int rx_position [PORTS];
+  int tx_calendar [PORTS][16];
+  int tx_length [PORTS];
+  int tx_position [PORTS];
+  bit rx_on [PORTS];
+  bit tx_on [PORTS];
+  int port_phase [PORTS];
+  bit held_at_boot [PORTS];
+  logic [4:0] slot_valid_history [PORTS];
+  logic [3:0] slot_client_history [PORTS][5];
+  int rx_dropped [PORTS];
+  int unsigned junk_count [PORTS];
+
+  // Ingress clients, indexed port * clients + client
+  int source_kind [MAX_QUEUES];
+  int source_queue [MAX_QUEUES];
+  int source_state [MAX_QUEUES];
+  int unsigned source_random [MAX_QUEUES];
+  int unsigned source_blocks [MAX_QUEUES];
+  int frame_left [MAX_QUEUES];
+  int gap_left [MAX_QUEUES];
+  int accepted [MAX_QUEUES];
+  int cells_before_reset [MAX_QUEUES];
+  longint cell_start_ps [MAX_QUEUES];
+  int pause_kind [MAX_QUEUES];
+  realtime pause_length [MAX_QUEUES];
+  realtime pause_end [MAX_QUEUES];
+
+  // Frame profile
+  int frame_min = 2;
+  int frame_max = 24;
+  int gap_min = 0;
+  int gap_max = 0;
+  int odd_header_percent = 0;
+  int ordered_set_percent = 0;
+
+  // Egress clients, indexed port * clients + client, equal to their queue number
+  bit egress_on [MAX_QUEUES];
+  int egress_source [MAX_QUEUES];
+  int delay_ticks [MAX_QUEUES];
+  int lead_blocks [MAX_QUEUES];
+  int poll_cycles [MAX_QUEUES];
+  int queue_limit [MAX_QUEUES];
+  // Size this array at 128, because Verilator 5.046 drops pushes to queues of wide entries
+  // held in an array whose size is not a power of two.
+  entry_t expected [128][$];
+  bit inside_frame [MAX_QUEUES];
+  bit started [MAX_QUEUES];
+  bit hold_check [MAX_QUEUES];
+  int hold_margin [MAX_QUEUES];
+  bit strict [MAX_QUEUES];
+  bit in_inserted_run [MAX_QUEUES];
+  bit after_error [MAX_QUEUES];
+  int loss_mode [MAX_QUEUES];
+  int stream_count [MAX_QUEUES];
+  int inserted_count [MAX_QUEUES];
+  int inserted_runs [MAX_QUEUES];
+  int error_count [MAX_QUEUES];
+  int deleted_count [MAX_QUEUES];
+  int consumed_count [MAX_QUEUES];
+  int cells_started [MAX_QUEUES];
+  int slots_after_start [MAX_QUEUES];
+  int skipped_cells [MAX_QUEUES];
+  int skipped_blocks [MAX_QUEUES];
+  int total_stream [MAX_QUEUES];
+  int total_inserted [MAX_QUEUES];
+  int total_deleted [MAX_QUEUES];
+  int total_errors [MAX_QUEUES];
+
+  // Throughput window
+  bit      window_open = 1'b0;
+  longint  window_blocks = 0;
+
+  // Reset windows in which the AXI ready signals must stay low
+  bit core_reset_quiet = 1'b0;
+  bit cfg_reset_quiet = 1'b0;
+  bit core_reset_active = 1'b0;
+
+  // AXI master
+  bit         axi_monitor_on = 1'b0;
+  bit         axi_abort = 1'b0;
+  int         last_access_cycles = 0;
+  bit         sampled_awready = 1'b0;
+  bit         sampled_wready = 1'b0;
+  bit         sampled_bvalid = 1'b0;
+  logic [1:0] sampled_bresp = '0;
+  bit         sampled_arready = 1'b0;
+  bit         sampled_rvalid = 1'b0;
+  logic [31:0] sampled_rdata = '0;
+  logic [1:0] sampled_rresp = '0;
+  bit         read_address_taken = 1'b0;
+
+  // ---------------------------------------------------------------------------
+  // Utilities
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL %0.3f ns: %s", $realtime, message);
+    failures++;
+    if (failures >= max_failures) begin
+      $finish;
+    end
+  endfunction
+
+  function automatic void stop_bench(string message);
+    $display("BENCH FAIL %s", message);
+    $finish;
+  endfunction
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  function automatic logic [63:0] mix64(logic [63:0] value);
+    logic [63:0] x;
+    x = value + 64'h9E37_79B9_7F4A_7C15;
+    x = (x ^ (x >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    x = (x ^ (x >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return x ^ (x >> 31);
+  endfunction
+
+  function automatic int unsigned source_next_random(int index);
+    int unsigned x;
+    x = source_random[index];
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    source_random[index] = x;
+    return x;
+  endfunction
+
+  function automatic logic [15:0] port_address(int port, int offset);
+    return 16'(32'h1000 + 32'h400 * port + offset);
+  endfunction
+
+  function automatic logic [15:0] client_address(int port, int client, int offset);
+    return 16'(32'h1000 + 32'h400 * port + 32'h40 + 32'h40 * client + offset);
+  endfunction
+
+  function automatic realtime active_period(int port);
+    return leg_b[port] ? period_b[port] : period_a[port];
+  endfunction
+
+  function automatic int calendar_count(bit transmit, int port, int client);
+    int count;
+    count = 0;
+    for (int slot = 0; slot < (transmit ? tx_length[port] : rx_length[port]); slot++) begin
+      if ((transmit ? tx_calendar[port][slot] : rx_calendar[port][slot]) == client) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Block period of a client in ns, or 0 when it has no calendar entry
+  function automatic realtime block_period(bit transmit, int index);
+    int port;
+    int count;
+    port = index / clients;
+    count = calendar_count(transmit, port, index % clients);
+    if (count == 0) begin
+      return 0.0;
+    end
+    return active_period(port) * (transmit ? tx_length[port] : rx_length[port]) / count;
+  endfunction
+
+  function automatic bit is_idle(logic [1:0] header, logic [63:0] data);
+    return header == HEADER_CONTROL && data == IDLE_DATA;
+  endfunction
+
+  function automatic bit is_error(logic [1:0] header, logic [63:0] data);
+    return header == HEADER_CONTROL && data == ERROR_DATA;
+  endfunction
+
+  function automatic bit next_frame_state(bit framed, logic [1:0] header, logic [63:0] data);
+    if (header == HEADER_DATA) begin
+      return framed;
+    end
+    case (data[7:0])
+      8'h78, 8'h33, 8'h66: return 1'b1;
+      8'h87, 8'h99, 8'hAA, 8'hB4, 8'hCC, 8'hD2, 8'hE1, 8'hFF: return 1'b0;
+      default: return framed;
+    endcase
+  endfunction
+
+  function automatic string block_text(logic [1:0] header, logic [63:0] data);
+    return $sformatf("%b:%016h", header, data);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Sources
+
+  function automatic logic [1:0] control_header(int index);
+    int unsigned draw;
+    draw = source_next_random(index) % 100;
+    if (draw < odd_header_percent / 2) begin
+      return 2'b11;
+    end
+    if (draw < odd_header_percent) begin
+      return 2'b00;
+    end
+    return HEADER_CONTROL;
+  endfunction
+
+  function automatic void start_pause(int index);
+    source_state[index] = STATE_PAUSED;
+    pause_end[index] = $realtime + pause_length[index];
+    pause_kind[index] = PAUSE_NONE;
+    $display("  %0.1f ns: source %0d pauses for %0.1f ns", $realtime, index, pause_length[index]);
+  endfunction
+
+  // Produce the next block of a source, or return 0 when it sends nothing this cycle
+  function automatic bit next_block(int index, output logic [1:0] header, output logic [63:0] data);
+    logic [63:0] tag;
+    int unsigned draw;
+    bit stopping;
+    int position;
+    bit data_block;
+    byte unsigned block_type;
+
+    header = HEADER_DATA;
+    data = '0;
+    if (source_state[index] == STATE_IDLE || source_state[index] == STATE_STOPPED) begin
+      return 1'b0;
+    end
+    if (source_state[index] == STATE_PAUSED) begin
+      if ($realtime < pause_end[index]) begin
+        return 1'b0;
+      end
+      source_state[index] = STATE_RUN;
+    end
+
+    stopping = source_state[index] == STATE_STOPPING;
+    position = accepted[index] % CELL_BLOCKS;
+    tag = mix64({8'(epoch), 8'(index), 16'h5A5A, source_blocks[index]});
+    draw = source_next_random(index);
+
+    // Between frames: stop, pause, gap or a new frame
+    if (frame_left[index] < 0) begin
+      if (stopping && position == 0) begin
+        source_state[index] = STATE_STOPPED;
+        return 1'b0;
+      end
+      // Pause at a cell boundary, so that the last whole cell ends between frames
+      if (!stopping && pause_kind[index] == PAUSE_BETWEEN && gap_left[index] == 0 && position == 0) begin
+        start_pause(index);
+        return 1'b0;
+      end
+      if (!stopping && gap_left[index] > 0) begin
+        gap_left[index]--;
+        source_blocks[index]++;
+        if (draw % 100 < ordered_set_percent) begin
+          header = control_header(index);
+          data = {tag[63:8], 8'h4B};
+        end else begin
+          header = HEADER_CONTROL;
+          data = IDLE_DATA;
+        end
+        return 1'b1;
+      end
+      frame_left[index] = frame_min - 2 + int'(draw % (frame_max - frame_min + 1));
+      case (draw / 7 % 3)
+        0: block_type = 8'h78;
+        1: block_type = 8'h33;
+        default: block_type = 8'h66;
+      endcase
+      header = control_header(index);
+      data = {tag[63:8], block_type};
+      source_blocks[index]++;
+      return 1'b1;
+    end
+
+    // Inside a frame, end the frame with a cell before a stop or a pause
+    if (stopping || pause_kind[index] == PAUSE_BETWEEN) begin
+      data_block = position != CELL_BLOCKS - 1;
+    end else begin
+      data_block = frame_left[index] > 0;
+    end
+    if (data_block) begin
+      // Pause at a cell boundary, so that the last whole cell ends inside the frame
+      if (!stopping && pause_kind[index] == PAUSE_INSIDE && position == 0) begin
+        start_pause(index);
+        return 1'b0;
+      end
+      if (frame_left[index] > 0) begin
+        frame_left[index]--;
+      end
+      header = HEADER_DATA;
+      data = tag;
+      source_blocks[index]++;
+      return 1'b1;
+    end
+    case (draw / 5 % 8)
+      0: block_type = 8'h87;
+      1: block_type = 8'h99;
+      2: block_type = 8'hAA;
+      3: block_type = 8'hB4;
+      4: block_type = 8'hCC;
+      5: block_type = 8'hD2;
+      6: block_type = 8'hE1;
+      default: block_type = 8'hFF;
+    endcase
+    header = control_header(index);
+    data = {tag[63:8], block_type};
+    frame_left[index] = -1;
+    gap_left[index] = gap_min + int'(draw / 11 % (gap_max - gap_min + 1));
+    source_blocks[index]++;
+    return 1'b1;
+  endfunction
+
+  // Record a block that the port takes into a cell
+  function automatic void accept_block(int index, logic [1:0] header, logic [63:0] data);
+    entry_t entry;
+    int queue;
+    queue = source_queue[index];
+    entry.header = header == HEADER_DATA ? HEADER_DATA : HEADER_CONTROL;
+    entry.data = data;
+    entry.cell_start = accepted[index] % CELL_BLOCKS == 0;
+    if (entry.cell_start) begin
+      cell_start_ps[index] = now_ps();
+    end
+    entry.cell_ps = cell_start_ps[index];
+    expected[queue].push_back(entry);
+    if (queue == trace_queue) begin
+      $display("  %0.3f ns: queue %0d takes %s%s", $realtime, queue, block_text(entry.header, entry.data),
+               entry.cell_start ? " (cell start)" : "");
+    end
+    accepted[index]++;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Egress checking
+
+  function automatic void stream_block(int queue);
+    entry_t entry;
+    longint earliest;
+    entry = expected[queue].pop_front();
+    consumed_count[queue]++;
+    stream_count[queue]++;
+    total_stream[queue]++;
+    if (entry.cell_start) begin
+      cells_started[queue]++;
+    end
+
+    // Check the release by time of a client's first cell after a start or an underrun
+    if (hold_check[queue] && entry.cell_start) begin
+      earliest = longint'(entry.cell_ps) + longint'(delay_ticks[queue] - hold_margin[queue]) * tick_ps - 12000;
+      if (now_ps() < earliest) begin
+        fail($sformatf("queue %0d: cell received at %0.1f ns played at %0.1f ns, before its delay of %0d ticks",
+                       queue, real'(entry.cell_ps) / 1000.0, $realtime, delay_ticks[queue]));
+      end
+    end
+    hold_check[queue] = 1'b0;
+
+    if (!started[queue]) begin
+      started[queue] = 1'b1;
+    end
+    in_inserted_run[queue] = 1'b0;
+    after_error[queue] = 1'b0;
+    inside_frame[queue] = next_frame_state(inside_frame[queue], entry.header, entry.data);
+    if (window_open) begin
+      window_blocks++;
+    end
+  endfunction
+
+  // Classify one transmitted block of an egress client
+  function automatic void observe_block(int queue, int port, logic [1:0] header, logic [63:0] data);
+    bit idle;
+    bit error;
+    bit match;
+    int found;
+    idle = is_idle(header, data);
+    error = is_error(header, data);
+    if (queue == trace_queue) begin
+      $display("  %0.3f ns: queue %0d plays %s, next expected %s", $realtime, queue, block_text(header, data),
+               expected[queue].size() > 0 ? block_text(expected[queue][0].header, expected[queue][0].data) : "none");
+    end
+    if (started[queue]) begin
+      slots_after_start[queue]++;
+    end
+
+    match = expected[queue].size() > 0 && expected[queue][0].header == header && expected[queue][0].data == data;
+
+    // Delete stream idles the playout skipped between frames
+    if (!match && !idle && !error && !inside_frame[queue] && expected[queue].size() > 0 &&
+        is_idle(expected[queue][0].header, expected[queue][0].data)) begin
+      while (expected[queue].size() > 0 && is_idle(expected[queue][0].header, expected[queue][0].data)) begin
+        if (expected[queue][0].cell_start) begin
+          cells_started[queue]++;
+        end
+        void'(expected[queue].pop_front());
+        consumed_count[queue]++;
+        deleted_count[queue]++;
+        total_deleted[queue]++;
+      end
+      match = expected[queue].size() > 0 && expected[queue][0].header == header && expected[queue][0].data == data;
+    end
+
+    if (match) begin
+      stream_block(queue);
+      return;
+    end
+
+    if (idle) begin
+      if (!started[queue]) begin
+        return;
+      end
+
+      // A client held after an underrun inside a frame may play idles until its next cell is released
+      if (inside_frame[queue] && after_error[queue]) begin
+        inserted_count[queue]++;
+        total_inserted[queue]++;
+        return;
+      end
+      if (inside_frame[queue]) begin
+        fail($sformatf("queue %0d: idle block inserted inside a frame", queue));
+      end
+      if (strict[queue]) begin
+        fail($sformatf("queue %0d: idle block inserted in steady state", queue));
+      end
+      inserted_count[queue]++;
+      total_inserted[queue]++;
+      if (!in_inserted_run[queue]) begin
+        inserted_runs[queue]++;
+      end
+      in_inserted_run[queue] = 1'b1;
+      hold_check[queue] = 1'b1;
+      hold_margin[queue] = 3;
+      return;
+    end
+
+    if (error) begin
+      if (!inside_frame[queue]) begin
+        fail($sformatf("queue %0d: error block between frames", queue));
+      end
+      if (strict[queue]) begin
+        fail($sformatf("queue %0d: underrun in steady state", queue));
+      end
+      error_count[queue]++;
+      total_errors[queue]++;
+      in_inserted_run[queue] = 1'b0;
+      after_error[queue] = 1'b1;
+      hold_check[queue] = 1'b1;
+      hold_margin[queue] = 1;
+      return;
+    end
+
+    // Loss allowed: resume at a later cell start
+    if (loss_mode[queue] != LOSS_NONE) begin
+      found = -1;
+      for (int position = 1; position < expected[queue].size(); position++) begin
+        if (expected[queue][position].cell_start && expected[queue][position].header == header &&
+            expected[queue][position].data == data) begin
+          found = position;
+          break;
+        end
+      end
+      if (found > 0) begin
+        if (loss_mode[queue] == LOSS_CELLS && (!expected[queue][0].cell_start || found % CELL_BLOCKS != 0)) begin
+          fail($sformatf("queue %0d: %0d blocks lost, which are not whole cells", queue, found));
+        end
+        if (loss_mode[queue] == LOSS_RESET && found > 12 * CELL_BLOCKS) begin
+          fail($sformatf("queue %0d: %0d blocks lost at a port reset", queue, found));
+        end
+        $display("  %0.1f ns: queue %0d skips %0d blocks", $realtime, queue, found);
+        for (int count = 0; count < found; count++) begin
+          void'(expected[queue].pop_front());
+        end
+        skipped_blocks[queue] += found;
+        skipped_cells[queue] += found / CELL_BLOCKS;
+        stream_block(queue);
+        return;
+      end
+    end
+
+    if (expected[queue].size() == 0) begin
+      fail($sformatf("queue %0d (port %0d client %0d): unexpected block %s with nothing outstanding",
+                     queue, port, queue % clients, block_text(header, data)));
+    end else begin
+      fail($sformatf("queue %0d (port %0d client %0d): block %s where %s was expected, after %0d stream blocks",
+                     queue, port, queue % clients, block_text(header, data),
+                     block_text(expected[queue][0].header, expected[queue][0].data), total_stream[queue]));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Port agents
+
+  bit port_clock_high [PORTS];
+
+  // Sample the transmit side, then drive the slot and the receive side for the next edge
+  task automatic port_step(int port);
+    logic       valid;
+    logic [3:0] client;
+    logic [1:0] header;
+    logic [63:0] data;
+    bit         slot_valid;
+    int         slot_client;
+    int         entry;
+    int         index;
+    logic       next_valid;
+    logic [3:0] next_client;
+
+    valid = tx_valid[port];
+    client = tx_client[port];
+    header = tx_header[port];
+    data = tx_data[port];
+    slot_valid = slot_valid_history[port][4];
+    slot_client = int'(slot_client_history[port][4]);
+
+    // Check the block against the slot of four edges before
+    case (port_phase[port])
+      PORT_RESET: begin
+        if (valid !== 1'b0 || header !== HEADER_CONTROL || data !== IDLE_DATA) begin
+          fail($sformatf("port %0d in reset transmits %b %s", port, valid, block_text(header, data)));
+        end
+      end
+      PORT_UNSURE, PORT_LIVE: begin
+        if (port_phase[port] == PORT_LIVE && valid !== slot_valid) begin
+          fail($sformatf("port %0d: tx_valid %b for a slot valid %b four cycles before", port, valid, slot_valid));
+        end else if (valid === 1'b1) begin
+          if (!slot_valid) begin
+            fail($sformatf("port %0d: tx_valid outside a slot", port));
+          end else if (int'(client) != slot_client) begin
+            fail($sformatf("port %0d: tx_client %0d for a slot of client %0d", port, client, slot_client));
+          end else if (slot_client >= clients) begin
+            if (!is_idle(header, data)) begin
+              fail($sformatf("port %0d: client %0d above the client count gets %s", port, slot_client,
+                             block_text(header, data)));
+            end
+          end else if (egress_source[port * clients + slot_client] < 0 && !egress_on[port * clients + slot_client]) begin
+            if (!is_idle(header, data)) begin
+              fail($sformatf("port %0d: unused client %0d gets %s", port, slot_client, block_text(header, data)));
+            end
+          end else begin
+            observe_block(port * clients + slot_client, port, header, data);
+          end
+        end
+      end
+      default: ;
+    endcase
+
+    // Next slot
+    next_valid = 1'b0;
+    next_client = '0;
+    if (tx_on[port] && tx_length[port] > 0) begin
+      entry = tx_calendar[port][tx_position[port]];
+      tx_position[port] = (tx_position[port] + 1) % tx_length[port];
+      if (entry >= 0) begin
+        next_valid = 1'b1;
+        next_client = 4'(entry);
+      end
+    end
+    tx_slot_valid[port] = next_valid;
+    tx_slot_client[port] = next_client;
+    slot_valid_history[port] = {slot_valid_history[port][3:0], next_valid};
+    for (int stage = 4; stage > 0; stage--) begin
+      slot_client_history[port][stage] = slot_client_history[port][stage - 1];
+    end
+    slot_client_history[port][0] = next_client;
+
+    // Next received block
+    rx_valid[port] = 1'b0;
+    if (rx_on[port] && rx_length[port] > 0) begin
+      entry = rx_calendar[port][rx_position[port]];
+      rx_position[port] = (rx_position[port] + 1) % rx_length[port];
+      index = port * clients + entry;
+      if (entry < 0) begin
+        rx_valid[port] = 1'b0;
+      end else if (port_phase[port] == PORT_RESET) begin
+        junk_count[port]++;
+        rx_valid[port] = 1'b1;
+        rx_client[port] = 4'(entry);
+        rx_header[port] = HEADER_DATA;
+        rx_data[port] = mix64({32'hDEAD_0000 | port, junk_count[port]});
+      end else if (port_phase[port] == PORT_LIVE) begin
+        if (entry < clients && source_kind[index] == SOURCE_STREAM) begin
+          if (next_block(index, header, data)) begin
+            rx_valid[port] = 1'b1;
+            rx_client[port] = 4'(entry);
+            rx_header[port] = header;
+            rx_data[port] = data;
+            accept_block(index, header, data);
+          end
+        end else if (entry >= clients || source_kind[index] == SOURCE_DROPPED) begin
+          junk_count[port]++;
+          rx_valid[port] = 1'b1;
+          rx_client[port] = 4'(entry);
+          rx_header[port] = HEADER_DATA;
+          rx_data[port] = mix64({32'hBAD0_0000 | port, junk_count[port]});
+          rx_dropped[port]++;
+        end
+      end
+    end
+  endtask
+
+  // One process serves all eight ports, so that the agent code exists once
+  for (genvar p = 0; p < PORTS; p++) begin : g_agent
+    always @(posedge port_clk[p]) begin
+      port_clock_high[p] = 1'b1;
+    end
+  end
+
+  always @(negedge port_clk[0] or negedge port_clk[1] or negedge port_clk[2] or negedge port_clk[3] or
+           negedge port_clk[4] or negedge port_clk[5] or negedge port_clk[6] or negedge port_clk[7]) begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (port_clock_high[port] && port_clk[port] == 1'b0) begin
+        port_clock_high[port] = 1'b0;
+        if (clocks_go) begin
+          port_step(port);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // AXI master, stepping on cfg_clk edges
+
+  // Move to the falling edge just after a cfg_clk edge, where the master may change its outputs
+  task automatic cfg_align();
+    int guard;
+    guard = 0;
+    @(negedge core_clk);
+    while (cfg_phase !== 1'b0 && guard < 64 && !axi_abort) begin
+      guard++;
+      @(negedge core_clk);
+    end
+  endtask
+
+  // Sample the slave just before a cfg_clk edge, then return once that edge has passed
+  task automatic cfg_cycle();
+    int guard;
+    guard = 0;
+    @(negedge core_clk);
+    while (cfg_phase !== 1'b1) begin
+      guard++;
+      if (axi_abort) begin
+        return;
+      end
+      if (guard > 64 && !core_reset_active && cfg_rst_n) begin
+        fail("cfg_phase does not toggle");
+      end
+      @(negedge core_clk);
+    end
+    sampled_awready = s_axi_awready;
+    sampled_wready = s_axi_wready;
+    sampled_bvalid = s_axi_bvalid;
+    sampled_bresp = s_axi_bresp;
+    sampled_arready = s_axi_arready;
+    sampled_rvalid = s_axi_rvalid;
+    sampled_rdata = s_axi_rdata;
+    sampled_rresp = s_axi_rresp;
+    @(negedge core_clk);
+  endtask
+
+  task automatic serve_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                             output logic [1:0] response, input int order, input int hold_ready);
+    bit address_done;
+    bit data_done;
+    int cycles;
+    int waited;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    cycles = 0;
+    waited = 0;
+    response = 2'bxx;
+    cfg_align();
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_awvalid = order != ORDER_DATA_FIRST;
+    s_axi_wvalid = order != ORDER_ADDRESS_FIRST;
+    while (!(address_done && data_done)) begin
+      cfg_cycle();
+      cycles++;
+      if (s_axi_awvalid && sampled_awready) begin
+        address_done = 1'b1;
+        s_axi_awvalid = 1'b0;
+      end
+      if (s_axi_wvalid && sampled_wready) begin
+        data_done = 1'b1;
+        s_axi_wvalid = 1'b0;
+      end
+      if (cycles == 3) begin
+        s_axi_awvalid = !address_done;
+        s_axi_wvalid = !data_done;
+      end
+      if (axi_abort) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        return;
+      end
+      if (cycles > AXI_TIMEOUT) begin
+        fail($sformatf("AXI write to %h not accepted", address));
+        return;
+      end
+    end
+    cycles = 0;
+    s_axi_bready = hold_ready == 0;
+    forever begin
+      cfg_cycle();
+      cycles++;
+      if (sampled_bvalid && s_axi_bready) begin
+        response = sampled_bresp;
+        break;
+      end
+      if (sampled_bvalid) begin
+        waited++;
+        s_axi_bready = waited >= hold_ready;
+      end
+      if (axi_abort) begin
+        s_axi_bready = 1'b0;
+        return;
+      end
+      if (cycles > AXI_TIMEOUT) begin
+        fail($sformatf("AXI write to %h gets no response", address));
+        return;
+      end
+    end
+    s_axi_bready = 1'b0;
+    last_access_cycles = cycles;
+  endtask
+
+  task automatic serve_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
+                            input int hold_ready);
+    int cycles;
+    int waited;
+    cycles = 0;
+    waited = 0;
+    data = '0;
+    response = 2'bxx;
+    read_address_taken = 1'b0;
+    cfg_align();
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    while (s_axi_arvalid) begin
+      cfg_cycle();
+      cycles++;
+      if (sampled_arready) begin
+        s_axi_arvalid = 1'b0;
+        read_address_taken = 1'b1;
+      end
+      if (axi_abort) begin
+        s_axi_arvalid = 1'b0;
+        return;
+      end
+      if (cycles > AXI_TIMEOUT) begin
+        fail($sformatf("AXI read of %h not accepted", address));
+        return;
+      end
+    end
+    cycles = 0;
+    s_axi_rready = hold_ready == 0;
+    forever begin
+      cfg_cycle();
+      cycles++;
+      if (sampled_rvalid && s_axi_rready) begin
+        data = sampled_rdata;
+        response = sampled_rresp;
+        break;
+      end
+      if (sampled_rvalid) begin
+        waited++;
+        s_axi_rready = waited >= hold_ready;
+      end
+      if (axi_abort) begin
+        s_axi_rready = 1'b0;
+        return;
+      end
+      if (cycles > AXI_TIMEOUT) begin
+        fail($sformatf("AXI read of %h gets no response", address));
+        return;
+      end
+    end
+    s_axi_rready = 1'b0;
+    last_access_cycles = cycles;
+  endtask
+
+  // Present a write and a read in the same cycle and report which the slave served first
+  task automatic serve_write_read(input logic [15:0] write_address, input logic [31:0] write_data,
+                                input logic [15:0] read_address, output logic [1:0] write_response,
+                                output logic [31:0] read_data, output logic [1:0] read_response,
+                                output bit write_first);
+    bit write_done;
+    bit read_done;
+    int cycles;
+    int write_cycle;
+    int read_cycle;
+    write_done = 1'b0;
+    read_done = 1'b0;
+    write_first = 1'b0;
+    cycles = 0;
+    write_cycle = 0;
+    read_cycle = 0;
+    cfg_align();
+    s_axi_awaddr = write_address;
+    s_axi_wdata = write_data;
+    s_axi_wstrb = 4'hF;
+    s_axi_araddr = read_address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_arvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    while (!(write_done && read_done)) begin
+      cfg_cycle();
+      cycles++;
+      if (s_axi_awvalid && sampled_awready) s_axi_awvalid = 1'b0;
+      if (s_axi_wvalid && sampled_wready) s_axi_wvalid = 1'b0;
+      if (s_axi_arvalid && sampled_arready) s_axi_arvalid = 1'b0;
+      if (!write_done && sampled_bvalid) begin
+        write_done = 1'b1;
+        write_response = sampled_bresp;
+        write_cycle = cycles;
+        s_axi_bready = 1'b0;
+      end
+      if (!read_done && sampled_rvalid) begin
+        read_done = 1'b1;
+        read_data = sampled_rdata;
+        read_response = sampled_rresp;
+        read_cycle = cycles;
+        s_axi_rready = 1'b0;
+      end
+      if (cycles > AXI_TIMEOUT) begin
+        fail("AXI read and write together do not complete");
+        return;
+      end
+    end
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    if (write_cycle == read_cycle) begin
+      fail("the write and the read complete in the same cycle");
+    end
+    write_first = write_cycle < read_cycle;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register operations
+  //
+  // Checks are queued by plain functions and carried out in order by one
+  // process, so that the AXI code is not copied into every caller.
+
+  localparam int OPERATION_EXPECT = 0;
+  localparam int OPERATION_RANGE = 1;
+  localparam int OPERATION_READ_ERROR = 2;
+  localparam int OPERATION_WRITE = 3;
+  localparam int OPERATION_WRITE_ERROR = 4;
+  localparam int OPERATION_READ = 5;
+  localparam int OPERATION_RAW_READ = 6;
+  localparam int OPERATION_RAW_WRITE = 7;
+  localparam int OPERATION_BOTH = 8;
+
+  int          operation_kind [$];
+  logic [15:0] operation_address [$];
+  logic [31:0] operation_value [$];
+  logic [31:0] operation_mask [$];
+  int          operation_option [$];
+  string       operation_name [$];
+  logic [15:0] both_read_address = '0;
+
+  bit          request_pending = 1'b0;
+  bit          request_done = 1'b0;
+  logic [1:0]  answer_response = '0;
+  logic [1:0]  answer_read_response = '0;
+  logic [31:0] answer_data = '0;
+  bit          answer_write_first = 1'b0;
+
+  function automatic int option_of(int order, int hold, int cycle_limit);
+    return order | (hold << 4) | (cycle_limit << 12);
+  endfunction
+
+  function automatic void queue_operation(int kind, logic [15:0] address, logic [31:0] value, logic [31:0] mask,
+                                          int option, string name);
+    operation_kind.push_back(kind);
+    operation_address.push_back(address);
+    operation_value.push_back(value);
+    operation_mask.push_back(mask);
+    operation_option.push_back(option);
+    operation_name.push_back(name);
+  endfunction
+
+  function automatic void expect_value(logic [15:0] address, logic [31:0] value, logic [31:0] mask, string name);
+    queue_operation(OPERATION_EXPECT, address, value, mask, 0, name);
+  endfunction
+
+  function automatic void expect_between(logic [15:0] address, int low, int high, string name);
+    queue_operation(OPERATION_RANGE, address, 32'(low), 32'(high), 0, name);
+  endfunction
+
+  function automatic void expect_read_error(logic [15:0] address, string name, int cycle_limit = 0);
+    queue_operation(OPERATION_READ_ERROR, address, 32'h0, 32'h0, option_of(0, 0, cycle_limit), name);
+  endfunction
+
+  function automatic void write_value(logic [15:0] address, logic [31:0] value, int order = ORDER_TOGETHER,
+                                      int hold = 0);
+    queue_operation(OPERATION_WRITE, address, value, 32'hF, option_of(order, hold, 0), "");
+  endfunction
+
+  function automatic void expect_write_error(logic [15:0] address, logic [31:0] value, logic [3:0] strobe,
+                                             string name);
+    queue_operation(OPERATION_WRITE_ERROR, address, value, 32'(strobe), 0, name);
+  endfunction
+
+  // Carry out everything queued
+  task automatic execute();
+    request_pending = 1'b1;
+    wait (request_done);
+    request_pending = 1'b0;
+    wait (!request_done);
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
+                          input int hold = 0);
+    queue_operation(OPERATION_RAW_READ, address, 32'h0, 32'h0, option_of(0, hold, 0), "");
+    execute();
+    data = answer_data;
+    response = answer_response;
+  endtask
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, input int order = ORDER_TOGETHER, input int hold = 0);
+    queue_operation(OPERATION_RAW_WRITE, address, data, 32'(strobe), option_of(order, hold, 0), "");
+    execute();
+    response = answer_response;
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data);
+    queue_operation(OPERATION_READ, address, 32'h0, 32'h0, 0, "");
+    execute();
+    data = answer_data;
+  endtask
+
+  task automatic axi_write_read(input logic [15:0] write_address, input logic [31:0] write_data,
+                                input logic [15:0] read_address, output logic [1:0] write_response,
+                                output logic [31:0] read_data, output logic [1:0] read_response,
+                                output bit write_first);
+    both_read_address = read_address;
+    queue_operation(OPERATION_BOTH, write_address, write_data, 32'hF, 0, "");
+    execute();
+    write_response = answer_response;
+    read_data = answer_data;
+    read_response = answer_read_response;
+    write_first = answer_write_first;
+  endtask
+
+  initial begin
+    int          kind;
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [31:0] mask;
+    int          option;
+    string       name;
+    logic [31:0] data;
+    logic [1:0]  response;
+    forever begin
+      wait (request_pending);
+      while (operation_kind.size() > 0) begin
+        kind = operation_kind.pop_front();
+        address = operation_address.pop_front();
+        value = operation_value.pop_front();
+        mask = operation_mask.pop_front();
+        option = operation_option.pop_front();
+        name = operation_name.pop_front();
+        data = '0;
+        response = 2'bxx;
+        case (kind)
+          OPERATION_WRITE, OPERATION_WRITE_ERROR, OPERATION_RAW_WRITE: begin
+            serve_write(address, value, mask[3:0], response, option & 15, (option >> 4) & 255);
+          end
+          OPERATION_BOTH: begin
+            serve_write_read(address, value, both_read_address, response, data, answer_read_response,
+                             answer_write_first);
+          end
+          default: begin
+            serve_read(address, data, response, (option >> 4) & 255);
+          end
+        endcase
+        answer_data = data;
+        answer_response = response;
+        if (axi_abort) begin
+          continue;
+        end
+
+        // Check the answer
+        case (kind)
+          OPERATION_EXPECT, OPERATION_RANGE, OPERATION_READ: begin
+            if (response !== OKAY) begin
+              fail($sformatf("read of %s (%h) answers %b", name, address, response));
+            end else if (kind == OPERATION_EXPECT && (data & mask) !== (value & mask)) begin
+              fail($sformatf("%s (%h) reads %0d (%h), expected %0d (%h)", name, address, data, data, value, value));
+            end else if (kind == OPERATION_RANGE && (data < value || data > mask)) begin
+              fail($sformatf("%s (%h) reads %0d, expected %0d to %0d", name, address, data, value, mask));
+            end
+          end
+          OPERATION_READ_ERROR: begin
+            if (response !== SLVERR || data !== 32'h0) begin
+              fail($sformatf("read of %s (%h) answers %b with %h, expected SLVERR and 0", name, address, response,
+                             data));
+            end else if ((option >> 12) > 0 && last_access_cycles > (option >> 12)) begin
+              fail($sformatf("read of %s took %0d cfg_clk cycles to fail", name, last_access_cycles));
+            end
+          end
+          OPERATION_WRITE: begin
+            if (response !== OKAY) begin
+              fail($sformatf("write of %h to %h answers %b", value, address, response));
+            end
+          end
+          OPERATION_WRITE_ERROR: begin
+            if (response !== SLVERR) begin
+              fail($sformatf("write of %s (%h, strobe %b) answers %b, expected SLVERR", name, address, mask[3:0],
+                             response));
+            end
+          end
+          default: ;
+        endcase
+      end
+      request_done = 1'b1;
+      wait (!request_pending);
+      request_done = 1'b0;
+    end
+  end
+
+  // AXI protocol monitor
+  bit         previous_bvalid = 1'b0;
+  bit         previous_bready = 1'b0;
+  logic [1:0] previous_bresp = '0;
+  bit         previous_rvalid = 1'b0;
+  bit         previous_rready = 1'b0;
+  logic [31:0] previous_rdata = '0;
+  logic [1:0] previous_rresp = '0;
+  int         address_writes = 0;
+  int         data_writes = 0;
+  int         write_responses = 0;
+  int         read_addresses = 0;
+  int         read_responses = 0;
+
+  function automatic void axi_monitor_clear();
+    previous_bvalid = 1'b0;
+    previous_rvalid = 1'b0;
+    address_writes = 0;
+    data_writes = 0;
+    write_responses = 0;
+    read_addresses = 0;
+    read_responses = 0;
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (core_reset_quiet && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+      fail("AXI ready is high during the core reset");
+    end
+    if (cfg_reset_quiet && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)) begin
+      fail("AXI ready or valid is high during the configuration reset");
+    end
+    if (axi_monitor_on && cfg_phase === 1'b1) begin
+      if (previous_bvalid && !previous_bready && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== previous_bresp)) begin
+        fail("write response changed before it was taken");
+      end
+      if (previous_rvalid && !previous_rready &&
+          (s_axi_rvalid !== 1'b1 || s_axi_rdata !== previous_rdata || s_axi_rresp !== previous_rresp)) begin
+        fail("read data changed before it was taken");
+      end
+      if (s_axi_bvalid && (write_responses >= address_writes || write_responses >= data_writes)) begin
+        fail("write response without a write");
+      end
+      if (s_axi_rvalid && read_responses >= read_addresses) begin
+        fail($sformatf("read data without a read (%0d addresses, %0d answers)", read_addresses, read_responses));
+      end
+      address_writes += int'(s_axi_awvalid && s_axi_awready);
+      data_writes += int'(s_axi_wvalid && s_axi_wready);
+      write_responses += int'(s_axi_bvalid && s_axi_bready);
+      read_addresses += int'(s_axi_arvalid && s_axi_arready);
+      read_responses += int'(s_axi_rvalid && s_axi_rready);
+      previous_bvalid = s_axi_bvalid;
+      previous_bready = s_axi_bready;
+      previous_bresp = s_axi_bresp;
+      previous_rvalid = s_axi_rvalid;
+      previous_rready = s_axi_rready;
+      previous_rdata = s_axi_rdata;
+      previous_rresp = s_axi_rresp;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Test setup
+
+  function automatic void clear_calendars();
+    for (int port = 0; port < PORTS; port++) begin
+      rx_length[port] = 0;
+      tx_length[port] = 0;
+      for (int slot = 0; slot < 16; slot++) begin
+        rx_calendar[port][slot] = -1;
+        tx_calendar[port][slot] = -1;
+      end
+    end
+  endfunction
+
+  function automatic void set_calendar(bit transmit, int port, int length, int entries [16]);
+    for (int slot = 0; slot < 16; slot++) begin
+      if (transmit) begin
+        tx_calendar[port][slot] = slot < length ? entries[slot] : -1;
+      end else begin
+        rx_calendar[port][slot] = slot < length ? entries[slot] : -1;
+      end
+    end
+    if (transmit) begin
+      tx_length[port] = length;
+    end else begin
+      rx_length[port] = length;
+    end
+  endfunction
+
+  // Every client of a port in turn, one block a cycle, both directions
+  function automatic void set_round_robin(int port);
+    int entries [16];
+    for (int slot = 0; slot < 16; slot++) begin
+      entries[slot] = slot % clients;
+    end
+    set_calendar(1'b0, port, clients, entries);
+    set_calendar(1'b1, port, clients, entries);
+  endfunction
+
+  function automatic void connect(int source_port, int source_client, int egress_port, int egress_client);
+    int index;
+    int queue;
+    index = source_port * clients + source_client;
+    queue = egress_port * clients + egress_client;
+    source_kind[index] = SOURCE_STREAM;
+    source_queue[index] = queue;
+    egress_source[queue] = index;
+    egress_on[queue] = 1'b1;
+  endfunction
+
+  // Ingress client c of port p goes to client c of port p + c + 1, counted round the given ports
+  function automatic void connect_spread(int first_port, int port_count);
+    for (int port = first_port; port < first_port + port_count; port++) begin
+      for (int client = 0; client < clients; client++) begin
+        connect(port, client, first_port + (port - first_port + client + 1) % port_count, client);
+      end
+    end
+  endfunction
+
+  function automatic void reset_test_state();
+    clear_calendars();
+    for (int port = 0; port < PORTS; port++) begin
+      period_a[port] = 1.28;
+      period_b[port] = 2.56;
+      phase_a[port] = 0.011 + 0.157 * port;
+      phase_b[port] = 0.023 + 0.291 * port;
+      run_a[port] = 1'b1;
+      leg_b[port] = 1'b0;
+      rx_on[port] = 1'b0;
+      tx_on[port] = 1'b0;
+      rx_position[port] = 0;
+      tx_position[port] = 0;
+      port_phase[port] = PORT_OFF;
+      held_at_boot[port] = 1'b0;
+      slot_valid_history[port] = '0;
+      for (int stage = 0; stage < 5; stage++) begin
+        slot_client_history[port][stage] = '0;
+      end
+      rx_dropped[port] = 0;
+      junk_count[port] = 0;
+      port_clock_high[port] = 1'b0;
+      rx_valid[port] = 1'b0;
+      rx_client[port] = '0;
+      rx_header[port] = '0;
+      rx_data[port] = '0;
+      tx_slot_valid[port] = 1'b0;
+      tx_slot_client[port] = '0;
+      port_rst_n[port] = 1'b0;
+    end
+    for (int index = 0; index < queues; index++) begin
+      source_kind[index] = SOURCE_NONE;
+      source_queue[index] = -1;
+      source_state[index] = STATE_IDLE;
+      source_random[index] = seed * 32'h9E37_79B9 + index * 32'h85EB_CA6B + 1;
+      source_blocks[index] = 0;
+      frame_left[index] = -1;
+      gap_left[index] = 0;
+      accepted[index] = 0;
+      cells_before_reset[index] = 0;
+      cell_start_ps[index] = 0;
+      pause_kind[index] = PAUSE_NONE;
+      pause_length[index] = 0.0;
+      pause_end[index] = 0.0;
+      egress_on[index] = 1'b0;
+      egress_source[index] = -1;
+      delay_ticks[index] = 0;
+      lead_blocks[index] = 0;
+      poll_cycles[index] = 0;
+      queue_limit[index] = 32;
+      expected[index].delete();
+      loss_mode[index] = LOSS_NONE;
+      skipped_cells[index] = 0;
+      skipped_blocks[index] = 0;
+      strict[index] = 1'b0;
+      total_stream[index] = 0;
+      total_inserted[index] = 0;
+      total_deleted[index] = 0;
+      total_errors[index] = 0;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      reset_egress_model(port);
+    end
+  endfunction
+
+  // Counter models of a port's egress clients restart with the port clock domain
+  function automatic void reset_egress_model(int port);
+    for (int client = 0; client < clients; client++) begin
+      int queue;
+      queue = port * clients + client;
+      inside_frame[queue] = 1'b0;
+      started[queue] = 1'b0;
+      hold_check[queue] = 1'b1;
+      hold_margin[queue] = 1;
+      in_inserted_run[queue] = 1'b0;
+      after_error[queue] = 1'b0;
+      stream_count[queue] = 0;
+      inserted_count[queue] = 0;
+      inserted_runs[queue] = 0;
+      error_count[queue] = 0;
+      deleted_count[queue] = 0;
+      consumed_count[queue] = 0;
+      cells_started[queue] = 0;
+      slots_after_start[queue] = 0;
+    end
+  endfunction
+
+  // Delay, lead and poll from the client rates, and a check that each pair runs at one rate
+  function automatic void plan_clients(real tolerance);
+    realtime source_period;
+    realtime egress_period;
+    realtime tick_ns;
+    int cell_cycles;
+    tick_ns = real'(tick_ps) / 1000.0;
+    for (int queue = 0; queue < queues; queue++) begin
+      if (!egress_on[queue]) begin
+        continue;
+      end
+      egress_period = block_period(1'b1, queue);
+      if (egress_period == 0.0) begin
+        stop_bench($sformatf("egress client %0d has no slots", queue));
+      end
+      // Ask a round trip ahead, and poll twice a cell time
+      cell_cycles = int'(real'(CELL_BLOCKS) * egress_period / active_period(queue / clients));
+      lead_blocks[queue] = int'($ceil(lead_ns / egress_period));
+      if (lead_blocks[queue] > 3 * CELL_BLOCKS) begin
+        lead_blocks[queue] = 3 * CELL_BLOCKS;
+      end
+      poll_cycles[queue] = cell_cycles > 8 ? cell_cycles / 2 : 4;
+      if (egress_source[queue] < 0) begin
+        delay_ticks[queue] = 20;
+        continue;
+      end
+      source_period = block_period(1'b0, egress_source[queue]);
+      if (source_period == 0.0) begin
+        stop_bench($sformatf("source %0d has no cycles", egress_source[queue]));
+      end
+      if (source_period > egress_period * (1.0 + tolerance) || source_period < egress_period * (1.0 - tolerance)) begin
+        stop_bench($sformatf("source %0d (%0.3f ns a block) and egress client %0d (%0.3f ns) differ in rate",
+                             egress_source[queue], source_period, queue, egress_period));
+      end
+
+      // The next cell must be queued when the client asks for it, lead blocks before it is due
+      delay_ticks[queue] = int'($ceil(((CELL_BLOCKS + lead_blocks[queue]) * source_period +
+                                       poll_cycles[queue] * active_period(queue / clients) + 120.0) / tick_ns)) + 2;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Sequences
+
+  // How a run ends, with the ports audited and the counts that must be exact
+  int  audit_first = 0;
+  int  audit_count = PORTS;
+  bit [PORTS-1:0] full_audit = 8'b0010_0001;
+  bit  finish_traffic_enabled = 1'b1;
+  bit  idle_free = 1'b1;
+  bit  no_drops = 1'b1;
+  bit  whole_path = 1'b1;
+
+  task automatic wait_ns(realtime length);
+    #(length);
+  endtask
+
+  task automatic wait_core_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  // Apply every reset, then release the core and configuration resets
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    core_reset_active = 1'b1;
+    clocks_go = 1'b1;
+    wait_core_cycles(12);
+    for (int port = 0; port < PORTS; port++) begin
+      if (!leg_b[port] && run_a[port]) begin
+        port_phase[port] = PORT_RESET;
+      end
+    end
+    wait_core_cycles(28);
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    for (int port = 0; port < PORTS; port++) begin
+      if (port_phase[port] == PORT_RESET) begin
+        port_phase[port] = PORT_UNSURE;
+      end
+      if (!held_at_boot[port] && !leg_b[port]) begin
+        port_rst_n[port] = 1'b1;
+      end
+    end
+    wait_core_cycles(4);
+    core_reset_active = 1'b0;
+    axi_monitor_clear();
+    axi_monitor_on = 1'b1;
+    $display("%0.1f ns: resets released", $realtime);
+  endtask
+
+  // Take the client count from CONFIGURATION
+  task automatic read_configuration();
+    logic [31:0] data;
+    read_register(CONFIGURATION, data);
+    if (data[15:8] != PORTS || data[7:0] < 6 || data[7:0] > MAX_CLIENTS || data[31:16] != 0) begin
+      $display("BENCH FAIL CONFIGURATION reads %h", data);
+      $finish;
+    end
+    clients = int'(data[7:0]);
+    queues = PORTS * clients;
+    $display("%0.1f ns: %0d ports of %0d clients", $realtime, PORTS, clients);
+  endtask
+
+  task automatic poll_register(logic [15:0] address, logic [31:0] value, logic [31:0] mask, realtime timeout,
+                               string name);
+    logic [31:0] data;
+    realtime limit;
+    limit = $realtime + timeout;
+    forever begin
+      read_register(address, data);
+      if ((data & mask) == (value & mask)) begin
+        return;
+      end
+      if ($realtime > limit) begin
+        fail($sformatf("%s (%h) reads %h, waiting for %h", name, address, data, value));
+        return;
+      end
+      wait_ns(20.0);
+    end
+  endtask
+
+  // Wait for the port clock domains to leave reset, then for the slots sampled in reset to pass
+  task automatic wait_ports_live(int first_port, int port_count);
+    for (int port = first_port; port < first_port + port_count; port++) begin
+      poll_register(port_address(port, PORT_STATUS), 32'h0, 32'h1, 2000.0, $sformatf("PORT_STATUS[%0d]", port));
+    end
+    wait_ns(8.0 * 2.56);
+    for (int port = first_port; port < first_port + port_count; port++) begin
+      port_phase[port] = PORT_LIVE;
+    end
+  endtask
+
+  function automatic void configure_client(int port, int client);
+    int index;
+    logic [31:0] value;
+    index = port * clients + client;
+    if (egress_on[index]) begin
+      write_value(client_address(port, client, CLIENT_DELAY), 32'(delay_ticks[index]));
+      write_value(client_address(port, client, CLIENT_RATE), {16'(poll_cycles[index]), 8'h0, 8'(lead_blocks[index])});
+    end
+    value = '0;
+    value[0] = source_kind[index] == SOURCE_STREAM;
+    value[1] = egress_on[index];
+    value[15:8] = source_queue[index] < 0 ? 8'h0 : 8'(source_queue[index]);
+    if (value != 0) begin
+      write_value(client_address(port, client, CLIENT_CONFIG), value);
+    end
+  endfunction
+
+  // Ports on leg B are switched while they are held in reset
+  function automatic void configure_all();
+    for (int queue = 0; queue < queues; queue++) begin
+      if (queue_limit[queue] != 32) begin
+        write_value(QUEUE_LIMIT + 16'(4 * queue), 32'(queue_limit[queue]));
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (leg_b[port]) begin
+        write_value(port_address(port, PORT_CONTROL), 32'h1);
+      end
+      for (int client = 0; client < clients; client++) begin
+        configure_client(port, client);
+      end
+    end
+  endfunction
+
+  task automatic boot();
+    poll_register(STATUS, 32'h1, 32'h1, 2000.0, "STATUS.ready");
+    $display("%0.1f ns: switch ready", $realtime);
+    configure_all();
+    execute();
+    wait_ns(30.0);
+    for (int port = 0; port < PORTS; port++) begin
+      if (!held_at_boot[port]) begin
+        port_rst_n[port] = 1'b1;
+        port_phase[port] = PORT_UNSURE;
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (!held_at_boot[port]) begin
+        poll_register(port_address(port, PORT_STATUS), 32'h0, 32'h1, 2000.0, $sformatf("PORT_STATUS[%0d]", port));
+      end
+    end
+    wait_ns(8.0 * 2.56);
+    for (int port = 0; port < PORTS; port++) begin
+      if (!held_at_boot[port]) begin
+        port_phase[port] = PORT_LIVE;
+      end
+    end
+    $display("%0.1f ns: ports out of reset", $realtime);
+  endtask
+
+  function automatic void start_sources(int first_port, int port_count);
+    for (int index = first_port * clients; index < (first_port + port_count) * clients; index++) begin
+      if (source_kind[index] == SOURCE_STREAM && source_state[index] == STATE_IDLE) begin
+        source_state[index] = STATE_RUN;
+      end
+    end
+  endfunction
+
+  function automatic void start_traffic();
+    start_sources(0, PORTS);
+    for (int port = 0; port < PORTS; port++) begin
+      if (port_phase[port] == PORT_LIVE) begin
+        rx_on[port] = 1'b1;
+        tx_on[port] = 1'b1;
+      end
+    end
+    $display("%0.1f ns: traffic starts", $realtime);
+  endfunction
+
+  function automatic bit all_started();
+    for (int queue = 0; queue < queues; queue++) begin
+      if (egress_source[queue] >= 0 && tx_on[queue / clients] && !started[queue]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Wait until every egress client with a source has played its first block
+  task automatic wait_all_started(realtime timeout);
+    realtime limit;
+    limit = $realtime + timeout;
+    while (!all_started() && $realtime < limit) begin
+      wait_ns(10.0);
+    end
+    for (int queue = 0; queue < queues; queue++) begin
+      if (egress_source[queue] >= 0 && tx_on[queue / clients] && !started[queue]) begin
+        fail($sformatf("egress client %0d has played nothing", queue));
+      end
+    end
+    $display("%0.1f ns: every egress client plays", $realtime);
+  endtask
+
+  function automatic void set_strict(bit value);
+    for (int queue = 0; queue < queues; queue++) begin
+      strict[queue] = value && egress_source[queue] >= 0;
+    end
+  endfunction
+
+  function automatic bit sources_stopped();
+    for (int index = 0; index < queues; index++) begin
+      if (source_state[index] == STATE_STOPPING && rx_on[index / clients]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Stop every source at the end of a frame that is also the end of a cell
+  task automatic stop_sources();
+    for (int index = 0; index < queues; index++) begin
+      if (source_state[index] == STATE_RUN || source_state[index] == STATE_PAUSED) begin
+        source_state[index] = STATE_STOPPING;
+      end
+    end
+    while (!sources_stopped()) begin
+      wait_ns(10.0);
+    end
+    $display("%0.1f ns: sources stopped", $realtime);
+  endtask
+
+  function automatic void set_slots(bit value);
+    for (int port = 0; port < PORTS; port++) begin
+      if (port_phase[port] == PORT_LIVE) begin
+        tx_on[port] = value;
+      end
+    end
+  endfunction
+
+  function automatic longint total_played();
+    longint total;
+    total = 0;
+    for (int queue = 0; queue < queues; queue++) begin
+      total += consumed_count[queue] + skipped_blocks[queue];
+    end
+    return total;
+  endfunction
+
+  function automatic bit all_played();
+    for (int queue = 0; queue < queues; queue++) begin
+      if (expected[queue].size() != 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Let the egress clients play out until all is played or nothing moves for a while
+  task automatic drain(realtime quiet, realtime timeout);
+    realtime limit;
+    realtime last_move;
+    longint previous;
+    limit = $realtime + timeout;
+    last_move = $realtime;
+    previous = -1;
+    while (!all_played() && $realtime - last_move < quiet && $realtime < limit) begin
+      wait_ns(20.0);
+      if (total_played() != previous) begin
+        last_move = $realtime;
+        previous = total_played();
+      end
+    end
+
+    // Whatever is left must be whole cells that the switch dropped
+    for (int queue = 0; queue < queues; queue++) begin
+      int left;
+      left = expected[queue].size();
+      if (left == 0) begin
+        continue;
+      end
+      if (loss_mode[queue] == LOSS_CELLS && left % CELL_BLOCKS == 0 && expected[queue][0].cell_start) begin
+        skipped_cells[queue] += left / CELL_BLOCKS;
+        skipped_blocks[queue] += left;
+        expected[queue].delete();
+      end else begin
+        fail($sformatf("queue %0d: %0d blocks never transmitted, next %s", queue, left,
+                       block_text(expected[queue][0].header, expected[queue][0].data)));
+      end
+    end
+    $display("%0.1f ns: egress drained", $realtime);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Counter audits
+
+  // Port counters against the models, with the rarely moving ones in a full audit
+  function automatic void audit_port(int port, bit full);
+    for (int client = 0; client < clients; client++) begin
+      int index;
+      index = port * clients + client;
+      if (source_kind[index] == SOURCE_STREAM) begin
+        expect_value(client_address(port, client, RX_BLOCKS), 32'(accepted[index]), '1,
+                     $sformatf("RX_BLOCKS[%0d][%0d]", port, client));
+        if (full) begin
+          expect_value(client_address(port, client, RX_CELLS), 32'(accepted[index] / CELL_BLOCKS), '1,
+                       $sformatf("RX_CELLS[%0d][%0d]", port, client));
+        end
+      end
+      if (!egress_on[index]) begin
+        continue;
+      end
+      if (idle_free) begin
+        expect_value(client_address(port, client, TX_BLOCKS), 32'(stream_count[index]), '1,
+                     $sformatf("TX_BLOCKS[%0d][%0d]", port, client));
+        expect_between(client_address(port, client, IDLE_INSERTED), inserted_runs[index], inserted_count[index],
+                       $sformatf("IDLE_INSERTED[%0d][%0d]", port, client));
+        if (full) begin
+          expect_value(client_address(port, client, IDLE_DELETED), 32'h0, '1,
+                       $sformatf("IDLE_DELETED[%0d][%0d]", port, client));
+        end
+      end
+      expect_value(client_address(port, client, UNDERRUNS), 32'(error_count[index]), '1,
+                   $sformatf("UNDERRUNS[%0d][%0d]", port, client));
+      if (!full) begin
+        continue;
+      end
+      expect_value(client_address(port, client, CRC_ERRORS), 32'h0, '1,
+                   $sformatf("CRC_ERRORS[%0d][%0d]", port, client));
+      if (egress_source[index] < 0) begin
+        expect_value(client_address(port, client, TX_CELLS), 32'h0, '1,
+                     $sformatf("TX_CELLS[%0d][%0d] of an empty queue", port, client));
+      end else begin
+        expect_between(client_address(port, client, TX_CELLS), cells_started[index], cells_started[index] + 4,
+                       $sformatf("TX_CELLS[%0d][%0d]", port, client));
+      end
+    end
+    expect_value(port_address(port, PORT_RX_DROPPED), 32'(rx_dropped[port]), '1,
+                 $sformatf("PORT_RX_DROPPED[%0d]", port));
+  endfunction
+
+  // Top counters once the switch is quiet
+  task automatic audit_top();
+    logic [31:0] written;
+    logic [31:0] read;
+    logic [31:0] dropped;
+    logic [31:0] holds;
+    logic [31:0] free;
+    logic [31:0] count;
+    int queued;
+    longint offered;
+    longint lost;
+    read_register(CELLS_WRITTEN, written);
+    read_register(CELLS_READ, read);
+    read_register(CELLS_DROPPED, dropped);
+    read_register(WRITE_HOLDS, holds);
+    read_register(FREE_CELLS, free);
+    expect_value(AUDIT_ERRORS, 32'h0, '1, "AUDIT_ERRORS");
+    expect_value(STATUS, 32'h1, 32'h1, "STATUS");
+    queued = 0;
+    for (int queue = 0; queue < queues; queue++) begin
+      read_register(QUEUE_COUNT + 16'(4 * queue), count);
+      queued += int'(count[9:0]);
+    end
+    offered = 0;
+    lost = 0;
+    for (int index = 0; index < queues; index++) begin
+      offered += cells_before_reset[index] + accepted[index] / CELL_BLOCKS;
+      lost += skipped_cells[index];
+    end
+    $display("%0.1f ns: cells written %0d, read %0d, dropped %0d, write holds %0d, queued %0d, free %h",
+             $realtime, written, read, dropped, holds, queued, free);
+    if (queued != 0) begin
+      fail($sformatf("%0d cells still queued after the drain", queued));
+    end
+    if (written - read != 32'(queued)) begin
+      fail($sformatf("CELLS_WRITTEN %0d less CELLS_READ %0d is not the %0d queued cells", written, read, queued));
+    end
+    if (free[31:25] != 0 || free[15:9] != 0 || 32'(free[24:16]) + 32'(free[8:0]) != 32'(MEMORY_CELLS - queued)) begin
+      fail($sformatf("FREE_CELLS %h with %0d cells queued", free, queued));
+    end
+    if (whole_path && longint'(written) + longint'(dropped) != offered) begin
+      fail($sformatf("CELLS_WRITTEN %0d and CELLS_DROPPED %0d against %0d cells offered", written, dropped, offered));
+    end
+    if (no_drops && dropped != 0) begin
+      fail($sformatf("CELLS_DROPPED %0d where no cell may drop", dropped));
+    end
+    if (!no_drops && longint'(dropped) != lost) begin
+      fail($sformatf("CELLS_DROPPED %0d, but %0d cells are missing from the egress streams", dropped, lost));
+    end
+    execute();
+  endtask
+
+  // Hold the slots, stop the sources and compare the port counters, then play out and check the top
+  task automatic finish_traffic();
+    set_strict(1'b0);
+    set_slots(1'b0);
+    wait_ns(12.0 * 2.56);
+    stop_sources();
+    for (int port = 0; port < PORTS; port++) begin
+      rx_on[port] = 1'b0;
+    end
+    wait_ns(250.0);
+    $display("%0.1f ns: auditing counters with the slots held", $realtime);
+    for (int port = audit_first; port < audit_first + audit_count; port++) begin
+      if (port_phase[port] == PORT_LIVE) begin
+        audit_port(port, full_audit[port]);
+      end
+    end
+    execute();
+    set_slots(1'b1);
+    drain(600.0, 8000.0);
+    wait_ns(100.0);
+    audit_top();
+  endtask
+
+  // Core period from the plusarg, and the tick of eight core cycles
+  function automatic void set_core_period();
+    real value;
+    if ($value$plusargs("period_ns=%f", value)) begin
+      core_period = value;
+    end
+    tick_ps = longint'(8.0 * core_period * 1000.0);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Run setups
+  //
+  // Clock and reset choices come first, before power-on. Calendars and
+  // connections follow once CONFIGURATION has given the client count.
+
+  localparam int RESET_PORT = 2;
+
+  int      limited_queue = 0;
+
+  function automatic void setup_clocks();
+    case (test_name)
+      "func25": full_audit = 8'b0000_0101;
+      "mixed": full_audit = 8'b1000_1000;
+      "core_reset": full_audit = 8'b0100_1000;
+      "cfg_reset": full_audit = 8'b0010_0010;
+      "port_reset": full_audit = 8'b0001_0100;
+      "limits", "offset": full_audit = 8'b0000_0011;
+      "underrun": full_audit = 8'b0100_0010;
+      default: ;
+    endcase
+    case (test_name)
+      "func25": begin
+        for (int port = 0; port < PORTS; port++) begin
+          leg_b[port] = 1'b1;
+        end
+
+        // Leg A never runs on ports 2 and 3, so their switch completes on a stopped clock
+        run_a[2] = 1'b0;
+        run_a[3] = 1'b0;
+      end
+      "mixed": begin
+        for (int port = 4; port < PORTS; port++) begin
+          leg_b[port] = 1'b1;
+        end
+
+        // Port 3 stays in reset until its queues hold cells, so all its clients ask at once
+        held_at_boot[3] = 1'b1;
+      end
+      "offset": begin
+        period_a[0] = 1.28 * 1.01;
+        period_a[1] = 1.28 * 0.99;
+      end
+      "axi": held_at_boot[3] = 1'b1;
+      default: ;
+    endcase
+  endfunction
+
+  // Every port at full rate, all clients in turn, every slot used, back-to-back frames
+  function automatic void setup_standard();
+    for (int port = 0; port < PORTS; port++) begin
+      set_round_robin(port);
+    end
+    connect_spread(0, PORTS);
+    plan_clients(1e-6);
+  endfunction
+
+  // Ports 0 and 1 swap one full-rate client, the others carry all their clients
+  function automatic void setup_func25();
+    int single [16] = '{default: 0};
+    for (int port = 0; port < PORTS; port++) begin
+      if (port < 2) begin
+        set_calendar(1'b0, port, 1, single);
+        set_calendar(1'b1, port, 1, single);
+      end else begin
+        set_round_robin(port);
+      end
+    end
+    connect(0, 0, 1, 0);
+    connect(1, 0, 0, 0);
+    connect_spread(2, 6);
+    plan_clients(1e-6);
+    odd_header_percent = 10;
+  endfunction
+
+  // Ports 0 to 3 on leg A and 4 to 7 on leg B with mixed client counts and rates.
+  // In units of one block in six cycles of leg B, the sources run at 12 (full rate
+  // on leg A), 4, 2 and 1, and the egress clients at the same rates on other ports.
+  // Clients 14 and 15 are above any client count.
+  function automatic void setup_mixed();
+    int full [16] = '{default: 0};
+    int six [16] = '{0, 1, 2, 3, 4, 5, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    int thirds [16] = '{0, 1, 2, 0, 1, 2, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    int pairs [16] = '{0, 0, 1, 1, 2, 2, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    int uneven [16] = '{0, 0, 0, 0, 1, 2, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    int spare [16] = '{0, 1, 2, 3, 4, 14, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    int high [16] = '{0, 1, 2, 3, 4, 15, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+
+    // Receive calendars
+    set_calendar(1'b0, 0, 1, full);
+    set_calendar(1'b0, 1, 1, full);
+    set_calendar(1'b0, 2, 6, six);
+    set_calendar(1'b0, 3, 6, thirds);
+    set_calendar(1'b0, 4, 6, pairs);
+    set_calendar(1'b0, 5, 6, uneven);
+    set_calendar(1'b0, 6, 6, six);
+    set_calendar(1'b0, 7, 6, spare);
+
+    // Transmit calendars
+    set_calendar(1'b1, 0, 1, full);
+    set_calendar(1'b1, 1, 1, full);
+    set_calendar(1'b1, 2, 6, thirds);
+    set_calendar(1'b1, 3, 6, six);
+    set_calendar(1'b1, 4, 6, uneven);
+    set_calendar(1'b1, 5, 6, pairs);
+    set_calendar(1'b1, 6, 6, high);
+    set_calendar(1'b1, 7, 6, six);
+
+    // Rate 12
+    connect(0, 0, 1, 0);
+    connect(1, 0, 0, 0);
+
+    // Rate 4
+    connect(3, 0, 4, 0);
+    connect(3, 1, 2, 1);
+    connect(3, 2, 2, 2);
+    connect(5, 0, 2, 0);
+
+    // Rate 2
+    for (int client = 0; client < 3; client++) begin
+      connect(4, client, 3, client);
+      connect(2, client + 3, 3, client + 3);
+      connect(2, client, 5, client);
+    end
+
+    // Rate 1
+    connect(6, 0, 4, 1);
+    connect(7, 0, 4, 2);
+    connect(5, 1, 6, 0);
+    connect(5, 2, 7, 0);
+    for (int client = 1; client < 5; client++) begin
+      connect(7, client, 6, client);
+      connect(6, client, 7, client);
+    end
+
+    // Port 6 client 5 sends with rx_enable clear and port 7 sends to client 14, so both drop.
+    // Egress client 5 of port 7 has slots and an empty queue.
+    source_kind[6 * clients + 5] = SOURCE_DROPPED;
+    egress_on[7 * clients + 5] = 1'b1;
+    plan_clients(1e-6);
+  endfunction
+
+  // A queue at its limit, then the whole memory
+  function automatic void setup_limits();
+    setup_standard();
+    limited_queue = 2 * clients + 3;
+    for (int queue = 0; queue < queues; queue++) begin
+      queue_limit[queue] = 1023;
+      loss_mode[queue] = LOSS_CELLS;
+    end
+    queue_limit[limited_queue] = 4;
+    no_drops = 1'b0;
+    audit_count = 2;
+  endfunction
+
+  // Egress clients 4 and up of port 6 keep their queues empty
+  function automatic void setup_underrun();
+    for (int port = 0; port < PORTS; port++) begin
+      set_round_robin(port);
+    end
+    connect_spread(0, PORTS);
+    for (int client = 4; client < clients; client++) begin
+      int queue;
+      queue = 6 * clients + client;
+      source_kind[egress_source[queue]] = SOURCE_DROPPED;
+      source_queue[egress_source[queue]] = -1;
+      egress_source[queue] = -1;
+    end
+    plan_clients(1e-6);
+  endfunction
+
+  // Port 0 runs 1% slow and port 1 runs 1% fast against the others, with idles between frames
+  function automatic void setup_offset();
+    for (int port = 0; port < PORTS; port++) begin
+      set_round_robin(port);
+    end
+    connect_spread(0, PORTS);
+    plan_clients(0.03);
+    frame_min = 2;
+    frame_max = 12;
+    gap_min = 1;
+    gap_max = 6;
+    ordered_set_percent = 10;
+    odd_header_percent = 10;
+    idle_free = 1'b0;
+    audit_count = 2;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Runs
+
+  task automatic run_workload();
+    realtime window_start;
+    realtime window_end;
+    real rate;
+    start_traffic();
+    wait_all_started(2000.0);
+    wait_ns(300.0);
+    set_strict(1'b1);
+
+    // Count stream blocks over a steady window
+    window_blocks = 0;
+    window_start = $realtime;
+    window_open = 1'b1;
+    wait_ns(window_length);
+    window_open = 1'b0;
+    window_end = $realtime;
+    rate = real'(window_blocks) / 8.0 / (window_end - window_start);
+    $display("%0.1f ns: %0d stream blocks in %0.1f ns", $realtime, window_blocks, window_end - window_start);
+    $display("FIGURE switched_gcells_per_s %0.4f", rate);
+    $display("FIGURE window_start_ns %0.1f", window_start);
+    $display("FIGURE window_end_ns %0.1f", window_end);
+    if (rate < 0.78) begin
+      fail($sformatf("switched %0.4f G cells/s, below 0.78", rate));
+    end
+  endtask
+
+  task automatic run_steady(realtime length);
+    start_traffic();
+    wait_all_started(3000.0);
+    wait_ns(200.0);
+    set_strict(1'b1);
+    wait_ns(length);
+  endtask
+
+  task automatic run_func25();
+    for (int port = 0; port < PORTS; port++) begin
+      expect_value(port_address(port, PORT_CONTROL), 32'h1, 32'h1, $sformatf("PORT_CONTROL[%0d]", port));
+    end
+    execute();
+    run_steady(1500.0);
+  endtask
+
+  task automatic run_mixed();
+    logic [31:0] data;
+
+    // Configure a port in reset and read its counters while the rest answers
+    expect_read_error(port_address(3, PORT_RX_DROPPED), "PORT_RX_DROPPED[3]", 8);
+    expect_read_error(client_address(3, 5, TX_BLOCKS), "TX_BLOCKS[3][5]", 8);
+    expect_value(port_address(3, PORT_STATUS), 32'h1, 32'h1, "PORT_STATUS[3]");
+    expect_value(client_address(0, 0, RX_BLOCKS), 32'h0, '1, "RX_BLOCKS[0][0]");
+    expect_value(CONFIGURATION, {16'h0, 8'(PORTS), 8'(clients)}, '1, "CONFIGURATION");
+    expect_value(client_address(3, 5, CLIENT_DELAY), 32'(delay_ticks[3 * clients + 5]), 32'hFFFF, "CLIENT_DELAY[3][5]");
+    expect_read_error(client_address(3, 0, RX_CELLS), "RX_CELLS[3][0]", 8);
+    execute();
+
+    start_traffic();
+    wait_ns(700.0);
+    for (int client = 0; client < clients; client++) begin
+      read_register(QUEUE_COUNT + 16'(4 * (3 * clients + client)), data);
+      if (data[9:0] < 3) begin
+        fail($sformatf("queue %0d holds %0d cells before port 3 starts", 3 * clients + client, data[9:0]));
+      end
+    end
+    $display("%0.1f ns: port 3 leaves reset with its queues filled", $realtime);
+    port_rst_n[3] = 1'b1;
+    port_phase[3] = PORT_UNSURE;
+    wait_ports_live(3, 1);
+    run_steady(1200.0);
+  endtask
+
+  // Core reset in mid-traffic, with an access in flight and one right after the reset
+  task automatic run_core_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit read_done;
+    start_traffic();
+    wait_all_started(2000.0);
+    wait_ns(300.0);
+
+    // Assert the reset while a counter read is in flight
+    $display("%0.1f ns: core reset with a counter read in flight", $realtime);
+    read_done = 1'b0;
+    read_address_taken = 1'b0;
+    fork
+      begin
+        axi_read(client_address(2, 3, TX_BLOCKS), data, response);
+        read_done = 1'b1;
+      end
+      begin
+        wait (read_address_taken);
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        core_reset_active = 1'b1;
+        for (int port = 0; port < PORTS; port++) begin
+          port_phase[port] = PORT_UNSURE;
+        end
+      end
+    join_none
+    wait (core_rst_n == 1'b0);
+    wait_core_cycles(8);
+    core_reset_quiet = 1'b1;
+
+    // Everything queued is lost
+    epoch++;
+    for (int port = 0; port < PORTS; port++) begin
+      port_phase[port] = PORT_RESET;
+      rx_dropped[port] = 0;
+      reset_egress_model(port);
+    end
+    for (int index = 0; index < queues; index++) begin
+      expected[index].delete();
+      accepted[index] = 0;
+      cells_before_reset[index] = 0;
+      frame_left[index] = -1;
+      gap_left[index] = 0;
+      source_state[index] = STATE_IDLE;
+    end
+    wait_core_cycles(40);
+    wait (read_done);
+    if (response !== SLVERR || data !== 32'h0) begin
+      fail($sformatf("read in flight at the core reset answers %b with %h", response, data));
+    end
+
+    // Release, then access in the first cfg_clk cycle after the reset ends
+    core_reset_quiet = 1'b0;
+    core_rst_n = 1'b1;
+    for (int port = 0; port < PORTS; port++) begin
+      rx_on[port] = 1'b0;
+      port_phase[port] = PORT_UNSURE;
+    end
+    wait_core_cycles(2);
+    core_reset_active = 1'b0;
+    axi_read(STATUS, data, response);
+    if (response !== OKAY || data[0] !== 1'b0) begin
+      fail($sformatf("first STATUS read after the core reset answers %b with %h", response, data));
+    end
+    write_value(QUEUE_LIMIT + 16'(4 * 9), 32'd7);
+    expect_value(QUEUE_LIMIT + 16'(4 * 9), 32'd7, 32'h3FF, "QUEUE_LIMIT[9]");
+    execute();
+    poll_register(STATUS, 32'h1, 32'h1, 2000.0, "STATUS.ready after the core reset");
+
+    // Registers are back at their reset values
+    expect_value(FREE_CELLS, 32'h0100_0100, '1, "FREE_CELLS");
+    expect_value(CELLS_WRITTEN, 32'h0, '1, "CELLS_WRITTEN");
+    expect_value(CELLS_READ, 32'h0, '1, "CELLS_READ");
+    expect_value(QUEUE_LIMIT, 32'd32, 32'h3FF, "QUEUE_LIMIT[0]");
+    expect_value(QUEUE_COUNT + 16'(4 * 12), 32'h0, 32'h3FF, "QUEUE_COUNT[12]");
+    expect_value(client_address(4, 2, CLIENT_CONFIG), 32'h0, 32'hFF03, "CLIENT_CONFIG[4][2]");
+    expect_value(client_address(4, 2, CLIENT_DELAY), 32'h0, 32'hFFFF, "CLIENT_DELAY[4][2]");
+    write_value(QUEUE_LIMIT + 16'(4 * 9), 32'd32);
+
+    // Every client resumes with fresh blocks only
+    configure_all();
+    execute();
+    wait_ns(30.0);
+    wait_ports_live(0, PORTS);
+    run_steady(600.0);
+  endtask
+
+  // Configuration reset in mid-traffic with a read in flight
+  task automatic run_cfg_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    start_traffic();
+    wait_all_started(2000.0);
+    set_strict(1'b1);
+    wait_ns(200.0);
+
+    $display("%0.1f ns: configuration reset with a counter read in flight", $realtime);
+    read_address_taken = 1'b0;
+    fork
+      begin
+        axi_read(client_address(5, 1, RX_CELLS), data, response);
+      end
+      begin
+        wait (read_address_taken);
+        @(negedge core_clk);
+        cfg_rst_n = 1'b0;
+        axi_abort = 1'b1;
+      end
+    join
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    axi_monitor_on = 1'b0;
+    wait_core_cycles(6);
+    cfg_reset_quiet = 1'b1;
+    wait_core_cycles(40);
+    cfg_reset_quiet = 1'b0;
+    cfg_rst_n = 1'b1;
+    axi_abort = 1'b0;
+    axi_monitor_clear();
+    axi_monitor_on = 1'b1;
+
+    // The first access after the reset gets its own answer, not the old one
+    wait_core_cycles(4);
+    expect_value(CONFIGURATION, {16'h0, 8'(PORTS), 8'(clients)}, '1, "CONFIGURATION after the configuration reset");
+    expect_value(client_address(6, 2, CLIENT_DELAY), 32'(delay_ticks[6 * clients + 2]), 32'hFFFF,
+                 "CLIENT_DELAY[6][2] kept through the configuration reset");
+    expect_value(STATUS, 32'h1, 32'h1, "STATUS");
+    execute();
+    wait_ns(800.0);
+  endtask
+
+  // One port reset in mid-traffic while the other ports run on
+  task automatic run_port_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    start_traffic();
+    wait_all_started(2000.0);
+    set_strict(1'b1);
+    wait_ns(300.0);
+
+    // Cells of the port in flight may be lost, at cell boundaries on its egress side
+    for (int client = 0; client < clients; client++) begin
+      int index;
+      index = RESET_PORT * clients + client;
+      loss_mode[source_queue[index]] = LOSS_RESET;
+      loss_mode[index] = LOSS_RESET;
+      strict[source_queue[index]] = 1'b0;
+      strict[index] = 1'b0;
+    end
+    rx_on[RESET_PORT] = 1'b0;
+    wait_ns(4.0 * 1.28);
+    $display("%0.1f ns: port %0d reset", $realtime, RESET_PORT);
+    port_rst_n[RESET_PORT] = 1'b0;
+    port_phase[RESET_PORT] = PORT_UNSURE;
+    wait_ns(4.0 * 1.28);
+    port_phase[RESET_PORT] = PORT_RESET;
+    rx_on[RESET_PORT] = 1'b1;
+    for (int client = 0; client < clients; client++) begin
+      int index;
+      index = RESET_PORT * clients + client;
+      cells_before_reset[index] += accepted[index] / CELL_BLOCKS;
+      accepted[index] = 0;
+    end
+    rx_dropped[RESET_PORT] = 0;
+    reset_egress_model(RESET_PORT);
+
+    // Counters fail at once, configuration works, others answer
+    expect_read_error(client_address(RESET_PORT, 1, RX_BLOCKS), "RX_BLOCKS in reset", 8);
+    expect_read_error(port_address(RESET_PORT, PORT_RX_DROPPED), "PORT_RX_DROPPED in reset", 8);
+    delay_ticks[RESET_PORT * clients + 3] += 3;
+    write_value(client_address(RESET_PORT, 3, CLIENT_DELAY), 32'(delay_ticks[RESET_PORT * clients + 3]));
+    expect_value(client_address(RESET_PORT, 3, CLIENT_DELAY), 32'(delay_ticks[RESET_PORT * clients + 3]), 32'hFFFF,
+                 "CLIENT_DELAY written in reset");
+    expect_value(port_address(RESET_PORT, PORT_STATUS), 32'h1, 32'h1, "PORT_STATUS in reset");
+    expect_value(port_address(RESET_PORT + 1, PORT_STATUS), 32'h0, 32'h1, "PORT_STATUS of a running port");
+    expect_between(client_address(RESET_PORT + 1, 0, RX_BLOCKS), 1, 32'h7FFF_FFFF, "RX_BLOCKS of a running port");
+    expect_value(CONFIGURATION, {16'h0, 8'(PORTS), 8'(clients)}, '1, "CONFIGURATION");
+    execute();
+    wait_ns(150.0);
+
+    // Release, then read a counter of the port in the first cycle after its reset ends
+    rx_on[RESET_PORT] = 1'b0;
+    wait_ns(4.0 * 1.28);
+    port_rst_n[RESET_PORT] = 1'b1;
+    port_phase[RESET_PORT] = PORT_UNSURE;
+    wait_ns(3.0 * 1.28);
+    wait_core_cycles(4);
+    axi_read(client_address(RESET_PORT, 1, RX_BLOCKS), data, response);
+    if (response !== OKAY || data !== 32'h0) begin
+      fail($sformatf("first counter read after the port reset answers %b with %h", response, data));
+    end
+    wait_ns(8.0 * 1.28);
+    port_phase[RESET_PORT] = PORT_LIVE;
+    rx_on[RESET_PORT] = 1'b1;
+    wait_ns(1200.0);
+    for (int queue = 0; queue < queues; queue++) begin
+      if (started[queue] == 1'b0 && egress_source[queue] >= 0) begin
+        fail($sformatf("egress client %0d did not resume after the port reset", queue));
+      end
+    end
+    whole_path = 1'b0;
+  endtask
+
+  // Fill one queue to its limit and the memory to full with no slots, then read while writes go on
+  task automatic run_limits();
+    logic [31:0] data;
+    start_traffic();
+    set_slots(1'b0);
+    poll_register(QUEUE_COUNT + 16'(4 * limited_queue), 32'd4, 32'h3FF, 2000.0, "QUEUE_COUNT at the limit");
+    wait_ns(200.0);
+    expect_value(QUEUE_COUNT + 16'(4 * limited_queue), 32'd4, 32'h3FF, "QUEUE_COUNT held at the limit");
+    write_value(QUEUE_LIMIT + 16'(4 * limited_queue), 32'd2);
+    execute();
+    wait_ns(200.0);
+    expect_value(QUEUE_COUNT + 16'(4 * limited_queue), 32'd4, 32'h3FF, "QUEUE_COUNT above a lowered limit");
+    execute();
+    poll_register(FREE_CELLS, 32'h0, '1, 3000.0, "FREE_CELLS with the memory full");
+    wait_ns(200.0);
+    read_register(CELLS_DROPPED, data);
+    if (data == 0) begin
+      fail("no cell dropped with the memory full");
+    end
+    $display("%0.1f ns: memory full, %0d cells dropped", $realtime, data);
+
+    set_slots(1'b1);
+    wait_ns(800.0);
+    read_register(WRITE_HOLDS, data);
+    $display("%0.1f ns: %0d write holds while reading a full memory", $realtime, data);
+    write_value(QUEUE_LIMIT + 16'(4 * limited_queue), 32'd32);
+    execute();
+  endtask
+
+  // Sources pause for three times their delay, between frames and inside a frame
+  task automatic run_underrun();
+    int between_frames_pause [2];
+    int inside_frame_pause [2];
+    between_frames_pause[0] = egress_source[3 * clients + 1];
+    between_frames_pause[1] = egress_source[2 * clients + clients - 1];
+    inside_frame_pause[0] = egress_source[7 * clients + 2];
+    inside_frame_pause[1] = egress_source[1 * clients + 3];
+    start_traffic();
+    wait_all_started(2000.0);
+    wait_ns(200.0);
+    for (int n = 0; n < 2; n++) begin
+      int source;
+      source = between_frames_pause[n];
+      pause_kind[source] = PAUSE_BETWEEN;
+      pause_length[source] = 3.0 * delay_ticks[source_queue[source]] * real'(tick_ps) / 1000.0;
+      source = inside_frame_pause[n];
+      pause_kind[source] = PAUSE_INSIDE;
+      pause_length[source] = 3.0 * delay_ticks[source_queue[source]] * real'(tick_ps) / 1000.0;
+    end
+    wait_ns(2500.0);
+    for (int n = 0; n < 2; n++) begin
+      if (total_inserted[source_queue[between_frames_pause[n]]] == 0) begin
+        fail($sformatf("queue %0d shows no idle after its source paused between frames",
+                       source_queue[between_frames_pause[n]]));
+      end
+      if (total_errors[source_queue[inside_frame_pause[n]]] == 0) begin
+        fail($sformatf("queue %0d shows no error block after its source paused inside a frame",
+                       source_queue[inside_frame_pause[n]]));
+      end
+    end
+  endtask
+
+  // Register access rules, with port 3 held in reset throughout the first part
+  task automatic run_axi();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [63:0] pattern;
+    logic [1:0] response;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    bit write_first;
+
+    // A write and a read together straight after reset: the write goes first
+    axi_write_read(QUEUE_LIMIT + 16'h14, 32'd17, QUEUE_LIMIT + 16'h14, write_response, data, read_response, write_first);
+    if (write_response !== OKAY || read_response !== OKAY || !write_first || data[9:0] !== 10'd17) begin
+      fail($sformatf("write and read together after reset: %b %b, write first %b, read %h",
+                     write_response, read_response, write_first, data));
+    end
+
+    // After a write the read goes first and sees the old value
+    write_value(QUEUE_LIMIT + 16'h14, 32'd18);
+    execute();
+    axi_write_read(QUEUE_LIMIT + 16'h14, 32'd19, QUEUE_LIMIT + 16'h14, write_response, data, read_response, write_first);
+    if (write_first || data[9:0] !== 10'd18) begin
+      fail($sformatf("write and read together after a write: write first %b, read %h", write_first, data));
+    end
+
+    // After a read the write goes first
+    expect_value(QUEUE_LIMIT + 16'h14, 32'd19, 32'h3FF, "QUEUE_LIMIT[5]");
+    execute();
+    axi_write_read(QUEUE_LIMIT + 16'h14, 32'd20, QUEUE_LIMIT + 16'h14, write_response, data, read_response, write_first);
+    if (!write_first || data[9:0] !== 10'd20) begin
+      fail($sformatf("write and read together after a read: write first %b, read %h", write_first, data));
+    end
+    poll_register(STATUS, 32'h1, 32'h1, 2000.0, "STATUS.ready");
+
+    // Top registers
+    $display("%0.1f ns: top registers", $realtime);
+    expect_value(CONFIGURATION, {16'h0, 8'(PORTS), 8'(clients)}, '1, "CONFIGURATION");
+    expect_value(CONFIGURATION | 16'h3, {16'h0, 8'(PORTS), 8'(clients)}, '1, "CONFIGURATION, address bits 1:0 set");
+    expect_value(STATUS, 32'h1, 32'h1, "STATUS");
+    expect_value(CELLS_WRITTEN, 32'h0, '1, "CELLS_WRITTEN");
+    expect_value(CELLS_READ, 32'h0, '1, "CELLS_READ");
+    expect_value(CELLS_DROPPED, 32'h0, '1, "CELLS_DROPPED");
+    expect_value(WRITE_HOLDS, 32'h0, '1, "WRITE_HOLDS");
+    expect_value(AUDIT_ERRORS, 32'h0, '1, "AUDIT_ERRORS");
+    expect_value(FREE_CELLS, 32'h0100_0100, '1, "FREE_CELLS");
+    for (int queue = 0; queue < queues; queue++) begin
+      expect_value(QUEUE_LIMIT + 16'(4 * queue), queue == 5 ? 32'd20 : 32'd32, 32'h3FF, $sformatf("QUEUE_LIMIT[%0d]", queue));
+      expect_value(QUEUE_COUNT + 16'(4 * queue), 32'h0, 32'h3FF, $sformatf("QUEUE_COUNT[%0d]", queue));
+    end
+    for (int queue = 0; queue < queues; queue += 9) begin
+      value = 32'(queue * 13 + 1) & 32'h3FF;
+      write_value(QUEUE_LIMIT + 16'(4 * queue), value | 32'hFFFF_FC00);
+      expect_value(QUEUE_LIMIT + 16'(4 * queue), value, 32'h3FF, $sformatf("QUEUE_LIMIT[%0d] written", queue));
+    end
+    execute();
+
+    // Write address and data in either order, and held responses
+    write_value(QUEUE_LIMIT + 16'h8, 32'd100);
+    write_value(QUEUE_LIMIT + 16'h8, 32'd101, ORDER_ADDRESS_FIRST);
+    expect_value(QUEUE_LIMIT + 16'h8, 32'd101, 32'h3FF, "QUEUE_LIMIT after address first");
+    write_value(QUEUE_LIMIT + 16'h8, 32'd102, ORDER_DATA_FIRST, 5);
+    execute();
+    axi_read(QUEUE_LIMIT + 16'h8, data, response, 5);
+    if (response !== OKAY || data[9:0] !== 10'd102) begin
+      fail($sformatf("held read returns %b %h", response, data));
+    end
+    write_value(QUEUE_LIMIT + 16'hA, 32'd103);
+    expect_value(QUEUE_LIMIT + 16'h8, 32'd103, 32'h3FF, "QUEUE_LIMIT written with address bits 1:0 set");
+
+    // Errors change nothing and read 0
+    expect_write_error(QUEUE_LIMIT + 16'h8, 32'd5, 4'b0111, "partial strobe");
+    expect_write_error(QUEUE_LIMIT + 16'h8, 32'd5, 4'b0000, "empty strobe");
+    expect_write_error(QUEUE_LIMIT + 16'h8, 32'd5, 4'b1110, "partial strobe");
+    expect_value(QUEUE_LIMIT + 16'h8, 32'd103, 32'h3FF, "QUEUE_LIMIT after failed writes");
+    expect_read_error(16'h0020, "unmapped top address");
+    expect_read_error(16'h00FC, "unmapped top address");
+    if (queues < MAX_QUEUES) begin
+      expect_read_error(QUEUE_LIMIT + 16'(4 * queues), "QUEUE_LIMIT of a queue that does not exist");
+      expect_write_error(QUEUE_LIMIT + 16'(4 * queues), 32'd3, 4'hF, "QUEUE_LIMIT of a queue that does not exist");
+    end
+    expect_read_error(QUEUE_COUNT + 16'(4 * queues), "QUEUE_COUNT of a queue that does not exist");
+    expect_read_error(16'h0FFC, "unmapped top address");
+    expect_read_error(16'h3000, "port 8 window");
+    expect_read_error(16'hFFFC, "top of the address space");
+    expect_read_error(port_address(1, 'h00C), "unmapped port offset");
+    expect_read_error(port_address(1, 'h03C), "unmapped port offset");
+    expect_read_error(client_address(1, 2, 'h0C), "unmapped client offset");
+    expect_read_error(client_address(1, 2, 'h1C), "unmapped client offset");
+    expect_read_error(client_address(1, clients, CLIENT_CONFIG), "CLIENT_CONFIG of the first missing client");
+    expect_read_error(client_address(1, clients, RX_BLOCKS), "RX_BLOCKS of the first missing client");
+    expect_read_error(client_address(7, 14, CRC_ERRORS), "CRC_ERRORS of client 14");
+    expect_write_error(client_address(1, clients, CLIENT_CONFIG), 32'h3, 4'hF, "CLIENT_CONFIG of the first missing client");
+    expect_write_error(16'h0020, 32'h1, 4'hF, "unmapped top address");
+    expect_write_error(CONFIGURATION, 32'h1234, 4'hF, "CONFIGURATION");
+    expect_write_error(STATUS, 32'h0, 4'hF, "STATUS");
+    expect_write_error(CELLS_WRITTEN, 32'h55, 4'hF, "CELLS_WRITTEN");
+    expect_write_error(FREE_CELLS, 32'h0, 4'hF, "FREE_CELLS");
+    expect_write_error(QUEUE_COUNT + 16'h10, 32'h7, 4'hF, "QUEUE_COUNT");
+    expect_write_error(port_address(1, PORT_STATUS), 32'h0, 4'hF, "PORT_STATUS");
+    expect_write_error(port_address(1, PORT_RX_DROPPED), 32'h9, 4'hF, "PORT_RX_DROPPED");
+    expect_write_error(client_address(1, 4, TX_BLOCKS), 32'h9, 4'hF, "TX_BLOCKS");
+    expect_write_error(client_address(1, 4, CLIENT_DELAY), 32'h9, 4'b0011, "CLIENT_DELAY with a partial strobe");
+    expect_value(CONFIGURATION, {16'h0, 8'(PORTS), 8'(clients)}, '1, "CONFIGURATION after a write");
+    expect_value(QUEUE_COUNT + 16'h10, 32'h0, 32'h3FF, "QUEUE_COUNT after a write");
+    expect_value(client_address(1, 4, TX_BLOCKS), 32'h0, '1, "TX_BLOCKS after a write");
+    expect_value(client_address(1, 4, CLIENT_DELAY), 32'h0, 32'hFFFF, "CLIENT_DELAY after a failed write");
+    $display("%0.1f ns: error cases", $realtime);
+    execute();
+
+    // Port registers, with port 3 held in reset so that reads of its counters fail while the rest answers
+    for (int port = 0; port < PORTS; port++) begin
+      expect_value(port_address(port, PORT_CONTROL), 32'h0, 32'h1, $sformatf("PORT_CONTROL[%0d]", port));
+      expect_value(port_address(port, PORT_STATUS), port == 3 ? 32'h1 : 32'h0, 32'h1, $sformatf("PORT_STATUS[%0d]", port));
+      if (port == 3) begin
+        expect_read_error(port_address(port, PORT_RX_DROPPED), "PORT_RX_DROPPED in reset", 8);
+      end else begin
+        expect_value(port_address(port, PORT_RX_DROPPED), 32'h0, '1, $sformatf("PORT_RX_DROPPED[%0d]", port));
+      end
+      for (int client = 0; client < clients; client++) begin
+        expect_value(client_address(port, client, CLIENT_CONFIG), 32'h0, 32'hFF03, "CLIENT_CONFIG");
+        expect_value(client_address(port, client, CLIENT_DELAY), 32'h0, 32'hFFFF, "CLIENT_DELAY");
+        expect_value(client_address(port, client, CLIENT_RATE), 32'h0, 32'hFFFF_00FF, "CLIENT_RATE");
+        if (client != port && client != clients - 1 - port) begin
+          continue;
+        end
+        pattern = mix64(64'(port * 100 + client));
+        value = pattern[31:0];
+        write_value(client_address(port, client, CLIENT_CONFIG), value & 32'hFF00);
+        write_value(client_address(port, client, CLIENT_DELAY), value);
+        write_value(client_address(port, client, CLIENT_RATE), ~value);
+        expect_value(client_address(port, client, CLIENT_CONFIG), value & 32'hFF00, 32'hFF03, "CLIENT_CONFIG written");
+        expect_value(client_address(port, client, CLIENT_DELAY), value, 32'hFFFF, "CLIENT_DELAY written");
+        expect_value(client_address(port, client, CLIENT_RATE), ~value, 32'hFFFF_00FF, "CLIENT_RATE written");
+      end
+      for (int offset = RX_BLOCKS; offset <= CRC_ERRORS; offset += 4) begin
+        if (port == 3) begin
+          expect_read_error(client_address(port, port % clients, offset), "counter in reset", 8);
+          expect_value(CELLS_READ, 32'h0, '1, "CELLS_READ while a port is in reset");
+        end else begin
+          expect_value(client_address(port, port % clients, offset), 32'h0, '1, "counter");
+        end
+      end
+    end
+    $display("%0.1f ns: port registers", $realtime);
+    execute();
+
+    // The rate select of a port in reset takes effect, and the port comes up on leg B
+    write_value(port_address(3, PORT_CONTROL), 32'h1);
+    expect_value(port_address(3, PORT_CONTROL), 32'h1, 32'h1, "PORT_CONTROL written in reset");
+    execute();
+    leg_b[3] = 1'b1;
+    wait_ns(100.0);
+    port_rst_n[3] = 1'b1;
+    wait_ports_live(3, 1);
+    expect_value(client_address(3, 0, RX_BLOCKS), 32'h0, '1, "RX_BLOCKS after the port reset");
+    expect_value(port_address(3, PORT_RX_DROPPED), 32'h0, '1, "PORT_RX_DROPPED after the port reset");
+    execute();
+    finish_traffic_enabled = 1'b0;
+  endtask
+
+  task automatic run_offset();
+    int deleted;
+    int inserted;
+    start_traffic();
+    wait_all_started(2000.0);
+    wait_ns(3000.0);
+    deleted = 0;
+    inserted = 0;
+    for (int client = 0; client < clients; client++) begin
+      deleted += total_deleted[client];
+      inserted += total_inserted[clients + client];
+    end
+    $display("%0.1f ns: slow port deleted %0d idles, fast port inserted %0d", $realtime, deleted, inserted);
+    if (deleted == 0) begin
+      fail("the slow port deletes no idle");
+    end
+    if (inserted == 0) begin
+      fail("the fast port inserts no idle");
+    end
+  endtask
+
+  // After the drain every source block was played or deleted, and no slot carried two blocks
+  task automatic audit_offset();
+    logic [31:0] blocks;
+    logic [31:0] inserted;
+    logic [31:0] deleted;
+    for (int index = 0; index < 2 * clients; index++) begin
+      read_register(client_address(index / clients, index % clients, TX_BLOCKS), blocks);
+      read_register(client_address(index / clients, index % clients, IDLE_INSERTED), inserted);
+      read_register(client_address(index / clients, index % clients, IDLE_DELETED), deleted);
+      if (blocks + deleted != 32'(consumed_count[index])) begin
+        fail($sformatf("client %0d: TX_BLOCKS %0d and IDLE_DELETED %0d against %0d source blocks played or deleted",
+                       index, blocks, deleted, consumed_count[index]));
+      end
+      if (blocks + inserted + 32'(error_count[index]) > 32'(slots_after_start[index] + 1)) begin
+        fail($sformatf("client %0d: TX_BLOCKS %0d and IDLE_INSERTED %0d exceed %0d slots", index, blocks, inserted,
+                       slots_after_start[index] + 1));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+
+  realtime watchdog_ns = 40000.0;
+
+  initial begin
+    int unsigned value;
+    if ($value$plusargs("test=%s", test_name)) begin
+      $display("test %s", test_name);
+    end
+    if ($value$plusargs("seed=%d", value)) begin
+      seed = value;
+    end
+    if ($value$plusargs("max_failures=%d", value)) begin
+      max_failures = int'(value);
+    end
+    if ($value$plusargs("trace_queue=%d", value)) begin
+      trace_queue = int'(value);
+    end
+    if ($value$plusargs("lead_ns=%f", lead_ns)) begin
+      $display("requests %0.1f ns ahead", lead_ns);
+    end
+    if ($value$plusargs("window_ns=%f", window_length)) begin
+      $display("window of %0.1f ns", window_length);
+    end
+    set_core_period();
+    reset_test_state();
+    $display("fallback_switch_tb: test %s, core period %0.4f ns, seed %0d", test_name, core_period, seed);
+    if (!(test_name inside {"workload", "func25", "mixed", "core_reset", "cfg_reset", "port_reset", "limits",
+                            "underrun", "axi", "offset"})) begin
+      $display("BENCH FAIL unknown test %s", test_name);
+      $finish;
+    end
+    setup_clocks();
+    power_on();
+    read_configuration();
+
+    case (test_name)
+      "workload", "core_reset", "cfg_reset", "port_reset": setup_standard();
+      "func25": setup_func25();
+      "mixed": setup_mixed();
+      "limits": setup_limits();
+      "underrun": setup_underrun();
+      "offset": setup_offset();
+      default: ;
+    endcase
+    if (test_name != "axi") begin
+      boot();
+    end
+
+    case (test_name)
+      "workload": run_workload();
+      "func25": run_func25();
+      "mixed": run_mixed();
+      "core_reset": run_core_reset();
+      "cfg_reset": run_cfg_reset();
+      "port_reset": run_port_reset();
+      "limits": run_limits();
+      "underrun": run_underrun();
+      "axi": run_axi();
+      default: run_offset();
+    endcase
+
+    if (finish_traffic_enabled) begin
+      finish_traffic();
+    end
+    if (test_name == "offset") begin
+      audit_offset();
+    end
+
+    if (failures == 0) begin
+      $display("%0.1f ns: test %s done", $realtime, test_name);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failures", failures);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    real value;
+    if ($value$plusargs("watchdog_ns=%f", value)) begin
+      watchdog_ns = value;
+    end
+    #(watchdog_ns);
+    $display("BENCH FAIL watchdog at %0.1f ns", $realtime);
+    $finish;
+  end
+
+endmodule
