@@ -173,3 +173,41 @@ FORCE:
 # Show a variable, as make print-NAME
 print-%:
 	@echo '$($*)'
+
+# Design checks of the placed database
+# Constraints that match nothing, unconstrained endpoints, macros outside
+# the core or overlapping, and supply pins off the grid fail the stage. The
+# same check on the SDC with one unmatched constraint added must fail.
+define design_check_rules
+.PHONY: $(1)-check-design $(1)-check-design-fails
+$(1)-check-design: $$(BUILD)/$(1)/placed.def
+	LEVEL_LIBS='$$(SYNTHESIS_CELL_LIBS) $$($(1)_MACRO_LIBS)' LEVEL_DB=$$(BUILD)/$(1)/placed.odb \
+	  LEVEL_SDC=$$($(1)_SDC) PLATFORM_DIR=$$(PLATFORM_DIR) $$(layout_script) flow/common/check_design.tcl
+
+$(1)-check-design-fails: $$(BUILD)/$(1)/placed.def
+	cat $$($(1)_SDC) tests/cases/unmatched_constraint.sdc > $$(BUILD)/$(1)/unmatched.sdc
+	@if LEVEL_LIBS='$$(SYNTHESIS_CELL_LIBS) $$($(1)_MACRO_LIBS)' LEVEL_DB=$$(BUILD)/$(1)/placed.odb \
+	  LEVEL_SDC=$$(BUILD)/$(1)/unmatched.sdc PLATFORM_DIR=$$(PLATFORM_DIR) $$(layout_script) flow/common/check_design.tcl; then \
+	  echo "$(1): the design check passed an unmatched constraint"; exit 1; \
+	else echo "$(1): the design check caught the unmatched constraint"; fi
+endef
+$(foreach level,$(LEVELS),$(eval $(call design_check_rules,$(level))))
+
+# Continuous integration
+# Function at both levels, the partition's flow through global placement
+# with its checks, equivalence of that netlist, and the early sign-off of
+# every level. The top's early run reads the partition's abstract, which is
+# written from the global placement here.
+.PHONY: ci
+ci:
+	$(PYTHON) model/reference.py --self-test
+	signoff run signoff/fallback_port.toml --only lock,design,bench --out $(BUILD)/ci/fallback_port-function
+	signoff run signoff/fallback_switch.toml --only lock,design,bench --out $(BUILD)/ci/fallback_switch-function
+	$(MAKE) fallback_port-global_place
+	$(MAKE) fallback_port-equivalence
+	signoff run signoff/fallback_port.toml --early $(BUILD)/fallback_port/global_place.def --out $(BUILD)/ci/fallback_port-early
+	$(MAKE) fallback_port-abstract fallback_port_ABSTRACT_SOURCE=global_place
+	$(MAKE) fallback_switch-synth
+	signoff run signoff/fallback_switch.toml --early $(BUILD)/fallback_switch/synth.v --out $(BUILD)/ci/fallback_switch-early
+	$(MAKE) fallback_port-check-design fallback_port-check-design-fails fallback_port-check-fails
+	$(PYTHON) scripts/check_floorplan.py --level fallback_port --config flow/fallback_port/config.mk $(BUILD)/fallback_port/global_place.def

@@ -36,6 +36,13 @@ model = ["rtl/macro_models/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macro_models/fakeregfile_64x64.sv"]
 
+# The hardened port partition, by its abstract
+[[macro]]
+name = "fallback_port"
+lef = "build/fallback_port/abstract/fallback_port.lef"
+gds = "build/fallback_port/final.gds"
+lib = { slow = "build/fallback_port/abstract/fallback_port_slow.lib", typical = "build/fallback_port/abstract/fallback_port_typical.lib", fast = "build/fallback_port/abstract/fallback_port_fast.lib" }
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
