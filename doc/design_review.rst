@@ -2,9 +2,10 @@ Design review
 =============
 
 Each row is a fault in the plan of the fallback switch that a review showed
-with a worked case. The fixes are part of the *Fallback switch
-specification* and the *Interface specification*. No testbench or layout run
-exists yet, so every check below is planned.
+with a worked case, and the fix that the *Fallback switch specification* and
+the *Interface specification* now carry. The last column names the model,
+testbench run or layout run that covers the fix, as it stands in the run
+records. A row that says open has no passing check yet.
 
 First review
 ------------
@@ -27,20 +28,21 @@ First review
      - The write is held for a cycle when the group not being read has no
        free cell. A cell is dropped only at its queue limit or with both
        groups full. A push into the prefetched word also updates the copy.
-     - Planned: the queue manager pipeline model with a full group and a
-       one-word free list, and testbench run ``limits``, which fills one
-       group while the other is read.
+     - The queue pipeline model with a one-pointer group, whose planted
+       faults ``fault-prefetch`` and ``fault-group`` fail. Testbench run
+       ``limits``, which fills the memory while cells are read and sees
+       write holds.
    * - DR2
      - With ``port3_rst_n`` low at boot, a write of ``rate_select`` never
        completed, and AXI, holding its ready low, blocked the other ports and
        the top. Each port reset also restored leg A.
      - High
      - The partition registers, ``rate_select`` included, are reset by
-       ``core_rst_n`` only. An access to a port domain in reset completes at
-       once with SLVERR. Only ``cfg_rst_n`` holds the AXI ready signals low.
-     - Planned: testbench run ``reset_port``, which configures a port in
-       reset, reads its counters, and checks that the other ports and the
-       top answer meanwhile.
+       ``core_rst_n`` only. An access to a port domain in reset completes
+       with SLVERR. Only ``cfg_rst_n`` holds the AXI ready signals low.
+     - Testbench run ``port_reset``, which configures a port in reset, reads
+       its counters and sees SLVERR, and has the other ports and the top
+       answer meanwhile.
    * - DR3
      - A core reset alone took the egress write pointer from 11 to 0 against
        a read pointer of 9, and the port side saw 7 stale cells. The ingress
@@ -49,9 +51,10 @@ First review
      - High
      - ``core_rst_n`` also resets the port domains, which leave reset after
        the free lists have refilled.
-     - Planned: testbench run ``reset_core``, a core reset in mid-traffic
-       after which no stale or repeated cell appears and every client
-       resumes.
+     - Testbench run ``core_reset``, a core reset in mid-traffic after which
+       no block received before the reset is transmitted and every client
+       resumes. The port-to-top model's planted fault ``fault-core-reset``
+       fails.
    * - DR4
      - A client that got an empty answer, or had no cell after reset, never
        asked again, because its only trigger was its current cell falling to
@@ -59,9 +62,9 @@ First review
      - High
      - A client without a cell asks once every ``poll`` port cycles until it
        gets one.
-     - Planned: testbench run ``empty``, in which a client's input pauses
-       longer than its delay and then resumes, and the first cells after
-       each reset in ``reset_core`` and ``reset_port``.
+     - Testbench run ``underrun``, in which a client's input pauses longer
+       than its delay and then resumes, and the first cells after each reset
+       in ``core_reset`` and ``port_reset``.
    * - DR5
      - Round robin could answer one port in consecutive cycles, but its
        egress FIFO needs 8 cycles to write a cell, and a cell was
@@ -69,11 +72,10 @@ First review
        15 in all against the bound of 10.
      - High
      - A fixed dequeue calendar. Port ``n`` requests only in core cycles
-       whose count modulo 8 is ``n``, and a request reaches its first word in
-       8 cycles.
-     - Planned: the assertion of the bound in testbench run ``workload``,
-       and testbench run ``burst``, in which every client of one port
-       requests at once.
+       whose count modulo 8 is ``n``.
+     - The assertion of the 10-cycle bound in the dequeue requester, active
+       in every testbench run, with all eight ports requesting in
+       ``workload``.
    * - DR6
      - With 16 cell regions copied at one word a cycle, 12 equal clients
        started together needed 22 regions and 10 clients needed 18, and
@@ -82,8 +84,8 @@ First review
      - 64 two-word units with a free map, four unit numbers for each filling
        cell, units freed as they are copied. Peak use is 49 of 64 at 12
        clients.
-     - Planned: testbench run ``clients12``, built with ``CLIENTS`` at 12,
-       all clients started within one window and no block dropped.
+     - Open. The delivered netlist has 6 clients, and no testbench run is
+       built with 12.
    * - DR7
      - With one cell requested or waiting per client, a 50G client's round
        trip of about 19 ns against a cell time of 10.24 ns capped it near
@@ -93,9 +95,9 @@ First review
      - Egress slots are reserved and released in any order. The playout
        refills each played position from the client's oldest resident cell,
        and a client may have three cells requested or resident.
-     - Planned: testbench runs ``workload`` and ``func25`` with one client at
-       the full port rate, and ``mixed`` with eight equal clients, each
-       counting no underrun in steady state.
+     - Testbench runs ``workload`` and ``func25`` with every client of a port
+       equal. Testbench run ``mixed`` with one client at the full 50G rate
+       is open, see the run records.
    * - DR8
      - With 7.1 ns ticks a 50G client's cells carried the timestamps 0, 2, 3
        and 5. Checking the release on every cell held cells by 4 ns, then
@@ -104,9 +106,9 @@ First review
      - The release is checked only on the first cell after a start, a reset
        or an underrun. The playout acts on an age more than two ticks off,
        and inserts or deletes idles only between frames.
-     - Planned: testbench run ``workload`` counts no insertion or deletion
-       after start-up, and testbench run ``drift``, with a slow egress clock,
-       sees deletions only between frames.
+     - Testbench run ``workload``, which counts no insertion or deletion in
+       steady state, and ``offset``, whose slower and faster egress clocks
+       see insertions and deletions only between frames.
    * - DR9
      - A divider balanced with the core sinks at 595 ps put the cfg sinks
        near 800 ps against 420 ps. Without a bypass the AXI side shifted at
@@ -116,22 +118,20 @@ First review
        the CORE balance, and its target counts from the ``core_clk`` pin.
        Hold repair on cfg-to-core paths is budgeted. A test mux follows the
        divider.
-     - Planned: the insertion delay of ``cfg_clk`` in the top's clock tree
-       run, and the scan shift simulation through the chain that holds the
-       AXI side.
+     - Open until the top's clock tree and the scan shift simulation exist.
    * - DR10
      - From ``u_port0`` to the far slice the write path is about 650 um
        through three mux levels, about 600 ps of the 650 ps that is left.
      - Medium
      - Registers at the merge points of the write mux tree.
-     - Planned: placed timing of the top at the slow corner.
+     - Placed timing of the top at the slow corner, see the run records.
 
-All ten are fixed in the specification. The first review also checked these
-items and found them sound: the link loop (about 300 ps spare), the client pin
-timing at 50G, the north-edge pin count, the partition area, the cell count
-near 24,900 at 8 clients, the field widths for 6 to 12 clients, the wrap of
-the time base, the minimum pulse of the port clock mux and the partition's
-share of the IR drop.
+The first review also found these items sound: the link loop (about 300 ps
+spare), the client pin timing at 50G, the north-edge pin count, the field
+widths for 6 to 12 clients, the wrap of the time base, the minimum pulse of
+the port clock mux and the partition's share of the IR drop. Its estimates of
+the partition area and of 24,900 cells at 8 clients did not hold, as the run
+records show.
 
 Second review
 -------------
@@ -150,37 +150,35 @@ Second review
      - Eight egress slots cannot serve one 40G client beside seven 1G
        clients whose cells end together, because that mix needs ten slots.
      - High
-     - None in this netlist. The partition keeps eight slots.
-     - Planned: testbench run ``egress_slots``, which stays on the pending
-       list while the case is open.
+     - None yet. The partition keeps eight slots.
+     - No testbench run yet.
      - Open
    * - DR12
      - Nothing corrected a shrinking playout delay. With an egress clock
        100 ppm fast, a client underran inside a frame every 20 ms.
      - High
-     - At each slot between frames the playout compares the age of the next
-       cell with the set delay, and plays an idle block when the age is more
-       than two ticks short (*Interface specification*, "Client transmit").
-     - Planned: testbench run ``drift`` with a fast egress clock, its offset
-       raised so that a tick is lost within the run, counting insertions and
+     - At the first block of each cell the playout compares the cell's age
+       with the set delay and owes an idle block, played at the next slot
+       between frames, when the age is more than two ticks short
+       (*Interface specification*, "Client transmit").
+     - Testbench run ``offset``, whose egress clock is fast enough that a
+       tick is lost within the run. It sees insertions between frames and
        no underrun.
-     - Fixed in the specification
+     - Fixed
    * - DR13
      - The port clock mux could hang when the leg being left had no clock.
      - High
      - A detector on ``core_clk`` clears the enable of a leg that shows no
        edge for 32 core cycles.
-     - Planned: testbench run ``rate_change``, which stops leg A before the
-       switch to leg B, and the four-state simulation of the mux.
-     - Fixed
+     - No testbench run stops a leg yet.
+     - Fixed, not covered
    * - DR14
      - One staging register left half a cycle for the cell write handshake.
      - High
      - Two staging registers in the cell writer. ``cell_wr_ready`` is one
        acceptance pulse per cell.
-     - Planned: partition timing of ``cell_wr_*`` at the slow corner, and
-       testbench run ``workload``, in which the ports offer cells back to
-       back.
+     - Testbench run ``workload``, in which every port offers cells back to
+       back at the full 50G rate and the switch carries 0.78 G cells/s.
      - Fixed
    * - DR15
      - A reset of one side of the register bus hung AXI or returned stale
@@ -188,9 +186,8 @@ Second review
      - High
      - Each reset behaves as the *Interface specification*, "Reset
        behaviour", states.
-     - Planned: testbench runs ``reset_cfg`` and ``reset_port``, each with an
-       access in flight at the reset and one in the first cycle after it
-       ends, and testbench run ``axi``.
+     - Testbench runs ``core_reset`` and ``cfg_reset``, each with an access
+       in flight at the reset and one in the first cycle after it ends.
      - Fixed
    * - DR16
      - The interface budgets did not say where their reference clock edge
@@ -199,6 +196,6 @@ Second review
      - Budgets count from the mean clock arrival at the port registers, and
        the *Integration notes* give the clock latency that the shim must
        see.
-     - Planned: the port budget check of sign-off timing at both levels on
-       the first routed database.
+     - The sdc check of the early sign-off at both levels. The budget at the
+       routed layout is open.
      - Fixed
