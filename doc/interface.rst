@@ -234,7 +234,8 @@ A cell whose CRC does not match is still played, and counts ``CRC_ERRORS``.
 Clients request their cells from the top ahead of time. A client asks for
 its next cell when the blocks left in its current cell and in its requested
 and resident cells fall to ``lead``, with at most three cells requested or
-resident. A client that has no cell asks once every ``poll`` port cycles
+resident. A resident cell stops counting once its copy into the current cell
+register has begun. A client that has no cell asks once every ``poll`` port cycles
 until it gets one. An empty answer costs nothing but the request.
 
 Cell format

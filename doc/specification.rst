@@ -162,8 +162,8 @@ core-side input is captured by a register on the receiving side.
      - One-cycle acceptance pulse.
    * - ``deq_slot``
      - in
-     - High for one cycle in every eight. The port may request in the next
-       cycle only.
+     - High for one cycle in every eight. The port may request only in the
+       second cycle after it.
    * - ``deq_valid``, ``deq_client[3:0]``
      - out
      - A request for the head cell of the port's egress client.
@@ -191,8 +191,9 @@ Cell write
    dropped cell is accepted like a stored one.
 
 Dequeue
-   ``deq_valid`` is high for at most one cycle, the cycle after ``deq_slot``
-   was high. The answer's ``cell_rd_valid`` arrives 5 cycles after
+   ``deq_valid`` is high for at most one cycle, the second cycle after
+   ``deq_slot`` was high, because ``deq_slot`` is captured in a register
+   before any logic. The answer's ``cell_rd_valid`` arrives 5 cycles after
    ``deq_valid`` with no repeater, and at most 7 with two, so always before the
    port's next request. ``cell_rd_empty`` set means the queue was empty and
    ``cell_rd_data`` carries nothing.

@@ -136,12 +136,18 @@ module client_counters
   end
 
   // Hold the read data without a reset, so that it stays stable for the core
-  // side even when the port domain enters reset right after the acknowledge
+  // side even when the port domain enters reset right after the acknowledge.
+  // A number past the last counter is never selected, and reads zero so that
+  // no entry that does not exist is read.
   always_ff @(posedge port_clk) begin
-    if (read_busy) begin
+    if (read_busy && select_number < NUMBER_BITS'(TOTAL)) begin
       selected_lower <= lower[select_number];
       selected_upper <= upper[select_number];
       selected_carry <= carry[select_number];
+    end else if (read_busy) begin
+      selected_lower <= '0;
+      selected_upper <= '0;
+      selected_carry <= 1'b0;
     end
     if (read_sum) begin
       read_data <= {selected_upper + 16'(selected_carry), selected_lower};

@@ -31,6 +31,20 @@ module dequeue_requester
 
   localparam int CLIENT_BITS = $clog2(CLIENTS);
 
+  // Header fields taken into each CRC bit, from a CRC of zero
+  function automatic logic [16*48-1:0] header_masks();
+    logic [15:0] image;
+    header_masks = '0;
+    for (int source = 0; source < 48; source++) begin
+      image = crc16_header(16'h0000, 48'(1) << source);
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        header_masks[48*bit_index + source] = image[bit_index];
+      end
+    end
+  endfunction
+
+  localparam logic [16*48-1:0] HEADER_MASKS = header_masks();
+
   logic [CLIENTS-1:0]     request_synchronized;
   logic [CLIENTS-1:0]     request_seen;
   logic [CLIENTS-1:0]     request_new;
@@ -41,13 +55,21 @@ module dequeue_requester
   logic [CLIENT_BITS-1:0] choice_client;
   logic [2*CLIENTS-1:0]   next_choice_both;
   logic [CLIENTS-1:0]     next_choice;
-  logic                   outstanding_valid;
-  logic [2:0]             outstanding_slot;
-  logic [CLIENT_BITS-1:0] outstanding_client;
+  logic                   slot_captured;
+  logic [1:0]             tracked_valid;
+  logic [2:0]             tracked_slot [2];
+  logic [CLIENT_BITS-1:0] tracked_client [2];
+  logic [1:0]             tracked_next_valid;
+  logic [2:0]             tracked_next_slot [2];
+  logic [CLIENT_BITS-1:0] tracked_next_client [2];
+  logic                   answer_valid;
+  logic                   answer_empty;
   logic                   answer;
+  logic                   shifting;
   logic                   writing;
-  logic [CLIENT_BITS-1:0] write_client;
-  logic                   write_empty;
+  logic [2:0]             write_index;
+  logic [2:0]             later_slot;
+  logic                   later_empty;
   logic [CLIENTS-1:0]     candidate;
   logic [63:0]            header;
   logic [511:0]           payload;
@@ -95,10 +117,15 @@ module dequeue_requester
     end
   end
 
-  // Request in the cycle after the slot, only with an egress slot to spare.
-  // The choice register is one cycle behind an issue, which the eight-cycle
-  // calendar covers.
-  assign reserve = deq_slot & choice_valid;
+  // Take the calendar slot into a flop before any logic
+  always_ff @(posedge core_clk) begin
+    slot_captured <= deq_slot;
+  end
+
+  // Request in the second cycle after the slot, only with an egress slot to
+  // spare. The choice register is one cycle behind an issue, which the
+  // eight-cycle calendar covers.
+  assign reserve = slot_captured & choice_valid;
 
   always_ff @(posedge core_clk) begin
     if (path_reset) begin
@@ -111,9 +138,6 @@ module dequeue_requester
       choice <= '0;
       deq_valid <= 1'b0;
       deq_client <= '0;
-      outstanding_valid <= 1'b0;
-      outstanding_slot <= '0;
-      outstanding_client <= '0;
     end else begin
       request_seen <= request_synchronized;
       for (int client = 0; client < CLIENTS; client++) begin
@@ -129,39 +153,70 @@ module dequeue_requester
           served_after[client] <= |(choice & ((CLIENTS'(1) << client) - CLIENTS'(1)));
         end
         deq_client <= 4'(choice_client);
-        outstanding_slot <= free_slot;
-        outstanding_client <= choice_client;
-      end
-      if (reserve) begin
-        outstanding_valid <= 1'b1;
-      end else if (answer) begin
-        outstanding_valid <= 1'b0;
       end
     end
   end
 
-  // Take the answer into the partition input register
-  assign answer = cell_rd_valid & outstanding_valid;
+  // Track the requests in flight, oldest first. With two repeaters on the
+  // read path an answer is captured in the cycle after the next request was
+  // issued, so two can be in flight.
+  always_comb begin
+    tracked_next_valid = tracked_valid;
+    tracked_next_slot = tracked_slot;
+    tracked_next_client = tracked_client;
+    if (answer) begin
+      tracked_next_valid = {1'b0, tracked_valid[1]};
+      tracked_next_slot[0] = tracked_slot[1];
+      tracked_next_client[0] = tracked_client[1];
+    end
+    if (reserve && tracked_next_valid[0]) begin
+      tracked_next_valid[1] = 1'b1;
+      tracked_next_slot[1] = free_slot;
+      tracked_next_client[1] = choice_client;
+    end else if (reserve) begin
+      tracked_next_valid[0] = 1'b1;
+      tracked_next_slot[0] = free_slot;
+      tracked_next_client[0] = choice_client;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (path_reset) begin
+      tracked_valid <= '0;
+    end else begin
+      tracked_valid <= tracked_next_valid;
+    end
+    tracked_slot <= tracked_next_slot;
+    tracked_client <= tracked_next_client;
+  end
+
+  // Capture the answer in the partition input registers
+  always_ff @(posedge core_clk) begin
+    answer_valid <= cell_rd_valid;
+    answer_empty <= cell_rd_empty;
+  end
+
+  assign answer = answer_valid & tracked_valid[0];
+
+  // Write the first word in the cycle of the answer and the other seven in
+  // the cycles after it. The index wraps to zero with the last word.
+  always_ff @(posedge core_clk) begin
+    if (path_reset) begin
       writing <= 1'b0;
-      word_index <= 3'd0;
-      write_slot <= '0;
-      write_client <= '0;
-      write_empty <= 1'b0;
+      write_index <= 3'd0;
+      later_slot <= '0;
+      later_empty <= 1'b0;
       commit <= 1'b0;
       commit_slot <= '0;
     end else begin
       if (answer) begin
         writing <= 1'b1;
-        word_index <= 3'd0;
-        write_slot <= outstanding_slot;
-        write_client <= outstanding_client;
-        write_empty <= cell_rd_empty;
+        write_index <= 3'd1;
+        later_slot <= tracked_slot[0];
+        later_empty <= answer_empty;
       end else if (writing) begin
-        word_index <= word_index + 3'd1;
-        if (word_index == 3'd7) begin
+        write_index <= write_index + 3'd1;
+        if (write_index == 3'd7) begin
           writing <= 1'b0;
         end
       end
@@ -170,29 +225,40 @@ module dequeue_requester
     end
   end
 
-  // Shift the payload out one word a cycle
+  // Load the cell while a request is in flight and no cell is shifting out.
+  // The load does not depend on cell_rd_valid, so the bus lands in these
+  // registers straight from the pins.
+  assign shifting = answer | (writing & (write_index != 3'd7));
+
   always_ff @(posedge core_clk) begin
-    if (answer) begin
+    if (shifting) begin
+      payload <= {64'd0, payload[511:64]};
+    end else if (tracked_valid[0]) begin
       header <= cell_rd_data[575:HEADER_LSB];
       payload <= cell_rd_data[HEADER_LSB-1:0];
-    end else begin
-      payload <= {64'd0, payload[511:64]};
     end
   end
 
   // Write the words and, with the first, the slot entry
-  assign word_write = writing & ~write_empty;
+  assign word_index = write_index;
+  assign write_slot = answer ? tracked_slot[0] : later_slot;
+  assign word_write = answer ? ~answer_empty : writing & ~later_empty;
   assign word_data = payload[63:0];
-  assign header_write = writing & (word_index == 3'd0);
-  assign header_client = 4'(write_client);
-  assign header_empty = write_empty;
+  assign header_write = answer;
+  assign header_client = 4'(tracked_client[0]);
+  assign header_empty = answer_empty;
   assign header_timestamp = header[TIMESTAMP_LSB +: 16];
   assign header_control = header[CONTROL_LSB +: 8];
 
   // Pass the header's share of the CRC, already added to the CRC field, with
   // the entry. The CRC is linear, so the playout only has to shift its CRC
   // over the words past the header and compare it with this term.
-  assign header_term = crc16_header(16'h0000, header[63:CONTROL_LSB]) ^ header[CRC_LSB +: 16];
+  // Each bit is one XOR tree, because the bit-serial form maps to a chain.
+  always_comb begin
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      header_term[bit_index] = ^(header[63:CONTROL_LSB] & HEADER_MASKS[48*bit_index +: 48]) ^ header[CRC_LSB + bit_index];
+    end
+  end
 
   // Bound request to first egress word. A path reset inside the window ends
   // the request as well.

@@ -58,27 +58,24 @@ module playout
   logic [POSITIONS-1:0] word_copied [CLIENTS];
   logic [POSITIONS-1:0] word_pending [CLIENTS];
   logic [POSITIONS-1:0] word_control [CLIENTS];
-  logic [POSITIONS-1:0] word_idle [CLIENTS];
-  logic [POSITIONS-1:0] word_start [CLIENTS];
-  logic [POSITIONS-1:0] word_end [CLIENTS];
   logic [15:0]          cell_crc [CLIENTS];
-  logic [2:0]           play_pointer [CLIENTS];
   logic [15:0]          current_timestamp [CLIENTS];
   logic [2:0]           head_slot [CLIENTS];
   logic [CLIENTS-1:0]   head_present;
   logic [CLIENTS-1:0]   generation;
-  logic [CLIENTS-1:0]   released;
-  logic [CLIENTS-1:0]   in_frame;
-  logic [CLIENTS-1:0]   owe_insert;
-  logic [CLIENTS-1:0]   owe_delete;
-  logic [CLIENTS-1:0]   evaluated;
 
   // Slot pipeline
   logic                   slot_valid;
   logic [3:0]             slot_client;
-  logic [CLIENT_BITS-1:0] slot_index;
-  logic                   slot_in_range;
-  logic [15:0]            slot_head_timestamp;
+  logic [24:0]            current_parts [CLIENTS];
+  logic [24:0]            slot_parts [8];
+  logic [CLIENTS-1:0]     slot_select;
+  logic [7:0]             head_select;
+  logic [24:0]            selected_current_parts;
+  logic [15:0]            selected_delay;
+  logic [24:0]            selected_head_parts;
+  logic [24:0]            lookup_current_parts;
+  logic [24:0]            lookup_head_parts;
   logic                   lookup_valid;
   logic                   lookup_active;
   logic [3:0]             lookup_client;
@@ -89,6 +86,7 @@ module playout
   logic                   compare_valid;
   logic                   compare_active;
   logic [3:0]             compare_client;
+  logic [CLIENTS-1:0]     compare_select;
   logic                   compare_generation;
   logic                   compare_current_due;
   logic                   compare_current_early;
@@ -97,40 +95,13 @@ module playout
   logic                   compare_head_early;
   logic                   compare_head_late;
 
-  // Decision
-  logic [CLIENT_BITS-1:0]   decide_index;
-  logic [2:0]               pointer;
-  logic [2:0]               following;
-  logic [POSITIONS-1:0]     pointer_mask;
-  logic [POSITIONS-1:0]     following_mask;
-  logic                     block_present;
-  logic                     cell_present;
-  logic [POSITIONS-1:0]     ahead_mask;
-  logic                     ahead_present;
-  logic                     block_idle;
-  logic                     fresh;
-  logic                     due;
-  logic                     early;
-  logic                     late;
-  logic                     framed;
-  logic                     evaluation;
-  logic                     want_insert;
-  logic                     want_delete;
-  logic                     play;
-  logic                     skip;
-  logic                     hold;
-  logic                     underrun;
-  logic                     insert;
-  logic                     played_start;
-  logic                     played_end;
-  logic                     next_in_frame;
-  logic                     next_released;
-  logic [3:0]               advanced;
-  logic                     wrap;
-  logic [2:0]               next_pointer;
-  logic [1:0]               played_count;
-  logic [POSITIONS-1:0]     played_mask;
-  logic [POSITIONS-1:0]     select_mask;
+  // Decision, one result per client
+  logic [CLIENTS-1:0]       client_played;
+  logic [CLIENTS-1:0]       client_idle_inserted;
+  logic [CLIENTS-1:0]       client_skipped;
+  logic [CLIENTS-1:0]       client_error;
+  logic [POSITIONS-1:0]     client_select_mask [CLIENTS];
+  logic [2:0]               decide_head_slot;
   logic [15:0]              decide_head_timestamp;
 
   // Output
@@ -180,6 +151,7 @@ module playout
   logic [15:0]              crc_upper_term;
   logic [15:0]              crc_lower_term;
   logic [15:0]              crc_base;
+  logic [15:0]              fill_crc;
   logic                     crc_bypass;
   logic [15:0]              crc_result;
   logic [15:0]              crc_next;
@@ -188,37 +160,81 @@ module playout
   logic [15:0]              last_term;
   logic [15:0]              check_term;
 
+  // Keep the lowest set bit. Each bit looks at all bits below it at once, so
+  // that the search is a tree and not a chain.
   function automatic logic [POSITIONS-1:0] lowest_position(input logic [POSITIONS-1:0] mask);
-    logic below;
-    below = 1'b0;
     for (int position = 0; position < POSITIONS; position++) begin
-      lowest_position[position] = mask[position] & ~below;
-      below = below | mask[position];
+      lowest_position[position] = mask[position] & ~|(mask & ((POSITIONS'(1) << position) - POSITIONS'(1)));
     end
   endfunction
 
   function automatic logic [2*CLIENTS-1:0] lowest_request(input logic [2*CLIENTS-1:0] mask);
-    logic below;
-    below = 1'b0;
     for (int index = 0; index < 2 * CLIENTS; index++) begin
-      lowest_request[index] = mask[index] & ~below;
-      below = below | mask[index];
+      lowest_request[index] = mask[index] & ~|(mask & (((2*CLIENTS)'(1) << index) - (2*CLIENTS)'(1)));
     end
   endfunction
 
-  // Shift a CRC over a zero word with one XOR tree per bit
-  function automatic logic [15:0] crc_shift(input logic [15:0] crc);
-    logic [15:0] image [16];
-    logic [15:0] mask;
-    for (int source = 0; source < 16; source++) begin
-      image[source] = crc16_word(16'(1) << source, 64'd0);
-    end
-    for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      for (int source = 0; source < 16; source++) begin
-        mask[source] = image[source][bit_index];
+  // CRC masks. The bit-serial functions of the package map to long XOR
+  // chains, so each CRC bit is built as one XOR tree over the inputs in its
+  // mask instead.
+  function automatic logic [16*64-1:0] word_masks();
+    logic [15:0] image;
+    word_masks = '0;
+    for (int source = 0; source < 64; source++) begin
+      image = crc16_word(16'h0000, 64'(1) << source);
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        word_masks[64*bit_index + source] = image[bit_index];
       end
-      crc_shift[bit_index] = ^(crc & mask);
     end
+  endfunction
+
+  function automatic logic [16*16-1:0] shift_masks(input bit over_header);
+    logic [15:0] image;
+    shift_masks = '0;
+    for (int source = 0; source < 16; source++) begin
+      image = over_header ? crc16_header(16'(1) << source, 48'd0) : crc16_word(16'(1) << source, 64'd0);
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        shift_masks[16*bit_index + source] = image[bit_index];
+      end
+    end
+  endfunction
+
+  localparam logic [16*64-1:0] WORD_MASKS = word_masks();
+  localparam logic [16*16-1:0] WORD_SHIFT_MASKS = shift_masks(1'b0);
+  localparam logic [16*16-1:0] HEADER_SHIFT_MASKS = shift_masks(1'b1);
+
+  // Share of a word in the CRC, from a CRC of zero
+  function automatic logic [15:0] word_share(input logic [63:0] word);
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      word_share[bit_index] = ^(word & WORD_MASKS[64*bit_index +: 64]);
+    end
+  endfunction
+
+  // Shift a CRC over a zero word
+  function automatic logic [15:0] crc_shift(input logic [15:0] crc);
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      crc_shift[bit_index] = ^(crc & WORD_SHIFT_MASKS[16*bit_index +: 16]);
+    end
+  endfunction
+
+  // Shift a CRC over zero header fields
+  function automatic logic [15:0] header_shift(input logic [15:0] crc);
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      header_shift[bit_index] = ^(crc & HEADER_SHIFT_MASKS[16*bit_index +: 16]);
+    end
+  endfunction
+
+  // Age of a cell in parts. The lower byte and its borrow come from one
+  // subtraction and the upper byte is formed for either borrow, so that no
+  // carry chain is longer than a byte. The compare stage joins the parts.
+  function automatic logic [24:0] age_parts(input logic [15:0] now, input logic [15:0] timestamp);
+    logic [8:0] lower;
+    lower = {1'b0, now[7:0]} - {1'b0, timestamp[7:0]};
+    age_parts = {now[15:8] + ~timestamp[15:8], now[15:8] - timestamp[15:8], lower};
+  endfunction
+
+  function automatic logic [15:0] joined_age(input logic [24:0] parts);
+    joined_age = {parts[8] ? parts[24:17] : parts[16:9], parts[7:0]};
   endfunction
 
   // Slot pins, straight into flops
@@ -227,10 +243,39 @@ module playout
     slot_client <= tx_slot_client;
   end
 
-  // Look up the slot's client and age its current and head cells
-  assign slot_index = slot_client[CLIENT_BITS-1:0];
-  assign slot_in_range = slot_client < 4'(CLIENTS);
-  assign slot_head_timestamp = head_present[slot_index] ? slot_timestamp[16*head_slot[slot_index] +: 16] : 16'd0;
+  // Age the current cell of every client and the cell in every egress slot,
+  // so that the lookup only has to select the ages
+  always_comb begin
+    for (int client = 0; client < CLIENTS; client++) begin
+      current_parts[client] = age_parts(time_now, current_timestamp[client]);
+    end
+    for (int slot = 0; slot < 8; slot++) begin
+      slot_parts[slot] = age_parts(time_now, slot_timestamp[16*slot +: 16]);
+    end
+  end
+
+  // Look up the slot's client and the ages of its current and head cells.
+  // The client state is selected by AND and OR rather than by index. An
+  // indexed mux lets synthesis share one subtractor behind it, which puts the
+  // subtraction back behind the slot pins, and a slot client of CLIENTS or
+  // above selects nothing.
+  always_comb begin
+    selected_current_parts = '0;
+    selected_delay = '0;
+    head_select = '0;
+    for (int client = 0; client < CLIENTS; client++) begin
+      slot_select[client] = slot_client == 4'(client);
+      selected_current_parts = selected_current_parts | (current_parts[client] & {25{slot_select[client]}});
+      selected_delay = selected_delay | (client_delay[16*client +: 16] & {16{slot_select[client]}});
+      head_select = head_select | ((8'(1) << head_slot[client]) & {8{slot_select[client] & head_present[client]}});
+    end
+
+    // Without a head cell the head age is the time itself
+    selected_head_parts = {8'd0, time_now[15:8], 1'b0, time_now[7:0]} & {25{head_select == 8'd0}};
+    for (int slot = 0; slot < 8; slot++) begin
+      selected_head_parts = selected_head_parts | (slot_parts[slot] & {25{head_select[slot]}});
+    end
+  end
 
   always_ff @(posedge port_clk) begin
     if (port_reset) begin
@@ -238,16 +283,19 @@ module playout
       lookup_active <= 1'b0;
     end else begin
       lookup_valid <= slot_valid;
-      lookup_active <= slot_valid & slot_in_range & tx_enable[slot_index];
+      lookup_active <= slot_valid & |(slot_select & tx_enable);
     end
     lookup_client <= slot_client;
-    lookup_generation <= generation[slot_index];
-    lookup_current_age <= time_now - current_timestamp[slot_index];
-    lookup_head_age <= time_now - slot_head_timestamp;
-    lookup_delay <= client_delay[16*slot_index +: 16];
+    lookup_generation <= |(slot_select & generation);
+    lookup_current_parts <= selected_current_parts;
+    lookup_head_parts <= selected_head_parts;
+    lookup_delay <= selected_delay;
   end
 
   // Compare both ages with the delay
+  assign lookup_current_age = joined_age(lookup_current_parts);
+  assign lookup_head_age = joined_age(lookup_head_parts);
+
   always_ff @(posedge port_clk) begin
     if (port_reset) begin
       compare_valid <= 1'b0;
@@ -257,6 +305,9 @@ module playout
       compare_active <= lookup_active;
     end
     compare_client <= lookup_client;
+    for (int client = 0; client < CLIENTS; client++) begin
+      compare_select[client] <= lookup_client == 4'(client);
+    end
     compare_generation <= lookup_generation;
     compare_current_due <= lookup_current_age >= lookup_delay;
     compare_current_early <= 17'(lookup_current_age) + 17'd2 < 17'(lookup_delay);
@@ -266,62 +317,15 @@ module playout
     compare_head_late <= 17'(lookup_head_age) > 17'(lookup_delay) + 17'd2;
   end
 
-  // Read the client's live state
-  assign decide_index = compare_client[CLIENT_BITS-1:0];
-  assign pointer = play_pointer[decide_index];
-  assign following = pointer + 3'd1;
-  assign pointer_mask = POSITIONS'(1) << pointer;
-  assign following_mask = POSITIONS'(1) << following;
-  assign block_present = |(word_valid[decide_index] & pointer_mask);
-  assign cell_present = &(word_valid[decide_index] | (pointer_mask - POSITIONS'(1)));
-  assign ahead_mask = following_mask | (POSITIONS'(1) << (pointer + 3'd2)) | (POSITIONS'(1) << (pointer + 3'd3));
-  assign ahead_present = &(word_valid[decide_index] | ~ahead_mask);
-  assign block_idle = |(word_idle[decide_index] & pointer_mask);
-  assign framed = in_frame[decide_index];
+  // Select the head cell's timestamp of the decided client
+  always_comb begin
+    decide_head_slot = '0;
+    for (int client = 0; client < CLIENTS; client++) begin
+      decide_head_slot = decide_head_slot | (head_slot[client] & {3{compare_select[client]}});
+    end
+  end
 
-  // Use the head cell's ages when the current cell changed after the lookup.
-  // Until its first word is copied that cell has no block to play, so ages
-  // taken before it arrived are never used.
-  assign fresh = generation[decide_index] != compare_generation;
-  assign due = fresh ? compare_head_due : compare_current_due;
-  assign early = fresh ? compare_head_early : compare_current_early;
-  assign late = fresh ? compare_head_late : compare_current_late;
-
-  // Apply the playout rules. A held client plays idle blocks and counts
-  // none. It is released only with the rest of its current cell in place,
-  // because the refill copies no faster than a full-rate client plays and
-  // could not catch up later.
-  assign hold = compare_active & ~released[decide_index] & ~(block_present & due & cell_present);
-  assign underrun = compare_active & released[decide_index] & ~block_present;
-
-  // Compare the age once a cell, at its first block. The later blocks of a
-  // slow client's cell arrived long after its timestamp, so their ages would
-  // call for deletions that the stream does not need.
-  assign evaluation = compare_active & ~hold & block_present & ~evaluated[decide_index] & (pointer == 3'd0);
-  assign want_insert = evaluation ? early : owe_insert[decide_index];
-  assign want_delete = evaluation ? late : owe_delete[decide_index];
-  assign play = compare_active & ~hold & block_present & (framed | ~want_insert);
-  assign insert = compare_active & ~hold & ~play;
-  assign next_released = play | (released[decide_index] & block_present);
-
-  // Delete only with the three blocks after the idle block in place. Each
-  // deletion costs the refill a word that it cannot make up while the client
-  // takes every slot, and the client would later underrun, maybe in a frame.
-  assign skip = play & ~framed & want_delete & block_idle & ahead_present;
-
-  // Track frames over the block that is played
-  assign played_start = skip ? |(word_start[decide_index] & following_mask) : |(word_start[decide_index] & pointer_mask);
-  assign played_end = skip ? |(word_end[decide_index] & following_mask) : |(word_end[decide_index] & pointer_mask);
-  assign next_in_frame = played_start | (framed & ~played_end);
-
-  // Advance past the played block, and past the deleted idle block
-  assign advanced = {1'b0, pointer} + (skip ? 4'd2 : 4'd1);
-  assign wrap = advanced[3];
-  assign next_pointer = advanced[2:0];
-  assign played_count = skip ? 2'd2 : 2'd1;
-  assign played_mask = skip ? pointer_mask | following_mask : pointer_mask;
-  assign select_mask = skip ? following_mask : pointer_mask;
-  assign decide_head_timestamp = slot_timestamp[16*head_slot[decide_index] +: 16];
+  assign decide_head_timestamp = slot_timestamp[16*decide_head_slot +: 16];
 
   always_ff @(posedge port_clk) begin
     if (port_reset) begin
@@ -338,16 +342,16 @@ module playout
     end else begin
       out_valid <= compare_valid;
       out_client <= compare_valid ? compare_client : 4'd0;
-      out_stream <= play;
-      out_error <= underrun & framed;
+      out_stream <= |client_played;
+      out_error <= |client_error;
       for (int client = 0; client < CLIENTS; client++) begin
-        out_select[POSITIONS*client +: POSITIONS] <= (play && decide_index == CLIENT_BITS'(client)) ? select_mask : '0;
+        out_select[POSITIONS*client +: POSITIONS] <= client_select_mask[client];
       end
       slot_event_client <= compare_client;
-      tx_block_event <= play;
-      idle_inserted_event <= insert & ~framed;
-      idle_deleted_event <= skip;
-      underrun_event <= underrun & framed;
+      tx_block_event <= |client_played;
+      idle_inserted_event <= |client_idle_inserted;
+      idle_deleted_event <= |client_skipped;
+      underrun_event <= |client_error;
     end
   end
 
@@ -481,6 +485,16 @@ module playout
     ^ crc_upper_term
     ^ crc_lower_term;
 
+  // Fetch the CRC state of the client being filled. It is selected by AND
+  // and OR, so that a client number of CLIENTS or above reads zero and not
+  // an entry that does not exist.
+  always_comb begin
+    fill_crc = '0;
+    for (int client = 0; client < CLIENTS; client++) begin
+      fill_crc = fill_crc | (cell_crc[client] & {16{fill_client == CLIENT_BITS'(client)}});
+    end
+  end
+
   // Add the header term once the last word is in and count a mismatch
   always_ff @(posedge port_clk) begin
     if (port_reset) begin
@@ -497,17 +511,17 @@ module playout
       check_valid <= crc_last;
       cell_event <= arrival_valid && !arrival_empty;
       cell_event_client <= arrival_client;
-      crc_error_event <= check_valid && (crc16_header(crc_result, 48'd0) != check_term);
+      crc_error_event <= check_valid && (header_shift(crc_result) != check_term);
       crc_error_client <= 4'(check_client);
     end
     crc_client <= fill_client;
-    crc_base <= cell_crc[fill_client];
+    crc_base <= fill_crc;
     crc_bypass <= crc_valid && crc_client == fill_client;
     crc_result <= crc_next;
     last_term <= fill_term;
     crc_first <= fill_position == 3'd0;
-    crc_upper_term <= crc16_word(16'h0000, {fill_data[63:32], 32'd0});
-    crc_lower_term <= crc16_word(16'h0000, {32'd0, fill_data[31:0]});
+    crc_upper_term <= word_share({fill_data[63:32], 32'd0});
+    crc_lower_term <= word_share({32'd0, fill_data[31:0]});
     check_client <= crc_client;
     check_term <= last_term;
   end
@@ -545,6 +559,37 @@ module playout
     logic                 toggle_state;
     logic                 request_recent;
 
+    logic [2:0]           following;
+    logic [POSITIONS-1:0] pointer_mask;
+    logic [POSITIONS-1:0] following_mask;
+    logic [POSITIONS-1:0] ahead_mask;
+    logic                 block_present;
+    logic                 cell_present;
+    logic                 ahead_present;
+    logic                 block_idle;
+    logic                 fresh;
+    logic                 due;
+    logic                 early;
+    logic                 late;
+    logic                 hold;
+    logic                 underrun;
+    logic                 evaluation;
+    logic                 want_insert;
+    logic                 want_delete;
+    logic                 play;
+    logic                 insert;
+    logic                 skip;
+    logic                 next_released;
+    logic                 played_start;
+    logic                 played_end;
+    logic                 next_in_frame;
+    logic [3:0]           advanced;
+    logic                 wrap;
+    logic [2:0]           next_pointer;
+    logic [1:0]           played_count;
+    logic [POSITIONS-1:0] played_mask;
+    logic [POSITIONS-1:0] select_mask;
+
     logic                 decided;
     logic                 played;
     logic                 wrapped;
@@ -574,26 +619,78 @@ module playout
     assign word_copied[client] = copied_state;
     assign word_pending[client] = pending_state;
     assign word_control[client] = control_state;
-    assign word_idle[client] = idle_state;
-    assign word_start[client] = start_state;
-    assign word_end[client] = end_state;
     assign cell_crc[client] = crc_state;
-    assign play_pointer[client] = pointer_state;
     assign current_timestamp[client] = timestamp_state;
     assign head_slot[client] = resident_state[0];
     assign head_present[client] = resident_count != 2'd0;
     assign generation[client] = generation_state;
-    assign released[client] = released_state;
-    assign in_frame[client] = frame_state;
-    assign owe_insert[client] = owe_insert_state;
-    assign owe_delete[client] = owe_delete_state;
-    assign evaluated[client] = evaluated_state;
     assign request_toggle[client] = toggle_state;
 
+    // Decide the slot from this client's own state. Every client decides in
+    // parallel and only the one in the slot takes effect, which keeps the
+    // client mux out of the decision.
+    assign following = pointer_state + 3'd1;
+    assign pointer_mask = POSITIONS'(1) << pointer_state;
+    assign following_mask = POSITIONS'(1) << following;
+    assign block_present = |(valid_state & pointer_mask);
+    assign cell_present = &(valid_state | (pointer_mask - POSITIONS'(1)));
+    assign ahead_mask = following_mask | (POSITIONS'(1) << (pointer_state + 3'd2)) | (POSITIONS'(1) << (pointer_state + 3'd3));
+    assign ahead_present = &(valid_state | ~ahead_mask);
+    assign block_idle = |(idle_state & pointer_mask);
+
+    // Use the head cell's ages when the current cell changed after the
+    // lookup. Until its first word is copied that cell has no block to play,
+    // so ages taken before it arrived are never used.
+    assign fresh = generation_state != compare_generation;
+    assign due = fresh ? compare_head_due : compare_current_due;
+    assign early = fresh ? compare_head_early : compare_current_early;
+    assign late = fresh ? compare_head_late : compare_current_late;
+
+    // Apply the playout rules. A held client plays idle blocks and counts
+    // none. It is released only with the rest of its current cell in place,
+    // because the refill copies no faster than a full-rate client plays and
+    // could not catch up later.
+    assign hold = ~released_state & ~(block_present & due & cell_present);
+    assign underrun = released_state & ~block_present;
+
+    // Compare the age once a cell, at its first block. The later blocks of a
+    // slow client's cell arrived long after its timestamp, so their ages
+    // would call for deletions that the stream does not need.
+    assign evaluation = ~hold & block_present & ~evaluated_state & (pointer_state == 3'd0);
+    assign want_insert = evaluation ? early : owe_insert_state;
+    assign want_delete = evaluation ? late : owe_delete_state;
+    assign play = ~hold & block_present & (frame_state | ~want_insert);
+    assign insert = ~hold & ~play;
+    assign next_released = play | (released_state & block_present);
+
+    // Delete only with the three blocks after the idle block in place. Each
+    // deletion costs the refill a word that it cannot make up while the
+    // client takes every slot, and the client would later underrun, maybe in
+    // a frame.
+    assign skip = play & ~frame_state & want_delete & block_idle & ahead_present;
+
+    // Track frames over the block that is played
+    assign played_start = skip ? |(start_state & following_mask) : |(start_state & pointer_mask);
+    assign played_end = skip ? |(end_state & following_mask) : |(end_state & pointer_mask);
+    assign next_in_frame = played_start | (frame_state & ~played_end);
+
+    // Advance past the played block, and past the deleted idle block
+    assign advanced = {1'b0, pointer_state} + (skip ? 4'd2 : 4'd1);
+    assign wrap = advanced[3];
+    assign next_pointer = advanced[2:0];
+    assign played_count = skip ? 2'd2 : 2'd1;
+    assign played_mask = skip ? pointer_mask | following_mask : pointer_mask;
+    assign select_mask = skip ? following_mask : pointer_mask;
+
     // Events for this client
-    assign decided = compare_active && decide_index == CLIENT_BITS'(client);
+    assign decided = compare_active && compare_select[client];
     assign played = decided && play;
     assign wrapped = played && wrap;
+    assign client_played[client] = played;
+    assign client_idle_inserted[client] = decided && insert && !frame_state;
+    assign client_skipped[client] = decided && skip;
+    assign client_error[client] = decided && underrun && frame_state;
+    assign client_select_mask[client] = played ? select_mask : '0;
     assign picked = grant[client];
     assign filled = fill_valid && fill_client == CLIENT_BITS'(client);
     assign summed = crc_valid && crc_client == CLIENT_BITS'(client);
@@ -611,7 +708,10 @@ module playout
     // has to wait, which happens only with three cells outstanding or a
     // request just made. It rests at zero while the client is disabled, so
     // that the first poll comes at once and with the poll setting of then.
-    assign outstanding = 3'(requested) + 3'(resident_count);
+    // The head cell stops counting once its copy into the current register
+    // has begun, because its blocks then stand in for the current cell's.
+    // A 50G client at the full port rate underran with it counted.
+    assign outstanding = 3'(requested) + 3'(resident_count) - 3'(|copied_state);
     assign has_cell = blocks_left > {1'b0, requested, 3'b000};
     assign lead_reached = 8'(blocks_left) <= client_lead[8*client +: 8];
     assign poll_due = lower_zero & upper_zero;
@@ -698,7 +798,7 @@ module playout
 
         // Owed corrections, dropped when the client is held again
         if (decided && next_released) begin
-          owe_insert_state <= want_insert & ~(insert & ~framed);
+          owe_insert_state <= want_insert & ~(insert & ~frame_state);
           owe_delete_state <= want_delete & ~skip;
         end else if (decided) begin
           owe_insert_state <= 1'b0;

@@ -34,20 +34,19 @@ module port_registers
 
   logic                   request_valid;
   logic                   request_write;
+  logic [7:0]             request_address;
   logic [31:0]            request_data;
   logic [3:0]             block;
-  logic [2:0]             counter_index;
+  logic [3:0]             word;
   logic                   port_block;
-  logic                   client_block;
   logic [CLIENTS-1:0]     client_select;
-  logic [2:0]             index_select;
-  logic                   index_counter;
+  logic                   client_block;
   logic                   is_control;
   logic                   is_status;
-  logic                   is_config;
-  logic                   is_delay;
-  logic                   is_rate;
   logic                   is_counter;
+  logic [CLIENTS-1:0]     config_hit;
+  logic [CLIENTS-1:0]     delay_hit;
+  logic [CLIENTS-1:0]     rate_hit;
   logic                   writable;
   logic                   readable;
   logic                   write_strobe;
@@ -58,35 +57,33 @@ module port_registers
   logic                   counter_launched;
   logic                   counter_settled;
 
-  // Capture the bus and decode the word address on the way
+  // Capture the bus straight into flops
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      request_valid <= 1'b0;
-    end else begin
-      request_valid <= reg_req;
-    end
+    request_valid <= reg_req;
     request_write <= reg_write;
+    request_address <= reg_addr;
     request_data <= reg_wdata;
-    block <= reg_addr[7:4];
-    counter_index <= reg_addr[2:0];
-    port_block <= reg_addr[7:4] == 4'd0;
-    client_block <= reg_addr[7:4] != 4'd0 && reg_addr[7:4] <= 4'(CLIENTS);
-    for (int client = 0; client < CLIENTS; client++) begin
-      client_select[client] <= reg_addr[7:4] == 4'(client + 1);
-    end
-    for (int word = 0; word < 3; word++) begin
-      index_select[word] <= reg_addr[3:0] == 4'(word);
-    end
-    index_counter <= reg_addr[3];
   end
 
-  assign is_control = port_block && index_select[0];
-  assign is_status = port_block && index_select[1];
-  assign is_config = client_block && index_select[0];
-  assign is_delay = client_block && index_select[1];
-  assign is_rate = client_block && index_select[2];
-  assign is_counter = (port_block && index_select[2]) || (client_block && index_counter);
-  assign writable = is_control || is_config || is_delay || is_rate;
+  // Decode the word address
+  assign block = request_address[7:4];
+  assign word = request_address[3:0];
+  assign port_block = block == 4'd0;
+
+  always_comb begin
+    for (int client = 0; client < CLIENTS; client++) begin
+      client_select[client] = block == 4'(client + 1);
+      config_hit[client] = client_select[client] && word == 4'd0;
+      delay_hit[client] = client_select[client] && word == 4'd1;
+      rate_hit[client] = client_select[client] && word == 4'd2;
+    end
+  end
+
+  assign client_block = |client_select;
+  assign is_control = port_block && word == 4'd0;
+  assign is_status = port_block && word == 4'd1;
+  assign is_counter = (port_block && word == 4'd2) || (client_block && word[3]);
+  assign writable = is_control || (|config_hit) || (|delay_hit) || (|rate_hit);
   assign readable = writable || is_status;
   assign write_strobe = request_valid && request_write && writable && !counter_busy;
 
@@ -105,15 +102,15 @@ module port_registers
         rate_select <= request_data[0];
       end
       for (int client = 0; client < CLIENTS; client++) begin
-        if (is_config && client_select[client]) begin
+        if (config_hit[client]) begin
           rx_enable[client] <= request_data[0];
           tx_enable[client] <= request_data[1];
           client_queue[8*client +: 8] <= request_data[15:8];
         end
-        if (is_delay && client_select[client]) begin
+        if (delay_hit[client]) begin
           client_delay[16*client +: 16] <= request_data[15:0];
         end
-        if (is_rate && client_select[client]) begin
+        if (rate_hit[client]) begin
           client_lead[8*client +: 8] <= request_data[7:0];
           client_poll[16*client +: 16] <= request_data[31:16];
         end
@@ -121,27 +118,15 @@ module port_registers
     end
   end
 
+  // Read mux. At most one select is set, so the fields are ORed.
   always_comb begin
     read_value = 32'd0;
-    if (is_control) begin
-      read_value[0] = rate_select;
-    end
-    if (is_status) begin
-      read_value[0] = port_in_reset;
-    end
+    read_value[0] = (is_control && rate_select) || (is_status && port_in_reset);
     for (int client = 0; client < CLIENTS; client++) begin
-      if (is_config && client_select[client]) begin
-        read_value[0] = rx_enable[client];
-        read_value[1] = tx_enable[client];
-        read_value[15:8] = client_queue[8*client +: 8];
-      end
-      if (is_delay && client_select[client]) begin
-        read_value[15:0] = client_delay[16*client +: 16];
-      end
-      if (is_rate && client_select[client]) begin
-        read_value[7:0] = client_lead[8*client +: 8];
-        read_value[31:16] = client_poll[16*client +: 16];
-      end
+      read_value = read_value
+        | ({32{config_hit[client]}} & {16'd0, client_queue[8*client +: 8], 6'd0, tx_enable[client], rx_enable[client]})
+        | ({32{delay_hit[client]}} & {16'd0, client_delay[16*client +: 16]})
+        | ({32{rate_hit[client]}} & {client_poll[16*client +: 16], 8'd0, client_lead[8*client +: 8]});
     end
   end
 
@@ -200,7 +185,7 @@ module port_registers
         if (is_counter && !request_write && !port_in_reset) begin
           counter_busy <= 1'b1;
           counter_launched <= 1'b0;
-          counter_select <= {block, counter_index};
+          counter_select <= {block, word[2:0]};
         end else begin
           reg_done <= 1'b1;
           reg_error <= request_write ? !writable : !readable;

@@ -31,6 +31,69 @@ module segmenter
   localparam int QUEUE_DEPTH = 16;
   localparam logic [15:0] CRC_FIRST = crc16_word(CRC_INIT, 64'h0);
 
+  // CRC masks. The bit-serial functions of the package map to long XOR
+  // chains, so each CRC bit is built as one XOR tree over the inputs in its
+  // mask instead.
+  function automatic logic [16*64-1:0] word_masks();
+    logic [15:0] image;
+    word_masks = '0;
+    for (int source = 0; source < 64; source++) begin
+      image = crc16_word(16'h0000, 64'(1) << source);
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        word_masks[64*bit_index + source] = image[bit_index];
+      end
+    end
+  endfunction
+
+  function automatic logic [16*48-1:0] header_masks();
+    logic [15:0] image;
+    header_masks = '0;
+    for (int source = 0; source < 48; source++) begin
+      image = crc16_header(16'h0000, 48'(1) << source);
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        header_masks[48*bit_index + source] = image[bit_index];
+      end
+    end
+  endfunction
+
+  function automatic logic [16*16-1:0] shift_masks(input bit over_header);
+    logic [15:0] image;
+    shift_masks = '0;
+    for (int source = 0; source < 16; source++) begin
+      image = over_header ? crc16_header(16'(1) << source, 48'd0) : crc16_word(16'(1) << source, 64'd0);
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        shift_masks[16*bit_index + source] = image[bit_index];
+      end
+    end
+  endfunction
+
+  localparam logic [16*64-1:0] WORD_MASKS = word_masks();
+  localparam logic [16*48-1:0] HEADER_MASKS = header_masks();
+  localparam logic [16*16-1:0] WORD_SHIFT_MASKS = shift_masks(1'b0);
+  localparam logic [16*16-1:0] HEADER_SHIFT_MASKS = shift_masks(1'b1);
+
+  // Share of a word in the CRC, from a CRC of zero
+  function automatic logic [15:0] word_share(input logic [63:0] word);
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      word_share[bit_index] = ^(word & WORD_MASKS[64*bit_index +: 64]);
+    end
+  endfunction
+
+  // CRC over the header fields, as the shifted CRC plus the fields' share
+  function automatic logic [15:0] header_crc_of(input logic [15:0] crc, input logic [47:0] fields);
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      header_crc_of[bit_index] = ^(crc & HEADER_SHIFT_MASKS[16*bit_index +: 16])
+        ^ ^(fields & HEADER_MASKS[48*bit_index +: 48]);
+    end
+  endfunction
+
+  // Shift a CRC over a zero word
+  function automatic logic [15:0] crc_shift(input logic [15:0] crc);
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      crc_shift[bit_index] = ^(crc & WORD_SHIFT_MASKS[16*bit_index +: 16]);
+    end
+  endfunction
+
   function automatic logic [7:0] lowest_set(input logic [7:0] value);
     logic [7:0] below;
     below[0] = 1'b0;
@@ -176,8 +239,8 @@ module segmenter
     decode_client <= pin_client;
     decode_control <= pin_header != HEADER_DATA;
     decode_data <= pin_data;
-    decode_crc_high <= crc16_word(16'h0000, {pin_data[63:32], 32'h0});
-    decode_crc_low <= crc16_word(16'h0000, {32'h0, pin_data[31:0]});
+    decode_crc_high <= word_share({pin_data[63:32], 32'h0});
+    decode_crc_low <= word_share({32'h0, pin_data[31:0]});
   end
 
   // Select the state of the decoded client
@@ -205,7 +268,7 @@ module segmenter
   assign cell_done = take && selected_count == 3'd7;
   assign client_take = decode_select & {CLIENTS{take}};
   assign block_unit = needs_unit ? spare_unit : selected_units[selected_count[2:1]];
-  assign crc_next = (selected_count == 3'd0 ? CRC_FIRST : crc16_word(selected_crc, 64'h0)) ^ decode_crc_high ^ decode_crc_low;
+  assign crc_next = (selected_count == 3'd0 ? CRC_FIRST : crc_shift(selected_crc)) ^ decode_crc_high ^ decode_crc_low;
 
   // Update the client state
   always_ff @(posedge clk) begin
@@ -460,7 +523,7 @@ module segmenter
   assign header_fields = {copy_sequence, copy_timestamp, copy_queue, copy_control};
 
   always_ff @(posedge clk) begin
-    header_crc <= crc16_header(copy_crc, header_fields);
+    header_crc <= header_crc_of(copy_crc, header_fields);
   end
 
   always_ff @(posedge clk) begin

@@ -15,8 +15,9 @@ module dequeue_calendar
   output logic                 answer_empty
 );
 
-  // A request reaches the request register two cycles after its slot
-  localparam int REQUEST_DELAY = 2;
+  // A request reaches the request register three cycles after its slot,
+  // because the partition registers deq_slot before it decides
+  localparam int REQUEST_DELAY = 3;
   localparam logic [2:0] REQUEST_PORT_RESET = 3'(PORTS - REQUEST_DELAY);
 
   logic [PORTS-1:0]   request_valid;
