@@ -42,7 +42,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": 10.0,
+      "period_ns": null,
       "target_ns": 10.0
     }
   ],
@@ -98,6 +98,8 @@
   "spec": "doc/specification.rst",
   "model": "model/reference.py",
   "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
     "fakeregfile_128x64",
     "fakeregfile_64x64"
   ],

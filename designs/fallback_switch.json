@@ -126,7 +126,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": 10.0,
+      "period_ns": null,
       "target_ns": 10.0
     }
   ],
@@ -210,7 +210,8 @@
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "fallback_port"
   ],
   "platform": "asap7",
   "flow": {

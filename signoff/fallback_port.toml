@@ -19,6 +19,15 @@ sdc = ["constraints/fallback_port.sdc"]
 name = "shift"
 sdc = ["constraints/fallback_port.sdc"]
 
+# The top's memories, which the bench of the partition where it stands needs
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macro_models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macro_models/fakeram_256x64.sv"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macro_models/fakeregfile_128x64.sv"]
