@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is a run that decided something. Setup and hold are the worst slack
+at the slow and fast corners, with ideal clocks before the clock tree and
+propagated clocks after it, as the flow reports them. Sign-off figures are
+given only where the sign-off command produced them. A dash means the stage
+did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Level
+     - Stage reached
+     - Setup WNS / TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells / area
+   * - ``01_partition_size``
+     - ``c28093c``
+     - fallback_port, 8 clients
+     - detailed placement
+     - -85.8 / -1,604
+     - +18.7
+     - -
+     - -
+     - 56,339 / 8,742 um2
+   * - ``03_top_standin``
+     - ``1736c86``
+     - fallback_switch, stand-ins
+     - detailed placement
+     - 0 / 0
+     - +32.5
+     - 2% of the die over 100% (estimate)
+     - -
+     - 30,480 synthesized
+   * - ``02_partition_timing``
+     - ``c0b0df1``
+     - fallback_port, 6 clients
+     - detailed placement
+     - 0 / 0 (core +13.6)
+     - +16.4
+     - -
+     - -
+     - 47,920 / 7,575 um2
+   * - ``04_bench_mixed``
+     - ``c0b0df1``
+     - testbench
+     - 10 of 10 runs
+     - -
+     - -
+     - -
+     - -
+     - 0.7812 G cells/s
+   * - ``05_mutants``
+     - ``c0b0df1``
+     - both
+     - mutants and coverage
+     - -
+     - -
+     - -
+     - -
+     - 23 and 21 of 30 caught
