@@ -20,7 +20,7 @@ include tools/flow.mk
 LEVELS :=
 include $(sort $(wildcard flow/*/level.mk))
 
-.PHONY: all synth floorplan global_place place check signoff model FORCE
+.PHONY: all synth floorplan global_place place cts route eco final check signoff model FORCE
 .DEFAULT_GOAL := all
 all: place
 
@@ -48,12 +48,16 @@ $(1)_FLOW = $$(layout_flow) DESIGN_CONFIG=$$(abspath flow/$(1)/config.mk) \
   OBJECTS_DIR=$$(abspath $$($(1)_DIR)/flow/objects) \
   LEVEL_SDC=$$(abspath $$($(1)_SDC))
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-global_place $(1)-place $(1)-images $(1)-timing \
-  $(1)-check $(1)-check-fails $(1)-equivalence $(1)-early $(1)-signoff
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global_place $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final \
+  $(1)-images $(1)-final-image $(1)-timing $(1)-check $(1)-check-fails $(1)-equivalence $(1)-early $(1)-signoff
 $(1)-synth: $$($(1)_DIR)/synth.v
 $(1)-floorplan: $$($(1)_DIR)/floorplan.def
 $(1)-global_place: $$($(1)_DIR)/global_place.def
 $(1)-place: $$($(1)_DIR)/placed.def
+$(1)-cts: $$($(1)_DIR)/cts.def
+$(1)-route: $$($(1)_DIR)/routed.def
+$(1)-eco: $$($(1)_DIR)/eco.def
+$(1)-final: $$($(1)_DIR)/final.gds
 
 # Synthesis
 $$($(1)_DIR)/synth.inputs: FORCE
@@ -101,6 +105,73 @@ $$($(1)_DIR)/placed.def: $$($(1)_DIR)/placed.inputs
 	cp $$($(1)_RESULTS)/3_place.odb $$($(1)_DIR)/placed.odb
 	cp $$($(1)_RESULTS)/3_place.sdc $$($(1)_DIR)/placed.sdc
 	$$(call write_def,$$($(1)_DIR)/placed.odb,$$@)
+
+# Clock trees, then repair against the propagated clocks
+$$($(1)_DIR)/cts.inputs: FORCE | $$($(1)_DIR)/placed.def
+	$$(call hash_inputs,$$($(1)_DIR)/placed.def $$($(1)_FLOW_FILES),$$($(1)_FLOW))
+
+$$($(1)_DIR)/cts.def: $$($(1)_DIR)/cts.inputs
+	@echo "$(1): clock tree"
+	$$($(1)_FLOW) do-4_1_cts do-4_cts
+	cp $$($(1)_RESULTS)/4_cts.odb $$($(1)_DIR)/cts.odb
+	cp $$($(1)_RESULTS)/4_cts.sdc $$($(1)_DIR)/cts.sdc
+	$$(call write_def,$$($(1)_DIR)/cts.odb,$$@)
+	$$(call report_stage,$(1),cts)
+	$$(call report_clocks,$(1),cts)
+
+# Global routing with repair, then detailed routing and filler cells
+$$($(1)_DIR)/routed.inputs: FORCE | $$($(1)_DIR)/cts.def
+	$$(call hash_inputs,$$($(1)_DIR)/cts.def $$($(1)_FLOW_FILES),$$($(1)_FLOW))
+
+$$($(1)_DIR)/routed.def: $$($(1)_DIR)/routed.inputs
+	@echo "$(1): routing"
+	$$($(1)_FLOW) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $$($(1)_RESULTS)/5_route.odb $$($(1)_DIR)/routed.odb
+	cp $$($(1)_RESULTS)/5_route.sdc $$($(1)_DIR)/routed.sdc
+	$$(call write_def,$$($(1)_DIR)/routed.odb,$$@)
+	$$(call report_stage,$(1),routed)
+
+# ECO rounds on the routed database
+# A round for each mode of LEVEL_ECO_MODES repairs what misses on extracted
+# wires, hold alone in the modes of LEVEL_ECO_HOLD_MODES, and the first round
+# applies the hand edits in flow/LEVEL/eco_edits.tcl if there are any. A round
+# with nothing to do passes the database on unchanged.
+# LEVEL_ECO_PARASITICS may name a folder of sign-off parasitics, one SPEF a
+# corner, to repair against.
+$(1)_ECO_FILES = $$($(1)_DIR)/routed.def $$($(1)_FLOW_FILES) \
+  $$(if $$($(1)_ECO_PARASITICS),$$(wildcard $$($(1)_ECO_PARASITICS)/*.spef))
+
+$$($(1)_DIR)/eco.inputs: FORCE | $$($(1)_DIR)/routed.def
+	$$(call hash_inputs,$$($(1)_ECO_FILES),$$($(1)_FLOW) $$($(1)_ECO_MODES) $$($(1)_ECO_HOLD_MODES) $$($(1)_ECO_PARASITICS))
+
+$$($(1)_DIR)/eco.def: $$($(1)_DIR)/eco.inputs
+	@echo "$(1): ECO"
+	$$(call eco_rounds,$(1))
+	$$(call write_def,$$($(1)_DIR)/eco.odb,$$@)
+
+# Final database, DEF and GDS
+# The database of the ECO goes back into the flow as its routed result. The
+# flow's final report extracts the wires and writes the DEF, and KLayout
+# merges the cells' layouts into the GDS.
+$$($(1)_DIR)/final.inputs: FORCE | $$($(1)_DIR)/eco.def
+	$$(call hash_inputs,$$($(1)_DIR)/eco.def $$($(1)_FLOW_FILES),$$($(1)_FLOW))
+
+$$($(1)_DIR)/final.def $$($(1)_DIR)/final.gds &: $$($(1)_DIR)/final.inputs
+	@echo "$(1): final database, DEF and GDS"
+	cp $$($(1)_DIR)/eco.odb $$($(1)_RESULTS)/5_route.odb
+	cp $$($(1)_DIR)/eco.sdc $$($(1)_RESULTS)/5_route.sdc
+	$$($(1)_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	for file in odb sdc def v spef gds; do \
+	  cp $$($(1)_RESULTS)/6_final.$$$$file $$($(1)_DIR)/final.$$$$file || exit 1; \
+	done
+	$$(call report_stage,$(1),final)
+	$$(call report_clocks,$(1),final)
+
+# Picture of the final layout
+$(1)-final-image: $$($(1)_DIR)/final.def
+	@mkdir -p $$($(1)_DIR)/images
+	LEVEL_LEFS='$$(LEFS) $$($(1)_MACRO_LEFS)' LEVEL_DEF=$$< LEVEL_IMAGE_WIDTH=1200 \
+	  LEVEL_IMAGE=$$($(1)_DIR)/images/final.png $$(PICTURES) flow/common/save_images.tcl
 
 # Worst paths of the placed design at the slow corner
 $(1)-timing: $$($(1)_DIR)/placed.def
@@ -150,6 +221,55 @@ endef
 # Write a DEF of a layout database
 write_def = LEVEL_DB=$(1) LEVEL_DEF=$(2) $(layout_script) flow/common/write_def.tcl
 
+# Cell libraries of one corner, as their file names give it (SS, TT or FF)
+# The fast corner has two files of the RVT simple cells, and the flow reads
+# the first.
+corner_cell_libs = $(foreach vt,$(SYNTHESIS_VTS),$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+  $(firstword $(sort $(wildcard $(SYNTHESIS_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))))
+stage_libs = LEVEL_LIBS_SLOW='$(call corner_cell_libs,SS) $($(1)_MACRO_LIBS)' \
+  LEVEL_LIBS_TYPICAL='$(call corner_cell_libs,TT) $($(1)_MACRO_LIBS)' \
+  LEVEL_LIBS_FAST='$(call corner_cell_libs,FF) $($(1)_MACRO_LIBS)'
+
+# ECO rounds, one for each mode, each on the database of the round before
+# $(call eco_rounds,LEVEL)
+define eco_rounds
+	@input=$(abspath $($(1)_DIR)/routed); edits=ECO_EDITS=$(abspath flow/$(1)/eco_edits.tcl); \
+	for mode in $(or $($(1)_ECO_MODES),layout); do \
+	  $($(1)_FLOW) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$$mode \
+	    SIGNOFF_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$(abspath $($(1)_DIR))/eco_$$mode $$edits \
+	    ECO_HOLD_MODES='$($(1)_ECO_HOLD_MODES)' \
+	    $(if $($(1)_ECO_PARASITICS),ECO_PARASITICS=$(abspath $($(1)_ECO_PARASITICS))) > /dev/null || exit 1; \
+	  grep -h "^Routed\|^Nothing to repair\|^After the ECO" $($(1)_DIR)/flow/logs/5_4_eco_$$mode.log; \
+	  input=$(abspath $($(1)_DIR))/eco_$$mode; edits=; \
+	done; \
+	cp $$input.odb $($(1)_DIR)/eco.odb
+	cp $($(1)_DIR)/routed.sdc $($(1)_DIR)/eco.sdc
+endef
+
+# Timing and clock reports of a stage, one for each mode
+# $(call report_stage,LEVEL,STAGE) and $(call report_clocks,LEVEL,STAGE)
+define report_stage
+	@mkdir -p $($(1)_DIR)/reports
+	@for mode in $(or $($(1)_MODES),layout); do \
+	  SIGNOFF_MODE=$$mode LEVEL_STAGE=$(2) LEVEL_DB=$($(1)_DIR)/$(2).odb LEVEL_SDC=$($(1)_SDC) \
+	    LEVEL_SPEF=$($(1)_DIR)/reports/$(2).spef LEVEL_CORNERS='slow fast' $(call stage_libs,$(1)) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(layout_script) flow/common/report_timing.tcl \
+	    > $($(1)_DIR)/reports/$(2)_timing_$$mode.txt || exit 1; \
+	  grep -h "^Corner .*setup WNS" $($(1)_DIR)/reports/$(2)_timing_$$mode.txt | sed "s/^/$(2) $$mode: /"; \
+	done
+endef
+
+define report_clocks
+	@mkdir -p $($(1)_DIR)/reports
+	@for mode in $(or $($(1)_CLOCK_MODES),layout); do \
+	  SIGNOFF_MODE=$$mode LEVEL_STAGE=$(2) LEVEL_DB=$($(1)_DIR)/$(2).odb LEVEL_SDC=$($(1)_SDC) \
+	    LEVEL_SPEF=$($(1)_DIR)/reports/$(2).spef LEVEL_CORNERS='slow typical fast' $(call stage_libs,$(1)) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(layout_script) flow/common/report_clocks.tcl \
+	    > $($(1)_DIR)/reports/$(2)_clocks_$$mode.txt || exit 1; \
+	  sed -n '/^Clock trees/,/^Clock pin slew/p' $($(1)_DIR)/reports/$(2)_clocks_$$mode.txt; \
+	done
+endef
+
 # Pictures come from the open viewer, which reads DEF.
 PICTURES = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -162,6 +282,10 @@ synth: $(addsuffix -synth,$(LEVELS))
 floorplan: $(addsuffix -floorplan,$(LEVELS))
 global_place: $(addsuffix -global_place,$(LEVELS))
 place: $(addsuffix -place,$(LEVELS))
+cts: $(addsuffix -cts,$(LEVELS))
+route: $(addsuffix -route,$(LEVELS))
+eco: $(addsuffix -eco,$(LEVELS))
+final: $(addsuffix -final,$(LEVELS))
 check: $(addsuffix -check,$(LEVELS))
 signoff: $(foreach level,$(LEVELS),$(if $(wildcard $($(level)_SIGNOFF)),$(level)-signoff))
 
@@ -201,8 +325,8 @@ $(foreach level,$(LEVELS),$(eval $(call design_check_rules,$(level))))
 .PHONY: ci
 ci:
 	$(PYTHON) model/reference.py --self-test
-	signoff run signoff/fallback_port.toml --only lock,design,bench --out $(BUILD)/ci/fallback_port-function
-	signoff run signoff/fallback_switch.toml --only lock,design,bench --out $(BUILD)/ci/fallback_switch-function
+	signoff run signoff/fallback_port.toml --only lock,design,bench,mutants --out $(BUILD)/ci/fallback_port-function
+	signoff run signoff/fallback_switch.toml --only lock,design,bench,mutants --out $(BUILD)/ci/fallback_switch-function
 	$(MAKE) fallback_port-global_place
 	$(MAKE) fallback_port-equivalence
 	signoff run signoff/fallback_port.toml --early $(BUILD)/fallback_port/global_place.def --out $(BUILD)/ci/fallback_port-early

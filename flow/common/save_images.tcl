@@ -22,10 +22,14 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Draw at 0.1 um a pixel unless the caller asks for another scale
-set resolution 0.1
-if {[info exists ::env(LEVEL_RESOLUTION)]} {
-  set resolution $::env(LEVEL_RESOLUTION)
+# Draw at 0.1 um a pixel unless the caller asks for another scale or width
+if {[info exists ::env(LEVEL_IMAGE_WIDTH)]} {
+  save_image -width $::env(LEVEL_IMAGE_WIDTH) $::env(LEVEL_IMAGE)
+} else {
+  set resolution 0.1
+  if {[info exists ::env(LEVEL_RESOLUTION)]} {
+    set resolution $::env(LEVEL_RESOLUTION)
+  }
+  save_image -resolution $resolution $::env(LEVEL_IMAGE)
 }
-save_image -resolution $resolution $::env(LEVEL_IMAGE)
 puts "Wrote $::env(LEVEL_IMAGE)"

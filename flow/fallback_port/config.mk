@@ -61,5 +61,43 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 # Placement
 export PLACE_DENSITY = 0.62
 
+# Clock trees
+# Before the trees are built, the port clock mux is gathered at the port
+# clock pins and the register files are taken off the clock nets. After them,
+# the register files hang on the register trees, and each clock gets a chain
+# of delay buffers up to its insertion target at the slow corner, in ps from
+# the core_clk pin and from a leg pin through the mux. Part of the port
+# clock's delay may go behind the test mux, so that the scan clock reaches
+# both trees alike at the fast corner. The constraints are then read again,
+# and setup and hold repaired.
+export PRE_CTS_TCL = $(LEVEL_FLOW)/clock_prepare.tcl
+export POST_CTS_TCL = $(LEVEL_FLOW)/clock_finish.tcl
+export CTS_ARGS = -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TARGET_CORNER = slow
+export CLOCK_BALANCE_CORNER = fast
+export CORE_CLOCK_INSERTION = 200
+export PORT_CLOCK_INSERTION = 420
+export LEG_BUFFER_CELL = BUFx4_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER_CELL = BUFx12f_ASAP7_75t_SL
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+
+# Repair
+# Hold keeps 5 ps more than the minimum, because hold inside a partition
+# reads a few ps worse in flat timing of the top than alone. Setup keeps 5 ps
+# too, so that a repair that stops just short of its aim still meets timing.
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 5
+
+# Routing
+# Detailed routing starts only if global routing leaves hold met and setup
+# within this many ps.
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/route_gate.tcl
+export ROUTE_SETUP_MISS = 20
+
+# GDS
+# The register files have no layout of their own.
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -12,20 +12,25 @@ read_db $::env(ABSTRACT_DB)
 # The copy has no set_driving_cell, which would otherwise be counted into
 # every arc of the model.
 set stage $::env(ABSTRACT_STAGE)
-if {$stage ne "placed"} {
+set tree_built [expr {$stage in {cts routed eco final}}]
+set routed [expr {$stage in {routed eco final}}]
+if {$tree_built} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {$stage ne "placed"} {
+if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 
 # Take the wires as the stage has them
-if {$stage in {placed cts}} {
-  estimate_parasitics -placement
-} else {
+# Extracted parasitics reach the timer only through a SPEF file.
+if {$routed} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(ABSTRACT_SPEF)
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  estimate_parasitics -placement
 }
 
 # Write the timing view

@@ -27,14 +27,15 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_ABST
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_ABSTRACT_DIR)/fallback_port_fast.lib
 
 # Floorplan
-# The die holds eight partitions of 95.04 um with nine channels of 9.936 um
-# (23 steps of the 0.432 um placement grid), which makes it 849.744 um wide.
-# From south to north it holds a 6.48 um margin, the partitions, a 40 um bus
-# band, the 84 um memory row and the north margin, 230.04 um in all. The
-# partition placement stops if the partition's abstract leaves a channel
-# wider than PARTITION_CHANNEL_MAX, or does not fit.
-export DIE_AREA = 0 0 849.744 230.04
-export CORE_AREA = 2.16 2.16 847.584 227.88
+# The die holds eight partitions of 129.6 um with nine channels of 9.936 um
+# (23 steps of the 0.432 um placement grid), the two ends included, which
+# makes it 1126.224 um wide. From south to north it holds a 6.48 um margin,
+# the partitions, a 40 um bus band, the 84 um memory row and a 4.52 um north
+# margin, 264.6 um in all. The partition placement stops if the partition's
+# abstract leaves a channel wider than PARTITION_CHANNEL_MAX, or does not
+# fit.
+export DIE_AREA = 0 0 1126.224 264.6
+export CORE_AREA = 2.16 2.16 1124.064 262.44
 export PARTITION_SOUTH = 6.48
 export PARTITION_CHANNEL_MAX = 10.0
 export FOOTPRINT_TCL = $(LEVEL_FLOW)/partitions.tcl

@@ -14,20 +14,13 @@ fallback_switch_SIGNOFF ?= signoff/fallback_switch.toml
 # Partition abstract
 # The top reads fallback_port as a block: one LEF, and a Liberty view per
 # corner (slow, typical and fast) in mode func50. The views come from the
-# partition's latest layout database, placement or later, unless
-# fallback_port_ABSTRACT_SOURCE names a stage.
-fallback_port_STAGES := placed cts routed final
-fallback_port_ABSTRACT_SOURCE ?= $(or $(lastword $(foreach stage,$(fallback_port_STAGES), \
-  $(if $(wildcard $(BUILD)/fallback_port/$(stage).odb),$(stage)))),placed)
+# partition's final database, which is its routed database after the ECO
+# round, unless fallback_port_ABSTRACT_SOURCE names another stage.
+fallback_port_ABSTRACT_SOURCE ?= final
 fallback_port_ABSTRACT_DIR = $(BUILD)/fallback_port/abstract
 fallback_port_ABSTRACT_LEF = $(fallback_port_ABSTRACT_DIR)/fallback_port.lef
 fallback_port_ABSTRACT_LIBS = $(foreach corner,slow typical fast,$(fallback_port_ABSTRACT_DIR)/fallback_port_$(corner).lib)
-fallback_port_ABSTRACT_INPUTS = $(BUILD)/fallback_port/$(fallback_port_ABSTRACT_SOURCE).def \
-  $(fallback_port_ABSTRACT_DIR)/fallback_port.sdc flow/fallback_switch/abstract.tcl
-
-# $(call corner_cell_libs,CORNER) with CORNER as the libraries name it
-corner_cell_libs = $(foreach vt,$(SYNTHESIS_VTS),$(foreach group,AO INVBUF OA SEQ SIMPLE, \
-  $(wildcard $(SYNTHESIS_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))
+fallback_port_ABSTRACT_SOURCE_DEF = $(BUILD)/fallback_port/$(fallback_port_ABSTRACT_SOURCE).def
 
 # $(call write_abstract,CORNER,CELL_LIBS,EXTRA)
 write_abstract = SIGNOFF_MODE=func50 PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -36,7 +29,8 @@ write_abstract = SIGNOFF_MODE=func50 PLATFORM_DIR=$(PLATFORM_DIR) \
   ABSTRACT_SDC=$(fallback_port_ABSTRACT_DIR)/fallback_port.sdc \
   ABSTRACT_LIBS='$(2) $(fallback_port_MACRO_LIBS)' \
   ABSTRACT_LIBRARY=fallback_port_$(1) \
-  ABSTRACT_LIB=$(fallback_port_ABSTRACT_DIR)/fallback_port_$(1).lib $(3) \
+  ABSTRACT_LIB=$(fallback_port_ABSTRACT_DIR)/fallback_port_$(1).lib \
+  ABSTRACT_SPEF=$(fallback_port_ABSTRACT_DIR)/fallback_port_$(1).spef $(3) \
   $(layout_script) flow/fallback_switch/abstract.tcl > $(fallback_port_ABSTRACT_DIR)/$(1).log 2>&1
 
 .PHONY: fallback_port-abstract
@@ -48,15 +42,21 @@ $(fallback_port_ABSTRACT_DIR)/fallback_port.sdc: $(fallback_port_SDC)
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
-$(fallback_port_ABSTRACT_LEF) $(fallback_port_ABSTRACT_DIR)/fallback_port_slow.lib &: $(fallback_port_ABSTRACT_INPUTS)
-	@echo "fallback_port: abstract and slow view from $(fallback_port_ABSTRACT_SOURCE)"
-	$(call write_abstract,slow,$(SYNTHESIS_CELL_LIBS),ABSTRACT_LEF=$(fallback_port_ABSTRACT_LEF))
+# Stage the views by content, as the partition's own stages are
+$(fallback_port_ABSTRACT_DIR)/abstract.inputs: FORCE | $(fallback_port_ABSTRACT_SOURCE_DEF) \
+  $(fallback_port_ABSTRACT_DIR)/fallback_port.sdc
+	$(call hash_inputs,$(fallback_port_ABSTRACT_SOURCE_DEF) $(fallback_port_ABSTRACT_DIR)/fallback_port.sdc \
+	  flow/fallback_switch/abstract.tcl $(fallback_port_MACRO_LIBS),$(fallback_port_ABSTRACT_SOURCE))
 
-$(fallback_port_ABSTRACT_DIR)/fallback_port_typical.lib: $(fallback_port_ABSTRACT_INPUTS)
+$(fallback_port_ABSTRACT_LEF) $(fallback_port_ABSTRACT_DIR)/fallback_port_slow.lib &: $(fallback_port_ABSTRACT_DIR)/abstract.inputs
+	@echo "fallback_port: abstract and slow view from $(fallback_port_ABSTRACT_SOURCE)"
+	$(call write_abstract,slow,$(call corner_cell_libs,SS),ABSTRACT_LEF=$(fallback_port_ABSTRACT_LEF))
+
+$(fallback_port_ABSTRACT_DIR)/fallback_port_typical.lib: $(fallback_port_ABSTRACT_DIR)/abstract.inputs
 	@echo "fallback_port: typical view from $(fallback_port_ABSTRACT_SOURCE)"
 	$(call write_abstract,typical,$(call corner_cell_libs,TT))
 
-$(fallback_port_ABSTRACT_DIR)/fallback_port_fast.lib: $(fallback_port_ABSTRACT_INPUTS)
+$(fallback_port_ABSTRACT_DIR)/fallback_port_fast.lib: $(fallback_port_ABSTRACT_DIR)/abstract.inputs
 	@echo "fallback_port: fast view from $(fallback_port_ABSTRACT_SOURCE)"
 	$(call write_abstract,fast,$(call corner_cell_libs,FF))
 
