@@ -64,3 +64,21 @@ did not produce the figure.
      - -
      - -
      - 23 and 21 of 30 caught
+   * - ``06_top_placed``
+     - this commit
+     - fallback_switch
+     - detailed placement
+     - core +17.7, client pins -248.1 / -119,852
+     - -
+     - 0.0998 (placement)
+     - -
+     - 27,476 synthesized
+   * - ``07_partition_back_end``
+     - ``c0b0df1``
+     - fallback_port, 6 clients
+     - final GDS and abstract
+     - +4.6 / 0 (sign-off)
+     - +8.8 (sign-off)
+     - 0
+     - 0 (router)
+     - 56,023 / 9,206 um2
