@@ -366,12 +366,15 @@ was in flight finishes there, and its answer is discarded.
 Floorplan
 ---------
 
-The partition is square at 54% utilization on M1 to M6. Its cell area is
-estimated at 4,080 um² (24,000 cells at an average of 0.17 um², between a
-two-input NAND and a scan flop of ASAP7). Its macros add 750 um² (one
+The partition is square at 54% utilization on M1 to M6. The plan estimated
+its cell area at 4,080 um² (24,000 cells at an average of 0.17 um², between a
+two-input NAND and a scan flop of ASAP7), which with the macros' 750 um² (one
 fakeregfile_128x64 of 8.36 x 33.6 um and two fakeregfile_64x64 of 8.36 x 28
-um). The 4,830 um² at 54% need 8,940 um², a square of 95 um. The synthesis run
-records give the measured cell area, and the size is fixed at RTL freeze.
+um) would need a square of 95 um. The synthesized partition at 6 clients has
+47,920 cells in 7,575 um², and the floorplan sizes the core for 54% of the
+netlist with its scan flops. That gives a core of 125.28 um and a die of
+129.6 um square. After the clock tree, repair and routing the cells fill
+58.7% of the core (run record ``07_partition_back_end``).
 
 The assembly RAM sits south-west near the receive pins, the ingress FIFO
 north-west under the cell write pins, and the egress FIFO north-east under the
@@ -388,22 +391,24 @@ tracks over the east half. The south edge carries the 161 client, port clock,
 reset and scan pins.
 
 The top routes signals on M1 to M7. The partitions stand along the south edge,
-``u_port0`` in the west to ``u_port7`` in the east, with 10 um between
-neighbours and 10 um at each end, which gives the end partitions the same room
-for the top's buffers and wires as the others. The width is 8 x 95 + 9 x 10 =
-850 um. From south to north the die holds these rows:
+``u_port0`` in the west to ``u_port7`` in the east, with channels of 9.936 um
+(23 steps of the 0.432 um placement grid) between neighbours and at each end,
+which gives the end partitions the same room for the top's buffers and wires
+as the others. The width is 8 x 129.6 + 9 x 9.936 = 1126.224 um. From south
+to north the die holds these rows:
 
-==============  ======  ===================================================
-Row             Height  Contents
-==============  ======  ===================================================
-South margin    5 um    Top pins and their wires to the partitions' pins
-Partitions      95 um   ``u_port0`` to ``u_port7``
-Bus band        40 um   Write mux tree and read trunk
-Memory row      84 um   Slice pairs, queue manager, AXI slave and registers
-North margin    5 um    AXI and core clock pins
-==============  ======  ===================================================
+==============  ========  ===================================================
+Row             Height    Contents
+==============  ========  ===================================================
+South margin    6.48 um   Top pins and their wires to the partitions' pins
+Partitions      129.6 um  ``u_port0`` to ``u_port7``
+Bus band        40 um     Write mux tree and read trunk
+Memory row      84 um     Slice pairs, queue manager, AXI slave and registers
+North margin    4.52 um   AXI and core clock pins
+==============  ========  ===================================================
 
-The rows add up to 229 um, and the die is 850 x 230 um, fixed at RTL freeze.
+The die is 1126.224 x 264.6 um. The plan's 850 x 230 um rested on the
+partition estimate of 95 um.
 
 Because the write mux tree merges neighbours first, no cut carries more than
 two cell buses besides the read trunk. The widest cut, at the centre, carries
@@ -423,8 +428,9 @@ because its 33.6 um macros would block most of the band at the widest cut. The
 AXI slave, the registers and ``cfg_divider`` sit at the north edge east of the
 pairs.
 
-The top's own cells and macros (17,000 cells at the same average and 13
-macros) cover about 16,300 um² of the 123,300 um² outside the partitions. The
+The top's own logic synthesized to 27,476 cells against the estimate of
+17,000, and after placement its cells cover about 6,050 um² of the die outside
+the partitions and macros (run record ``06_top_placed``). The
 partition row and the buses set the size of the top, and its timing depends on
 wires more than on cells.
 
