@@ -331,7 +331,7 @@ ci:
 	$(MAKE) fallback_port-equivalence
 	signoff run signoff/fallback_port.toml --early $(BUILD)/fallback_port/global_place.def --out $(BUILD)/ci/fallback_port-early
 	$(MAKE) fallback_port-abstract fallback_port_ABSTRACT_SOURCE=global_place
-	$(MAKE) fallback_switch-synth
+	$(MAKE) fallback_switch-synth fallback_port_ABSTRACT_SOURCE=global_place
 	signoff run signoff/fallback_switch.toml --early $(BUILD)/fallback_switch/synth.v --out $(BUILD)/ci/fallback_switch-early
 	$(MAKE) fallback_port-check-design fallback_port-check-design-fails fallback_port-check-fails
-	$(PYTHON) scripts/check_floorplan.py --level fallback_port --config flow/fallback_port/config.mk $(BUILD)/fallback_port/global_place.def
+	$(PYTHON) scripts/check_floorplan.py --level fallback_port --config flow/fallback_port/config.mk $(BUILD)/fallback_port/placed.def
