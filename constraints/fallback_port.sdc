@@ -102,12 +102,24 @@ hold_register_output {u_clock_mux.g_leg*0*.enable*} [expr {!$leg_b_selected}]
 hold_register_output {u_clock_mux.g_leg*1*.enable*} $leg_b_selected
 
 # Port clock test mux
+# The mux is found by its instance name, because the scan_clk pin reaches it
+# through a buffer once the clock tree is prepared. Its gate is the one cell
+# with more than one input, since the flow names buffers on the mux's nets
+# inside the mux, the scan_clk buffer among them. Synthesis reads the mux as
+# one module and gives the module's own output.
+set test_mux_output {}
+foreach cell [get_cells -quiet u_clock_mux.u_test_mux/*] {
+  if {[llength [get_pins -of_objects $cell -filter "direction == input"]] > 1} {
+    lappend test_mux_output {*}[get_pins -of_objects $cell -filter "direction == output"]
+  }
+}
+if {![llength $test_mux_output]} {
+  set test_mux_output [get_pins u_clock_mux.u_test_mux/clk_out]
+}
+
 # The test mux keeps a consensus term for glitch-free switching, through
 # which the timer would pass the deselected clock in spite of the case
-# analysis. The deselected clocks are stopped at the mux output, which is
-# found as the cell on the scan_clk port's net.
-set scan_clock_loads [get_pins -of_objects [get_nets scan_clk] -filter "direction == input"]
-set test_mux_output [get_pins -of_objects [get_cells -of_objects $scan_clock_loads] -filter "direction == output"]
+# analysis. The deselected clocks are stopped at the mux output.
 if {$mode eq "shift"} {
   set_sense -type clock -stop_propagation -clocks [get_clocks {port_clk_a port_clk_b}] $test_mux_output
 } else {

@@ -82,3 +82,12 @@ did not produce the figure.
      - 0
      - 0 (router)
      - 56,023 / 9,206 um2
+   * - ``08_scan_clk_buffer``
+     - this commit
+     - fallback_port, 6 clients
+     - final GDS
+     - +12.3 / 0 (sign-off)
+     - +8.2 (sign-off)
+     - 0
+     - -
+     - 5,708 hold buffers

@@ -100,6 +100,16 @@ foreach pin_name {port_clk_a port_clk_b} gate $gates x $leg_x side {-1 1} {
   puts "Leg $pin_name: [llength $loads] loads behind [get_full_name $buffer]"
 }
 
+# Buffer the scan clock pin
+# The pin would otherwise drive two inputs of the test mux gate directly, and
+# buffer_ports leaves clock pins alone. The constraints find the test mux by
+# name, so that its clock stop stays on the mux.
+set scan_loads [get_pins -of_objects [get_nets scan_clk] -filter "direction == input"]
+set scan_buffer [insert_buffer -buffer_cell $::env(LEG_BUFFER_CELL) -load_pins $scan_loads \
+  -buffer_name scan_clk_buffer -net_name scan_clk_buffered \
+  -location [list $scan_x $core_bottom]]
+puts "Scan clock: [llength $scan_loads] loads behind [get_full_name $scan_buffer]"
+
 # Take the register files off the clock nets
 # The tree builder puts macros on a tree of their own, which clocked them
 # well apart from the registers that they talk to. Their clock pins go back
