@@ -200,7 +200,9 @@
       "+test=limits",
       "+test=underrun",
       "+test=axi",
-      "+test=offset"
+      "+test=offset",
+      "+test=rate_change",
+      "+test=playout"
     ],
     "timescale": "1ns/1ps"
   },

@@ -170,8 +170,10 @@ Second review
      - High
      - A detector on ``core_clk`` clears the enable of a leg that shows no
        edge for 32 core cycles.
-     - No testbench run stops a leg yet.
-     - Fixed, not covered
+     - Testbench run ``rate_change``, which changes a port's rate with the
+       leg being left stopped, and boots a port in 25G with leg A never
+       running.
+     - Fixed
    * - DR14
      - One staging register left half a cycle for the cell write handshake.
      - High

@@ -91,3 +91,12 @@ did not produce the figure.
      - 0
      - -
      - 5,708 hold buffers
+   * - ``09_mutants_answered``
+     - this commit
+     - both
+     - mutants
+     - -
+     - -
+     - -
+     - -
+     - 26 and 28 of 30 caught

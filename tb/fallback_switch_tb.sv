@@ -102,7 +102,9 @@ module fallback_switch_tb;
   realtime phase_a [PORTS];
   realtime phase_b [PORTS];
   bit      run_a [PORTS];
+  bit      run_b [PORTS];
   bit      leg_b [PORTS];
+  int      edges_b [PORTS];
   longint  tick_ps = 7111;
 
   initial begin
@@ -130,8 +132,12 @@ module fallback_switch_tb;
       #(phase_b[p]);
       forever begin
         #(period_b[p] / 2.0);
-        port_clk_b[p] = ~port_clk_b[p];
+        port_clk_b[p] = run_b[p] ? ~port_clk_b[p] : 1'b0;
       end
+    end
+
+    always @(posedge port_clk_b[p]) begin
+      edges_b[p]++;
     end
 
     assign port_clk[p] = leg_b[p] ? port_clk_b[p] : port_clk_a[p];
@@ -379,6 +385,10 @@ module fallback_switch_tb;
   bit hold_check [MAX_QUEUES];
   int hold_margin [MAX_QUEUES];
   bit strict [MAX_QUEUES];
+  bit may_delete [MAX_QUEUES];
+  bit may_insert [MAX_QUEUES];
+  bit tx_held [MAX_QUEUES];
+  realtime first_played [MAX_QUEUES];
   bit in_inserted_run [MAX_QUEUES];
   bit after_error [MAX_QUEUES];
   int loss_mode [MAX_QUEUES];
@@ -683,6 +693,7 @@ module fallback_switch_tb;
 
     if (!started[queue]) begin
       started[queue] = 1'b1;
+      first_played[queue] = $realtime;
     end
     in_inserted_run[queue] = 1'b0;
     after_error[queue] = 1'b0;
@@ -713,6 +724,9 @@ module fallback_switch_tb;
     // Delete stream idles the playout skipped between frames
     if (!match && !idle && !error && !inside_frame[queue] && expected[queue].size() > 0 &&
         is_idle(expected[queue][0].header, expected[queue][0].data)) begin
+      if (strict[queue] && !may_delete[queue]) begin
+        fail($sformatf("queue %0d: idle block deleted in steady state", queue));
+      end
       while (expected[queue].size() > 0 && is_idle(expected[queue][0].header, expected[queue][0].data)) begin
         if (expected[queue][0].cell_start) begin
           cells_started[queue]++;
@@ -816,6 +830,7 @@ module fallback_switch_tb;
   // Port agents
 
   bit port_clock_high [PORTS];
+  int entry_edges [PORTS];
 
   // Sample the transmit side, then drive the slot and the receive side for the next edge
   task automatic port_step(int port);
@@ -927,8 +942,27 @@ module fallback_switch_tb;
   for (genvar p = 0; p < PORTS; p++) begin : g_agent
     always @(posedge port_clk[p]) begin
       port_clock_high[p] = 1'b1;
+      if (entry_edges[p] > 0) begin
+        entry_edges[p]--;
+        if (entry_edges[p] == 0) begin
+          port_phase[p] = PORT_RESET;
+        end
+      end
+    end
+
+    // Transmit outputs leave registers on the rising edge of the port clock
+    always @(tx_valid[p] or tx_client[p] or tx_header[p] or tx_data[p]) begin
+      if (port_phase[p] == PORT_LIVE && port_clk[p] !== 1'b1) begin
+        fail($sformatf("port %0d: transmit outputs change while the port clock is low", p));
+      end
     end
   end
+
+  // A port domain enters reset at the second rising edge of its clock after the assertion,
+  // and its transmit registers hold the idle block from the third
+  function automatic void expect_reset_entry(int port);
+    entry_edges[port] = 3;
+  endfunction
 
   always @(negedge port_clk[0] or negedge port_clk[1] or negedge port_clk[2] or negedge port_clk[3] or
            negedge port_clk[4] or negedge port_clk[5] or negedge port_clk[6] or negedge port_clk[7]) begin
@@ -1476,7 +1510,9 @@ module fallback_switch_tb;
       phase_a[port] = 0.011 + 0.157 * port;
       phase_b[port] = 0.023 + 0.291 * port;
       run_a[port] = 1'b1;
+      run_b[port] = 1'b1;
       leg_b[port] = 1'b0;
+      edges_b[port] = 0;
       rx_on[port] = 1'b0;
       tx_on[port] = 1'b0;
       rx_position[port] = 0;
@@ -1490,6 +1526,7 @@ module fallback_switch_tb;
       rx_dropped[port] = 0;
       junk_count[port] = 0;
       port_clock_high[port] = 1'b0;
+      entry_edges[port] = 0;
       rx_valid[port] = 1'b0;
       rx_client[port] = '0;
       rx_header[port] = '0;
@@ -1523,6 +1560,10 @@ module fallback_switch_tb;
       skipped_cells[index] = 0;
       skipped_blocks[index] = 0;
       strict[index] = 1'b0;
+      may_delete[index] = 1'b0;
+      may_insert[index] = 1'b0;
+      tx_held[index] = 1'b0;
+      first_played[index] = 0.0;
       total_stream[index] = 0;
       total_inserted[index] = 0;
       total_deleted[index] = 0;
@@ -1631,6 +1672,17 @@ module fallback_switch_tb;
     wait_core_cycles(28);
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
+
+    // The port clock mux holds its leg dividers clear until the third core edge after the release,
+    // so count leg B edges from there
+    fork
+      begin
+        repeat (3) @(posedge core_clk);
+        for (int port = 0; port < PORTS; port++) begin
+          edges_b[port] = 0;
+        end
+      end
+    join_none
     for (int port = 0; port < PORTS; port++) begin
       if (port_phase[port] == PORT_RESET) begin
         port_phase[port] = PORT_UNSURE;
@@ -1698,7 +1750,7 @@ module fallback_switch_tb;
     end
     value = '0;
     value[0] = source_kind[index] == SOURCE_STREAM;
-    value[1] = egress_on[index];
+    value[1] = egress_on[index] && !tx_held[index];
     value[15:8] = source_queue[index] < 0 ? 8'h0 : 8'(source_queue[index]);
     if (value != 0) begin
       write_value(client_address(port, client, CLIENT_CONFIG), value);
@@ -1767,28 +1819,34 @@ module fallback_switch_tb;
     $display("%0.1f ns: traffic starts", $realtime);
   endfunction
 
-  function automatic bit all_started();
+  function automatic bit all_started(int except);
     for (int queue = 0; queue < queues; queue++) begin
-      if (egress_source[queue] >= 0 && tx_on[queue / clients] && !started[queue]) begin
+      if (egress_source[queue] >= 0 && tx_on[queue / clients] && !tx_held[queue] && !started[queue] &&
+          queue != except) begin
         return 1'b0;
       end
     end
     return 1'b1;
   endfunction
 
-  // Wait until every egress client with a source has played its first block
-  task automatic wait_all_started(realtime timeout);
+  // Wait until every egress client with a source, or all but one, has played its first block
+  task automatic wait_all_started(realtime timeout, int except = -1);
     realtime limit;
     limit = $realtime + timeout;
-    while (!all_started() && $realtime < limit) begin
+    while (!all_started(except) && $realtime < limit) begin
       wait_ns(10.0);
     end
     for (int queue = 0; queue < queues; queue++) begin
-      if (egress_source[queue] >= 0 && tx_on[queue / clients] && !started[queue]) begin
+      if (egress_source[queue] >= 0 && tx_on[queue / clients] && !tx_held[queue] && !started[queue] &&
+          queue != except) begin
         fail($sformatf("egress client %0d has played nothing", queue));
       end
     end
-    $display("%0.1f ns: every egress client plays", $realtime);
+    if (except < 0) begin
+      $display("%0.1f ns: every egress client plays", $realtime);
+    end else begin
+      $display("%0.1f ns: every egress client plays but %0d", $realtime, except);
+    end
   endtask
 
   function automatic void set_strict(bit value);
@@ -1899,14 +1957,18 @@ module fallback_switch_tb;
       if (!egress_on[index]) begin
         continue;
       end
+      // With idles in the stream, the last idle played before the slots were held may be an
+      // inserted one taken for the stream's, or the one after a deletion not yet seen
       if (idle_free) begin
-        expect_value(client_address(port, client, TX_BLOCKS), 32'(stream_count[index]), '1,
-                     $sformatf("TX_BLOCKS[%0d][%0d]", port, client));
-        expect_between(client_address(port, client, IDLE_INSERTED), inserted_runs[index], inserted_count[index],
+        expect_between(client_address(port, client, TX_BLOCKS), stream_count[index] - int'(may_insert[index]),
+                       stream_count[index], $sformatf("TX_BLOCKS[%0d][%0d]", port, client));
+        expect_between(client_address(port, client, IDLE_INSERTED), inserted_runs[index] - int'(may_insert[index]),
+                       inserted_count[index] + int'(may_insert[index]),
                        $sformatf("IDLE_INSERTED[%0d][%0d]", port, client));
         if (full) begin
-          expect_value(client_address(port, client, IDLE_DELETED), 32'h0, '1,
-                       $sformatf("IDLE_DELETED[%0d][%0d]", port, client));
+          expect_between(client_address(port, client, IDLE_DELETED), deleted_count[index],
+                         deleted_count[index] + int'(may_delete[index]),
+                         $sformatf("IDLE_DELETED[%0d][%0d]", port, client));
         end
       end
       expect_value(client_address(port, client, UNDERRUNS), 32'(error_count[index]), '1,
@@ -2020,6 +2082,21 @@ module fallback_switch_tb;
 
   localparam int RESET_PORT = 2;
 
+  // Rate change: ports 0 to 3 boot on leg A and ports 4 to 7 on leg B, and every port then changes leg
+  // twice. Two ports carry traffic and one takes counter reads across its resets.
+  localparam int FIRST_LEG_B_PORT = 4;
+  localparam int LOOP_A_PORT = 2;
+  localparam int LOOP_B_PORT = 5;
+  localparam int SWEEP_PORT = 3;
+
+  // Playout: a port 1% fast, and a client that starts late with a long poll
+  localparam int FAST_PORT = 3;
+  localparam int POLL_PORT = 4;
+  localparam int POLL_CLIENT = 2;
+  localparam int POLL_CYCLES = 'h0900;
+  localparam int SETTLE_TICKS = 1100;
+  localparam int LONG_DELAY_TICKS = 260;
+
   int      limited_queue = 0;
 
   function automatic void setup_clocks();
@@ -2030,6 +2107,8 @@ module fallback_switch_tb;
       "cfg_reset": full_audit = 8'b0010_0010;
       "port_reset": full_audit = 8'b0001_0100;
       "limits", "offset": full_audit = 8'b0000_0011;
+      "rate_change": full_audit = 8'b0010_0100;
+      "playout": full_audit = 8'b0000_1100;
       "underrun": full_audit = 8'b0100_0010;
       default: ;
     endcase
@@ -2055,7 +2134,14 @@ module fallback_switch_tb;
         period_a[0] = 1.28 * 1.01;
         period_a[1] = 1.28 * 0.99;
       end
+      "playout": period_a[FAST_PORT] = 1.28 * 0.99;
       "axi": held_at_boot[3] = 1'b1;
+      "rate_change": begin
+        for (int port = FIRST_LEG_B_PORT; port < PORTS; port++) begin
+          leg_b[port] = 1'b1;
+          run_a[port] = 1'b0;
+        end
+      end
       default: ;
     endcase
   endfunction
@@ -2200,6 +2286,92 @@ module fallback_switch_tb;
     audit_count = 2;
   endfunction
 
+  // Two ports each loop two half-rate clients back to themselves, so that
+  // every stream keeps one rate when its port changes leg
+  function automatic void setup_rate_change();
+    int pair [16] = '{0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    for (int port = 0; port < PORTS; port++) begin
+      if (port == LOOP_A_PORT || port == LOOP_B_PORT) begin
+        set_calendar(1'b0, port, 2, pair);
+        set_calendar(1'b1, port, 2, pair);
+        connect(port, 0, port, 1);
+        connect(port, 1, port, 0);
+      end
+    end
+    plan_clients(1e-6);
+  endfunction
+
+  // Ports 0 and 1, and ports 6 and 7, swap two clients of three slots in eight, each taken together, and
+  // one of one slot, so that the egress slots run full and a fast client's next slot follows a cell end.
+  // The lower fast client takes the last egress slot most, so the two pairs use different clients.
+  // Ports 2 and 3 swap five clients with port 3 1% fast, in calendars with a spare cycle for the refill
+  // to catch up after a deletion. Ports 4 and 5 swap a client of three slots in sixteen, taken together
+  // and with a delay past 256 ticks, and two of one slot. Frames are short with idles between them.
+  function automatic void setup_playout();
+    int bunched [2][16] = '{'{2, 2, 2, 3, 3, 3, 4, -1, 0, 0, 0, 0, 0, 0, 0, 0},
+                            '{4, 4, 4, 5, 5, 5, 0, -1, 0, 0, 0, 0, 0, 0, 0, 0}};
+    int spare [16] = '{0, 1, 2, 3, 4, -1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    int sparse [16] = '{0, 0, 0, 1, 2, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1};
+    int queue;
+    for (int port = 0; port < 2; port++) begin
+      set_calendar(1'b0, port, 8, bunched[0]);
+      set_calendar(1'b1, port, 8, bunched[0]);
+      set_calendar(1'b0, port + 6, 8, bunched[1]);
+      set_calendar(1'b1, port + 6, 8, bunched[1]);
+      set_calendar(1'b0, port + 2, 6, spare);
+      set_calendar(1'b1, port + 2, 6, spare);
+      set_calendar(1'b0, port + 4, 16, sparse);
+      set_calendar(1'b1, port + 4, 16, sparse);
+    end
+    for (int client = 0; client < clients; client++) begin
+      if (calendar_count(1'b1, 0, client) > 0) begin
+        connect(0, client, 1, client);
+        connect(1, client, 0, client);
+      end
+      if (calendar_count(1'b1, 6, client) > 0) begin
+        connect(6, client, 7, client);
+        connect(7, client, 6, client);
+      end
+      if (client < 5) begin
+        connect(2, client, FAST_PORT, client);
+        connect(FAST_PORT, client, 2, client);
+      end
+      if (client < 3) begin
+        connect(4, client, 5, client);
+        connect(5, client, 4, client);
+      end
+    end
+    plan_clients(0.03);
+    frame_min = 2;
+    frame_max = 12;
+    gap_min = 1;
+    gap_max = 6;
+    ordered_set_percent = 10;
+    odd_header_percent = 10;
+    audit_first = 2;
+    audit_count = 2;
+
+    // Port 2 falls behind the fast port's sources and deletes idles, and the fast port inserts them
+    for (int client = 0; client < clients; client++) begin
+      may_delete[2 * clients + client] = 1'b1;
+      may_insert[FAST_PORT * clients + client] = 1'b1;
+    end
+
+    // The long delay holds about 34 cells in the queue. The client's slots come in bursts 2.9 ticks
+    // apart, so it can be released up to that late and then owe a deletion.
+    queue = POLL_PORT * clients;
+    delay_ticks[queue] = LONG_DELAY_TICKS;
+    queue_limit[queue] = 64;
+    may_delete[queue] = 1'b1;
+
+    // The late client is enabled, and its source started, only once the others run
+    queue = POLL_PORT * clients + POLL_CLIENT;
+    tx_held[queue] = 1'b1;
+    may_delete[queue] = 1'b1;
+    poll_cycles[queue] = POLL_CYCLES;
+    source_state[egress_source[queue]] = STATE_STOPPED;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Runs
 
@@ -2298,6 +2470,7 @@ module fallback_switch_tb;
         core_reset_active = 1'b1;
         for (int port = 0; port < PORTS; port++) begin
           port_phase[port] = PORT_UNSURE;
+          expect_reset_entry(port);
         end
       end
     join_none
@@ -2432,6 +2605,7 @@ module fallback_switch_tb;
     $display("%0.1f ns: port %0d reset", $realtime, RESET_PORT);
     port_rst_n[RESET_PORT] = 1'b0;
     port_phase[RESET_PORT] = PORT_UNSURE;
+    expect_reset_entry(RESET_PORT);
     wait_ns(4.0 * 1.28);
     port_phase[RESET_PORT] = PORT_RESET;
     rx_on[RESET_PORT] = 1'b1;
@@ -2599,6 +2773,20 @@ module fallback_switch_tb;
     end
     execute();
 
+    // Every limit with the complement of its reset value, each read twice after a write of another
+    // value, because a read must leave the register as it was
+    for (int queue = 1; queue < queues; queue++) begin
+      write_value(QUEUE_LIMIT + 16'(4 * queue), 32'h3DF);
+    end
+    write_value(QUEUE_LIMIT, 32'h0AB);
+    for (int queue = 0; queue < queues; queue++) begin
+      for (int count = 0; count < 2; count++) begin
+        expect_value(QUEUE_LIMIT + 16'(4 * queue), queue == 0 ? 32'h0AB : 32'h3DF, 32'h3FF,
+                     $sformatf("QUEUE_LIMIT[%0d] written", queue));
+      end
+    end
+    execute();
+
     // Write address and data in either order, and held responses
     write_value(QUEUE_LIMIT + 16'h8, 32'd100);
     write_value(QUEUE_LIMIT + 16'h8, 32'd101, ORDER_ADDRESS_FIRST);
@@ -2703,6 +2891,185 @@ module fallback_switch_tb;
     finish_traffic_enabled = 1'b0;
   endtask
 
+  // Stop leg B after an odd or even number of edges since the core reset
+  task automatic stop_leg_b(int port, bit odd);
+    wait (edges_b[port] % 2 == int'(odd));
+    run_b[port] = 1'b0;
+  endtask
+
+  // Read a counter of a running port and assert the port reset 0 to 15 core cycles after the read address
+  // is taken. The early resets meet the read in its handshake with the port domain and the late ones come
+  // after the answer. Every read must complete, with SLVERR and data 0 or with the count.
+  task automatic sweep_counter_reads(int port);
+    logic [31:0] data;
+    logic [1:0] response;
+    int refused;
+    refused = 0;
+    port_phase[port] = PORT_UNSURE;
+    for (int lag = 0; lag < 16; lag++) begin
+      read_address_taken = 1'b0;
+      fork
+        axi_read(port_address(port, PORT_RX_DROPPED), data, response);
+        begin
+          wait (read_address_taken);
+          wait_core_cycles(lag);
+          port_rst_n[port] = 1'b0;
+        end
+      join
+      if (response === SLVERR && data === 32'h0) begin
+        refused++;
+      end else if (response !== OKAY || data !== 32'h0) begin
+        fail($sformatf("counter read with the port reset %0d cycles after it answers %b with %h", lag, response,
+                       data));
+      end
+      wait_ns(4.0 * 1.28);
+      port_rst_n[port] = 1'b1;
+      poll_register(port_address(port, PORT_STATUS), 32'h0, 32'h1, 500.0, $sformatf("PORT_STATUS[%0d]", port));
+    end
+    $display("%0.1f ns: %0d of 16 counter reads refused at a port reset", $realtime, refused);
+    if (refused == 0 || refused == 16) begin
+      fail("the counter reads do not span the port reset");
+    end
+    port_phase[port] = PORT_LIVE;
+  endtask
+
+  // Move every port to its other leg with the old leg stopped, and reconfigure the clients for the new rate.
+  // Leg B stops after an odd number of edges on even ports and an even number on odd ports, so that the
+  // mux's divided copy of it stops once high and once low.
+  task automatic change_legs();
+    $display("%0.1f ns: every port down to change leg", $realtime);
+    for (int port = 0; port < PORTS; port++) begin
+      port_rst_n[port] = 1'b0;
+      port_phase[port] = PORT_UNSURE;
+      expect_reset_entry(port);
+    end
+
+    // The old legs run until the port domains are in reset
+    wait_ns(4.0 * 2.56);
+    for (int port = 0; port < PORTS; port++) begin
+      port_phase[port] = PORT_RESET;
+      for (int client = 0; client < clients; client++) begin
+        int index;
+        index = port * clients + client;
+        cells_before_reset[index] += accepted[index] / CELL_BLOCKS;
+        accepted[index] = 0;
+      end
+      rx_dropped[port] = 0;
+      reset_egress_model(port);
+    end
+
+    // Start the new legs and stop the old ones
+    for (int port = 0; port < PORTS; port++) begin
+      if (leg_b[port]) begin
+        run_a[port] = 1'b1;
+        stop_leg_b(port, port % 2 == 0);
+      end else begin
+        run_b[port] = 1'b1;
+        run_a[port] = 1'b0;
+      end
+      leg_b[port] = !leg_b[port];
+    end
+    $display("%0.1f ns: old legs stopped", $realtime);
+
+    // Select the new legs, with each client disabled while its rate changes
+    plan_clients(1e-6);
+    for (int port = 0; port < PORTS; port++) begin
+      write_value(port_address(port, PORT_CONTROL), 32'(leg_b[port]));
+      for (int client = 0; client < clients; client++) begin
+        int index;
+        index = port * clients + client;
+        if (egress_on[index] || source_kind[index] == SOURCE_STREAM) begin
+          write_value(client_address(port, client, CLIENT_CONFIG), 32'h0);
+          configure_client(port, client);
+        end
+      end
+      expect_value(port_address(port, PORT_CONTROL), 32'(leg_b[port]), 32'h1, $sformatf("PORT_CONTROL[%0d]", port));
+      expect_value(port_address(port, PORT_STATUS), 32'h1, 32'h1, $sformatf("PORT_STATUS[%0d]", port));
+    end
+    execute();
+
+    // Let the enables of the stopped legs clear, then bring the ports up
+    wait_core_cycles(64);
+    for (int port = 0; port < PORTS; port++) begin
+      port_rst_n[port] = 1'b1;
+      port_phase[port] = PORT_UNSURE;
+    end
+    wait_ports_live(0, PORTS);
+    $display("%0.1f ns: ports 0 to %0d up on leg %s, ports %0d to %0d on leg %s", $realtime, FIRST_LEG_B_PORT - 1,
+             leg_b[0] ? "B" : "A", FIRST_LEG_B_PORT, PORTS - 1, leg_b[PORTS - 1] ? "B" : "A");
+    for (int index = 0; index < queues; index++) begin
+      if (source_state[index] == STATE_STOPPED) begin
+        source_state[index] = STATE_IDLE;
+        frame_left[index] = -1;
+        gap_left[index] = 0;
+      end
+    end
+  endtask
+
+  task automatic run_rate_change();
+    for (int port = 0; port < PORTS; port++) begin
+      expect_value(port_address(port, PORT_CONTROL), 32'(leg_b[port]), 32'h1, $sformatf("PORT_CONTROL[%0d]", port));
+    end
+    execute();
+    run_steady(300.0);
+    sweep_counter_reads(SWEEP_PORT);
+    finish_traffic();
+    change_legs();
+    run_steady(500.0);
+    finish_traffic();
+    change_legs();
+  endtask
+
+  // Fast clients with full egress slots, ports 1% apart, a long delay, a late client with a long poll,
+  // and cells timestamped before tick 1024 of the time base and played after it, all checked in steady state
+  task automatic run_playout();
+    int queue;
+    int source;
+    realtime enabled;
+    realtime earliest;
+    realtime latest;
+    queue = POLL_PORT * clients + POLL_CLIENT;
+    source = egress_source[queue];
+
+    // Check the other clients while the long-delay client still holds its first cell
+    start_traffic();
+    wait_all_started(3000.0, POLL_PORT * clients);
+    wait_ns(200.0);
+    set_strict(1'b1);
+
+    // The fast port plays its clients ahead of their sources and inserts idles
+    for (int client = 0; client < clients; client++) begin
+      strict[FAST_PORT * clients + client] = !may_insert[FAST_PORT * clients + client];
+    end
+
+    // Enable the late client on an empty queue, so that its first poll is answered empty
+    tx_held[queue] = 1'b0;
+    configure_client(POLL_PORT, POLL_CLIENT);
+    execute();
+    enabled = $realtime;
+    $display("%0.1f ns: client %0d of port %0d enabled with a poll of %0d cycles", $realtime, POLL_CLIENT, POLL_PORT,
+             POLL_CYCLES);
+
+    // Start its source 1 us before the second poll, so that a few cells wait for it
+    wait_ns(real'(POLL_CYCLES) * period_a[POLL_PORT] - 1000.0);
+    source_state[source] = STATE_RUN;
+    wait_all_started(1000.0, queue);
+
+    // Play on past tick 1024, where bit 10 of the time base first rises
+    wait_ns(real'(SETTLE_TICKS) * real'(tick_ps) / 1000.0 - $realtime);
+    $display("%0.1f ns: time base past tick %0d", $realtime, SETTLE_TICKS);
+
+    // The late client plays from its second poll, a round trip after it
+    earliest = enabled + real'(POLL_CYCLES - 16) * period_a[POLL_PORT];
+    latest = enabled + real'(POLL_CYCLES + 16) * period_a[POLL_PORT] + 300.0;
+    $display("%0.1f ns: client %0d of port %0d started at %0.1f ns, %0.1f ns after it was enabled", $realtime,
+             POLL_CLIENT, POLL_PORT, first_played[queue], first_played[queue] - enabled);
+    if (!started[queue] || first_played[queue] < earliest || first_played[queue] > latest) begin
+      fail($sformatf("queue %0d starts at %0.1f ns, outside %0.1f to %0.1f ns for its second poll", queue,
+                     first_played[queue], earliest, latest));
+    end
+  endtask
+
   task automatic run_offset();
     int deleted;
     int inserted;
@@ -2773,7 +3140,7 @@ module fallback_switch_tb;
     reset_test_state();
     $display("fallback_switch_tb: test %s, core period %0.4f ns, seed %0d", test_name, core_period, seed);
     if (!(test_name inside {"workload", "func25", "mixed", "core_reset", "cfg_reset", "port_reset", "limits",
-                            "underrun", "axi", "offset"})) begin
+                            "underrun", "axi", "offset", "rate_change", "playout"})) begin
       $display("BENCH FAIL unknown test %s", test_name);
       $finish;
     end
@@ -2788,6 +3155,8 @@ module fallback_switch_tb;
       "limits": setup_limits();
       "underrun": setup_underrun();
       "offset": setup_offset();
+      "rate_change": setup_rate_change();
+      "playout": setup_playout();
       default: ;
     endcase
     if (test_name != "axi") begin
@@ -2804,6 +3173,8 @@ module fallback_switch_tb;
       "limits": run_limits();
       "underrun": run_underrun();
       "axi": run_axi();
+      "rate_change": run_rate_change();
+      "playout": run_playout();
       default: run_offset();
     endcase
 
