@@ -201,3 +201,40 @@ Second review
      - The sdc check of the early sign-off at both levels. The budget at the
        routed layout is open.
      - Fixed
+
+Findings from verification
+--------------------------
+
+These came from the testbench work on the survivors of the mutation runs.
+None has a fix yet, and each is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 46
+
+   * - ID
+     - Case
+     - Severity
+     - Status
+   * - V1
+     - A client that takes every slot of its port never deletes an idle
+       block. On an egress clock 1% slow one deletion was owed and none was
+       made, because the three blocks after the idle are never all in place
+       while the refill copies one word a cycle. The delay then grows
+       without bound, against "Client transmit" of the *Interface
+       specification*.
+     - High
+     - Open. No run checks it, because the runs keep one spare slot.
+   * - V2
+     - A calendar with every slot used and one client bunched (a 3/8 client
+       in one burst beside five 1/8 clients) underruns with equal clocks. The
+       bunched client's positions go unrefilled while it holds three resident
+       cells, because the refill has no spare cycle. A 7/8 and 1/8 calendar
+       on a 1% slow port behaves alike.
+     - High
+     - Open. The test calendars keep a spare cycle.
+   * - V3
+     - The assertion ``push_not_full`` in ``free_list`` fires at time 0 from
+       some random start states, because it is not gated by the reset.
+     - Low
+     - Open. It would fail a simulation of the netlist from a random start.
