@@ -64,7 +64,10 @@ register: 0 selects leg A (50G), 1 selects leg B (25G). Change it only while
 the port is held in reset by ``port<n>_rst_n``. The switch between legs is
 glitch free when both clocks run, and completes when the clock being left has
 stopped (the leg's enable is cleared after 32 core cycles without an edge of
-that clock).
+that clock). The mux passes a new value to the legs at most once in 64 core
+cycles, so a value that is written back before the switch has ended is taken
+only after it. The output runs at the new leg's period at most 96 core cycles
+after the write.
 
 Reset behaviour
 ---------------

@@ -65,6 +65,7 @@ Units
    =====================  ==============  ==============================================================
    ``port_clock_mux``     A, B, core,     Glitch-free mux of ``port_clk_a`` and ``port_clk_b`` with the
                           scan            select synchronized into each leg, both legs built alike. A
+                                          new select reaches the legs at most once in 64 core cycles. A
                                           detector on ``core_clk`` clears the enable of a leg that shows
                                           no edge for 32 core cycles. A test mux after it selects
                                           ``scan_clk``.

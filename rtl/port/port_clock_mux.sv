@@ -20,6 +20,8 @@ module port_clock_mux (
   logic            reset_b;
   logic            toggle_clear;
   logic            function_clk;
+  logic            select_held;
+  logic [6:0]      settle_count;
 
   assign leg_clk = {clk_b, clk_a};
 
@@ -38,6 +40,22 @@ module port_clock_mux (
   // the reset net itself stays synchronous
   always_ff @(posedge core_clk) begin
     toggle_clear <= core_reset;
+  end
+
+  // Pass a new select to the legs at most once in 64 core cycles. A select
+  // taken back before the legs have handed over would let both enables rise,
+  // and 64 cycles cover a hand-over between running legs as well as the stop
+  // detection of a leg without a clock.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      select_held <= 1'b0;
+      settle_count <= '0;
+    end else if (!settle_count[6]) begin
+      settle_count <= settle_count + 7'd1;
+    end else if (select != select_held) begin
+      select_held <= select;
+      settle_count <= '0;
+    end
   end
 
   for (genvar leg = 0; leg < LEGS; leg++) begin : g_leg
@@ -60,7 +78,7 @@ module port_clock_mux (
     ) u_request_sync (
       .clk      (leg_clk[leg]),
       .reset    (leg_reset[leg]),
-      .data_in  ({select, leg_enable[LEGS-1-leg]}),
+      .data_in  ({select_held, leg_enable[LEGS-1-leg]}),
       .data_out (seen)
     );
 
