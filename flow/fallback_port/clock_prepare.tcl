@@ -1,5 +1,7 @@
 # Clock tree preparation of the port partition
 
+source [file join [file dirname [info script]] .. common clock_tools.tcl]
+
 # The flow sources this file inside a procedure, so what the clock tree
 # finish shares with it lives in the global namespace.
 set block [ord::get_db_block]
@@ -21,17 +23,6 @@ if {[llength $gates] != 2 || ![llength $leg_mux] || ![llength $test_mux]} {
 
 # Find the nets of the merged leg clock and of the port clock
 # The leg mux drives the test mux, and the test mux the port clock tree.
-proc mux_output_net {cells} {
-  foreach cell $cells {
-    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-      set net [get_nets -quiet -of_objects $pin]
-      if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 1} {
-        return [get_full_name $net]
-      }
-    }
-  }
-  error "clock preparation: no clock net behind [get_full_name [lindex $cells 0]]"
-}
 set ::port_leg_clock [mux_output_net $leg_mux]
 set ::port_clock_root [mux_output_net $test_mux]
 
@@ -40,13 +31,6 @@ proc port_pin_x {name} {
   set block [ord::get_db_block]
   set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
   expr {double([$box xMin] + [$box xMax]) / 2 / [$block getDbUnitsPerMicron]}
-}
-
-# Place one instance near a point, to be legalized later
-proc place_near {inst x y} {
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
-  $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
-  $inst setPlacementStatus PLACED
 }
 
 # Gather the port clock mux at the south edge
@@ -111,20 +95,7 @@ set scan_buffer [insert_buffer -buffer_cell $::env(LEG_BUFFER_CELL) -load_pins $
 puts "Scan clock: [llength $scan_loads] loads behind [get_full_name $scan_buffer]"
 
 # Take the register files off the clock nets
-# The tree builder puts macros on a tree of their own, which clocked them
-# well apart from the registers that they talk to. Their clock pins go back
-# onto the register trees once these are built.
-set ::macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getName] ni [list core_clk $::port_clock_root]} continue
-    lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
-    $iterm disconnect
-  }
-}
-puts "Disconnected [llength $::macro_clock_pins] macro clock pins"
+disconnect_macro_clock_pins [list core_clk $::port_clock_root]
 
 # Legalize the moved cells
 detailed_placement
