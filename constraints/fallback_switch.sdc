@@ -179,6 +179,18 @@ foreach port $ports {
   set_output_delay {*}$client_arrival -min 0.0 $client_outputs
 }
 
+# The budgets count from the mean clock arrival at the partitions' port
+# registers, which the partitions' timing views hide behind 420 ps of their
+# own tree, so the top times these pins from the clock pin. The layout mode
+# leaves them to the partitions and to flat timing, and repairs only their
+# slew and load.
+if {$mode eq "layout"} {
+  foreach port $ports {
+    set_false_path -from [get_ports "port${port}_rx_* port${port}_tx_slot_*"]
+    set_false_path -to [get_ports "port${port}_tx_valid port${port}_tx_client* port${port}_tx_header* port${port}_tx_data*"]
+  }
+}
+
 # AXI4-Lite
 # The master runs on core_clk and moves only at the rising edges of cfg_clk,
 # so the slave's pins keep 45% of the cfg_clk period outside.

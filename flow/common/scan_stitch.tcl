@@ -23,7 +23,9 @@ if {$unplaced} {
 # A synchronizer's first stage goes with its second stage as one unit, so
 # that a chain never ends on the first stage and the first stage never feeds
 # another register.
-set roots [lsort -unique $::env(SCAN_CHAIN_ROOTS)]
+# A root of "-" marks a chain that this level does not stitch, such as the
+# chains that run through a hardened partition.
+set roots [lsort -unique [lsearch -all -inline -not -exact $::env(SCAN_CHAIN_ROOTS) -]]
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {

@@ -33,6 +33,17 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
+# Write the core clock insertion for the top's tree
+# The top delays each partition's core_clk pin by what the partition's own
+# tree leaves of the core insertion target.
+set latency [open $::env(ABSTRACT_LATENCY) w]
+if {$tree_built} {
+  puts $latency [format "core_clk %.1f" [mean_clock_arrival core_clk]]
+} else {
+  puts $latency "core_clk 0.0"
+}
+close $latency
+
 # Write the timing view
 # The model counts source latency into its arcs, so none is set.
 set_clock_latency -source 0 [all_clocks]

@@ -40,6 +40,17 @@ export PARTITION_SOUTH = 6.48
 export PARTITION_CHANNEL_MAX = 10.0
 export FOOTPRINT_TCL = $(LEVEL_FLOW)/partitions.tcl
 
+# Scan
+# Chains 0 to 31 run through the partitions, four each. The top's own
+# registers make chains 32 to 35: three on the core clock and one on the
+# configuration clock, each named by the root of its clock net. The flops
+# are swapped after the floorplan and stitched after a first global
+# placement.
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+export SCAN_CHAIN_ROOTS = $(foreach chain,$(shell seq 32),-) \
+  u_core_clock_mux/* u_core_clock_mux/* u_core_clock_mux/* u_cfg_divider.u_test_mux/*
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+
 # Routing layers
 # Signals use M1 to M7. M8 and M9 carry power only.
 export MIN_ROUTING_LAYER = M2
@@ -68,5 +79,47 @@ export POST_PDN_TCL = $(LEVEL_FLOW)/feed_points.tcl
 export PLACE_DENSITY = 0.60
 
 # Repair
+# Hold keeps 5 ps more than the minimum, as in the partition.
 export POST_RESIZE_TCL = $(LEVEL_FLOW)/repair.tcl
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 5
+
+# Clock trees
+# Before the trees are built, every clock pin gets a buffer, the core clock
+# is split into branches for the top's registers, the partitions' core_clk
+# pins and the divider, and the memories are taken off it. After them, the
+# memories hang on the register tree, and each branch gets a chain of delay
+# buffers up to its target at the slow corner: the core insertion at the
+# top's registers, the same at the partitions' registers by way of their own
+# insertion, and the configuration clock's insertion at its registers. The
+# partitions' scan_clk pins follow their core_clk pins at the fast corner.
+export PRE_CTS_TCL = $(LEVEL_FLOW)/clock_prepare.tcl
+export POST_CTS_TCL = $(LEVEL_FLOW)/clock_finish.tcl
+export CTS_ARGS = -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TARGET_CORNER = slow
+export CLOCK_BALANCE_CORNER = fast
+export CORE_CLOCK_INSERTION = 595
+export CFG_CLOCK_INSERTION = 420
+export PARTITION_LATENCY = $(PARTITION_ABSTRACT_DIR)/fallback_port_slow.latency
+export PIN_BUFFER_CELL = BUFx4_ASAP7_75t_L
+export BRANCH_BUFFER_CELL = BUFx16f_ASAP7_75t_L
+export MUX_BUFFER_CELL = BUFx6f_ASAP7_75t_L
+export DIVIDER_INVERTER_CELL = INVx3_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER_CELL = BUFx12f_ASAP7_75t_SL
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+
+# Routing
+# Detailed routing starts only if global routing leaves hold met and setup
+# within this many ps.
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/route_gate.tcl
+export ROUTE_SETUP_MISS = 20
+
+# GDS
+# The memories and register files have no layout of their own. The
+# partitions' layout comes from their final GDS.
+export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(abspath $(PARTITION_ABSTRACT_DIR)/../final.gds)
+
+# Reports
 export SKIP_REPORT_METRICS = 1

@@ -20,6 +20,7 @@ fallback_port_ABSTRACT_SOURCE ?= final
 fallback_port_ABSTRACT_DIR = $(BUILD)/fallback_port/abstract
 fallback_port_ABSTRACT_LEF = $(fallback_port_ABSTRACT_DIR)/fallback_port.lef
 fallback_port_ABSTRACT_LIBS = $(foreach corner,slow typical fast,$(fallback_port_ABSTRACT_DIR)/fallback_port_$(corner).lib)
+fallback_port_ABSTRACT_LATENCY = $(fallback_port_ABSTRACT_DIR)/fallback_port_slow.latency
 fallback_port_ABSTRACT_SOURCE_DEF = $(BUILD)/fallback_port/$(fallback_port_ABSTRACT_SOURCE).def
 
 # $(call write_abstract,CORNER,CELL_LIBS,EXTRA)
@@ -30,7 +31,8 @@ write_abstract = SIGNOFF_MODE=func50 PLATFORM_DIR=$(PLATFORM_DIR) \
   ABSTRACT_LIBS='$(2) $(fallback_port_MACRO_LIBS)' \
   ABSTRACT_LIBRARY=fallback_port_$(1) \
   ABSTRACT_LIB=$(fallback_port_ABSTRACT_DIR)/fallback_port_$(1).lib \
-  ABSTRACT_SPEF=$(fallback_port_ABSTRACT_DIR)/fallback_port_$(1).spef $(3) \
+  ABSTRACT_SPEF=$(fallback_port_ABSTRACT_DIR)/fallback_port_$(1).spef \
+  ABSTRACT_LATENCY=$(fallback_port_ABSTRACT_DIR)/fallback_port_$(1).latency $(3) \
   $(layout_script) flow/fallback_switch/abstract.tcl > $(fallback_port_ABSTRACT_DIR)/$(1).log 2>&1
 
 .PHONY: fallback_port-abstract
@@ -48,7 +50,7 @@ $(fallback_port_ABSTRACT_DIR)/abstract.inputs: FORCE | $(fallback_port_ABSTRACT_
 	$(call hash_inputs,$(fallback_port_ABSTRACT_SOURCE_DEF) $(fallback_port_ABSTRACT_DIR)/fallback_port.sdc \
 	  flow/fallback_switch/abstract.tcl $(fallback_port_MACRO_LIBS),$(fallback_port_ABSTRACT_SOURCE))
 
-$(fallback_port_ABSTRACT_LEF) $(fallback_port_ABSTRACT_DIR)/fallback_port_slow.lib &: $(fallback_port_ABSTRACT_DIR)/abstract.inputs
+$(fallback_port_ABSTRACT_LEF) $(fallback_port_ABSTRACT_DIR)/fallback_port_slow.lib $(fallback_port_ABSTRACT_LATENCY) &: $(fallback_port_ABSTRACT_DIR)/abstract.inputs
 	@echo "fallback_port: abstract and slow view from $(fallback_port_ABSTRACT_SOURCE)"
 	$(call write_abstract,slow,$(call corner_cell_libs,SS),ABSTRACT_LEF=$(fallback_port_ABSTRACT_LEF))
 
@@ -68,8 +70,19 @@ fallback_switch_MACRO_LEFS = $(foreach macro,$(filter-out fallback_port,$(fallba
   $(PLATFORM_DIR)/lef/$(macro).lef) $(fallback_port_ABSTRACT_LEF)
 fallback_switch_MACRO_LIBS = $(foreach macro,$(filter-out fallback_port,$(fallback_switch_MACROS)), \
   $(PLATFORM_DIR)/lib/NLDM/$(macro).lib) $(fallback_port_ABSTRACT_DIR)/fallback_port_slow.lib
-fallback_switch_VIEWS = $(fallback_port_ABSTRACT_LEF) $(fallback_port_ABSTRACT_LIBS)
+fallback_switch_VIEWS = $(fallback_port_ABSTRACT_LEF) $(fallback_port_ABSTRACT_LIBS) $(fallback_port_ABSTRACT_LATENCY)
 export PARTITION_ABSTRACT_DIR = $(abspath $(fallback_port_ABSTRACT_DIR))
 
 # Build the partition's views before the top reads them
 $(BUILD)/fallback_switch/synth.inputs $(BUILD)/fallback_switch/floorplan.inputs: $(fallback_switch_VIEWS)
+
+# Modes of the stage reports
+fallback_switch_MODES := func50 func25 shift
+fallback_switch_CLOCK_MODES := func50
+
+# Modes of the ECO rounds
+# As in the partition, shift repairs hold alone, and goes first. func25 has
+# no round of its own, because the partitions' views are written in func50,
+# and its client pins would be timed against the A leg's arcs.
+fallback_switch_ECO_MODES := shift layout
+fallback_switch_ECO_HOLD_MODES := shift

@@ -1,0 +1,94 @@
+# Clock tree finish of the top
+
+source [file join [file dirname [info script]] .. common clock_tools.tcl]
+
+# Hang the memories on the register tree
+hang_macro_clock_pins
+
+# Time with the built trees
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean arrival of a clock at a pin of every partition
+proc partition_arrival {pin clock corner} {
+  set total 0.0
+  foreach name $::partitions {
+    set total [expr {$total + [pin_arrival $name/$pin $clock $corner]}]
+  }
+  expr {$total / [llength $::partitions]}
+}
+
+# Read the partition's own core clock insertion
+# The abstract's session writes it at each corner as the mean arrival at
+# the partition's registers from its core_clk pin.
+set corner $::env(CLOCK_TARGET_CORNER)
+set latency_file [open $::env(PARTITION_LATENCY)]
+set partition_insertion ""
+foreach line [split [read $latency_file] \n] {
+  if {[lindex $line 0] eq "core_clk"} {
+    set partition_insertion [lindex $line 1]
+  }
+}
+close $latency_file
+if {![string is double -strict $partition_insertion]} {
+  error "clock finish: no core_clk insertion in $::env(PARTITION_LATENCY)"
+}
+
+# Delay a net in up to three passes
+# The first buffer of a chain drives the tree's long root wire and moves the
+# clock more than the later ones, so each pass times a buffer afresh.
+proc delay_in_passes {root name target measure} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    delay_net $root ${name}$pass $target $measure
+  }
+}
+
+# Delay the partitions' core pins so that their registers meet the target
+set target $::env(CORE_CLOCK_INSERTION)
+delay_in_passes $::partition_core_net partition_core_clk_delay [expr {$target - $partition_insertion}] \
+  [list partition_arrival core_clk core_clk $corner]
+
+# Delay the top's registers to the partitions' registers
+# Where the partitions' branch comes out later than the target, the top's
+# registers follow it, so that the core clock stays balanced across the
+# hierarchy.
+set partition_registers [expr {[partition_arrival core_clk core_clk $corner] + $partition_insertion}]
+delay_in_passes $::top_core_net top_core_clk_delay [expr {max($target, $partition_registers)}] \
+  [list mean_clock_arrival core_clk $corner]
+
+# Delay the configuration tree up to its own target
+delay_in_passes $::cfg_clock_root cfg_clk_delay $::env(CFG_CLOCK_INSERTION) [list mean_clock_arrival cfg_clk $corner]
+
+# Balance the partitions' scan pins with their core pins for shift
+# In shift the scan clock reaches each partition's core registers through
+# the core clock mux and its port registers through its scan_clk pin, and
+# the partition balances the two from equal pin arrivals. The core pins'
+# arrival from core_clk stands for the scan clock's through the mux, at the
+# fast corner, where hold binds.
+set balance_corner $::env(CLOCK_BALANCE_CORNER)
+delay_in_passes $::partition_scan_net partition_scan_clk_delay [partition_arrival core_clk core_clk $balance_corner] \
+  [list partition_arrival scan_clk scan_clk $balance_corner]
+
+# Legalize the delay buffers
+detailed_placement
+
+# Repair setup and hold
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# Report the trees
+estimate_parasitics -placement
+foreach name $::partitions {
+  puts [format "%s core_clk %.1f ps, scan_clk %.1f ps at the pins (%s)" $name \
+    [pin_arrival $name/core_clk core_clk $corner] [pin_arrival $name/scan_clk scan_clk $corner] $corner]
+}
+puts [format "Top registers: core_clk %.1f ps, cfg_clk %.1f ps (%s); partition insertion %.1f ps" \
+  [mean_clock_arrival core_clk $corner] [mean_clock_arrival cfg_clk $corner] $corner $partition_insertion]
+report_clock_skew -digits 1
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -min -digits 1

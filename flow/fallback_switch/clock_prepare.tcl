@@ -1,0 +1,181 @@
+# Clock tree preparation of the top
+
+source [file join [file dirname [info script]] .. common clock_tools.tcl]
+
+# The flow sources this file inside a procedure, so what the clock tree
+# finish shares with it lives in the global namespace.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# Find the roots of the core and configuration trees
+set core_mux [get_cells u_core_clock_mux/*]
+set cfg_mux [get_cells u_cfg_divider.u_test_mux/*]
+if {![llength $core_mux] || ![llength $cfg_mux]} {
+  error "clock preparation: core clock mux or divider test mux not found"
+}
+set ::core_clock_root [mux_output_net $core_mux]
+set ::cfg_clock_root [mux_output_net $cfg_mux]
+
+# Find the partitions
+set ::partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fallback_port"} {
+    lappend ::partitions [$inst getName]
+  }
+}
+set ::partitions [lsort -dictionary $::partitions]
+if {[llength $::partitions] != 8} {
+  error "clock preparation: found [llength $::partitions] partitions, not 8"
+}
+
+# Middle of a pin, in microns
+proc pin_middle {name} {
+  set block [ord::get_db_block]
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set units [$block getDbUnitsPerMicron]
+  list [expr {double([$box xMin] + [$box xMax]) / 2 / $units}] [expr {double([$box yMin] + [$box yMax]) / 2 / $units}]
+}
+
+# Name of the net that a new buffer drives
+# insert_buffer appends a number to the net name that it is given.
+proc buffer_output_net {buffer} {
+  get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+}
+
+# Input pins on a net whose instances pass a test
+proc net_loads {net_name test} {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == input"] {
+    if {[apply $test [$pin instance]]} {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+set is_partition {{inst} {expr {[get_property $inst ref_name] eq "fallback_port"}}}
+set is_any {{inst} {expr 1}}
+
+# Buffer the clock pins
+# Each clock pin meets one buffer at the pin, which the sign-off's port
+# check asks for and buffer_ports leaves out. The port clock legs get the
+# same cell, so that they stay alike.
+set clock_pins [list core_clk scan_clk]
+foreach port [get_ports port*_clk_*] {
+  lappend clock_pins [get_full_name $port]
+}
+foreach name $clock_pins {
+  set loads [net_loads $name $is_any]
+  set buffer [insert_buffer -buffer_cell $::env(PIN_BUFFER_CELL) -load_pins $loads \
+    -buffer_name ${name}_buffer -net_name ${name}_buffered -location [pin_middle $name]]
+  set buffered($name) [buffer_output_net $buffer]
+}
+puts "Buffered [llength $clock_pins] clock pins"
+
+# Find where the core clock mux stands
+set mux_driver [get_pins -of_objects [get_nets $::core_clock_root] -filter "direction == output"]
+lassign [[sta::sta_to_db_inst [$mux_driver instance]] getLocation] mux_x mux_y
+set mux_location [list [expr {double($mux_x) / $units}] [expr {double($mux_y) / $units}]]
+
+# Find the divider's register and the cells between it and the test mux
+set divider_pins {}
+set divider_cells {}
+foreach pin [get_pins -of_objects $cfg_mux -filter "direction == input"] {
+  set path {}
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set clock_pin [get_pins -quiet [get_full_name [$driver instance]]/CLK]
+    if {[llength $clock_pin]} {
+      lappend divider_pins $clock_pin
+      lappend divider_cells {*}$path [$driver instance]
+      break
+    }
+    lappend path [$driver instance]
+    set pin [get_pins -of_objects [$driver instance] -filter "direction == input"]
+    if {[llength $pin] != 1} break
+  }
+}
+set divider_pins [lsort -unique $divider_pins]
+if {[llength $divider_pins] != 1} {
+  error "clock preparation: found [llength $divider_pins] divider registers, not 1"
+}
+
+# Gather the divider at the core clock mux
+# Placement puts the divider by the configuration registers, far from the
+# mux, and the tap's wire and the divided clock's then took 300 ps. The
+# divider's register, the gates after it and the test mux stand by the core
+# clock mux instead, and an inverter there is sized up, because the smallest
+# one took 75 ps into the mux.
+set row 2
+foreach cell [concat [lsort -unique $divider_cells] $cfg_mux] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[string match INV* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $::env(DIVIDER_INVERTER_CELL)]
+  }
+  place_near $inst [lindex $mux_location 0] [expr {[lindex $mux_location 1] - $row * 0.27}]
+  incr row
+}
+
+# Give the divided clock a strong register with its own output
+# The register's output also feeds its own next state, cfg_phase and the
+# scan chain, whose wires took 260 ps from the smallest scan flop. Those
+# loads go behind a buffer, and the register is the largest scan flop.
+set divider [sta::sta_to_db_inst [$divider_pins instance]]
+$divider swapMaster [[ord::get_db] findMaster [regsub {x[0-9]+_} [[$divider getMaster] getName] {x4_}]]
+set divider_output [get_pins -of_objects [$divider_pins instance] -filter "direction == output"]
+set clock_cells [lmap cell [concat $divider_cells $cfg_mux] {get_full_name $cell}]
+set data_loads {}
+foreach pin [get_pins -of_objects [get_nets -of_objects $divider_output] -filter "direction == input"] {
+  if {[get_full_name [$pin instance]] ni $clock_cells} {
+    lappend data_loads $pin
+  }
+}
+insert_buffer -buffer_cell $::env(PIN_BUFFER_CELL) -load_pins $data_loads \
+  -buffer_name cfg_divider_data_buffer -net_name cfg_divider_data -location $mux_location
+
+# Split the core clock at the mux
+# The top's registers, the partitions' core_clk pins and the divider's
+# register each get a branch of their own, whose buffer stands at the mux,
+# so that each can be delayed to its own insertion and the mux drives short
+# wires only. The partitions' scan_clk pins get a branch at the scan clock
+# pin, which is delayed in step with the partitions' core branch for shift.
+set buffer [insert_buffer -buffer_cell $::env(BRANCH_BUFFER_CELL) -load_pins [net_loads $::core_clock_root $is_partition] \
+  -buffer_name partition_core_clk_buffer -net_name partition_core_clk -location $mux_location]
+set ::partition_core_net [buffer_output_net $buffer]
+set buffer [insert_buffer -buffer_cell $::env(BRANCH_BUFFER_CELL) -load_pins [net_loads $buffered(scan_clk) $is_partition] \
+  -buffer_name partition_scan_clk_buffer -net_name partition_scan_clk -location [pin_middle scan_clk]]
+set ::partition_scan_net [buffer_output_net $buffer]
+insert_buffer -buffer_cell $::env(PIN_BUFFER_CELL) -load_pins $divider_pins \
+  -buffer_name cfg_divider_clk_buffer -net_name cfg_divider_clk -location $mux_location
+puts "Divider on an early tap: [get_full_name $divider_pins]"
+
+# Take the memories off the core clock
+disconnect_macro_clock_pins [list $::core_clock_root] fallback_port
+
+# Put the top's registers behind a branch buffer of their own
+set is_register {{inst} {regexp {^(SDF|DFF)} [get_property $inst ref_name]}}
+set buffer [insert_buffer -buffer_cell $::env(BRANCH_BUFFER_CELL) -load_pins [net_loads $::core_clock_root $is_register] \
+  -buffer_name top_core_clk_buffer -net_name top_core_clk -location $mux_location]
+set ::top_core_net [buffer_output_net $buffer]
+
+# Buffer the mux's output
+# The mux is a compound gate, which took 170 ps into the four branch
+# buffers, so it drives one small buffer beside it.
+set left [net_loads $::core_clock_root $is_any]
+insert_buffer -buffer_cell $::env(MUX_BUFFER_CELL) -load_pins $left \
+  -buffer_name core_clk_mux_buffer -net_name core_clk_mux -location $mux_location
+puts "Core clock root [get_full_name [get_nets $::core_clock_root]]: [llength $left] branches"
+
+# Legalize the moved and new cells
+detailed_placement
+check_placement
+
+# Estimate clock wires on M5
+set_wire_rc -clock -layer M5
+
+# Build the trees
+# The partition branches have the partitions' pins as sinks, and the
+# configuration tree starts behind the divider's test mux.
+set roots [list $::top_core_net $::partition_core_net $::partition_scan_net $::cfg_clock_root]
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $roots]]
+puts "Clock tree roots: $roots"
