@@ -15,6 +15,7 @@ space := $(empty) $(empty)
 comma := ,
 
 include tools/flow.mk
+include tools/simulation.mk
 
 # Levels
 LEVELS :=
@@ -39,7 +40,7 @@ endef
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_RESULTS := $$($(1)_DIR)/flow/results
-$(1)_FLOW_FILES = flow/$(1)/config.mk $$(sort $$(wildcard flow/$(1)/*.tcl flow/common/*.tcl)) $$($(1)_SDC) $$($(1)_VIEWS)
+$(1)_FLOW_FILES = flow/$(1)/config.mk $$(sort $$(filter-out flow/common/flat_timing.tcl,$$(wildcard flow/$(1)/*.tcl flow/common/*.tcl))) $$($(1)_SDC) $$($(1)_VIEWS)
 $(1)_FLOW = $$(layout_flow) DESIGN_CONFIG=$$(abspath flow/$(1)/config.mk) \
   WORK_HOME=$$(abspath $$($(1)_DIR)/flow) \
   RESULTS_DIR=$$(abspath $$($(1)_RESULTS)) \
@@ -316,6 +317,9 @@ $(1)-check-design-fails: $$(BUILD)/$(1)/placed.def
 	else echo "$(1): the design check caught the unmatched constraint"; fi
 endef
 $(foreach level,$(LEVELS),$(eval $(call design_check_rules,$(level))))
+
+# Simulation checks of the clock mux, the reset and the scan chains
+include tests/checks.mk
 
 # Continuous integration
 # Function at both levels, the partition's flow through global placement
