@@ -205,8 +205,8 @@ Second review
 Findings from verification
 --------------------------
 
-These came from the testbench work on the survivors of the mutation runs.
-None has a fix yet, and each is open.
+V1 to V3 came from the testbench work on the survivors of the mutation runs,
+V4 and V5 from the project's own simulation checks (``tests/README.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -238,3 +238,20 @@ None has a fix yet, and each is open.
        some random start states, because it is not gated by the reset.
      - Low
      - Open. It would fail a simulation of the netlist from a random start.
+   * - V4
+     - The port clock mux gave high pulses of 61 to 531 ps when the rate
+       select was written back before the legs had handed over, because
+       each leg's synchronized copy of the other enable still read low and
+       both enables rose (``mux-pulse``, at four of eight leg phases).
+     - High
+     - Fixed. The mux passes a new select to the legs at most once in 64
+       core cycles. ``mux-pulse`` passes at all eight phases, with a
+       shortest pulse of 640 ps.
+   * - V5
+     - The assertion ``head_sources`` in ``queue_manager`` fires at the
+       first core clock edge of a four-state simulation from an unknown
+       start, because ``disable iff (reset)`` does nothing while the reset
+       itself is still unknown. It is the same weakness as V3.
+     - Low
+     - Open. ``reset-check`` judges by its own result and prints the
+       simulator's exit code as a note.
