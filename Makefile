@@ -215,8 +215,8 @@ $(1)-equivalence: $$($(1)_DIR)/synth.v
 $(1)-early: $$($(1)_DIR)/placed.def
 	signoff run $$($(1)_SIGNOFF) --early $$< --out $(BUILD)/signoff-early-$(1)
 
-$(1)-signoff: $$($(1)_DIR)/placed.def
-	signoff run $$($(1)_SIGNOFF)
+$(1)-signoff: $$($(1)_DIR)/final.gds
+	signoff run $$($(1)_SIGNOFF) $$(SIGNOFF_ARGS)
 endef
 
 # Write a DEF of a layout database
@@ -288,7 +288,10 @@ route: $(addsuffix -route,$(LEVELS))
 eco: $(addsuffix -eco,$(LEVELS))
 final: $(addsuffix -final,$(LEVELS))
 check: $(addsuffix -check,$(LEVELS))
+# Sign-off of every level, the partition first, then the project's own
+# checks. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: $(foreach level,$(LEVELS),$(if $(wildcard $($(level)_SIGNOFF)),$(level)-signoff))
+	$(MAKE) own-checks
 
 model:
 	$(MAKE) -C model

@@ -1,5 +1,5 @@
 # Top level sign-off
-include = "signoff/fallback_switch.limits.toml"
+include = ["signoff/fallback_switch.limits.toml", "signoff/fallback_switch.feed_points.toml"]
 design = "designs/fallback_switch.json"
 patience = 4
 
@@ -48,3 +48,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1"]
+reason = "The raw core reset enters the top's reset synchronizer on the core clock."
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.stage1"]
+reason = "The raw configuration reset enters the AXI slave's reset synchronizer on cfg_clk."

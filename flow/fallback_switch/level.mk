@@ -73,6 +73,10 @@ fallback_switch_MACRO_LIBS = $(foreach macro,$(filter-out fallback_port,$(fallba
 fallback_switch_VIEWS = $(fallback_port_ABSTRACT_LEF) $(fallback_port_ABSTRACT_LIBS) $(fallback_port_ABSTRACT_LATENCY)
 export PARTITION_ABSTRACT_DIR = $(abspath $(fallback_port_ABSTRACT_DIR))
 
+# Sign off the partition before the top, whose check of the levels reads
+# the partition's run
+fallback_switch-signoff: | fallback_port-signoff
+
 # Build the partition's views before the top reads them
 $(BUILD)/fallback_switch/synth.inputs $(BUILD)/fallback_switch/floorplan.inputs: $(fallback_switch_VIEWS)
 
@@ -86,3 +90,13 @@ fallback_switch_CLOCK_MODES := func50
 # and its client pins would be timed against the A leg's arcs.
 fallback_switch_ECO_MODES := shift layout
 fallback_switch_ECO_HOLD_MODES := shift
+
+# Bump feed points for the sign-off's drop analysis
+# The power grid script writes them at the floorplan. The committed copy is
+# what sign-off reads, so it is written again whenever the grid changes.
+.PHONY: fallback_switch-feed-points
+fallback_switch-feed-points:
+	test -f $(fallback_switch_RESULTS)/feed_points.toml
+	{ echo "# Bump feed points of the top, written by flow/fallback_switch/feed_points.tcl"; \
+	  echo "# through 'make fallback_switch-feed-points'. Do not edit."; \
+	  cat $(fallback_switch_RESULTS)/feed_points.toml; } > signoff/fallback_switch.feed_points.toml
