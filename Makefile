@@ -325,15 +325,17 @@ $(foreach level,$(LEVELS),$(eval $(call design_check_rules,$(level))))
 include tests/checks.mk
 
 # Continuous integration
-# Function at both levels, the partition's flow through global placement
-# with its checks, equivalence of that netlist, and the early sign-off of
-# every level. The top's early run reads the partition's abstract, which is
+# Function and coverage at both levels, the clock mux and reset
+# simulations, the partition's flow through global placement with its
+# checks, equivalence of that netlist, and the early sign-off of every
+# level. The top's early run reads the partition's abstract, which is
 # written from the global placement here.
 .PHONY: ci
 ci:
 	$(PYTHON) model/reference.py --self-test
-	signoff run signoff/fallback_port.toml --only lock,design,bench,mutants --out $(BUILD)/ci/fallback_port-function
-	signoff run signoff/fallback_switch.toml --only lock,design,bench,mutants --out $(BUILD)/ci/fallback_switch-function
+	signoff run signoff/fallback_port.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/fallback_port-function
+	signoff run signoff/fallback_switch.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/fallback_switch-function
+	$(MAKE) mux-pulse mux-pulse-fails reset-check reset-check-fails
 	$(MAKE) fallback_port-global_place
 	$(MAKE) fallback_port-equivalence
 	signoff run signoff/fallback_port.toml --early $(BUILD)/fallback_port/global_place.def --out $(BUILD)/ci/fallback_port-early
