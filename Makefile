@@ -40,7 +40,7 @@ endef
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_RESULTS := $$($(1)_DIR)/flow/results
-$(1)_FLOW_FILES = flow/$(1)/config.mk $$(sort $$(filter-out flow/common/flat_timing.tcl,$$(wildcard flow/$(1)/*.tcl flow/common/*.tcl))) $$($(1)_SDC) $$($(1)_VIEWS)
+$(1)_FLOW_FILES = flow/$(1)/config.mk $$(sort $$(wildcard flow/$(1)/*.tcl flow/common/*.tcl)) $$($(1)_SDC) $$($(1)_VIEWS)
 $(1)_FLOW = $$(layout_flow) DESIGN_CONFIG=$$(abspath flow/$(1)/config.mk) \
   WORK_HOME=$$(abspath $$($(1)_DIR)/flow) \
   RESULTS_DIR=$$(abspath $$($(1)_RESULTS)) \
@@ -344,3 +344,15 @@ ci:
 	signoff run signoff/fallback_switch.toml --early $(BUILD)/fallback_switch/synth.v --out $(BUILD)/ci/fallback_switch-early
 	$(MAKE) fallback_port-check-design fallback_port-check-design-fails fallback_port-check-fails
 	$(PYTHON) scripts/check_floorplan.py --level fallback_port --config flow/fallback_port/config.mk $(BUILD)/fallback_port/placed.def
+
+# Layout checks of the final levels: flat timing, clock trees and cells
+include scripts/checks.mk
+
+# The project's own checks, each with its run on a faulty input
+# Each check stops with an error on a miss, so make runs on past a miss and
+# fails at the end.
+OWN_CHECKS := mux-pulse reset-check fallback_port-scan-shift fallback_switch-scan-shift \
+  flat-timing clock-check fallback_port-cell-check fallback_switch-cell-check
+.PHONY: own-checks
+own-checks:
+	$(MAKE) -k $(foreach check,$(OWN_CHECKS),$(check) $(check)-fails)
