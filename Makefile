@@ -121,12 +121,13 @@ $$($(1)_DIR)/cts.def: $$($(1)_DIR)/cts.inputs
 	$$(call report_clocks,$(1),cts)
 
 # Global routing with repair, then detailed routing and filler cells
+# LEVEL_ROUTE_SETTINGS holds flow variables of this stage alone.
 $$($(1)_DIR)/routed.inputs: FORCE | $$($(1)_DIR)/cts.def
-	$$(call hash_inputs,$$($(1)_DIR)/cts.def $$($(1)_FLOW_FILES),$$($(1)_FLOW))
+	$$(call hash_inputs,$$($(1)_DIR)/cts.def $$($(1)_FLOW_FILES),$$($(1)_FLOW)$$(if $$($(1)_ROUTE_SETTINGS), $$($(1)_ROUTE_SETTINGS)))
 
 $$($(1)_DIR)/routed.def: $$($(1)_DIR)/routed.inputs
 	@echo "$(1): routing"
-	$$($(1)_FLOW) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$($(1)_FLOW) $$($(1)_ROUTE_SETTINGS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $$($(1)_RESULTS)/5_route.odb $$($(1)_DIR)/routed.odb
 	cp $$($(1)_RESULTS)/5_route.sdc $$($(1)_DIR)/routed.sdc
 	$$(call write_def,$$($(1)_DIR)/routed.odb,$$@)

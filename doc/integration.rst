@@ -33,7 +33,11 @@ SDC of the mode.
 
 The block's signals use M1 to M7. Its supply straps run on M8 and M9, and the
 chip grid connects at the M9 feed points that the power grid of the block
-sets.
+sets. The feed points sit under the bumps: each rail has a bump every 50 um
+in both directions, VDD from (25, 25) um and VSS from (50, 50) um, and each
+bump feeds every M9 strap of its rail within its 16 um pad. The list that
+the drop analysis uses is ``signoff/fallback_switch.feed_points.toml``. A
+partition is fed over its M6 supply pins from the top's grid.
 
 Clocks
 ------

@@ -403,13 +403,15 @@ Row             Height    Contents
 ==============  ========  ===================================================
 South margin    6.48 um   Top pins and their wires to the partitions' pins
 Partitions      129.6 um  ``u_port0`` to ``u_port7``
-Bus band        40 um     Write mux tree and read trunk
+Bus band        80 um     Write mux tree and read trunk
 Memory row      84 um     Slice pairs, queue manager, AXI slave and registers
-North margin    4.52 um   AXI and core clock pins
+North margin    4.48 um   AXI and core clock pins
 ==============  ========  ===================================================
 
-The die is 1126.224 x 264.6 um. The plan's 850 x 230 um rested on the
-partition estimate of 95 um.
+The die is 1126.224 x 304.56 um, and its core is 1112 rows high. The plan's
+850 x 230 um rested on the partition estimate of 95 um. With a band of 40 um
+the first global routing of the routed top ended at an overflow of 137,000
+tracks at the centre of the band, so the band was doubled.
 
 Because the write mux tree merges neighbours first, no cut carries more than
 two cell buses besides the read trunk. The widest cut, at the centre, carries
@@ -423,7 +425,8 @@ Each pair puts a group 0 macro and a group 1 macro face to face, mirrored so
 that their pins meet the slice's write register and read mux in the 6 um
 between them. Four pairs are fakeram_256x128 of 16.72 x 84 um and one is
 fakeram_256x64 of 16.72 x 42 um. A pair is then about 40 um wide, and the five
-pairs, 10 um apart, span about 240 um over ``u_port3`` and ``u_port4``. The
+pairs, 39.744 um apart, span about 360 um over ``u_port2`` to ``u_port5``, so
+that the wires from the band to the pairs spread over more of its width. The
 queue manager with its link memory and free lists sits west of the pairs,
 because its 33.6 um macros would block most of the band at the widest cut. The
 AXI slave, the registers and ``cfg_divider`` sit at the north edge east of the

@@ -3,6 +3,9 @@
 source [file join [file dirname [info script]] .. common clock_tools.tcl]
 
 # Hang the memories on the register tree
+# They were taken off the mux's output, and their leaves are sought in the
+# tree of the top's registers, not on the divider's tap.
+set ::macro_clock_pins [lmap entry $::macro_clock_pins {lreplace $entry 2 2 $::top_core_net}]
 hang_macro_clock_pins
 
 # Time with the built trees
@@ -41,7 +44,11 @@ if {![string is double -strict $partition_insertion]} {
 # clock more than the later ones, so each pass times a buffer afresh.
 proc delay_in_passes {root name target measure} {
   for {set pass 1} {$pass <= 3} {incr pass} {
+    set before [uplevel #0 $measure]
     delay_net $root ${name}$pass $target $measure
+    if {abs([uplevel #0 $measure] - $before) < 0.1} {
+      break
+    }
   }
 }
 

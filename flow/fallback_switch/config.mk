@@ -30,12 +30,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_ABST
 # The die holds eight partitions of 129.6 um with nine channels of 9.936 um
 # (23 steps of the 0.432 um placement grid), the two ends included, which
 # makes it 1126.224 um wide. From south to north it holds a 6.48 um margin,
-# the partitions, a 40 um bus band, the 84 um memory row and a 4.52 um north
-# margin, 264.6 um in all. The partition placement stops if the partition's
+# the partitions, an 80 um bus band, the 84 um memory row and a north
+# margin of 4.48 um, 304.56 um in all, which is 1112 rows inside the core. The partition placement stops if the partition's
 # abstract leaves a channel wider than PARTITION_CHANNEL_MAX, or does not
 # fit.
-export DIE_AREA = 0 0 1126.224 264.6
-export CORE_AREA = 2.16 2.16 1124.064 262.44
+export DIE_AREA = 0 0 1126.224 304.56
+export CORE_AREA = 2.16 2.16 1124.064 302.4
 export PARTITION_SOUTH = 6.48
 export PARTITION_CHANNEL_MAX = 10.0
 export FOOTPRINT_TCL = $(LEVEL_FLOW)/partitions.tcl
@@ -61,9 +61,9 @@ export MAX_ROUTING_LAYER = M7
 # Each slice pair of the cell memory keeps its write register and read mux
 # in the gap between its two macros, and the pairs stand a channel apart.
 export MACRO_PLACEMENT_TCL = $(LEVEL_FLOW)/macros.tcl
-export BUS_BAND = 40.0
+export BUS_BAND = 80.0
 export PAIR_GAP = 6.48
-export PAIR_SPACING = 9.936
+export PAIR_SPACING = 39.744
 export MACRO_HALO = 1.08
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
