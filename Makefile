@@ -155,14 +155,15 @@ $$($(1)_DIR)/eco.def: $$($(1)_DIR)/eco.inputs
 # The database of the ECO goes back into the flow as its routed result. The
 # flow's final report extracts the wires and writes the DEF, and KLayout
 # merges the cells' layouts into the GDS.
+# LEVEL_FINAL_SETTINGS holds flow variables of this stage alone.
 $$($(1)_DIR)/final.inputs: FORCE | $$($(1)_DIR)/eco.def
-	$$(call hash_inputs,$$($(1)_DIR)/eco.def $$($(1)_FLOW_FILES),$$($(1)_FLOW))
+	$$(call hash_inputs,$$($(1)_DIR)/eco.def $$($(1)_FLOW_FILES),$$($(1)_FLOW)$$(if $$($(1)_FINAL_SETTINGS), $$($(1)_FINAL_SETTINGS)))
 
 $$($(1)_DIR)/final.def $$($(1)_DIR)/final.gds &: $$($(1)_DIR)/final.inputs
 	@echo "$(1): final database, DEF and GDS"
 	cp $$($(1)_DIR)/eco.odb $$($(1)_RESULTS)/5_route.odb
 	cp $$($(1)_DIR)/eco.sdc $$($(1)_RESULTS)/5_route.sdc
-	$$($(1)_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$$($(1)_FLOW) $$($(1)_FINAL_SETTINGS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	for file in odb sdc def v spef gds; do \
 	  cp $$($(1)_RESULTS)/6_final.$$$$file $$($(1)_DIR)/final.$$$$file || exit 1; \
 	done

@@ -95,11 +95,20 @@ fallback_switch_CLOCK_MODES := func50
 # what they can mend.
 fallback_switch_ROUTE_SETTINGS := SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=
 
+# Final report
+# The flow's own drop analysis stops at the M8 and M9 straps, to which the
+# platform gives no resistance (PSM-0021). The top's drop is judged by the
+# sign-off's analysis from the bump feed points instead.
+fallback_switch_FINAL_SETTINGS := PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
+
 # Modes of the ECO rounds
-# As in the partition, shift repairs hold alone, and goes first. func25 has
-# no round of its own, because the partitions' views are written in func50,
-# and its client pins would be timed against the A leg's arcs.
-fallback_switch_ECO_MODES := shift layout
+# As in the partition, shift repairs hold alone. func25 has no round of its
+# own, because the partitions' views are written in func50, and its client
+# pins would be timed against the A leg's arcs. The layout round is left
+# out for now: on the routed top it met setup misses of up to 822 ps on the
+# long wires to the far partitions and inserted 23,000 buffers, and the
+# router still left 372 violations after 19 passes.
+fallback_switch_ECO_MODES := shift
 fallback_switch_ECO_HOLD_MODES := shift
 
 # Bump feed points for the sign-off's drop analysis
