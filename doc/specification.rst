@@ -16,6 +16,12 @@ The top level is ``fallback_switch``. With the estimates of 24,000 cells per
 partition and 17,000 of the top's own, the block has about 209,000 cells and
 37 SRAM macros.
 
+The RTL is frozen at commit ``ebfc96c``. At that commit the partition
+synthesizes to 47,890 cells and the top's own logic to about 27,500, and the
+outlines below follow from it: a partition die of 129.6 um square and a top
+die of 1126.224 x 304.56 um. A later change to the RTL needs a reason from a
+report, a review finding or a failing test.
+
 Data flow
 ---------
 
