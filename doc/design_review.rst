@@ -206,7 +206,8 @@ Findings from verification
 --------------------------
 
 V1 to V3 came from the testbench work on the survivors of the mutation runs,
-V4 and V5 from the project's own simulation checks (``tests/README.rst``).
+V4 and V5 from the project's own simulation checks (``tests/README.rst``), and
+V6 to V9 from listing the clock-domain crossings for the sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -255,3 +256,37 @@ V4 and V5 from the project's own simulation checks (``tests/README.rst``).
      - Low
      - Open. ``reset-check`` judges by its own result and prints the
        simulator's exit code as a note.
+   * - V6
+     - A leg's ``stopped`` flag clears its enable asynchronously and is
+       released four leg edges after the leg restarts, while that leg's
+       clock runs. The enable register can go metastable at the release, and
+       it has half a leg period (at least 640 ps) to settle before the gate
+       opens. If a leg restarts within the two or three core cycles that the
+       stop detection needs, the clear can also cut a high phase of the gated
+       clock. A release through two flops on the leg clock would remove both.
+     - Medium
+     - Open. Listed as an "other" crossing with this reason.
+   * - V7
+     - The segmenter reads ``client_queue`` when a finished cell is copied,
+       not when its first block arrives. With the FIFO backed up, a cell can
+       wait up to 16 cells after ``rx_enable`` is cleared, and a rewrite of
+       the queue that the register map allows then misroutes it. The RTL
+       should capture the queue with the first block, or the *Interface
+       specification* should state a wait.
+     - Medium
+     - Open. Listed as a static crossing on the register map's rule.
+   * - V8
+     - Right after a reset of a port domain, the port side can answer an old
+       counter request while a new read changes ``counter_select``, which
+       the port side may then sample as it changes. The core side discards
+       that answer.
+     - Low
+     - Open.
+   * - V9
+     - The *Interface specification* says that a client whose ``tx_enable``
+       is cleared plays out the cells that it holds, while the playout plays
+       idle blocks, because its lookup needs ``tx_enable``. The static
+       crossing entry of the client settings relies on the RTL's behaviour.
+     - Low
+     - Open. The specification or the RTL is to change.
+
