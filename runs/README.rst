@@ -100,3 +100,30 @@ did not produce the figure.
      - -
      - -
      - 26 and 28 of 30 caught
+   * - ``10_top_first_pass``
+     - ``86bdc24``
+     - fallback_switch
+     - final GDS, shift ECO round
+     - -822 / -736,990 (flow, func50, client pins included)
+     - -270.7 (flow, client pins); shift +10.7 slow, -34.0 fast
+     - 68 tracks, 0 edges short
+     - 24 (router, M6 at u_port0)
+     - die 1126.224 x 304.56 um
+   * - ``11_partition_signoff``
+     - ``ae9bef6``
+     - fallback_port
+     - whole sign-off, open (crossings)
+     - +9.1 / 0 (sign-off)
+     - +4.0 (sign-off)
+     - 0
+     - 0 (router and deck)
+     - 47,890 synthesized, IR 0.92%
+   * - ``13_own_checks``
+     - ``86bdc24``
+     - both
+     - own checks
+     - flat -822 (func50), -236 (shift)
+     - flat -22 (func50), -72 (shift)
+     - -
+     - -
+     - 6 of 8 checks pass
