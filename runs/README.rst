@@ -127,3 +127,12 @@ did not produce the figure.
      - -
      - -
      - 6 of 8 checks pass
+   * - ``12_top_signoff``
+     - ``86bdc24``
+     - fallback_switch
+     - whole sign-off, stopped in the DRC deck
+     - -793 (sign-off, func50 slow)
+     - -271 (sign-off, client inputs only)
+     - -
+     - not finished (162 of 701 windows)
+     - 388 mW, IR 2.93% / 3.31%
