@@ -6,10 +6,11 @@ The whole sign-off ran on the routed top of ``runs/10_top_first_pass.rst``
 the partition's run of ``runs/11_partition_signoff.rst``. The checks of
 function, logic, power and timing finished within 75 minutes. The DRC deck
 cuts the top's GDS, the partitions' layout merged in, into 701 windows, and
-had finished 162 of them after 55 minutes, which puts the whole deck at about
-four hours on this machine. The run was stopped while the deck ran, before
-it printed routing, lvs, drc, clocks, sdc, constrained, exceptions, levels
-and record (see "Not finished" below).
+had finished 479 of them after 90 minutes, when the run was stopped to land
+this pass. routing, lvs, drc, clocks, sdc, constrained, exceptions, levels
+and record had not printed a result by then (see "Not finished" below). The
+three timing audits behind sdc, constrained and exceptions had run for 110
+minutes on one thread each.
 
 ::
 
@@ -105,5 +106,5 @@ routing, lvs, drc, clocks, sdc, constrained, exceptions, levels and record
 had not printed a result when the run was stopped. The first pass's router
 report already shows the 24 M6 spacing violations at ``u_port0``
 (``runs/10_top_first_pass.rst``), and ``runs/signoff.csv`` has no figures of
-the top yet. The deck needs a run of its own of about four hours, which the
+the top yet. The deck needs a run of its own of over two hours, which the
 next pass starts first.

@@ -134,5 +134,5 @@ did not produce the figure.
      - -793 (sign-off, func50 slow)
      - -271 (sign-off, client inputs only)
      - -
-     - not finished (162 of 701 windows)
+     - not finished (479 of 701 windows)
      - 388 mW, IR 2.93% / 3.31%
