@@ -74,6 +74,8 @@
       "rtl/top/register_router.sv",
       "rtl/top/time_base.sv",
       "rtl/top/cfg_divider.sv",
+      "rtl/top/read_repeater.sv",
+      "rtl/top/register_repeater.sv",
       "rtl/top/fallback_switch.sv",
       "tb/fallback_switch_tb.sv"
     ],

@@ -189,6 +189,12 @@ core-side input is captured by a register on the receiving side.
      - Two chains on ``core_clk`` (bits 0 and 1) and two on the port clock
        (bits 2 and 3).
 
+The read answer and the register bus in both directions pass through a
+repeater register on each side of the top, one for ``u_port0`` to ``u_port3``
+in the west and one for ``u_port4`` to ``u_port7`` in the east. ``time_gray``
+comes from a separate copy of the time base on each side. Both copies leave
+the core reset together and count alike.
+
 Cell write
    The partition holds ``cell_wr_valid`` and ``cell_wr_data`` until the rising
    edge at which it samples ``cell_wr_ready`` high, and may offer its next cell
@@ -200,10 +206,11 @@ Cell write
 Dequeue
    ``deq_valid`` is high for at most one cycle, the second cycle after
    ``deq_slot`` was high, because ``deq_slot`` is captured in a register
-   before any logic. The answer's ``cell_rd_valid`` arrives 5 cycles after
-   ``deq_valid`` with no repeater, and at most 7 with two, so always before the
-   port's next request. ``cell_rd_empty`` set means the queue was empty and
-   ``cell_rd_data`` carries nothing.
+   before any logic. The answer's ``cell_rd_valid`` arrives 6 cycles after
+   ``deq_valid``, including the repeater register, and would arrive after 7
+   with a second one, so always before the port's next request.
+   ``cell_rd_empty`` set means the queue was empty and ``cell_rd_data``
+   carries nothing.
 
 Register bus
    ``reg_req`` is high for one cycle. The partition answers with ``reg_done``
@@ -280,8 +287,9 @@ each of them one write in eight cycles, which is the same rate.
 A request reaches the first word of its cell in the egress FIFO in 8 core
 cycles after ``deq_valid`` leaves the partition's request register. The cycles
 are the top request register, the queue lookup, the memory address register,
-the memory read, the read data register, one repeater register, the partition
-input register and the first write into the egress FIFO.
+the memory read, the read data register, the repeater register of the
+partition's side, the partition input register and the first write into the
+egress FIFO.
 
 Because a port requests only in its calendar slot, no request waits. The
 partition boundary allows a second repeater register where placement needs

@@ -80,7 +80,7 @@ reason = "Each partition takes core_rst_n and its own port reset raw, into reset
 
 [[crossing]]
 scheme = "other"
-from = ["u_switch_core.switch_ready", "u_time_base.time_gray"]
+from = ["u_switch_core.switch_ready", "u_time_base_west.time_gray", "u_time_base_east.time_gray"]
 to = ["u_port*.switch_ready", "u_port*.time_gray"]
 reason = "switch_ready and the Gray-coded time base leave core_clk registers and enter two-flop synchronizers on each partition's port clock (u_ready_sync, u_time_receiver.u_time_sync)."
 

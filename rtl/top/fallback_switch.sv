@@ -162,7 +162,8 @@ module fallback_switch
   logic                       core_reset;
   logic                       cfg_clk;
   logic                       cfg_reset;
-  logic [15:0]                time_gray;
+  logic [15:0]                time_gray_west;
+  logic [15:0]                time_gray_east;
   logic                       switch_ready;
 
   // Cell buses
@@ -172,9 +173,14 @@ module fallback_switch
   logic [PORTS-1:0]           deq_slot;
   logic [PORTS-1:0]           deq_valid;
   logic [PORTS*4-1:0]         deq_client;
+  logic [PORTS-1:0]           core_rd_valid;
+  logic                       core_rd_empty;
+  logic [CELL_BITS-1:0]       core_rd_data;
   logic [PORTS-1:0]           cell_rd_valid;
-  logic                       cell_rd_empty;
-  logic [CELL_BITS-1:0]       cell_rd_data;
+  logic                       cell_rd_empty_west;
+  logic [CELL_BITS-1:0]       cell_rd_data_west;
+  logic                       cell_rd_empty_east;
+  logic [CELL_BITS-1:0]       cell_rd_data_east;
 
   // Register buses
   logic                       request;
@@ -193,10 +199,20 @@ module fallback_switch
   logic                       top_reg_done;
   logic                       top_reg_error;
   logic [31:0]                top_reg_rdata;
+  logic [PORTS-1:0]           router_reg_req;
+  logic                       router_reg_write;
+  logic [7:0]                 router_reg_addr;
+  logic [31:0]                router_reg_wdata;
+  logic [PORTS-1:0]           router_reg_done;
+  logic [PORTS-1:0]           router_reg_error;
+  logic [PORTS*32-1:0]        router_reg_rdata;
   logic [PORTS-1:0]           port_reg_req;
-  logic                       port_reg_write;
-  logic [7:0]                 port_reg_addr;
-  logic [31:0]                port_reg_wdata;
+  logic                       port_reg_write_west;
+  logic [7:0]                 port_reg_addr_west;
+  logic [31:0]                port_reg_wdata_west;
+  logic                       port_reg_write_east;
+  logic [7:0]                 port_reg_addr_east;
+  logic [31:0]                port_reg_wdata_east;
   logic [PORTS-1:0]           port_reg_done;
   logic [PORTS-1:0]           port_reg_error;
   logic [PORTS*32-1:0]        port_reg_rdata;
@@ -232,11 +248,19 @@ module fallback_switch
     .reset         (cfg_reset)
   );
 
-  // Time base
-  time_base u_time_base (
+  // Time bases
+  // Keep a copy for each side, so that each can be placed near its four
+  // partitions. Both leave the core reset together and count alike.
+  time_base u_time_base_west (
     .clk       (core_clk_int),
     .reset     (core_reset),
-    .time_gray (time_gray)
+    .time_gray (time_gray_west)
+  );
+
+  time_base u_time_base_east (
+    .clk       (core_clk_int),
+    .reset     (core_reset),
+    .time_gray (time_gray_east)
   );
 
   // AXI4-Lite slave
@@ -291,13 +315,13 @@ module fallback_switch
     .top_reg_done    (top_reg_done),
     .top_reg_error   (top_reg_error),
     .top_reg_rdata   (top_reg_rdata),
-    .port_reg_req    (port_reg_req),
-    .port_reg_write  (port_reg_write),
-    .port_reg_addr   (port_reg_addr),
-    .port_reg_wdata  (port_reg_wdata),
-    .port_reg_done   (port_reg_done),
-    .port_reg_error  (port_reg_error),
-    .port_reg_rdata  (port_reg_rdata)
+    .port_reg_req    (router_reg_req),
+    .port_reg_write  (router_reg_write),
+    .port_reg_addr   (router_reg_addr),
+    .port_reg_wdata  (router_reg_wdata),
+    .port_reg_done   (router_reg_done),
+    .port_reg_error  (router_reg_error),
+    .port_reg_rdata  (router_reg_rdata)
   );
 
   // Shared buffer switch
@@ -310,9 +334,9 @@ module fallback_switch
     .deq_slot      (deq_slot),
     .deq_valid     (deq_valid),
     .deq_client    (deq_client),
-    .cell_rd_valid (cell_rd_valid),
-    .cell_rd_empty (cell_rd_empty),
-    .cell_rd_data  (cell_rd_data),
+    .cell_rd_valid (core_rd_valid),
+    .cell_rd_empty (core_rd_empty),
+    .cell_rd_data  (core_rd_data),
     .switch_ready  (switch_ready),
     .top_reg_req   (top_reg_req),
     .top_reg_write (top_reg_write),
@@ -321,6 +345,68 @@ module fallback_switch
     .top_reg_done  (top_reg_done),
     .top_reg_error (top_reg_error),
     .top_reg_rdata (top_reg_rdata)
+  );
+
+  // Read trunk repeaters
+  read_repeater u_read_repeater_west (
+    .clk           (core_clk_int),
+    .reset         (core_reset),
+    .core_rd_valid (core_rd_valid[3:0]),
+    .core_rd_empty (core_rd_empty),
+    .core_rd_data  (core_rd_data),
+    .cell_rd_valid (cell_rd_valid[3:0]),
+    .cell_rd_empty (cell_rd_empty_west),
+    .cell_rd_data  (cell_rd_data_west)
+  );
+
+  read_repeater u_read_repeater_east (
+    .clk           (core_clk_int),
+    .reset         (core_reset),
+    .core_rd_valid (core_rd_valid[7:4]),
+    .core_rd_empty (core_rd_empty),
+    .core_rd_data  (core_rd_data),
+    .cell_rd_valid (cell_rd_valid[7:4]),
+    .cell_rd_empty (cell_rd_empty_east),
+    .cell_rd_data  (cell_rd_data_east)
+  );
+
+  // Register bus repeaters
+  register_repeater u_register_repeater_west (
+    .clk              (core_clk_int),
+    .reset            (core_reset),
+    .router_reg_req   (router_reg_req[3:0]),
+    .router_reg_write (router_reg_write),
+    .router_reg_addr  (router_reg_addr),
+    .router_reg_wdata (router_reg_wdata),
+    .router_reg_done  (router_reg_done[3:0]),
+    .router_reg_error (router_reg_error[3:0]),
+    .router_reg_rdata (router_reg_rdata[127:0]),
+    .port_reg_req     (port_reg_req[3:0]),
+    .port_reg_write   (port_reg_write_west),
+    .port_reg_addr    (port_reg_addr_west),
+    .port_reg_wdata   (port_reg_wdata_west),
+    .port_reg_done    (port_reg_done[3:0]),
+    .port_reg_error   (port_reg_error[3:0]),
+    .port_reg_rdata   (port_reg_rdata[127:0])
+  );
+
+  register_repeater u_register_repeater_east (
+    .clk              (core_clk_int),
+    .reset            (core_reset),
+    .router_reg_req   (router_reg_req[7:4]),
+    .router_reg_write (router_reg_write),
+    .router_reg_addr  (router_reg_addr),
+    .router_reg_wdata (router_reg_wdata),
+    .router_reg_done  (router_reg_done[7:4]),
+    .router_reg_error (router_reg_error[7:4]),
+    .router_reg_rdata (router_reg_rdata[255:128]),
+    .port_reg_req     (port_reg_req[7:4]),
+    .port_reg_write   (port_reg_write_east),
+    .port_reg_addr    (port_reg_addr_east),
+    .port_reg_wdata   (port_reg_wdata_east),
+    .port_reg_done    (port_reg_done[7:4]),
+    .port_reg_error   (port_reg_error[7:4]),
+    .port_reg_rdata   (port_reg_rdata[255:128])
   );
 
   // Top scan chains, stitched in layout
@@ -349,7 +435,7 @@ module fallback_switch
     .tx_header      (port0_tx_header),
     .tx_data        (port0_tx_data),
     .switch_ready   (switch_ready),
-    .time_gray      (time_gray),
+    .time_gray      (time_gray_west),
     .cell_wr_valid  (cell_wr_valid[0]),
     .cell_wr_data   (cell_wr_data[575:0]),
     .cell_wr_ready  (cell_wr_ready[0]),
@@ -357,12 +443,12 @@ module fallback_switch
     .deq_valid      (deq_valid[0]),
     .deq_client     (deq_client[3:0]),
     .cell_rd_valid  (cell_rd_valid[0]),
-    .cell_rd_empty  (cell_rd_empty),
-    .cell_rd_data   (cell_rd_data),
+    .cell_rd_empty  (cell_rd_empty_west),
+    .cell_rd_data   (cell_rd_data_west),
     .reg_req        (port_reg_req[0]),
-    .reg_write      (port_reg_write),
-    .reg_addr       (port_reg_addr),
-    .reg_wdata      (port_reg_wdata),
+    .reg_write      (port_reg_write_west),
+    .reg_addr       (port_reg_addr_west),
+    .reg_wdata      (port_reg_wdata_west),
     .reg_done       (port_reg_done[0]),
     .reg_error      (port_reg_error[0]),
     .reg_rdata      (port_reg_rdata[31:0])
@@ -390,7 +476,7 @@ module fallback_switch
     .tx_header      (port1_tx_header),
     .tx_data        (port1_tx_data),
     .switch_ready   (switch_ready),
-    .time_gray      (time_gray),
+    .time_gray      (time_gray_west),
     .cell_wr_valid  (cell_wr_valid[1]),
     .cell_wr_data   (cell_wr_data[1151:576]),
     .cell_wr_ready  (cell_wr_ready[1]),
@@ -398,12 +484,12 @@ module fallback_switch
     .deq_valid      (deq_valid[1]),
     .deq_client     (deq_client[7:4]),
     .cell_rd_valid  (cell_rd_valid[1]),
-    .cell_rd_empty  (cell_rd_empty),
-    .cell_rd_data   (cell_rd_data),
+    .cell_rd_empty  (cell_rd_empty_west),
+    .cell_rd_data   (cell_rd_data_west),
     .reg_req        (port_reg_req[1]),
-    .reg_write      (port_reg_write),
-    .reg_addr       (port_reg_addr),
-    .reg_wdata      (port_reg_wdata),
+    .reg_write      (port_reg_write_west),
+    .reg_addr       (port_reg_addr_west),
+    .reg_wdata      (port_reg_wdata_west),
     .reg_done       (port_reg_done[1]),
     .reg_error      (port_reg_error[1]),
     .reg_rdata      (port_reg_rdata[63:32])
@@ -431,7 +517,7 @@ module fallback_switch
     .tx_header      (port2_tx_header),
     .tx_data        (port2_tx_data),
     .switch_ready   (switch_ready),
-    .time_gray      (time_gray),
+    .time_gray      (time_gray_west),
     .cell_wr_valid  (cell_wr_valid[2]),
     .cell_wr_data   (cell_wr_data[1727:1152]),
     .cell_wr_ready  (cell_wr_ready[2]),
@@ -439,12 +525,12 @@ module fallback_switch
     .deq_valid      (deq_valid[2]),
     .deq_client     (deq_client[11:8]),
     .cell_rd_valid  (cell_rd_valid[2]),
-    .cell_rd_empty  (cell_rd_empty),
-    .cell_rd_data   (cell_rd_data),
+    .cell_rd_empty  (cell_rd_empty_west),
+    .cell_rd_data   (cell_rd_data_west),
     .reg_req        (port_reg_req[2]),
-    .reg_write      (port_reg_write),
-    .reg_addr       (port_reg_addr),
-    .reg_wdata      (port_reg_wdata),
+    .reg_write      (port_reg_write_west),
+    .reg_addr       (port_reg_addr_west),
+    .reg_wdata      (port_reg_wdata_west),
     .reg_done       (port_reg_done[2]),
     .reg_error      (port_reg_error[2]),
     .reg_rdata      (port_reg_rdata[95:64])
@@ -472,7 +558,7 @@ module fallback_switch
     .tx_header      (port3_tx_header),
     .tx_data        (port3_tx_data),
     .switch_ready   (switch_ready),
-    .time_gray      (time_gray),
+    .time_gray      (time_gray_west),
     .cell_wr_valid  (cell_wr_valid[3]),
     .cell_wr_data   (cell_wr_data[2303:1728]),
     .cell_wr_ready  (cell_wr_ready[3]),
@@ -480,12 +566,12 @@ module fallback_switch
     .deq_valid      (deq_valid[3]),
     .deq_client     (deq_client[15:12]),
     .cell_rd_valid  (cell_rd_valid[3]),
-    .cell_rd_empty  (cell_rd_empty),
-    .cell_rd_data   (cell_rd_data),
+    .cell_rd_empty  (cell_rd_empty_west),
+    .cell_rd_data   (cell_rd_data_west),
     .reg_req        (port_reg_req[3]),
-    .reg_write      (port_reg_write),
-    .reg_addr       (port_reg_addr),
-    .reg_wdata      (port_reg_wdata),
+    .reg_write      (port_reg_write_west),
+    .reg_addr       (port_reg_addr_west),
+    .reg_wdata      (port_reg_wdata_west),
     .reg_done       (port_reg_done[3]),
     .reg_error      (port_reg_error[3]),
     .reg_rdata      (port_reg_rdata[127:96])
@@ -513,7 +599,7 @@ module fallback_switch
     .tx_header      (port4_tx_header),
     .tx_data        (port4_tx_data),
     .switch_ready   (switch_ready),
-    .time_gray      (time_gray),
+    .time_gray      (time_gray_east),
     .cell_wr_valid  (cell_wr_valid[4]),
     .cell_wr_data   (cell_wr_data[2879:2304]),
     .cell_wr_ready  (cell_wr_ready[4]),
@@ -521,12 +607,12 @@ module fallback_switch
     .deq_valid      (deq_valid[4]),
     .deq_client     (deq_client[19:16]),
     .cell_rd_valid  (cell_rd_valid[4]),
-    .cell_rd_empty  (cell_rd_empty),
-    .cell_rd_data   (cell_rd_data),
+    .cell_rd_empty  (cell_rd_empty_east),
+    .cell_rd_data   (cell_rd_data_east),
     .reg_req        (port_reg_req[4]),
-    .reg_write      (port_reg_write),
-    .reg_addr       (port_reg_addr),
-    .reg_wdata      (port_reg_wdata),
+    .reg_write      (port_reg_write_east),
+    .reg_addr       (port_reg_addr_east),
+    .reg_wdata      (port_reg_wdata_east),
     .reg_done       (port_reg_done[4]),
     .reg_error      (port_reg_error[4]),
     .reg_rdata      (port_reg_rdata[159:128])
@@ -554,7 +640,7 @@ module fallback_switch
     .tx_header      (port5_tx_header),
     .tx_data        (port5_tx_data),
     .switch_ready   (switch_ready),
-    .time_gray      (time_gray),
+    .time_gray      (time_gray_east),
     .cell_wr_valid  (cell_wr_valid[5]),
     .cell_wr_data   (cell_wr_data[3455:2880]),
     .cell_wr_ready  (cell_wr_ready[5]),
@@ -562,12 +648,12 @@ module fallback_switch
     .deq_valid      (deq_valid[5]),
     .deq_client     (deq_client[23:20]),
     .cell_rd_valid  (cell_rd_valid[5]),
-    .cell_rd_empty  (cell_rd_empty),
-    .cell_rd_data   (cell_rd_data),
+    .cell_rd_empty  (cell_rd_empty_east),
+    .cell_rd_data   (cell_rd_data_east),
     .reg_req        (port_reg_req[5]),
-    .reg_write      (port_reg_write),
-    .reg_addr       (port_reg_addr),
-    .reg_wdata      (port_reg_wdata),
+    .reg_write      (port_reg_write_east),
+    .reg_addr       (port_reg_addr_east),
+    .reg_wdata      (port_reg_wdata_east),
     .reg_done       (port_reg_done[5]),
     .reg_error      (port_reg_error[5]),
     .reg_rdata      (port_reg_rdata[191:160])
@@ -595,7 +681,7 @@ module fallback_switch
     .tx_header      (port6_tx_header),
     .tx_data        (port6_tx_data),
     .switch_ready   (switch_ready),
-    .time_gray      (time_gray),
+    .time_gray      (time_gray_east),
     .cell_wr_valid  (cell_wr_valid[6]),
     .cell_wr_data   (cell_wr_data[4031:3456]),
     .cell_wr_ready  (cell_wr_ready[6]),
@@ -603,12 +689,12 @@ module fallback_switch
     .deq_valid      (deq_valid[6]),
     .deq_client     (deq_client[27:24]),
     .cell_rd_valid  (cell_rd_valid[6]),
-    .cell_rd_empty  (cell_rd_empty),
-    .cell_rd_data   (cell_rd_data),
+    .cell_rd_empty  (cell_rd_empty_east),
+    .cell_rd_data   (cell_rd_data_east),
     .reg_req        (port_reg_req[6]),
-    .reg_write      (port_reg_write),
-    .reg_addr       (port_reg_addr),
-    .reg_wdata      (port_reg_wdata),
+    .reg_write      (port_reg_write_east),
+    .reg_addr       (port_reg_addr_east),
+    .reg_wdata      (port_reg_wdata_east),
     .reg_done       (port_reg_done[6]),
     .reg_error      (port_reg_error[6]),
     .reg_rdata      (port_reg_rdata[223:192])
@@ -636,7 +722,7 @@ module fallback_switch
     .tx_header      (port7_tx_header),
     .tx_data        (port7_tx_data),
     .switch_ready   (switch_ready),
-    .time_gray      (time_gray),
+    .time_gray      (time_gray_east),
     .cell_wr_valid  (cell_wr_valid[7]),
     .cell_wr_data   (cell_wr_data[4607:4032]),
     .cell_wr_ready  (cell_wr_ready[7]),
@@ -644,12 +730,12 @@ module fallback_switch
     .deq_valid      (deq_valid[7]),
     .deq_client     (deq_client[31:28]),
     .cell_rd_valid  (cell_rd_valid[7]),
-    .cell_rd_empty  (cell_rd_empty),
-    .cell_rd_data   (cell_rd_data),
+    .cell_rd_empty  (cell_rd_empty_east),
+    .cell_rd_data   (cell_rd_data_east),
     .reg_req        (port_reg_req[7]),
-    .reg_write      (port_reg_write),
-    .reg_addr       (port_reg_addr),
-    .reg_wdata      (port_reg_wdata),
+    .reg_write      (port_reg_write_east),
+    .reg_addr       (port_reg_addr_east),
+    .reg_wdata      (port_reg_wdata_east),
     .reg_done       (port_reg_done[7]),
     .reg_error      (port_reg_error[7]),
     .reg_rdata      (port_reg_rdata[255:224])
