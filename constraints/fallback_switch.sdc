@@ -63,6 +63,14 @@ if {$mode ne "shift"} {
   set_clock_uncertainty -hold $hold_uncertainty [get_clocks cfg_clk]
 }
 
+# The layout flow loads both corners in one session, which gives cfg_clk the
+# slow corner's latency up to the divider at the fast corner as well. Hold
+# repair from cfg_clk into core_clk therefore keeps the difference, 50 ps,
+# in hand. Sign-off times one corner at a time and keeps the plain margin.
+if {$mode eq "layout"} {
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + 50.0}] -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+}
+
 # Port clocks
 # Both legs of every port run in every mode. Each is asynchronous to
 # core_clk and to the clocks of the other ports, and reaches only its
@@ -86,7 +94,7 @@ set_clock_uncertainty -hold $hold_uncertainty [get_clocks scan_clk]
 # disabled at each mux: scan_clk in the functional modes, and in shift
 # core_clk at the core mux and the divided clock at the divider's mux.
 proc source_port {pin} {
-  for {set depth 0} {$depth < 8} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     set net [get_nets -quiet -of_objects $pin]
     set port [get_ports -quiet -of_objects $net]
     if {[llength $port]} {

@@ -8,6 +8,33 @@ source [file join [file dirname [info script]] .. common clock_tools.tcl]
 set ::macro_clock_pins [lmap entry $::macro_clock_pins {lreplace $entry 2 2 $::top_core_net}]
 hang_macro_clock_pins
 
+# Move each memory's clock buffer beside the leaf buffers that share its input
+# The buffers stand at the memories' pins, up to 60 um from the leaf net that
+# drives them, and that wire gave their inputs slews of up to 747 ps. Beside
+# the leaf buffers they drive the long wire themselves.
+set block [ord::get_db_block]
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set buffer [[[$iterm getNet] getFirstOutput] getInst]
+  set parent [[$buffer findITerm A] getNet]
+  set best ""
+  foreach load [$parent getITerms] {
+    set inst [$load getInst]
+    if {![$load isInputSignal] || $inst eq $buffer || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best_distance $distance
+      set best [list $x $y]
+    }
+  }
+  if {$best ne ""} {
+    $buffer setLocation {*}$best
+  }
+}
+
 # Time with the built trees
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
@@ -22,6 +49,36 @@ proc partition_arrival {pin clock corner} {
   }
   expr {$total / [llength $::partitions]}
 }
+
+set balance_corner $::env(CLOCK_BALANCE_CORNER)
+
+# Sample the registers of the configuration and core trees
+# The lists are taken before the roots are delayed, since taking out a trial
+# delay buffer can rename a root net.
+proc register_clock_pins {root step} {
+  set pins {}
+  set index 0
+  foreach leaf [clock_leaf_nets $root] {
+    foreach pin [get_pins -of_objects [get_nets [[lindex $leaf 0] getName]] -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        if {$index % $step == 0} {
+          lappend pins $pin
+        }
+        incr index
+      }
+    }
+  }
+  return $pins
+}
+proc mean_pin_arrival {pins clock corner} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin $clock $corner]}]
+  }
+  expr {$total / [llength $pins]}
+}
+set cfg_pins [register_clock_pins $::cfg_clock_root 1]
+set core_pins [register_clock_pins $::top_core_net 50]
 
 # Read the partition's own core clock insertion
 # The abstract's session writes it at each corner as the mean arrival at
@@ -68,13 +125,44 @@ delay_in_passes $::top_core_net top_core_clk_delay [expr {max($target, $partitio
 # Delay the configuration tree up to its own target
 delay_in_passes $::cfg_clock_root cfg_clk_delay $::env(CFG_CLOCK_INSERTION) [list mean_clock_arrival cfg_clk $corner]
 
+# Balance the configuration registers with the core registers for shift
+# In shift the scan clock reaches the configuration tree through the
+# divider's test mux, past the divider, and came 237 ps before the core
+# registers at the fast corner. Hold repair in shift then put up to 40
+# buffers on the paths from the AXI slave into the register router. A delay
+# chain on the mux's scan input brings the two trees level. The layout mode
+# passes no scan clock through the muxes, so each tree's shift arrival is
+# its scan input's arrival plus the tree behind the mux, as in func.
+proc mux_input {cells net_name} {
+  foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
+    if {[get_full_name [get_nets -of_objects $pin]] eq $net_name} {
+      return $pin
+    }
+  }
+  error "clock finish: no input of [get_full_name [lindex $cells 0]] on $net_name"
+}
+proc net_driver {net_name} {
+  get_pins -of_objects [get_nets $net_name] -filter "direction == output"
+}
+set core_mux_cells [get_cells u_core_clock_mux/*]
+set core_tree [expr {[mean_pin_arrival $core_pins core_clk $balance_corner] \
+  - [pin_arrival [net_driver $::core_clock_root] core_clk $balance_corner]}]
+set cfg_tree [expr {[mean_pin_arrival $cfg_pins cfg_clk $balance_corner] \
+  - [pin_arrival [net_driver $::cfg_clock_root] cfg_clk $balance_corner]}]
+set core_scan_input [mux_input $core_mux_cells $::scan_clock_net]
+set buffer [insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [mux_input $::cfg_mux_cells $::scan_clock_net] \
+  -buffer_name cfg_scan_clk_buffer -net_name cfg_scan_clk -location $::mux_location]
+set cfg_scan_input [mux_input $::cfg_mux_cells [buffer_output_net $buffer]]
+delay_in_passes [buffer_output_net $buffer] cfg_scan_clk_delay \
+  [expr {[pin_arrival $core_scan_input scan_clk $balance_corner] + $core_tree - $cfg_tree}] \
+  [list pin_arrival $cfg_scan_input scan_clk $balance_corner]
+
 # Balance the partitions' scan pins with their core pins for shift
 # In shift the scan clock reaches each partition's core registers through
 # the core clock mux and its port registers through its scan_clk pin, and
 # the partition balances the two from equal pin arrivals. The core pins'
 # arrival from core_clk stands for the scan clock's through the mux, at the
 # fast corner, where hold binds.
-set balance_corner $::env(CLOCK_BALANCE_CORNER)
 delay_in_passes $::partition_scan_net partition_scan_clk_delay [partition_arrival core_clk core_clk $balance_corner] \
   [list partition_arrival scan_clk scan_clk $balance_corner]
 

@@ -75,6 +75,8 @@ puts "Buffered [llength $clock_pins] clock pins"
 set mux_driver [get_pins -of_objects [get_nets $::core_clock_root] -filter "direction == output"]
 lassign [[sta::sta_to_db_inst [$mux_driver instance]] getLocation] mux_x mux_y
 set mux_location [list [expr {double($mux_x) / $units}] [expr {double($mux_y) / $units}]]
+set ::mux_location $mux_location
+set ::cfg_mux_cells $cfg_mux
 
 # Find the divider's register and the cells between it and the test mux
 set divider_pins {}
@@ -145,6 +147,7 @@ set ::partition_core_net [buffer_output_net $buffer]
 set buffer [insert_buffer -buffer_cell $::env(BRANCH_BUFFER_CELL) -load_pins [net_loads $buffered(scan_clk) $is_partition] \
   -buffer_name partition_scan_clk_buffer -net_name partition_scan_clk -location [pin_middle scan_clk]]
 set ::partition_scan_net [buffer_output_net $buffer]
+set ::scan_clock_net $buffered(scan_clk)
 insert_buffer -buffer_cell $::env(PIN_BUFFER_CELL) -load_pins $divider_pins \
   -buffer_name cfg_divider_clk_buffer -net_name cfg_divider_clk -location $mux_location
 puts "Divider on an early tap: [get_full_name $divider_pins]"
@@ -166,6 +169,96 @@ insert_buffer -buffer_cell $::env(MUX_BUFFER_CELL) -load_pins $left \
   -buffer_name core_clk_mux_buffer -net_name core_clk_mux -location $mux_location
 puts "Core clock root [get_full_name [get_nets $::core_clock_root]]: [llength $left] branches"
 
+# Build the partitions' trunks
+# The tree builder gave the eight core_clk pins 6 to 9 levels and 440 to 514
+# ps over the 1,000 um row. Each trunk is a binary tree of strong buffers
+# instead, with a repeater on every edge longer than TRUNK_SPAN, so that all
+# eight pins see the same levels and wire. The core trunk runs in the band
+# just north of the partitions, and the scan trunk in the south margin,
+# where their scan_clk pins are.
+proc trunk_buffer {name x y input_net} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TRUNK_BUFFER_CELL)] $name]
+  place_near $inst $x $y
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  lappend ::trunk_nets [$net getName]
+  return $net
+}
+
+# Join a point to a driven net, with repeaters on a long edge
+proc trunk_edge {name from_x from_y to_x to_y net} {
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set count [expr {int(ceil($length / $::env(TRUNK_SPAN))) - 1}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set share [expr {double($index) / ($count + 1)}]
+    set net [trunk_buffer ${name}_repeater$index [expr {$from_x + ($to_x - $from_x) * $share}] \
+      [expr {$from_y + ($to_y - $from_y) * $share}] $net]
+  }
+  return $net
+}
+
+# Build a trunk from a root net to one pin of each partition
+proc build_trunk {root_name pin_name trunk_y} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set root [$block findNet $root_name]
+  set root_x ""
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] root_x root_y
+    }
+  }
+  set nodes {}
+  foreach name $::partitions {
+    set iterm [[$block findInst $name] findITerm $pin_name]
+    lassign [$iterm getAvgXY] found x y
+    $iterm disconnect
+    lappend nodes [list [expr {double($x) / $units}] [expr {double($y) / $units}] [list $iterm]]
+  }
+  set nodes [lsort -real -index 0 $nodes]
+
+  # Pair neighbours until one node is left
+  # Each node is {x y pins}. Its pins are joined once its driver exists, so
+  # the tree is made from the root down.
+  set levels [list $nodes]
+  while {[llength $nodes] > 1} {
+    set next {}
+    foreach {left right} $nodes {
+      lappend next [list [expr {([lindex $left 0] + [lindex $right 0]) / 2}] $trunk_y [list $left $right]]
+    }
+    set nodes $next
+    lappend levels $nodes
+  }
+
+  # Drive each node from its parent
+  set stack [list [list [lindex $nodes 0] $root [expr {double($root_x) / $units}] [expr {double($root_y) / $units}] ${pin_name}_trunk]]
+  while {[llength $stack]} {
+    set stack [lassign $stack item]
+    lassign $item node net from_x from_y name
+    lassign $node x y children
+    set net [trunk_edge $name $from_x $from_y $x $y $net]
+    if {[llength $children] == 1 && [string match *ITerm* [lindex $children 0]]} {
+      [lindex $children 0] connect $net
+      continue
+    }
+    set net [trunk_buffer $name $x $y $net]
+    foreach child $children side {w e} {
+      lappend stack [list $child $net $x $y ${name}_$side]
+    }
+  }
+  puts [format "Trunk of %s: %d levels to %s pins" $root_name [expr {[llength $levels] - 1}] $pin_name]
+}
+
+set ::trunk_nets {}
+set partition_top [expr {$::env(PARTITION_SOUTH) + [[[$block findInst [lindex $::partitions 0]] getMaster] getHeight] / double($units)}]
+build_trunk $::partition_core_net core_clk [expr {$partition_top + $::env(TRUNK_BAND_OFFSET)}]
+build_trunk $::partition_scan_net scan_clk [expr {$::env(PARTITION_SOUTH) / 2}]
+global_connect
+
 # Legalize the moved and new cells
 detailed_placement
 check_placement
@@ -174,8 +267,8 @@ check_placement
 set_wire_rc -clock -layer M5
 
 # Build the trees
-# The partition branches have the partitions' pins as sinks, and the
-# configuration tree starts behind the divider's test mux.
-set roots [list $::top_core_net $::partition_core_net $::partition_scan_net $::cfg_clock_root]
+# The configuration tree starts behind the divider's test mux. The trunks
+# are left out, so that the tree builder does not buffer them again.
+set roots [list $::top_core_net $::cfg_clock_root]
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $roots]]
 puts "Clock tree roots: $roots"

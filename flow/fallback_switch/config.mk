@@ -31,9 +31,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_ABST
 # (23 steps of the 0.432 um placement grid), the two ends included, which
 # makes it 1126.224 um wide. From south to north it holds a 6.48 um margin,
 # the partitions, an 80 um bus band, the 84 um memory row and a north
-# margin of 4.48 um, 304.56 um in all, which is 1112 rows inside the core. The partition placement stops if the partition's
-# abstract leaves a channel wider than PARTITION_CHANNEL_MAX, or does not
-# fit.
+# margin of 4.48 um, 304.56 um in all, which is 1112 rows inside the core.
+# The partition placement stops if the partition's abstract leaves a
+# channel wider than PARTITION_CHANNEL_MAX, or does not fit.
 export DIE_AREA = 0 0 1126.224 304.56
 export CORE_AREA = 2.16 2.16 1124.064 302.4
 export PARTITION_SOUTH = 6.48
@@ -92,7 +92,11 @@ export SETUP_SLACK_MARGIN = 5
 # buffers up to its target at the slow corner: the core insertion at the
 # top's registers, the same at the partitions' registers by way of their own
 # insertion, and the configuration clock's insertion at its registers. The
-# partitions' scan_clk pins follow their core_clk pins at the fast corner.
+# partitions' core_clk and scan_clk pins hang on trunks of their own, binary
+# trees of TRUNK_BUFFER_CELL with a repeater every TRUNK_SPAN um, the core
+# trunk TRUNK_BAND_OFFSET um north of the partitions and the scan trunk in
+# the south margin. The scan pins follow the core pins at the fast corner,
+# and in shift the configuration registers follow the core registers.
 export PRE_CTS_TCL = $(LEVEL_FLOW)/clock_prepare.tcl
 export POST_CTS_TCL = $(LEVEL_FLOW)/clock_finish.tcl
 export CTS_ARGS = -repair_clock_nets
@@ -107,6 +111,9 @@ export BRANCH_BUFFER_CELL = BUFx16f_ASAP7_75t_L
 export MUX_BUFFER_CELL = BUFx6f_ASAP7_75t_L
 export DIVIDER_INVERTER_CELL = INVx3_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER_CELL = BUFx12f_ASAP7_75t_SL
+export TRUNK_BUFFER_CELL = BUFx16f_ASAP7_75t_L
+export TRUNK_SPAN = 160
+export TRUNK_BAND_OFFSET = 9.0
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 
 # Routing

@@ -85,15 +85,11 @@ fallback_switch_MODES := func50 func25 shift
 fallback_switch_CLOCK_MODES := func50
 
 # Routing
-# The repair after global routing put its buffers where the read trunk
-# turns down into the partitions' pins above u_port4 and u_port5, and took
-# that corner from an overflow of 68 tracks to 163% of its capacity. Repair
-# waits for the ECO rounds on the routed database instead. Without it,
-# global routing leaves the long wires to the far partitions (time_gray,
-# the write pairs and the register answers) up to 355 ps short and hold 84
-# ps short, so the timing gate is left out until the ECO rounds have shown
-# what they can mend.
-fallback_switch_ROUTE_SETTINGS := SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=
+# Global routing repairs timing and stops before detailed routing when setup
+# misses by more than ROUTE_SETUP_MISS or hold misses. The first pass routed
+# without that repair and gate, because its long wires to the end partitions
+# missed by up to 822 ps. Those wires now have repeater registers.
+fallback_switch_ROUTE_SETTINGS :=
 
 # Final report
 # The flow's own drop analysis stops at the M8 and M9 straps, to which the

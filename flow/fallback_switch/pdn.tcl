@@ -36,6 +36,9 @@ add_pdn_connect -grid memories -layers {M4 M5}
 
 # Partitions
 # Their supply pins are the M6 straps of their own grid, joined from the
-# top's M7 straps.
-define_pdn_grid -name partitions -macro -cells fallback_port -voltage_domains CORE
+# top's M7 straps. The top's M6 straps in the channels stop a halo short of
+# the partitions, whose abstract blocks M6 to its edge: with no halo, 24
+# straps ended against u_port0 and broke the M6 spacing.
+define_pdn_grid -name partitions -macro -cells fallback_port -voltage_domains CORE \
+  -halo [lrepeat 4 $::env(MACRO_HALO)]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
