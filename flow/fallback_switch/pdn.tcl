@@ -15,9 +15,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # Straps on M7 to M9 over the whole die
 # The M7 straps also cross the partitions, whose M6 supply pins they meet.
+# M8 and M9 carry each rail every 5.4 um. At every 10.8 um the first pass
+# dropped 2.9% on VDD and 3.3% on VSS from the bumps, most of it across
+# these two layers, whose straps may be at most 2 um wide.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7 -extend_to_boundary
 
 # Vias
 # The V6 and V8 arrays are thinned to the deck's cut spacing.
