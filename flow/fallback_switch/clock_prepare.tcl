@@ -253,7 +253,69 @@ proc build_trunk {root_name pin_name trunk_y} {
   puts [format "Trunk of %s: %d levels to %s pins" $root_name [expr {[llength $levels] - 1}] $pin_name]
 }
 
+# Build the configuration tree
+# The tree builder gave the 96 configuration registers four levels behind a
+# 200 um root wire from the divider's mux, 477 ps against 420. They sit in
+# one cluster by the AXI slave, so a chain of trunk buffers takes the clock
+# there, and one buffer of CFG_LEAF_SIZE registers or fewer drives each
+# group, the groups cut by place. On the first pass's placement that gave
+# 427 ps.
+proc build_cluster_tree {root_name name} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set root [$block findNet $root_name]
+  set sinks {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list [expr {double($x) / $units}] [expr {double($y) / $units}] $iterm]
+      $iterm disconnect
+    }
+  }
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] root_x root_y
+    }
+  }
+  set count [llength $sinks]
+  set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / $count}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / $count}]
+
+  # Cut the sinks into groups, first in columns by x, then by y
+  set groups [expr {int(ceil(double($count) / $::env(CFG_LEAF_SIZE)))}]
+  set columns [expr {int(ceil(sqrt($groups)))}]
+  set per_column [expr {int(ceil(double($count) / $columns))}]
+  set leaves {}
+  set sorted [lsort -real -index 0 $sinks]
+  for {set first 0} {$first < $count} {incr first $per_column} {
+    set column [lsort -real -index 1 [lrange $sorted $first [expr {$first + $per_column - 1}]]]
+    for {set start 0} {$start < [llength $column]} {incr start $::env(CFG_LEAF_SIZE)} {
+      lappend leaves [lrange $column $start [expr {$start + $::env(CFG_LEAF_SIZE) - 1}]]
+    }
+  }
+
+  # Take the clock to the cluster and drive each group
+  # The mux drives one buffer beside it, as the tree builder's root did.
+  set from_x [expr {double($root_x) / $units}]
+  set from_y [expr {double($root_y) / $units}]
+  set net [trunk_buffer ${name}_root $from_x $from_y $root]
+  set net [trunk_edge $name $from_x $from_y $centre_x $centre_y $net]
+  set net [trunk_buffer $name $centre_x $centre_y $net]
+  set index 0
+  foreach leaf $leaves {
+    set leaf_x [expr {[tcl::mathop::+ {*}[lmap sink $leaf {lindex $sink 0}]] / [llength $leaf]}]
+    set leaf_y [expr {[tcl::mathop::+ {*}[lmap sink $leaf {lindex $sink 1}]] / [llength $leaf]}]
+    set leaf_net [trunk_buffer ${name}_leaf$index $leaf_x $leaf_y $net]
+    foreach sink $leaf {
+      [lindex $sink 2] connect $leaf_net
+    }
+    incr index
+  }
+  puts [format "Tree of %s: %d sinks in %d groups around (%.1f, %.1f)" $root_name $count $index $centre_x $centre_y]
+}
+
 set ::trunk_nets {}
+build_cluster_tree $::cfg_clock_root cfg_clk_tree
 set partition_top [expr {$::env(PARTITION_SOUTH) + [[[$block findInst [lindex $::partitions 0]] getMaster] getHeight] / double($units)}]
 build_trunk $::partition_core_net core_clk [expr {$partition_top + $::env(TRUNK_BAND_OFFSET)}]
 build_trunk $::partition_scan_net scan_clk [expr {$::env(PARTITION_SOUTH) / 2}]
@@ -267,8 +329,8 @@ check_placement
 set_wire_rc -clock -layer M5
 
 # Build the trees
-# The configuration tree starts behind the divider's test mux. The trunks
-# are left out, so that the tree builder does not buffer them again.
-set roots [list $::top_core_net $::cfg_clock_root]
+# The trunks and the configuration tree are left out, so that the tree
+# builder does not buffer them again.
+set roots [list $::top_core_net]
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $roots]]
 puts "Clock tree roots: $roots"

@@ -95,8 +95,10 @@ export SETUP_SLACK_MARGIN = 5
 # partitions' core_clk and scan_clk pins hang on trunks of their own, binary
 # trees of TRUNK_BUFFER_CELL with a repeater every TRUNK_SPAN um, the core
 # trunk TRUNK_BAND_OFFSET um north of the partitions and the scan trunk in
-# the south margin. The scan pins follow the core pins at the fast corner,
-# and in shift the configuration registers follow the core registers.
+# the south margin. The configuration registers hang on a tree of the same
+# buffers, with one leaf buffer for every CFG_LEAF_SIZE of them. The scan
+# pins follow the core pins at the fast corner, and in shift the
+# configuration registers follow the core registers.
 export PRE_CTS_TCL = $(LEVEL_FLOW)/clock_prepare.tcl
 export POST_CTS_TCL = $(LEVEL_FLOW)/clock_finish.tcl
 export CTS_ARGS = -repair_clock_nets
@@ -112,8 +114,9 @@ export MUX_BUFFER_CELL = BUFx6f_ASAP7_75t_L
 export DIVIDER_INVERTER_CELL = INVx3_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER_CELL = BUFx12f_ASAP7_75t_SL
 export TRUNK_BUFFER_CELL = BUFx16f_ASAP7_75t_L
-export TRUNK_SPAN = 160
+export TRUNK_SPAN = 150
 export TRUNK_BAND_OFFSET = 9.0
+export CFG_LEAF_SIZE = 16
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 
 # Routing
