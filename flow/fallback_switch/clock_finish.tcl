@@ -109,9 +109,24 @@ proc delay_in_passes {root name target measure} {
   }
 }
 
+# Give a branch buffer an input net of its own
+# A delay chain behind the branch buffer drove the branch's long root wire
+# from its last small buffer, which took 76 ps for one step at the slow
+# corner and much less at the fast one. Ahead of the branch buffer each step
+# is a cell's delay, which follows the corners as the trees do.
+proc branch_input {root name} {
+  set driver [get_pins -of_objects [get_nets $root] -filter "direction == output"]
+  set branch [get_cells -of_objects $driver]
+  set input [get_pins -of_objects $branch -filter "direction == input"]
+  set buffer [insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins $input \
+    -buffer_name ${name}_tap -net_name ${name}_tap -location $::mux_location]
+  buffer_output_net $buffer
+}
+
 # Delay the partitions' core pins so that their registers meet the target
 set target $::env(CORE_CLOCK_INSERTION)
-delay_in_passes $::partition_core_net partition_core_clk_delay [expr {$target - $partition_insertion}] \
+delay_in_passes [branch_input $::partition_core_net partition_core_clk] partition_core_clk_delay \
+  [expr {$target - $partition_insertion}] \
   [list partition_arrival core_clk core_clk $corner]
 
 # Delay the top's registers to the partitions' registers
@@ -119,7 +134,7 @@ delay_in_passes $::partition_core_net partition_core_clk_delay [expr {$target - 
 # registers follow it, so that the core clock stays balanced across the
 # hierarchy.
 set partition_registers [expr {[partition_arrival core_clk core_clk $corner] + $partition_insertion}]
-delay_in_passes $::top_core_net top_core_clk_delay [expr {max($target, $partition_registers)}] \
+delay_in_passes [branch_input $::top_core_net top_core_clk] top_core_clk_delay [expr {max($target, $partition_registers)}] \
   [list mean_clock_arrival core_clk $corner]
 
 # Delay the configuration tree up to its own target
@@ -163,7 +178,8 @@ delay_in_passes [buffer_output_net $buffer] cfg_scan_clk_delay \
 # the partition balances the two from equal pin arrivals. The core pins'
 # arrival from core_clk stands for the scan clock's through the mux, at the
 # fast corner, where hold binds.
-delay_in_passes $::partition_scan_net partition_scan_clk_delay [partition_arrival core_clk core_clk $balance_corner] \
+delay_in_passes [branch_input $::partition_scan_net partition_scan_clk] partition_scan_clk_delay \
+  [partition_arrival core_clk core_clk $balance_corner] \
   [list partition_arrival scan_clk scan_clk $balance_corner]
 
 # Legalize the delay buffers
@@ -183,6 +199,9 @@ foreach name $::partitions {
 }
 puts [format "Top registers: core_clk %.1f ps, cfg_clk %.1f ps (%s); partition insertion %.1f ps" \
   [mean_clock_arrival core_clk $corner] [mean_clock_arrival cfg_clk $corner] $corner $partition_insertion]
+puts [format "At the %s corner: top registers %.1f ps, partitions' core_clk pins %.1f ps, scan_clk pins %.1f ps" \
+  $balance_corner [mean_pin_arrival $core_pins core_clk $balance_corner] \
+  [partition_arrival core_clk core_clk $balance_corner] [partition_arrival scan_clk scan_clk $balance_corner]]
 report_clock_skew -digits 1
 report_tns -digits 1
 report_wns -digits 1

@@ -321,6 +321,17 @@ build_trunk $::partition_core_net core_clk [expr {$partition_top + $::env(TRUNK_
 build_trunk $::partition_scan_net scan_clk [expr {$::env(PARTITION_SOUTH) / 2}]
 global_connect
 
+# Route the trunks wide
+# At the least width a trunk's wire took about 60 ps an edge at both
+# corners, while the top's tree is mostly cells and is twice as fast at the
+# fast corner. The partitions' pins then came 159 ps after the top's
+# registers there, though they matched at the slow corner. Wires of the
+# next width that the layers allow bring the trunks nearer the cells' scale.
+create_ndr -name clock_trunk -width $::env(TRUNK_WIDTHS)
+foreach net_name $::trunk_nets {
+  assign_ndr -ndr clock_trunk -net $net_name
+}
+
 # Legalize the moved and new cells
 detailed_placement
 check_placement

@@ -85,11 +85,14 @@ fallback_switch_MODES := func50 func25 shift
 fallback_switch_CLOCK_MODES := func50
 
 # Routing
-# Global routing repairs timing and stops before detailed routing when setup
-# misses by more than ROUTE_SETUP_MISS or hold misses. The first pass routed
-# without that repair and gate, because its long wires to the end partitions
-# missed by up to 822 ps. Those wires now have repeater registers.
-fallback_switch_ROUTE_SETTINGS :=
+# The repair after global routing buffers every net into or over the
+# partitions that it finds short of a sharp edge. On the second pass it
+# buffered 34,059 nets with 38,962 buffers, and the band above u_port4 and
+# u_port5 rose to 158% of what detailed routing can fill, so the top routes
+# without it, and without the timing gate, which would stop on the hold that
+# global-route parasitics take from the tree's repair. The ECO rounds on the
+# routed database repair what extraction shows.
+fallback_switch_ROUTE_SETTINGS := SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=
 
 # Final report
 # The flow's own drop analysis stops at the M8 and M9 straps, to which the
@@ -98,13 +101,12 @@ fallback_switch_ROUTE_SETTINGS :=
 fallback_switch_FINAL_SETTINGS := PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 
 # Modes of the ECO rounds
-# As in the partition, shift repairs hold alone. func25 has no round of its
-# own, because the partitions' views are written in func50, and its client
-# pins would be timed against the A leg's arcs. The layout round is left
-# out for now: on the routed top it met setup misses of up to 822 ps on the
-# long wires to the far partitions and inserted 23,000 buffers, and the
-# router still left 372 violations after 19 passes.
-fallback_switch_ECO_MODES := shift
+# The layout round repairs setup and hold on extracted wires, since global
+# routing repairs nothing at the top. As in the partition, shift repairs
+# hold alone. func25 has no round of its own, because the partitions' views
+# are written in func50, and its client pins would be timed against the A
+# leg's arcs.
+fallback_switch_ECO_MODES := layout shift
 fallback_switch_ECO_HOLD_MODES := shift
 
 # Bump feed points for the sign-off's drop analysis
