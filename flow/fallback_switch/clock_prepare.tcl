@@ -327,9 +327,19 @@ global_connect
 # fast corner. The partitions' pins then came 159 ps after the top's
 # registers there, though they matched at the slow corner. Wires of the
 # next width that the layers allow bring the trunks nearer the cells' scale.
+# The last edges, into the partitions' pins among their dense rows of
+# signal pins, keep the least width: wide, they left shorts at two pins.
 create_ndr -name clock_trunk -width $::env(TRUNK_WIDTHS)
 foreach net_name $::trunk_nets {
-  assign_ndr -ndr clock_trunk -net $net_name
+  set into_block 0
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set into_block 1
+    }
+  }
+  if {!$into_block} {
+    assign_ndr -ndr clock_trunk -net $net_name
+  }
 }
 
 # Legalize the moved and new cells
