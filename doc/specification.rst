@@ -20,7 +20,10 @@ The RTL is frozen at commit ``ebfc96c``. At that commit the partition
 synthesizes to 47,890 cells and the top's own logic to about 27,500, and the
 outlines below follow from it: a partition die of 129.6 um square and a top
 die of 1126.224 x 304.56 um. A later change to the RTL needs a reason from a
-report, a review finding or a failing test.
+report, a review finding or a failing test. Commit ``78bd229`` is such a
+change: it adds the repeater registers described under "Partition boundary",
+for the setup misses of the top's first whole sign-off run on the wires to
+the end partitions.
 
 Data flow
 ---------
@@ -340,6 +343,17 @@ would put the cfg sinks near 800 ps. The cfg sinks then lead the core sinks by
 that follows its launch by that lead, and hold repair must add delay on these
 paths. Paths from ``core_clk`` to ``cfg_clk`` keep about 690 ps for setup (one
 core period less the lead and the setup uncertainty).
+
+The top's core clock splits at its mux into a branch for the top's
+registers, built by the tree builder, and a trunk for the partitions'
+``core_clk`` pins. The trunk, like the one for their ``scan_clk`` pins, is a
+binary tree of strong buffers with a repeater every 150 um, so that all eight
+pins see the same levels and wire. The configuration registers, which sit in
+one cluster by the AXI slave, hang on a buffer chain and one leaf buffer for
+every 16 registers. In shift the scan clock reaches the configuration tree
+past the divider, and a delay chain on the divider mux's scan input levels it
+with the core registers, so that the paths between the two need little hold
+repair in that mode.
 
 The shortest output pulse of the port clock mux while both legs run is a high
 phase of leg A (640 ps), against the 600 ps limit that a four-state simulation
