@@ -51,15 +51,6 @@ export SCAN_CHAIN_ROOTS = $(foreach chain,$(shell seq 32),-) \
   u_core_clock_mux/* u_core_clock_mux/* u_core_clock_mux/* u_cfg_divider.u_test_mux/*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 
-# Repeater regions
-# The west and east repeaters and time bases are held in the bus band in a
-# region REPEATER_REGION_WIDTH um wide, REPEATER_OFFSET um either side of
-# the die's centre.
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_FLOW)/regions.tcl
-export REPEATER_OFFSET = 240
-export REPEATER_REGION_WIDTH = 100
-export REPEATER_REGION_MARGIN = 4
-
 # Routing layers
 # Signals use M1 to M7. M8 and M9 carry power only.
 export MIN_ROUTING_LAYER = M2
