@@ -136,3 +136,21 @@ did not produce the figure.
      - -
      - not finished (479 of 701 windows)
      - 388 mW, IR 2.93% / 3.31%
+   * - ``14_top_second_pass``
+     - ``064f564``
+     - fallback_switch
+     - final GDS, layout and shift ECO rounds
+     - layout mode -50.6 / -1,146 routed, -192.1 / -60,503 after the ECO
+     - layout mode -34.1 routed, -1.2 after the ECO; shift -23.6
+     - 190 tracks, 0 edges short
+     - 0 (router)
+     - tree step: hold buffers 4,358 (11,800 in the first pass)
+   * - ``15_signoff_second_pass``
+     - ``064f564``
+     - both
+     - whole sign-off of both levels, own checks
+     - partition +9.1 (sign-off); top -426 (sign-off), flat -507
+     - partition +4.0; top flat +7.1 (func), -104 (shift)
+     - -
+     - partition 0; top deck 0 (701 windows)
+     - partition SIGNOFF PASS
