@@ -40,7 +40,7 @@ endef
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_RESULTS := $$($(1)_DIR)/flow/results
-$(1)_FLOW_FILES = flow/$(1)/config.mk $$(sort $$(wildcard flow/$(1)/*.tcl flow/common/*.tcl)) $$($(1)_SDC) $$($(1)_VIEWS)
+$(1)_FLOW_FILES = flow/$(1)/config.mk $$(sort $$(wildcard flow/$(1)/*.tcl flow/common/*.tcl)) $$($(1)_SDC) $$($(1)_VIEWS) $$(wildcard tools/hooks/$(1)_*.tcl)
 $(1)_FLOW = $$(layout_flow) DESIGN_CONFIG=$$(abspath flow/$(1)/config.mk) \
   WORK_HOME=$$(abspath $$($(1)_DIR)/flow) \
   RESULTS_DIR=$$(abspath $$($(1)_RESULTS)) \

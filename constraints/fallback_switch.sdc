@@ -3,15 +3,21 @@
 # Mode
 # Sign-off names the mode in SIGNOFF_MODE. The layout flow leaves it unset
 # and runs mode layout: func50 with scan_en left free, so that placement and
-# repair see the shift paths too.
+# repair see the shift paths too. The flow's shift round of the ECO runs
+# mode layout_shift: shift, with the client pins left to the partitions as
+# in mode layout (see "Port clocks").
 set mode layout
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } elseif {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 }
-if {$mode ni {layout func50 func25 shift}} {
+if {$mode ni {layout layout_shift func50 func25 shift}} {
   error "fallback_switch.sdc: unknown mode $mode"
+}
+set client_pins_free [expr {$mode in {layout layout_shift}}]
+if {$mode eq "layout_shift"} {
+  set mode shift
 }
 
 source /opt/signoff/sdc.tcl
@@ -189,10 +195,10 @@ foreach port $ports {
 
 # The budgets count from the mean clock arrival at the partitions' port
 # registers, which the partitions' timing views hide behind 420 ps of their
-# own tree, so the top times these pins from the clock pin. The layout mode
-# leaves them to the partitions and to flat timing, and repairs only their
-# slew and load.
-if {$mode eq "layout"} {
+# own tree, so the top times these pins from the clock pin. The layout
+# modes leave them to the partitions and to flat timing, and repair only
+# their slew and load.
+if {$client_pins_free} {
   foreach port $ports {
     set_false_path -from [get_ports "port${port}_rx_* port${port}_tx_slot_*"]
     set_false_path -to [get_ports "port${port}_tx_valid port${port}_tx_client* port${port}_tx_header* port${port}_tx_data*"]

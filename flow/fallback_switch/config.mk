@@ -51,6 +51,10 @@ export SCAN_CHAIN_ROOTS = $(foreach chain,$(shell seq 32),-) \
   u_core_clock_mux/* u_core_clock_mux/* u_core_clock_mux/* u_cfg_divider.u_test_mux/*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 
+# Layout tool settings
+# They are kept in the database from the floorplan on (tools/hooks).
+export PRE_FLOORPLAN_TCL = $(abspath $(LEVEL_FLOW)/../../tools/hooks/fallback_switch_floorplan.tcl)
+
 # Routing layers
 # Signals use M1 to M7. M8 and M9 carry power only.
 export MIN_ROUTING_LAYER = M2

@@ -85,14 +85,15 @@ fallback_switch_MODES := func50 func25 shift
 fallback_switch_CLOCK_MODES := func50
 
 # Routing
-# The repair after global routing buffers every net into or over the
-# partitions that it finds short of a sharp edge. On the second pass it
-# buffered 34,059 nets with 38,962 buffers, and the band above u_port4 and
-# u_port5 rose to 158% of what detailed routing can fill, so the top routes
-# without it, and without the timing gate, which would stop on the hold that
-# global-route parasitics take from the tree's repair. The ECO rounds on the
-# routed database repair what extraction shows.
-fallback_switch_ROUTE_SETTINGS := SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=
+# On the second pass the repair after global routing buffered 34,059 nets
+# into or over the partitions with 38,962 buffers, and the top routed
+# without it. Those were the layout tool's crosstalk cures: on the routed
+# top one repair call buffered 18,345 nets with them and 13 without. With
+# the cures off (tools/hooks) the repair runs again. The top routes without
+# the timing gate, which would stop on the hold that global-route
+# parasitics take from the tree's repair; the ECO rounds on the routed
+# database repair what extraction shows.
+fallback_switch_ROUTE_SETTINGS := POST_GLOBAL_ROUTE_TCL=
 
 # Final report
 # The flow's own drop analysis stops at the M8 and M9 straps, to which the
@@ -101,13 +102,16 @@ fallback_switch_ROUTE_SETTINGS := SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TC
 fallback_switch_FINAL_SETTINGS := PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 
 # Modes of the ECO rounds
-# The layout round repairs setup and hold on extracted wires, since global
-# routing repairs nothing at the top. As in the partition, shift repairs
-# hold alone. func25 has no round of its own, because the partitions' views
-# are written in func50, and its client pins would be timed against the A
-# leg's arcs.
-fallback_switch_ECO_MODES := layout shift
-fallback_switch_ECO_HOLD_MODES := shift
+# The layout round repairs setup and hold on extracted wires. As in the
+# partition, the shift round
+# repairs hold alone, in mode layout_shift: shift with the client pins left
+# to the partitions, as the layout mode leaves them. In shift itself the
+# partitions' func50 views time those pins against their port clock trees,
+# and the second pass's shift round spent 14,460 hold buffers on them.
+# func25 has no round of its own, because the partitions' views are written
+# in func50, and its client pins would be timed against the A leg's arcs.
+fallback_switch_ECO_MODES := layout layout_shift
+fallback_switch_ECO_HOLD_MODES := layout_shift
 
 # Bump feed points for the sign-off's drop analysis
 # The power grid script writes them at the floorplan. The committed copy is
