@@ -36,10 +36,24 @@ foreach entry $::macro_clock_pins {
 }
 
 # Time with the built trees
+# The trees were built with clock wires priced as M5. The delay chains are
+# set with the platform's clock wire values, which the reports use too: on
+# the second pass the configuration tree came out 14 ps later than the M5
+# pricing had it.
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Allow for the routing of the core trunk
+# On the second pass the routed core trunk reached the partitions' core_clk
+# pins later than this step's estimate, by 61 ps at the slow corner and 35
+# ps at the fast one on average, up to 77 and 51 at u_port4 and u_port5; it
+# runs through the crowded bus band. The scan trunk, in the empty south
+# margin, came within 18 ps of its estimate. The core pins' arrivals count
+# CORE_TRUNK_ROUTING_SLOW and CORE_TRUNK_ROUTING_FAST ps in.
+set ::core_trunk_routing [dict create slow $::env(CORE_TRUNK_ROUTING_SLOW) fast $::env(CORE_TRUNK_ROUTING_FAST)]
 
 # Mean arrival of a clock at a pin of every partition
 proc partition_arrival {pin clock corner} {
@@ -47,7 +61,9 @@ proc partition_arrival {pin clock corner} {
   foreach name $::partitions {
     set total [expr {$total + [pin_arrival $name/$pin $clock $corner]}]
   }
-  expr {$total / [llength $::partitions]}
+  set routing [expr {$pin eq "core_clk" && [dict exists $::core_trunk_routing $corner] \
+    ? [dict get $::core_trunk_routing $corner] : 0.0}]
+  expr {$total / [llength $::partitions] + $routing}
 }
 
 set balance_corner $::env(CLOCK_BALANCE_CORNER)

@@ -118,6 +118,38 @@ foreach cell [concat [lsort -unique $divider_cells] $cfg_mux] {
   incr row
 }
 
+# Gather the logic in front of the divider's register as well
+# reset_seen and reset_seen_late find the cycle after the core reset's
+# release and feed the divider's register, which sits on the early tap.
+# Placed by the reset synchronizer, they reached it from the late end of the
+# register tree over a chain of buffers, and missed setup by 104 ps once the
+# top's registers followed the partitions' later clock. The register's data
+# cone, up to the registers that start it, stands by the mux too.
+set divider_name [get_full_name [$divider_pins instance]]
+set cone_cells {}
+set frontier [get_pins $divider_name/D]
+for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+  set next {}
+  foreach pin $frontier {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set name [get_full_name [$driver instance]]
+    if {$name eq $divider_name || $name in $cone_cells} continue
+    if {[[[sta::sta_to_db_inst [$driver instance]] getMaster] isBlock]} continue
+    lappend cone_cells $name
+    if {![llength [get_pins -quiet $name/CLK]]} {
+      lappend next {*}[get_pins -of_objects [$driver instance] -filter "direction == input"]
+    }
+  }
+  set frontier $next
+}
+foreach name $cone_cells {
+  place_near [sta::sta_to_db_inst [get_cells $name]] [lindex $mux_location 0] \
+    [expr {[lindex $mux_location 1] - $row * 0.27}]
+  incr row
+}
+puts "Divider: [llength $cone_cells] cells of its data cone gathered at the core clock mux"
+
 # Give the divided clock a strong register with its own output
 # The register's output also feeds its own next state, cfg_phase and the
 # scan chain, whose wires took 260 ps from the smallest scan flop. Those

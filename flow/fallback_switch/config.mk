@@ -123,6 +123,10 @@ export TRUNK_BAND_OFFSET = 9.0
 export CFG_LEAF_SIZE = 16
 export TRUNK_WIDTHS = M4 0.12 M5 0.12 M6 0.16 M7 0.16
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+# The routed core trunk came this much later than the tree step's estimate
+# on the second pass (mean over the partitions' core_clk pins, ps).
+export CORE_TRUNK_ROUTING_SLOW = 61
+export CORE_TRUNK_ROUTING_FAST = 35
 
 # Routing
 # Detailed routing starts only if global routing leaves hold met and setup
