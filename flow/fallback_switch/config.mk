@@ -44,34 +44,12 @@ export FOOTPRINT_TCL = $(LEVEL_FLOW)/partitions.tcl
 # Chains 0 to 31 run through the partitions, four each. The top's own
 # registers make chains 32 to 35: three on the core clock and one on the
 # configuration clock, each named by the root of its clock net. The flops
-# are swapped after the floorplan and stitched after global placement, once
-# the pipeline regions (below) have put the registers where they stay;
-# stitched before, the chains followed the registers' first places, and
-# their scan inputs missed setup by up to 681 ps after placement.
+# are swapped after the floorplan and stitched after a first global
+# placement.
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export SCAN_CHAIN_ROOTS = $(foreach chain,$(shell seq 32),-) \
   u_core_clock_mux/* u_core_clock_mux/* u_core_clock_mux/* u_cfg_divider.u_test_mux/*
-export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
-
-# Pipeline regions
-# The west and east repeaters and time bases are held halfway along their
-# wires, in the middle of their four partitions and the die's centre, where
-# the memories and the queue logic are, each in a region 60 um wide in the
-# upper part of the bus band. The logic in front of a register and the
-# inverter behind it join its group, up to PIPELINE_DEPTH cells deep.
-# Global routing of the placed top, without clock trees, judged the choices:
-# without regions it ended with 114 tracks of overflow; with the regions 20
-# um above the partitions, 31,696, because the partitions' pins crowd the
-# band's lower part; with them 45 um up, 29. The write pairs and quads stay
-# free. They were tried in regions of their own only 20 um up (14,476
-# tracks of overflow), not at 45 um.
-export PRE_GLOBAL_PLACE_TCL = $(LEVEL_FLOW)/pipeline_regions.tcl
-export PIPELINE_GROUPS = \
-  west u_read_repeater_west.,u_register_repeater_west.,u_time_base_west. u_port0,u_port3,centre 60 \
-  east u_read_repeater_east.,u_register_repeater_east.,u_time_base_east. u_port4,u_port7,centre 60
-export PIPELINE_DEPTH = 2
-export PIPELINE_REGION_SOUTH = 45
-export PIPELINE_REGION_MARGIN = 2
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 
 # Layout tool settings
 # They are kept in the database from the floorplan on (tools/hooks).
