@@ -336,6 +336,13 @@ tree from the ``core_clk`` pin to the sinks takes 200 ps. The top's tree brings
 ``core_clk`` to the eight partition pins at 395 ps and to the top's sinks at the
 full target, which balances the core sinks of both levels.
 
+As built, the trunk to the partitions' pins takes about 450 ps at the slow
+corner once routed, more than the 395 ps of that split, and the partitions'
+registers come about 180 ps later. The top's tree follows them rather than the
+595 ps target, so that the skew across the hierarchy stays within its bound;
+the insertion delay of both levels is then over the target. The run records
+give the measured values.
+
 The divider is clocked from a tap near the root of the top's core tree and is
 left out of the CORE balance, because a divider balanced with the core sinks
 would put the cfg sinks near 800 ps. The cfg sinks then lead the core sinks by

@@ -154,3 +154,14 @@ did not produce the figure.
      - -
      - partition 0; top deck 0 (701 windows)
      - partition SIGNOFF PASS
+   * - ``16_top_third_pass``
+     - ``c43941e``
+     - fallback_switch
+     - final GDS, layout and layout_shift ECO rounds; sign-off of slack,
+       electrical, parasitics and corners; own checks
+     - layout mode +21.2 after the ECO; sign-off -34.3 (3 endpoints); flat
+       -135.8
+     - sign-off -15.2 (6 endpoints, fast); flat +4.8 (func), -45.4 (shift)
+     - 95 tracks, 0 edges short
+     - 0 (router)
+     - 91,453 top cells; core skew 86.6 ps, insertion 679.6 ps
