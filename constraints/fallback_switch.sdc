@@ -115,11 +115,20 @@ proc source_port {pin} {
   }
   return ""
 }
+# Only cells of more than one input count as the mux: the layout puts
+# buffers and delay chains before and behind it under the same name, and
+# in shift a chain behind the divider's mux, which traces to no port, was
+# disabled as an unselected leg, which left the configuration registers
+# without a clock.
 proc unselected_mux_pins {mux select kept} {
   set pins {}
-  foreach pin [get_pins -quiet -of_objects [get_cells -quiet $mux/*] -filter "direction == input"] {
-    if {[source_port $pin] ni [list $select $kept]} {
-      lappend pins $pin
+  foreach cell [get_cells -quiet $mux/*] {
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] < 2} continue
+    foreach pin $inputs {
+      if {[source_port $pin] ni [list $select $kept]} {
+        lappend pins $pin
+      }
     }
   }
   return $pins
