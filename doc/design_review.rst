@@ -206,8 +206,9 @@ Findings from verification
 --------------------------
 
 V1 to V3 came from the testbench work on the survivors of the mutation runs,
-V4 and V5 from the project's own simulation checks (``tests/README.rst``), and
-V6 to V9 from listing the clock-domain crossings for the sign-off.
+V4 and V5 from the project's own simulation checks (``tests/README.rst``),
+V6 to V9 from listing the clock-domain crossings for the sign-off, and V10 to
+V12 from the top's third pass (``runs/16_top_third_pass.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -289,4 +290,30 @@ V6 to V9 from listing the clock-domain crossings for the sign-off.
        crossing entry of the client settings relies on the RTL's behaviour.
      - Low
      - Open. The specification or the RTL is to change.
+   * - V10
+     - In shift the 96 configuration registers had no clock: the
+       constraints disabled, as an unselected mux leg, the delay chain that
+       the tree step puts behind the divider's test mux under the mux's
+       name. Sign-off's constrained check failed on it, and flat timing of
+       shift counted 96 unclocked pins.
+     - High
+     - Fixed in the constraints (only the mux cell's inputs count). The
+       paths from the AXI slave to the register router then need hold in
+       shift, and the ECO's hold buffers on them cost up to 171 ps of setup
+       in func50; the next step is to balance the configuration tree with
+       the core tree in shift.
+   * - V11
+     - ``s_axi_wvalid`` drives a logic gate beside a repair buffer in the
+       third pass's layout, already after placement, and sign-off's
+       port_buffers check fails on it.
+     - Low
+     - Open. A row of ``signoff/pending``.
+   * - V12
+     - The top's hold repair pads every end that meets hold by less than the
+       5 ps margin: an ECO round that finds 8 failing endpoints inserts 8,890
+       buffers, and 35 endpoints took 5,777. The rounds still leave 6
+       endpoints up to -15.2 ps at sign-off.
+     - Medium
+     - Open. The flow keeps the margin; a margin just under 0 for the ECO
+       rounds, or a delay cell per endpoint, is the next step.
 

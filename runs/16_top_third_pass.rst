@@ -86,6 +86,52 @@ buffers) and hold by 9.6 ps on 83 endpoints. The ECO's layout round put
 had 146 markers after 12 passes, when the run was stopped. The regions were
 reverted (``ecc818c``) and the pass went on without them.
 
+Whole run on the second pass's layout
+-------------------------------------
+
+``signoff run signoff/fallback_switch.toml --record -j 10`` on the final
+layout of ``064f564`` (``runs/14``), from 01:48 UTC, with the pending rows of
+``6060320``. It repeats the second pass's figures where those had reported
+and now reports the rest::
+
+   PASS  bench        32 of 32 items passed, 86 s
+   PASS  equiv        6 of 6 items passed, 317 s
+   PASS  crossings    11 of 11 items passed, 500 s
+   PASS  rtl          6 of 6 items passed, 624 s
+   PASS  gatesim      24 of 24 items passed, 707 s
+   PASS  mutants      2 of 2 items passed, 1668 s
+   OPEN  electrical   13 of 19 items passed, 2443 s
+   OPEN  slack        31 of 54 items passed, 2450 s
+   PASS  grid         7 of 7 items passed, 2682 s
+   PASS  power        19 of 19 items passed, 2719 s
+   PASS  drc          3 of 3 items passed, 11646 s
+   FAIL  exceptions   3 of 4 items passed, 13715 s
+           fail pending/*: nothing fails under the pending row fallback_switch:exceptions: remove the row
+   FAIL  clocks       21 of 22 items passed, 13716 s
+           fail pending/*: nothing fails under the pending row fallback_switch:clocks: remove the row
+   OPEN  constrained  25 of 26 items passed, 13721 s
+           fail clock/shift: 96 register clock pins have no clock: u_axi_lite_slave.aborted$_DFFE_PP_/CLK, ...
+   PASS  macros       23 of 23 items passed, 13724 s
+   FAIL  sdc          46 of 47 items passed, 13726 s
+           fail pending/*: nothing fails under the pending row fallback_switch:sdc: remove the row
+
+lock, design, coverage, size, structure, placement, parasitics and corners
+passed as well. The deck passed on its 701 windows. exceptions, clocks and
+sdc pass: their only failures are the rows that listed them as unfinished,
+now removed. The three timing audits reported 3 hours 48 minutes after the
+run's start, on one thread each, while the layout runs of this pass used
+the other cores.
+
+constrained finds a real fault of the constraints. In shift the 96
+configuration registers have no clock (flat timing of shift shows the same
+96 unclocked pins). The tree step's delay buffers behind the divider's test
+mux are named after its output net, under ``u_cfg_divider.u_test_mux/``, and
+the constraints' ``unselected_mux_pins`` takes every input pin under that name
+for a mux input. In shift it keeps only the pins that trace to ``scan_clk`` or
+``test_mode``, so it disables the delay chain behind the mux too. Commit
+``4d27dcf`` looks at the mux cell's own inputs alone; see "Constraints
+mended" below.
+
 Third pass layout
 -----------------
 
@@ -212,3 +258,67 @@ corner. The routed trunk brings the partitions' ``core_clk`` pins to 446.5 to
 472.3 ps at the slow corner, so their registers come at 638 to 678 ps, and the
 top's registers follow them (593 to 680 ps, mean 616 ps); the insertion delay
 is over the 595 ps target by up to 85 ps.
+
+Constraints mended
+------------------
+
+With the mux fix of ``4d27dcf`` the top was built again from synthesis (the
+constraints are an input of every stage). In shift the tree step's delay
+chain behind the divider's mux now counts, so the 96 configuration registers
+are clocked, and flat timing of shift reports no unclocked register. The
+layout mode, and with it the ECO's layout round, came out as before (setup
++21.2 ps, hold -11.0 ps). The layout_shift round now saw the paths from the
+AXI slave to the register router in shift: routed, its hold was -217.1 ps,
+and it closed to -13.1 ps with hold buffers on those paths, up to 20 of them
+in a row. In func50 those buffers cost setup on the same paths across the
+cfg_clk to core_clk crossing, and the cfg_clk tree came later (mean 469.8
+ps against 438.5 ps at the slow corner, as the flow's final report estimates
+it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``c43941e``
+     - ``4d27dcf``
+   * - Flat setup, func50 and func25, slow
+     - -135.8 ps (``time_gray``)
+     - -181.1 ps (``u_axi_lite_slave.request`` to ``u_register_router``)
+   * - Flat hold, func50 and func25, fast
+     - +4.8 ps
+     - +5.8 ps
+   * - Flat hold, shift, slow
+     - -37.1 ps, 96 registers unclocked
+     - -36.9 ps, none unclocked
+   * - Sign-off setup, func50, slow
+     - -34.3 ps, 3 endpoints
+     - -171.2 ps, 57 endpoints: 53 from ``u_axi_lite_slave`` into
+       ``u_register_router``, 4 from the side repeaters
+   * - Sign-off hold other than the client pins, fast
+     - -15.2 ps, 6 endpoints
+     - -15.2 ps, the same 6 endpoints
+   * - Sign-off output setup other than the client pins
+     - none
+     - 11 AXI outputs, up to -74.6 ps (``s_axi_rresp[0]``)
+   * - Clock check
+     - core 679.6 ps, skew 86.6 / 85.2 / 92.7 ps; cfg 446.3 ps
+     - the same
+
+``signoff run signoff/fallback_switch.toml --only slack,electrical,parasitics,corners -j 6``
+on this layout::
+
+   OPEN  electrical   18 of 19 items passed, 1986 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: s_axi_wvalid
+   PASS  parasitics   3 of 3 items passed, 1990 s
+   OPEN  slack        29 of 54 items passed, 1995 s
+           fail setup/func50/SS: -0.17116 ns (at least 0), u_axi_lite_slave.request$_DFFE_PP_/QN
+           to u_register_router.bus_wdata[10]$_DFFE_PP_/D; 57 of 27992 endpoints miss, by 2.907 ns in all
+   PASS  corners      14 of 14 items passed, 1997 s
+
+The scan shift (36 chains) and the cell check (SLVT 16.7%) pass on this
+layout too. It is the layout that this stop lands: with the constraints
+mended, the configuration registers are timed in shift, and the hold that
+they need there, which the second pass's layout never saw, now costs setup
+in func50. Balancing the configuration tree with the core tree in shift, so
+that those paths need no hold buffers, is the next step.
+

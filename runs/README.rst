@@ -165,3 +165,13 @@ did not produce the figure.
      - 95 tracks, 0 edges short
      - 0 (router)
      - 91,453 top cells; core skew 86.6 ps, insertion 679.6 ps
+   * - ``16_top_third_pass``
+     - ``4d27dcf``
+     - fallback_switch
+     - the same flow with the mux constraints mended; sign-off of slack,
+       electrical, parasitics and corners; own checks
+     - sign-off -171.2 (57 endpoints); flat -181.1
+     - sign-off -15.2 (6 endpoints, fast); flat +5.8 (func), -45.3 (shift)
+     - 95 tracks, 0 edges short
+     - 0 (router)
+     - no register unclocked in shift
