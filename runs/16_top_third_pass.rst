@@ -115,6 +115,19 @@ and now reports the rest::
    FAIL  sdc          46 of 47 items passed, 13726 s
            fail pending/*: nothing fails under the pending row fallback_switch:sdc: remove the row
 
+Later in the same run::
+
+   OPEN  ir           0 of 2 items passed, 14901 s
+           fail drop/VDD: 2.0244 % (at most 2), 14.2 mV at u_switch_core.u_free_list_1.u_pointers.u_macro (318.676, 230.352)
+           fail drop/VSS: 2.2673 % (at most 2), 15.9 mV at u_switch_core.u_free_list_0.u_pointers.u_macro (303.556, 230.352)
+   FAIL  lvs          7 of 8 items passed, 15742 s
+           fail pending/*: nothing fails under the pending row fallback_switch:lvs: remove the row
+
+LVS passes (its only failure is the row that listed it as unfinished, now
+removed; the kit has no LVS deck, so the GDS's metal and vias were traced to
+the cells' pins). The routing check, levels and record had not reported when
+this stop landed.
+
 lock, design, coverage, size, structure, placement, parasitics and corners
 passed as well. The deck passed on its 701 windows. exceptions, clocks and
 sdc pass: their only failures are the rows that listed them as unfinished,
