@@ -19,7 +19,7 @@ Changes to the flow
    * - ``518f9ee``
      - The layout tool's crosstalk cures are off at the top (``tools/hooks``).
      - One ``repair_design`` call on the routed top buffered 18,345 nets into
-       or over the partitions (RSZ-9972) with 20,550 buffers; with the cures
+       or over the partitions with 20,550 buffers; with the cures
        off it buffered 13. The ECO's limit repair had put 7,427 such buffers
        on the partitions' inputs.
    * - ``6d1e87c``
@@ -177,7 +177,7 @@ reported it:
    * - Final
      - 91,453 standard cells at the top, SLVT 16.7%; ``doc/images/fallback_switch_final.png``
 
-The crosstalk cures are off throughout: no stage reports RSZ-9972. The hold
+The crosstalk cures are off throughout: no stage reports nets cured so. The hold
 repair still pads every end that meets hold by less than the 5 ps margin, so
 a round that finds 8 endpoints inserts thousands of buffers.
 
