@@ -123,10 +123,22 @@ Later in the same run::
    FAIL  lvs          7 of 8 items passed, 15742 s
            fail pending/*: nothing fails under the pending row fallback_switch:lvs: remove the row
 
-LVS passes (its only failure is the row that listed it as unfinished, now
-removed; the kit has no LVS deck, so the GDS's metal and vias were traced to
-the cells' pins). The routing check, levels and record had not reported when
-this stop landed.
+   FAIL  routing      6 of 7 items passed, 18431 s
+           fail pending/*: nothing fails under the pending row fallback_switch:routing: remove the row
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail pending/*: nothing fails under the pending row fallback_switch:levels: remove the row
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row fallback_switch:record: remove the row
+   SIGNOFF FAIL fallback_switch (not signed off): 19 passed; failed: routing, lvs, clocks, sdc, exceptions,
+   levels, record; open: ir, slack, electrical, constrained; not applicable: frozen, antenna, rebuilt, faults
+
+LVS, routing and levels pass: their only failures are the rows that listed
+them as unfinished, now removed. The kit has no LVS deck, so the GDS's metal
+and vias were traced to the cells' pins. The run wrote the top's figures to
+``runs/signoff.csv`` (power 387.1 mW, setup -5.527 ns and hold -0.271 ns
+with the client pins' tool misses). Every check of the top has now reported
+on one layout; the open items are the drop, slack, electrical and
+constrained.
 
 lock, design, coverage, size, structure, placement, parasitics and corners
 passed as well. The deck passed on its 701 windows. exceptions, clocks and
