@@ -9,3 +9,8 @@
 # buffered 18,345 nets with 20,550 buffers that way, against 13 nets with
 # these cures off.
 set_signoff_parts -noise_cures 0
+
+# Keep the buffer of every input port
+# On the third pass a repair left s_axi_wvalid driving a logic gate beside
+# its own repair buffer, which the sign-off's port buffer check fails.
+set_opt_config -keep_port_buffers 1
