@@ -294,14 +294,20 @@ set_max_delay $crossing_bound -ignore_clock_latency -to $partition_resets
 # Hold is not checked into the partitions' reset synchronizers.
 set_false_path -hold -to $partition_resets
 
-# switch_ready leaves a core_clk register and each partition synchronizes
-# it into its port clock.
-set_max_delay $crossing_bound -ignore_clock_latency -to [get_pins u_port*/switch_ready]
+# switch_ready and time_gray leave core_clk registers of the top for the
+# partitions' synchronizers. The bound holds from the top's register to the
+# synchronizer's first stage, and the partition's constraints take the whole
+# period from its pin as well, so the top keeps the period less a share for
+# the partition's part. On the third pass flat timing added 860 ps at the top
+# to 130 ps inside u_port7 for time_gray, 136 ps over the bound.
+set partition_crossing_share 250.0
+set top_crossing_bound [expr {$crossing_bound - $partition_crossing_share}]
+set_max_delay $top_crossing_bound -ignore_clock_latency -to [get_pins u_port*/switch_ready]
 # Hold is not checked into the partitions' synchronizers.
 set_false_path -hold -to [get_pins u_port*/switch_ready]
 
 # time_gray is the Gray-coded time base, synchronized bit by bit into each
 # port clock. One bit changes at a time, once in 8 core cycles.
-set_max_delay $crossing_bound -ignore_clock_latency -to [get_pins u_port*/time_gray*]
+set_max_delay $top_crossing_bound -ignore_clock_latency -to [get_pins u_port*/time_gray*]
 # Hold is not checked into the partitions' synchronizers.
 set_false_path -hold -to [get_pins u_port*/time_gray*]

@@ -164,13 +164,21 @@ delay_in_passes $::cfg_clock_root cfg_clk_delay $::env(CFG_CLOCK_INSERTION) [lis
 # chain on the mux's scan input brings the two trees level. The layout mode
 # passes no scan clock through the muxes, so each tree's shift arrival is
 # its scan input's arrival plus the tree behind the mux, as in func.
-proc mux_input {cells net_name} {
+# Synthesis builds each mux as one OA222 gate, in which the scan clock
+# enters two inputs (A2 and C1). The chain drives both: on the third pass it
+# drove A2 alone, C1 still took the undelayed scan clock, and the
+# configuration registers came 325 ps before the core registers in shift.
+proc mux_inputs {cells net_name} {
+  set pins {}
   foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
     if {[get_full_name [get_nets -of_objects $pin]] eq $net_name} {
-      return $pin
+      lappend pins $pin
     }
   }
-  error "clock finish: no input of [get_full_name [lindex $cells 0]] on $net_name"
+  if {![llength $pins]} {
+    error "clock finish: no input of [get_full_name [lindex $cells 0]] on $net_name"
+  }
+  return $pins
 }
 proc net_driver {net_name} {
   get_pins -of_objects [get_nets $net_name] -filter "direction == output"
@@ -180,10 +188,14 @@ set core_tree [expr {[mean_pin_arrival $core_pins core_clk $balance_corner] \
   - [pin_arrival [net_driver $::core_clock_root] core_clk $balance_corner]}]
 set cfg_tree [expr {[mean_pin_arrival $cfg_pins cfg_clk $balance_corner] \
   - [pin_arrival [net_driver $::cfg_clock_root] cfg_clk $balance_corner]}]
-set core_scan_input [mux_input $core_mux_cells $::scan_clock_net]
-set buffer [insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [mux_input $::cfg_mux_cells $::scan_clock_net] \
+set core_scan_input [lindex [mux_inputs $core_mux_cells $::scan_clock_net] 0]
+set buffer [insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [mux_inputs $::cfg_mux_cells $::scan_clock_net] \
   -buffer_name cfg_scan_clk_buffer -net_name cfg_scan_clk -location $::mux_location]
-set cfg_scan_input [mux_input $::cfg_mux_cells [buffer_output_net $buffer]]
+set cfg_scan_pins [mux_inputs $::cfg_mux_cells [buffer_output_net $buffer]]
+if {[llength $cfg_scan_pins] != [llength [mux_inputs $core_mux_cells $::scan_clock_net]]} {
+  error "clock finish: the scan clock enters the two muxes on different numbers of pins"
+}
+set cfg_scan_input [lindex $cfg_scan_pins 0]
 delay_in_passes [buffer_output_net $buffer] cfg_scan_clk_delay \
   [expr {[pin_arrival $core_scan_input scan_clk $balance_corner] + $core_tree - $cfg_tree}] \
   [list pin_arrival $cfg_scan_input scan_clk $balance_corner]

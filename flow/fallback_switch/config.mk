@@ -110,7 +110,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TARGET_CORNER = slow
 export CLOCK_BALANCE_CORNER = fast
 export CORE_CLOCK_INSERTION = 595
-export CFG_CLOCK_INSERTION = 420
+# The configuration tree's target is 420 ps. On the third pass the tree
+# step left it 10 ps over and routing added 8 ps, 446 ps at the latest
+# register against 441, so the step aims 15 ps under.
+export CFG_CLOCK_INSERTION = 405
 export PARTITION_LATENCY = $(PARTITION_ABSTRACT_DIR)/fallback_port_slow.latency
 export PIN_BUFFER_CELL = BUFx4_ASAP7_75t_L
 export BRANCH_BUFFER_CELL = BUFx16f_ASAP7_75t_L
