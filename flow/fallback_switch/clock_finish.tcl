@@ -200,6 +200,25 @@ delay_in_passes [buffer_output_net $buffer] cfg_scan_clk_delay \
   [expr {[pin_arrival $core_scan_input scan_clk $balance_corner] + $core_tree - $cfg_tree}] \
   [list pin_arrival $cfg_scan_input scan_clk $balance_corner]
 
+# Keep the chain as it is
+# The layout mode passes no clock through the mux's scan inputs, so the
+# chain is data to the repairs: on the third pass and the fourth's first
+# build the repair below took all its buffers out again. The chain's cells
+# and the nets that they drive are kept from every later change.
+set chain 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *cfg_scan_clk* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    incr chain
+  }
+}
+puts "Configuration scan chain: $chain cells kept"
+
 # Balance the partitions' scan pins with their core pins for shift
 # In shift the scan clock reaches each partition's core registers through
 # the core clock mux and its port registers through its scan_clk pin, and
