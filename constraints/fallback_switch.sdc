@@ -287,21 +287,28 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n
 # Hold is not checked where the synchronizer resolves the change.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
+# The bound of a crossing into a partition holds up to the first stage of
+# the partition's synchronizer, and the partition's constraints take the
+# whole period from its pin as well. The top keeps the period less a share
+# for the partition's part. On the third pass flat timing added 860 ps at
+# the top to 130 ps inside u_port7 for time_gray, 136 ps over the bound, and
+# on the fourth pass's first build 716 ps to 134 ps for core_rst_n into
+# u_port0, 3 ps over.
+set partition_crossing_share 250.0
+set top_crossing_bound [expr {$crossing_bound - $partition_crossing_share}]
+
 # The partitions take core_rst_n and their own port reset raw, and
 # synchronize both inside.
 set partition_resets [get_pins {u_port*/core_rst_n u_port*/port_rst_n}]
-set_max_delay $crossing_bound -ignore_clock_latency -to $partition_resets
+set_max_delay $top_crossing_bound -ignore_clock_latency -to $partition_resets
+# A bound from a port outranks one to a pin, so core_rst_n into the
+# partitions names both ends.
+set_max_delay $top_crossing_bound -ignore_clock_latency -from [get_ports core_rst_n] -to $partition_resets
 # Hold is not checked into the partitions' reset synchronizers.
 set_false_path -hold -to $partition_resets
 
-# switch_ready and time_gray leave core_clk registers of the top for the
-# partitions' synchronizers. The bound holds from the top's register to the
-# synchronizer's first stage, and the partition's constraints take the whole
-# period from its pin as well, so the top keeps the period less a share for
-# the partition's part. On the third pass flat timing added 860 ps at the top
-# to 130 ps inside u_port7 for time_gray, 136 ps over the bound.
-set partition_crossing_share 250.0
-set top_crossing_bound [expr {$crossing_bound - $partition_crossing_share}]
+# switch_ready leaves a core_clk register and each partition synchronizes
+# it into its port clock.
 set_max_delay $top_crossing_bound -ignore_clock_latency -to [get_pins u_port*/switch_ready]
 # Hold is not checked into the partitions' synchronizers.
 set_false_path -hold -to [get_pins u_port*/switch_ready]

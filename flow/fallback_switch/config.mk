@@ -83,9 +83,14 @@ export POST_PDN_TCL = $(LEVEL_FLOW)/feed_points.tcl
 export PLACE_DENSITY = 0.60
 
 # Repair
-# Hold keeps 5 ps more than the minimum, as in the partition.
+# Hold repair aims just under 0. With a margin above 0 the layout tool's
+# repair also pads the ends that meet it narrowly: on the fourth pass's
+# first build the repair after global routing put 9,204 hold buffers on 195
+# failing endpoints, most of them in the bus band over the partitions, and
+# the core trunk then lost its upper layers there. The ECO rounds repair
+# hold on extracted wires.
 export POST_RESIZE_TCL = $(LEVEL_FLOW)/repair.tcl
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = -0.01
 export SETUP_SLACK_MARGIN = 5
 
 # Clock trees
@@ -135,6 +140,8 @@ export CORE_TRUNK_ROUTING_FAST = 35
 # Detailed routing starts only if global routing leaves hold met and setup
 # within this many ps.
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/route_gate.tcl
+# The core trunk keeps to the upper layers (tools/hooks).
+export PRE_GLOBAL_ROUTE_TCL = $(abspath $(LEVEL_FLOW)/../../tools/hooks/fallback_switch_global_route.tcl)
 export ROUTE_SETUP_MISS = 20
 
 # GDS

@@ -111,16 +111,14 @@ fallback_switch_FINAL_SETTINGS := PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 # func25 has no round of its own, because the partitions' views are written
 # in func50, and its client pins would be timed against the A leg's arcs.
 #
-# The shift round checks no functional setup, so it pads only the ends that
-# miss hold: its margin is just under 0. With the level's 5 ps, hold repair
-# also pads ends that meet the margin narrowly; on the third pass the shift
-# round put 6,621 hold buffers on 77 failing endpoints, some on paths that
-# then missed setup in func50. Detailed routing after a round moves the
-# clock trunks too, which left the layout round's hold at -11.0 ps, so a
-# last layout round repairs what the first two left on extracted wires.
+# Hold repair pads only the ends that miss (config.mk); on the third pass,
+# with a margin of 5 ps, the shift round put 6,621 hold buffers on 77
+# failing endpoints, some on paths that then missed setup in func50.
+# Detailed routing after a round moves the clock trunks too, which left the
+# layout round's hold at -11.0 ps, so a last layout round repairs what the
+# first two left on extracted wires.
 fallback_switch_ECO_MODES := layout layout_shift layout
 fallback_switch_ECO_HOLD_MODES := layout_shift
-fallback_switch_ECO_HOLD_SETTINGS := HOLD_SLACK_MARGIN=-0.01
 
 # Bump feed points for the sign-off's drop analysis
 # The power grid script writes them at the floorplan. The committed copy is

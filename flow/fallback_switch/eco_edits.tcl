@@ -1,0 +1,22 @@
+# Hand edits of the top's first ECO round
+
+# Delay cfg_phase
+# cfg_phase leaves a register on the divider's early tap, about 180 ps
+# before the mean core clock arrival at the fast corner, and the master
+# samples it on every core_clk edge. Flat timing counts that mean over the
+# registers of both levels, which the top's own timing cannot see behind
+# the partitions' views, and on the fourth pass's first build it found the
+# output's hold 33.8 ps short at the fast corner. Four delay cells at the
+# port give it about 50 ps at that corner.
+set port_net [get_nets -of_objects [get_ports cfg_phase]]
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set box [[lindex [[$block findBTerm cfg_phase] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set x [expr {double(min(max([$box xMin], [$core xMin]), [$core xMax] - $units)) / $units}]
+set y [expr {double(min(max([$box yMin], [$core yMin]), [$core yMax] - $units)) / $units}]
+for {set index 0} {$index < 4} {incr index} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name $port_net] -location [list $x $y] \
+    -buffer_name cfg_phase_delay -net_name cfg_phase_delay_net
+}
+puts "cfg_phase: 4 delay cells at ($x, $y)"
