@@ -50,10 +50,15 @@ estimate_parasitics -placement
 # On the second pass the routed core trunk reached the partitions' core_clk
 # pins later than this step's estimate, by 61 ps at the slow corner and 35
 # ps at the fast one on average, up to 77 and 51 at u_port4 and u_port5; it
-# runs through the crowded bus band. The scan trunk, in the empty south
-# margin, came within 18 ps of its estimate. The core pins' arrivals count
-# CORE_TRUNK_ROUTING_SLOW and CORE_TRUNK_ROUTING_FAST ps in.
-set ::core_trunk_routing [dict create slow $::env(CORE_TRUNK_ROUTING_SLOW) fast $::env(CORE_TRUNK_ROUTING_FAST)]
+# runs through the crowded bus band. The core pins' arrivals count
+# CORE_TRUNK_ROUTING_SLOW and CORE_TRUNK_ROUTING_FAST ps in. The scan trunk,
+# in the empty south margin, came 15 ps (slow) and 18.5 ps (fast) before its
+# estimate on the fourth pass, which left the partitions' core pins up to
+# 31 ps after their scan pins at the fast corner; the scan pins count
+# SCAN_TRUNK_ROUTING_SLOW and SCAN_TRUNK_ROUTING_FAST ps in.
+set ::trunk_routing [dict create \
+  core_clk [dict create slow $::env(CORE_TRUNK_ROUTING_SLOW) fast $::env(CORE_TRUNK_ROUTING_FAST)] \
+  scan_clk [dict create slow $::env(SCAN_TRUNK_ROUTING_SLOW) fast $::env(SCAN_TRUNK_ROUTING_FAST)]]
 
 # Mean arrival of a clock at a pin of every partition
 proc partition_arrival {pin clock corner} {
@@ -61,8 +66,8 @@ proc partition_arrival {pin clock corner} {
   foreach name $::partitions {
     set total [expr {$total + [pin_arrival $name/$pin $clock $corner]}]
   }
-  set routing [expr {$pin eq "core_clk" && [dict exists $::core_trunk_routing $corner] \
-    ? [dict get $::core_trunk_routing $corner] : 0.0}]
+  set routing [expr {[dict exists $::trunk_routing $pin $corner] \
+    ? [dict get $::trunk_routing $pin $corner] : 0.0}]
   expr {$total / [llength $::partitions] + $routing}
 }
 

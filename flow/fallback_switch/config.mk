@@ -135,6 +135,10 @@ export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 # on the second pass (mean over the partitions' core_clk pins, ps).
 export CORE_TRUNK_ROUTING_SLOW = 61
 export CORE_TRUNK_ROUTING_FAST = 35
+# The routed scan trunk came this much later than the estimate on the
+# fourth pass (mean over the partitions' scan_clk pins, ps).
+export SCAN_TRUNK_ROUTING_SLOW = -15
+export SCAN_TRUNK_ROUTING_FAST = -18.5
 
 # Routing
 # Detailed routing starts only if global routing leaves hold met and setup
