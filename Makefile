@@ -139,13 +139,15 @@ $$($(1)_DIR)/routed.def: $$($(1)_DIR)/routed.inputs
 # applies the hand edits in flow/LEVEL/eco_edits.tcl if there are any. A round
 # with nothing to do passes the database on unchanged.
 # LEVEL_ECO_PARASITICS may name a folder of sign-off parasitics, one SPEF a
-# corner, to repair against. A mode may come more than once; each round's
-# database and log carry its number.
+# corner, to repair against. LEVEL_ECO_SETTINGS holds flow variables of every
+# round, and LEVEL_ECO_HOLD_SETTINGS those of the hold-only rounds, which
+# override the former. A mode may come more than once; each round's database
+# and log carry its number.
 $(1)_ECO_FILES = $$($(1)_DIR)/routed.def $$($(1)_FLOW_FILES) \
   $$(if $$($(1)_ECO_PARASITICS),$$(wildcard $$($(1)_ECO_PARASITICS)/*.spef))
 
 $$($(1)_DIR)/eco.inputs: FORCE | $$($(1)_DIR)/routed.def
-	$$(call hash_inputs,$$($(1)_ECO_FILES),$$($(1)_FLOW) $$($(1)_ECO_MODES) $$($(1)_ECO_HOLD_MODES) $$($(1)_ECO_PARASITICS))
+	$$(call hash_inputs,$$($(1)_ECO_FILES),$$($(1)_FLOW) $$($(1)_ECO_MODES) $$($(1)_ECO_HOLD_MODES) $$($(1)_ECO_PARASITICS)$$(if $$($(1)_ECO_SETTINGS)$$($(1)_ECO_HOLD_SETTINGS), $$($(1)_ECO_SETTINGS) / $$($(1)_ECO_HOLD_SETTINGS)))
 
 $$($(1)_DIR)/eco.def: $$($(1)_DIR)/eco.inputs
 	@echo "$(1): ECO"
@@ -239,10 +241,11 @@ stage_libs = LEVEL_LIBS_SLOW='$(call corner_cell_libs,SS) $($(1)_MACRO_LIBS)' \
 define eco_rounds
 	@input=$(abspath $($(1)_DIR)/routed); edits=ECO_EDITS=$(abspath flow/$(1)/eco_edits.tcl); round=0; \
 	for mode in $(or $($(1)_ECO_MODES),layout); do \
-	  round=$$((round + 1)); \
+	  round=$$((round + 1)); settings="$($(1)_ECO_SETTINGS)"; \
+	  case " $($(1)_ECO_HOLD_MODES) " in *" $$mode "*) settings="$$settings $($(1)_ECO_HOLD_SETTINGS)";; esac; \
 	  $($(1)_FLOW) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$${round}_$$mode \
 	    SIGNOFF_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$(abspath $($(1)_DIR))/eco_$${round}_$$mode $$edits \
-	    ECO_HOLD_MODES='$($(1)_ECO_HOLD_MODES)' \
+	    ECO_HOLD_MODES='$($(1)_ECO_HOLD_MODES)' $$settings \
 	    $(if $($(1)_ECO_PARASITICS),ECO_PARASITICS=$(abspath $($(1)_ECO_PARASITICS))) > /dev/null || exit 1; \
 	  grep -h "^Routed\|^Nothing to repair\|^After the ECO" $($(1)_DIR)/flow/logs/5_4_eco_$${round}_$$mode.log; \
 	  input=$(abspath $($(1)_DIR))/eco_$${round}_$$mode; edits=; \

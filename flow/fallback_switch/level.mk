@@ -111,14 +111,20 @@ fallback_switch_FINAL_SETTINGS := PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 # func25 has no round of its own, because the partitions' views are written
 # in func50, and its client pins would be timed against the A leg's arcs.
 #
-# Hold repair pads only the ends that miss (config.mk); on the third pass,
-# with a margin of 5 ps, the shift round put 6,621 hold buffers on 77
-# failing endpoints, some on paths that then missed setup in func50.
-# Detailed routing after a round moves the clock trunks too, which left the
-# layout round's hold at -11.0 ps, so a last layout round repairs what the
-# first two left on extracted wires.
+# The shift round checks no functional setup, so it pads only the ends that
+# miss hold, as the stages before the ECO do (config.mk); on the third pass,
+# with a margin of 5 ps, it put 6,621 hold buffers on 77 failing endpoints,
+# some on paths that then missed setup in func50. The layout rounds keep 5
+# ps, since they check setup too: on the fourth pass's third build, with
+# every round just under 0, sign-off found 226 hold misses of up to -15.0 ps
+# at the fast corner into u_port4, where the flow's own extraction had met
+# hold. Detailed routing after a round moves the clock trunks too, which
+# left the layout round's hold at -11.0 ps on the third pass, so a last
+# layout round repairs what the first two left on extracted wires.
 fallback_switch_ECO_MODES := layout layout_shift layout
 fallback_switch_ECO_HOLD_MODES := layout_shift
+fallback_switch_ECO_SETTINGS := HOLD_SLACK_MARGIN=5
+fallback_switch_ECO_HOLD_SETTINGS := HOLD_SLACK_MARGIN=-0.01
 
 # Bump feed points for the sign-off's drop analysis
 # The power grid script writes them at the floorplan. The committed copy is
