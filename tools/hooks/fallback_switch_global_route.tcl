@@ -2,7 +2,7 @@
 # Sourced before global routing.
 
 # Keep the core clock trunk on the upper layers
-# On the fourth pass's first build the router took the core trunk's long
+# On the fourth pass's second build the router took the core trunk's long
 # nets, in the crowded bus band over the partitions, onto M2 to M4, and the
 # partitions' core_clk pins came 70 to 75 ps later than on the third pass.
 # The trunk's nets keep to M5 to M7, as far as the pins allow.
