@@ -292,7 +292,7 @@ set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 # whole period from its pin as well. The top keeps the period less a share
 # for the partition's part. On the third pass flat timing added 860 ps at
 # the top to 130 ps inside u_port7 for time_gray, 136 ps over the bound, and
-# on the fourth pass's first build 716 ps to 134 ps for core_rst_n into
+# on the fourth pass's second build 716 ps to 134 ps for core_rst_n into
 # u_port0, 3 ps over.
 set partition_crossing_share 250.0
 set top_crossing_bound [expr {$crossing_bound - $partition_crossing_share}]

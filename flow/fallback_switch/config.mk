@@ -84,11 +84,12 @@ export PLACE_DENSITY = 0.60
 
 # Repair
 # Hold repair aims just under 0. With a margin above 0 the layout tool's
-# repair also pads the ends that meet it narrowly: on the fourth pass's
-# first build the repair after global routing put 9,204 hold buffers on 195
-# failing endpoints, most of them in the bus band over the partitions, and
-# the core trunk then lost its upper layers there. The ECO rounds repair
-# hold on extracted wires.
+# repair also pads the ends that meet it narrowly: on the fourth pass the
+# repair after global routing put 9,204 hold buffers on 195 failing
+# endpoints in the first build and 6,834 on 258 in the second, whose
+# overflow then rose from 64 to 3,091 tracks in the bus band over the
+# partitions, where the core trunk lost its upper layers. The ECO's layout
+# rounds keep 5 ps (level.mk).
 export POST_RESIZE_TCL = $(LEVEL_FLOW)/repair.tcl
 export HOLD_SLACK_MARGIN = -0.01
 export SETUP_SLACK_MARGIN = 5

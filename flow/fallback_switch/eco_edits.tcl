@@ -5,7 +5,7 @@
 # before the mean core clock arrival at the fast corner, and the master
 # samples it on every core_clk edge. Flat timing counts that mean over the
 # registers of both levels, which the top's own timing cannot see behind
-# the partitions' views, and on the fourth pass's first build it found the
+# the partitions' views, and on the fourth pass's second build it found the
 # output's hold 33.8 ps short at the fast corner. Four delay cells at the
 # port give it about 50 ps at that corner.
 set port_net [get_nets -of_objects [get_ports cfg_phase]]

@@ -35,7 +35,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Their supply comes as M4 bars, which M5 straps of their own cross at half
 # the core's pitch. The core's straps crossed each 8.4 um wide register
 # file twice a rail, and the register files of the free lists, 7 mW each,
-# dropped most on the third pass: 2.27% on VSS against 2.0%.
+# dropped most on the second pass's layout: 2.27% on VSS against 2.0%.
 define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} \
   -voltage_domains CORE -halo [lrepeat 4 $::env(MACRO_HALO)]
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
