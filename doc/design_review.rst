@@ -207,8 +207,9 @@ Findings from verification
 
 V1 to V3 came from the testbench work on the survivors of the mutation runs,
 V4 and V5 from the project's own simulation checks (``tests/README.rst``),
-V6 to V9 from listing the clock-domain crossings for the sign-off, and V10 to
-V12 from the top's third pass (``runs/16_top_third_pass.rst``).
+V6 to V9 from listing the clock-domain crossings for the sign-off, V10 to
+V12 from the top's third pass (``runs/16_top_third_pass.rst``), and V13 to V16
+from the top's fourth pass (``runs/17_top_fourth_pass.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -298,22 +299,66 @@ V12 from the top's third pass (``runs/16_top_third_pass.rst``).
        shift counted 96 unclocked pins.
      - High
      - Fixed in the constraints (only the mux cell's inputs count). The
-       paths from the AXI slave to the register router then need hold in
-       shift, and the ECO's hold buffers on them cost up to 171 ps of setup
-       in func50; the next step is to balance the configuration tree with
-       the core tree in shift.
+       hold that the paths from the AXI slave to the register router then
+       needed in shift came from V13, fixed in the fourth pass.
    * - V11
      - ``s_axi_wvalid`` drives a logic gate beside a repair buffer in the
        third pass's layout, already after placement, and sign-off's
        port_buffers check fails on it.
      - Low
-     - Open. A row of ``signoff/pending``.
+     - Fixed in ``4a6ed0f``: the layout tool keeps every input port's
+       buffer. Port buffers pass on the fourth pass's builds.
    * - V12
      - The top's hold repair pads every end that meets hold by less than the
        5 ps margin: an ECO round that finds 8 failing endpoints inserts 8,890
        buffers, and 35 endpoints took 5,777. The rounds still leave 6
        endpoints up to -15.2 ps at sign-off.
      - Medium
-     - Open. The flow keeps the margin; a margin just under 0 for the ECO
-       rounds, or a delay cell per endpoint, is the next step.
+     - Fixed in ``288efb0`` and ``c7ff08d``: the tree step, the repair after
+       global routing and the ECO's shift round aim just under 0, which ends
+       that padding; the ECO's layout rounds, which check setup, keep 5 ps
+       (see V15). The fourth pass's ECO rounds put 89, 333 and no hold
+       buffers where the third pass's put 8,890 and 6,621.
+   * - V13
+     - The divider's test mux is one OA222 gate, in which the scan clock
+       enters two inputs, and the delay chain that balances the
+       configuration tree with the core tree in shift drove one of them.
+       The repair after the tree step also removed every cell of the chain,
+       since the layout mode passes no clock through the mux's scan inputs.
+       In shift the configuration registers came 325 ps before the core
+       registers, and the ECO's hold buffers on the paths into the register
+       router cost 171 ps of setup in func50.
+     - High
+     - Fixed in ``eec913a`` (the chain drives every scan input) and
+       ``2dd1c9a`` (its cells and nets are kept from later changes).
+   * - V14
+     - In the crowded bus band over the partitions the router took the core
+       trunk's nets onto M2 to M4 when the repair after global routing had
+       filled the band with hold buffers: the partitions' core pins came 70
+       to 75 ps late, and the core clock's skew across the hierarchy rose to
+       130 to 151 ps.
+     - High
+     - Fixed in ``ddac14f``: the trunk keeps to M5 to M7. Skew 75.5, 70.8
+       and 77.6 ps on the third build of the fourth pass.
+   * - V15
+     - Sign-off, with its own extraction and one corner a session, finds the
+       east repeaters' hold into ``u_port4`` up to 15 ps shorter at the fast
+       corner than the flow's timing of the same layout, which extracts the
+       wires itself and loads both corners. Which of the two differences
+       causes it was not traced. With the ECO's layout rounds aiming just
+       under 0, 226 endpoints missed at sign-off.
+     - Medium
+     - Worked round in ``c7ff08d``: the layout rounds keep 5 ps, and with it
+       pad ends that meet the margin narrowly. An ECO round on sign-off's
+       own parasitics would aim at the right figure.
+   * - V16
+     - The top's bound on a crossing into a partition cannot bind at the top:
+       the partition's timing view turns the path into a setup check whose
+       value credits the partition's clock tree (223 ps for ``time_gray`` at
+       the slow corner), so the top's 639 ps bound admitted 778 ps to
+       ``u_port7``'s pin, and flat timing found the whole path 6.3 ps over the
+       core period.
+     - Low
+     - Open. Flat timing judges these crossings; the top's flow does not
+       see them.
 

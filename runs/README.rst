@@ -175,3 +175,37 @@ did not produce the figure.
      - 95 tracks, 0 edges short
      - 0 (router)
      - no register unclocked in shift
+   * - ``17_top_fourth_pass``
+     - ``2dd1c9a``
+     - fallback_switch
+     - second build: final GDS; sign-off of slack, electrical, parasitics,
+       corners, grid and drop; own checks
+     - sign-off -8.1 (15 endpoints); flat -7.0
+     - sign-off: only the client pins miss; flat -33.8 (func), -123.5
+       (shift)
+     - 3,091 tracks after the repair
+     - 0 (router)
+     - 99,403 top cells; core skew 130.3 ps; drop 1.63% / 1.87%
+   * - ``17_top_fourth_pass``
+     - ``288efb0``
+     - fallback_switch
+     - third build: final GDS; sign-off of slack, electrical, parasitics and
+       corners; own checks
+     - sign-off -10.7 (6 endpoints); flat -6.3
+     - sign-off -15.0 (226 endpoints, fast); flat +7.1 (func), -36.0
+       (shift)
+     - 230 tracks after the repair
+     - 0 (router)
+     - 72,090 top cells; core skew 75.5 ps
+   * - ``17_top_fourth_pass``
+     - ``c7ff08d``
+     - fallback_switch
+     - fourth build, the landing layout: final GDS; sign-off of slack,
+       electrical, parasitics, corners, grid and drop; own checks
+     - sign-off met besides the client and scan pins; flat -15.0
+       (``time_gray``)
+     - sign-off -17.8 (113 endpoints, fast); flat +7.1 (func), -20.5
+       (shift)
+     - 1,070 tracks after the repair
+     - 0 (router)
+     - 76,903 top cells; core skew 69.5 ps; drop 1.63% / 1.87%
