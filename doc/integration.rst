@@ -76,8 +76,9 @@ outside, each way, and ``cfg_phase`` leaves 45% of the ``core_clk`` period.
 These budgets count from the mean clock arrival at the block's registers on
 those ports. The AXI registers are on ``cfg_clk``, about 420 ps after the
 ``core_clk`` pin, and ``cfg_phase`` leaves a core register, about 595 ps after
-it. In the third pass's layout these are 438.5 ps and, for the core
-registers, 616 ps on average at the slow corner (``runs/16_top_third_pass.rst``).
+it. In the fourth pass's layout these are 412.7 ps and, for the top's core
+registers, 618.1 ps on average at the slow corner
+(``runs/17_top_fourth_pass.rst``).
 
 A master whose registers are balanced with the block's core sinks sees its
 clock 175 ps after the slave's. Its outputs then lose that difference from
