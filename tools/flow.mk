@@ -32,9 +32,10 @@ synthesize = SYNTH_TOP='$($(1)_TOP)' \
 # Layout
 # The stock flow runs with the layout tool in place of OpenROAD. Its
 # databases are read back only by the same tool, so pictures and sign-off
-# take DEF.
+# take DEF. The stock flow's stages share files and run one at a time (-j1),
+# so that a parallel make of the project runs each level's flow in order.
 LAYOUT_EXE := $(shell command -v laypnr)
-layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES)
+layout_flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES)
 layout_script = $(LAYOUT_EXE) -exit -no_init -no_splash -threads $(NUM_CORES)
 
 # Simulation
