@@ -335,3 +335,37 @@ synthesis at ``3196a0b``. Up to the first ECO round that was run, every
 figure that the flow printed came out the same: the tree step's delay
 chains, the stage reports of the placed, clock-tree and routed databases,
 and the layout mode's routed slack (-35.1 ps setup, -14.6 ps hold).
+
+Whole sign-off on the third pass's layout
+-----------------------------------------
+
+``signoff run signoff/fallback_switch.toml`` ran whole on the third pass's
+final layout (``4d27dcf``), with the sign-off files of ``e1649c7`` (the same
+constraints), from 07:38 on 2026-12-21, while the builds above used the
+other cores. The machine stopped at about 12:10, 4 hours 32 minutes into the
+run, before the run's end; its log and report folder went with the machine.
+These results had been read from the log before then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - PASS
+     - structure, equiv, placement, rtl, gatesim, crossings, mutants,
+       parasitics, corners, power
+   * - PASS, at 15,823 s
+     - exceptions (3 of 3), clocks (21 of 21), constrained (26 of 26),
+       sdc (46 of 46)
+   * - PASS, at 15,866 s
+     - drc (3 of 3; the deck ran on 701 windows)
+   * - OPEN
+     - slack and electrical, with the misses of the third pass given in
+       ``runs/16``
+   * - Not reported
+     - ir, lvs, routing, levels and record
+
+constrained passes: in shift the configuration registers now have their
+clock, which confirms the constraints' mend of ``4d27dcf`` (finding V10). No
+line of the run was kept for lock, design, coverage, size, bench, macros
+and grid. The run did not end, so it is no sign-off.
