@@ -7,6 +7,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT).odb
+source [file join [file dirname [file normalize [info script]]] cut_resistance.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
