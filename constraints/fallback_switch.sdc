@@ -307,14 +307,23 @@ set_max_delay $top_crossing_bound -ignore_clock_latency -from [get_ports core_rs
 # Hold is not checked into the partitions' reset synchronizers.
 set_false_path -hold -to $partition_resets
 
+# The partition's view times switch_ready and time_gray against its port
+# clock pin alone, with a setup value that credits the port clock tree (about
+# -230 ps at the slow corner), so the top's bound to the pin admits that much
+# more. Their share covers the credit as well as the path inside. On the
+# fourth pass the 639 ps bound let time_gray reach u_port7's pin at 778 ps,
+# and flat timing found the whole path 15 ps over the period.
+set partition_port_crossing_share 400.0
+set top_port_crossing_bound [expr {$crossing_bound - $partition_port_crossing_share}]
+
 # switch_ready leaves a core_clk register and each partition synchronizes
 # it into its port clock.
-set_max_delay $top_crossing_bound -ignore_clock_latency -to [get_pins u_port*/switch_ready]
+set_max_delay $top_port_crossing_bound -ignore_clock_latency -to [get_pins u_port*/switch_ready]
 # Hold is not checked into the partitions' synchronizers.
 set_false_path -hold -to [get_pins u_port*/switch_ready]
 
 # time_gray is the Gray-coded time base, synchronized bit by bit into each
 # port clock. One bit changes at a time, once in 8 core cycles.
-set_max_delay $top_crossing_bound -ignore_clock_latency -to [get_pins u_port*/time_gray*]
+set_max_delay $top_port_crossing_bound -ignore_clock_latency -to [get_pins u_port*/time_gray*]
 # Hold is not checked into the partitions' synchronizers.
 set_false_path -hold -to [get_pins u_port*/time_gray*]
