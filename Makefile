@@ -139,7 +139,9 @@ $$($(1)_DIR)/routed.def: $$($(1)_DIR)/routed.inputs
 # applies the hand edits in flow/LEVEL/eco_edits.tcl if there are any. A round
 # with nothing to do passes the database on unchanged.
 # LEVEL_ECO_PARASITICS may name a folder of sign-off parasitics, one SPEF a
-# corner, to repair against. LEVEL_ECO_SETTINGS holds flow variables of every
+# corner, to repair against. With LEVEL_ECO_OPEN_EXTRACTION set, each round
+# repairs against the open extractor's parasitics of its input, which sign-off
+# uses too; ASAP7 has one set of rules, so both corners take the same SPEF. LEVEL_ECO_SETTINGS holds flow variables of every
 # round, and LEVEL_ECO_HOLD_SETTINGS those of the hold-only rounds, which
 # override the former. A mode may come more than once; each round's database
 # and log carry its number.
@@ -147,7 +149,7 @@ $(1)_ECO_FILES = $$($(1)_DIR)/routed.def $$($(1)_FLOW_FILES) \
   $$(if $$($(1)_ECO_PARASITICS),$$(wildcard $$($(1)_ECO_PARASITICS)/*.spef))
 
 $$($(1)_DIR)/eco.inputs: FORCE | $$($(1)_DIR)/routed.def
-	$$(call hash_inputs,$$($(1)_ECO_FILES),$$($(1)_FLOW) $$($(1)_ECO_MODES) $$($(1)_ECO_HOLD_MODES) $$($(1)_ECO_PARASITICS)$$(if $$($(1)_ECO_SETTINGS)$$($(1)_ECO_HOLD_SETTINGS), $$($(1)_ECO_SETTINGS) / $$($(1)_ECO_HOLD_SETTINGS)))
+	$$(call hash_inputs,$$($(1)_ECO_FILES),$$($(1)_FLOW) $$($(1)_ECO_MODES) $$($(1)_ECO_HOLD_MODES) $$($(1)_ECO_PARASITICS)$$(if $$($(1)_ECO_OPEN_EXTRACTION), open extraction)$$(if $$($(1)_ECO_SETTINGS)$$($(1)_ECO_HOLD_SETTINGS), $$($(1)_ECO_SETTINGS) / $$($(1)_ECO_HOLD_SETTINGS)))
 
 $$($(1)_DIR)/eco.def: $$($(1)_DIR)/eco.inputs
 	@echo "$(1): ECO"
@@ -243,10 +245,21 @@ define eco_rounds
 	for mode in $(or $($(1)_ECO_MODES),layout); do \
 	  round=$$((round + 1)); settings="$($(1)_ECO_SETTINGS)"; \
 	  case " $($(1)_ECO_HOLD_MODES) " in *" $$mode "*) settings="$$settings $($(1)_ECO_HOLD_SETTINGS)";; esac; \
+	  parasitics=$(if $($(1)_ECO_PARASITICS),ECO_PARASITICS=$(abspath $($(1)_ECO_PARASITICS))); \
+	  if [ -n "$($(1)_ECO_OPEN_EXTRACTION)" ]; then \
+	    folder=$(abspath $($(1)_DIR))/eco_$${round}_parasitics; mkdir -p $$folder; \
+	    echo "Round $$round: open extraction of $$(basename $$input)"; \
+	    LEVEL_DB=$$input.odb LEVEL_DEF=$$folder/layout.def $(layout_script) flow/common/write_def.tcl \
+	      > $$folder/write_def.log 2>&1 || exit 1; \
+	    LEVEL_LEFS='$(LEFS) $($(1)_MACRO_LEFS)' LEVEL_DEF=$$folder/layout.def LEVEL_SPEF=$$folder/slow.spef \
+	      PLATFORM_DIR=$(PLATFORM_DIR) $(open_extraction) flow/common/extract_routed.tcl \
+	      > $$folder/extract.log 2>&1 || exit 1; \
+	    cp $$folder/slow.spef $$folder/fast.spef; rm $$folder/layout.def; \
+	    parasitics=ECO_PARASITICS=$$folder; \
+	  fi; \
 	  $($(1)_FLOW) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$${round}_$$mode \
 	    SIGNOFF_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$(abspath $($(1)_DIR))/eco_$${round}_$$mode $$edits \
-	    ECO_HOLD_MODES='$($(1)_ECO_HOLD_MODES)' $$settings \
-	    $(if $($(1)_ECO_PARASITICS),ECO_PARASITICS=$(abspath $($(1)_ECO_PARASITICS))) > /dev/null || exit 1; \
+	    ECO_HOLD_MODES='$($(1)_ECO_HOLD_MODES)' $$settings $$parasitics > /dev/null || exit 1; \
 	  grep -h "^Routed\|^Nothing to repair\|^After the ECO" $($(1)_DIR)/flow/logs/5_4_eco_$${round}_$$mode.log; \
 	  input=$(abspath $($(1)_DIR))/eco_$${round}_$$mode; edits=; \
 	done; \
@@ -280,6 +293,9 @@ endef
 
 # Pictures come from the open viewer, which reads DEF.
 PICTURES = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+# Open extraction, from DEF
+open_extraction = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 

@@ -7,7 +7,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT).odb
-source [file join [file dirname [file normalize [info script]]] cut_resistance.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -16,11 +15,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 set mode [expr {[env_var_exists_and_non_empty SIGNOFF_MODE] ? $::env(SIGNOFF_MODE) : "layout"}]
 
 # Read the routed wires
-# A folder of sign-off parasitics, one SPEF a corner, stands in for the
-# extraction, so that a round repairs what sign-off saw. Extracted
-# parasitics reach the timer only through a SPEF file.
-proc read_routed_parasitics {} {
-  if {[env_var_exists_and_non_empty ECO_PARASITICS]} {
+# A folder of parasitics, one SPEF a corner, stands in for the layout tool's
+# own extraction, so that a round repairs what sign-off's extraction sees.
+# The report after a round extracts the changed layout itself, since the
+# folder holds no wires of the new cells. Extracted parasitics reach the
+# timer only through a SPEF file.
+proc read_routed_parasitics {source} {
+  if {$source eq "folder"} {
     foreach corner $::env(CORNERS) {
       read_spef -corner $corner [file join $::env(ECO_PARASITICS) $corner.spef]
     }
@@ -30,7 +31,8 @@ proc read_routed_parasitics {} {
     read_spef $::env(ECO_OUTPUT).spef
   }
 }
-read_routed_parasitics
+set parasitics [expr {[env_var_exists_and_non_empty ECO_PARASITICS] ? "folder" : "own"}]
+read_routed_parasitics $parasitics
 
 # Report what misses
 proc report_misses {title} {
@@ -43,7 +45,7 @@ proc report_misses {title} {
     $title [dict get $misses setup] [total_negative_slack -max] [dict get $misses hold] [dict get $misses limits]]
   return $misses
 }
-set misses [report_misses "Routed, mode $mode"]
+set misses [report_misses "Routed, mode $mode, $parasitics parasitics"]
 
 # Decide on a round
 # A round runs on hand edits, on a setup or hold miss, or on a broken limit.
@@ -91,8 +93,8 @@ if {!$edits && [dict get $misses setup] >= 0 && [dict get $misses hold] >= $hold
   check_placement
   global_connect
 
-  read_routed_parasitics
-  report_misses "After the ECO, mode $mode"
+  read_routed_parasitics own
+  report_misses "After the ECO, mode $mode, own parasitics"
 }
 
 # Write the database

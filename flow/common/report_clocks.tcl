@@ -8,7 +8,6 @@ foreach corner $::env(LEVEL_CORNERS) {
   }
 }
 read_db $::env(LEVEL_DB)
-source [file join [file dirname [file normalize [info script]]] cut_resistance.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]

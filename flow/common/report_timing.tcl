@@ -16,7 +16,6 @@ if {[info exists ::env(LEVEL_CORNERS)]} {
   }
 }
 read_db $::env(LEVEL_DB)
-source [file join [file dirname [file normalize [info script]]] cut_resistance.tcl]
 
 # Read the constraints
 # Behind the clock tree the port budgets count from the registers' mean

@@ -7,7 +7,6 @@ foreach library $::env(ABSTRACT_LIBS) {
   read_liberty $library
 }
 read_db $::env(ABSTRACT_DB)
-source [file join [file dirname [file normalize [info script]]] .. common cut_resistance.tcl]
 
 # Read the partition's constraints in the abstract's mode
 # The copy has no set_driving_cell, which would otherwise be counted into

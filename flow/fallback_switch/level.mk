@@ -122,6 +122,12 @@ fallback_switch_FINAL_SETTINGS := PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 # left the layout round's hold at -11.0 ps on the third pass, so a last
 # layout round repairs what the first two left on extracted wires.
 fallback_switch_ECO_MODES := layout layout_shift layout
+
+# The layout tool's own extraction met the repeaters' hold into u_port3 by
+# 8.6 ps on the fourth pass's layout, where sign-off's found -17.8 ps, and
+# the same timer on sign-off's parasitics gave -17.9 ps. The rounds repair
+# against the open extractor's parasitics instead.
+fallback_switch_ECO_OPEN_EXTRACTION := 1
 fallback_switch_ECO_HOLD_MODES := layout_shift
 fallback_switch_ECO_SETTINGS := HOLD_SLACK_MARGIN=5
 fallback_switch_ECO_HOLD_SETTINGS := HOLD_SLACK_MARGIN=-0.01
