@@ -111,26 +111,21 @@ fallback_switch_FINAL_SETTINGS := PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 # func25 has no round of its own, because the partitions' views are written
 # in func50, and its client pins would be timed against the A leg's arcs.
 #
-# The shift round checks no functional setup, so it pads only the ends that
-# miss hold, as the stages before the ECO do (config.mk); on the third pass,
-# with a margin of 5 ps, it put 6,621 hold buffers on 77 failing endpoints,
-# some on paths that then missed setup in func50. The layout rounds keep 5
-# ps, since they check setup too: on the fourth pass's third build, with
-# every round just under 0, sign-off found 226 hold misses of up to -15.0 ps
-# at the fast corner into u_port4, where the flow's own extraction had met
-# hold. Detailed routing after a round moves the clock trunks too, which
-# left the layout round's hold at -11.0 ps on the third pass, so a last
-# layout round repairs what the first two left on extracted wires.
-fallback_switch_ECO_MODES := layout layout_shift layout
-
-# The layout tool's own extraction met the repeaters' hold into u_port3 by
-# 8.6 ps on the fourth pass's layout, where sign-off's found -17.8 ps, and
-# the same timer on sign-off's parasitics gave -17.9 ps. The rounds repair
-# against the open extractor's parasitics instead.
-fallback_switch_ECO_OPEN_EXTRACTION := 1
+# Every round aims just under 0, as the stages before the ECO do
+# (config.mk). At 5 ps the repair also pads the ends that meet hold
+# narrowly: on the fifth pass's first build the last layout round put 7,898
+# hold buffers with no endpoint failing, and sign-off then found setup up
+# to 11.9 ps short on five paths into u_port7 and u_port0, one of them behind
+# three hold buffers. The rounds repair against the open extractor's
+# parasitics, which sign-off uses too: the layout tool's own extraction met
+# the repeaters' hold into u_port3 by 8.6 ps on the fourth pass's layout,
+# where sign-off found -17.8 ps, and the same timer on sign-off's parasitics
+# gave -17.9 ps. Detailed routing after a round moves the clock trunks too,
+# so the last layout round repairs, or only measures, what the rounds before
+# it left.
+fallback_switch_ECO_MODES := layout layout_shift layout layout
 fallback_switch_ECO_HOLD_MODES := layout_shift
-fallback_switch_ECO_SETTINGS := HOLD_SLACK_MARGIN=5
-fallback_switch_ECO_HOLD_SETTINGS := HOLD_SLACK_MARGIN=-0.01
+fallback_switch_ECO_OPEN_EXTRACTION := 1
 
 # Bump feed points for the sign-off's drop analysis
 # The power grid script writes them at the floorplan. The committed copy is
