@@ -341,24 +341,25 @@ from the top's fourth pass (``runs/17_top_fourth_pass.rst``).
      - Fixed in ``ddac14f``: the trunk keeps to M5 to M7. Skew 75.5, 70.8
        and 77.6 ps on the third build of the fourth pass.
    * - V15
-     - Sign-off, with its own extraction and one corner a session, finds the
-       east repeaters' hold into ``u_port4`` up to 15 ps shorter at the fast
-       corner than the flow's timing of the same layout, which extracts the
-       wires itself and loads both corners. Which of the two differences
-       causes it was not traced. With the ECO's layout rounds aiming just
-       under 0, 226 endpoints missed at sign-off.
+     - The layout tool's own extraction differs from the open extractor's,
+       which sign-off uses, in more than the cut resistance (over the
+       partition's nets 2% less resistance and 11% more capacitance). On
+       the fourth pass's layout the flow met the repeaters' hold into
+       ``u_port3`` by 8.6 ps at the fast corner, sign-off found -17.8 ps on
+       113 endpoints, and the flow's timer on sign-off's parasitics gave
+       -17.9 ps, with the capture clock 26 ps later and the data unchanged.
      - Medium
-     - Worked round in ``c7ff08d``: the layout rounds keep 5 ps, and with it
-       pad ends that meet the margin narrowly. An ECO round on sign-off's
-       own parasitics would aim at the right figure.
+     - Fixed in ``cf8366f``: each ECO round of the top repairs against the
+       open extractor's parasitics of its input. On the fifth pass's first
+       build sign-off finds no hold miss besides the client and scan pins.
    * - V16
      - The top's bound on a crossing into a partition cannot bind at the top:
-       the partition's timing view turns the path into a setup check whose
-       value credits the partition's clock tree (223 ps for ``time_gray`` at
-       the slow corner), so the top's 639 ps bound admitted 778 ps to
-       ``u_port7``'s pin, and flat timing found the whole path 6.3 ps over the
-       core period.
+       the partition's timing view turns the path into a setup check against
+       its port clock pin whose value credits the port clock tree (about
+       -230 ps for ``time_gray`` and ``switch_ready`` at the slow corner), so
+       the top's 639 ps bound admitted 778 ps to ``u_port7``'s pin, and flat
+       timing found the whole path 15 ps over the core period.
      - Low
-     - Open. Flat timing judges these crossings; the top's flow does not
-       see them.
+     - Fixed in ``b9698a7``: those two keep a share of 400 ps, so that the
+       top's bound to the pin is 488.9 ps.
 

@@ -115,7 +115,7 @@ fallback_switch_FINAL_SETTINGS := PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 # (config.mk). At 5 ps the repair also pads the ends that meet hold
 # narrowly: on the fifth pass's first build the last layout round put 7,898
 # hold buffers with no endpoint failing, and sign-off then found setup up
-# to 11.9 ps short on five paths into u_port7 and u_port0, one of them behind
+# to 11.7 ps short on five paths into u_port7 and u_port0, one of them behind
 # three hold buffers. The rounds repair against the open extractor's
 # parasitics, which sign-off uses too: the layout tool's own extraction met
 # the repeaters' hold into u_port3 by 8.6 ps on the fourth pass's layout,
