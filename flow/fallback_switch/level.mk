@@ -121,9 +121,11 @@ fallback_switch_FINAL_SETTINGS := PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 # the repeaters' hold into u_port3 by 8.6 ps on the fourth pass's layout,
 # where sign-off found -17.8 ps, and the same timer on sign-off's parasitics
 # gave -17.9 ps. Detailed routing after a round moves the clock trunks too,
-# so the last layout round repairs, or only measures, what the rounds before
-# it left.
-fallback_switch_ECO_MODES := layout layout_shift layout layout
+# so a second layout round repairs, or only measures, what the rounds before
+# it left, and a last shift round does the same for shift: on the fifth
+# pass's second build the layout rounds after the shift round left
+# s_axi_awaddr[14] and [8] 3.4 ps short of hold in shift at sign-off.
+fallback_switch_ECO_MODES := layout layout_shift layout layout layout_shift
 fallback_switch_ECO_HOLD_MODES := layout_shift
 fallback_switch_ECO_OPEN_EXTRACTION := 1
 
