@@ -11,7 +11,7 @@ RANGE = r"(\d+(?: at \S+)?)"
 LINES = {
     "session": re.compile(r"Session (\S+) (\S+)$"),
     "linked": re.compile(r"Linked (\S+) with (\d+) partitions:(.*)$"),
-    "constraints": re.compile(r"Partition constraints (\S+): (\d+) exceptions, (\d+) commands dropped, clocks (.*)$"),
+    "constraints": re.compile(r"Partition constraints (\S+): (\d+) exceptions, (\d+) from its inputs, (\d+) commands dropped, clocks (.*)$"),
     "parasitics": re.compile(r"Parasitics: (\d+) unannotated drivers, (\d+) partially unannotated$"),
     "setup check": re.compile(r"Check setup: (.*)$"),
     "timing": re.compile(rf"Timing (\S+) (\S+): setup WNS {NUMBER} ps, TNS {NUMBER} ps, "

@@ -29,9 +29,24 @@ FLAT_BLOCK := fallback_port
 CORE_INSERTION := 595
 CFG_INSERTION := 420
 endif
-FLAT_SPEF = $(BUILD)/$(FLAT_LEVEL)/final.spef
+FLAT_SPEF = $(CHECKS)/parasitics/$(FLAT_LEVEL).spef
+FLAT_BLOCK_SPEF = $(CHECKS)/parasitics/fallback_port.spef
 FLAT_INPUTS = $(FLAT_NETLISTS) $(FLAT_SPEF) $($(FLAT_LEVEL)_SDC) scripts/flat_timing.tcl scripts/checks.mk \
-  $(if $(FLAT_BLOCK),$(BUILD)/fallback_port/final.spef $(fallback_port_SDC))
+  $(if $(FLAT_BLOCK),$(FLAT_BLOCK_SPEF) $(fallback_port_SDC))
+
+# Extract a final layout
+# The checks take the open extractor's parasitics, which sign-off uses too,
+# because the layout tool's own extraction differs from it (finding V15).
+# The final netlist, written with the DEF, stands for it, since the DEF is a
+# target of the flow.
+$(CHECKS)/parasitics/%.spef: $(BUILD)/%/final.v flow/common/extract_routed.tcl flow/common/cut_resistance.tcl
+	@mkdir -p $(dir $@)
+	@echo "$*: open extraction of the final layout"
+	@test -f $(BUILD)/$*/final.def
+	@LEVEL_LEFS='$(LEFS) $($*_MACRO_LEFS)' LEVEL_DEF=$(BUILD)/$*/final.def LEVEL_SPEF=$@.new PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(open_extraction) flow/common/extract_routed.tcl > $(basename $@).log 2>&1 \
+	  || { tail -3 $(basename $@).log; echo "$*: the extraction failed, see $(basename $@).log"; exit 1; }
+	@mv $@.new $@
 
 # Time one mode at one corner
 # $(call flat_session,MODE_CORNER,SUMMARY,NETLISTS,SDC)
@@ -45,7 +60,7 @@ define flat_session
 	@SIGNOFF_MODE=$(word 1,$(subst _, ,$(1))) FLAT_CORNER=$(word 2,$(subst _, ,$(1))) \
 	  FLAT_LIBS='$(call flat_cell_libs,$(word 2,$(subst _, ,$(1)))) $(FLAT_MACRO_LIBS)' FLAT_MACROS='$(FLAT_MACROS)' \
 	  FLAT_NETLISTS='$(3)' FLAT_TOP=$(FLAT_LEVEL) FLAT_SPEF=$(FLAT_SPEF) FLAT_SDC=$(4) \
-	  FLAT_BLOCK=$(FLAT_BLOCK) FLAT_BLOCK_SPEF=$(BUILD)/fallback_port/final.spef FLAT_BLOCK_SDC=$(fallback_port_SDC) \
+	  FLAT_BLOCK=$(FLAT_BLOCK) FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SPEF) FLAT_BLOCK_SDC=$(fallback_port_SDC) \
 	  FLAT_CLOCKS=$(if $(filter func50 func25,$(word 1,$(subst _, ,$(1)))),1,0) FLAT_CLOCK_PINS='port_clk_a port_clk_b' \
 	  FLAT_LEG_REGISTERS='u_clock_mux.*' FLAT_DIVIDER_REGISTERS='u_cfg_divider.divided*' \
 	  FLAT_SUMMARY=$(2).new FLAT_PATHS=$(basename $(2))_paths.txt \

@@ -102,7 +102,12 @@ proc block_create_clock {args} {
 }
 
 proc block_path_command {command args} {
-  if {[string match *port:* $args]} {
+  set from [lsearch -exact $args -from]
+  if {$command in {set_false_path set_max_delay} && $from >= 0
+      && [llength [lsearch -all -inline -glob $args *port:*]] == 1
+      && [string match port:* [lindex $args [expr {$from + 1}] 0]]} {
+    lappend ::block_port_exceptions [list $command $args]
+  } elseif {[string match *port:* $args]} {
     incr ::block_dropped
   } elseif {$command in {set_case_analysis set_disable_timing}} {
     ::flat_$command {*}$args
@@ -114,6 +119,7 @@ proc block_path_command {command args} {
 proc source_block_sdc {block sdc} {
   set ::clock_map {}
   set ::block_exceptions {}
+  set ::block_port_exceptions {}
   set ::block_dropped 0
   foreach command $::wrapped {
     rename ::$command ::flat_$command
@@ -151,11 +157,27 @@ proc source_block_sdc {block sdc} {
     rename ::$command {}
     rename ::flat_$command ::$command
   }
+
+  # Apply the bounds and hold waivers from the partition's inputs
+  # Through the copy's pins they reach the flat paths from the top, which
+  # the top's own exceptions to those pins do not, because a flat path only
+  # passes through them.
+  foreach exception $::block_port_exceptions {
+    if {$result} {
+      break
+    }
+    lassign $exception command arguments
+    set from [lsearch -exact $arguments -from]
+    set pins [get_pins [lmap port [lindex $arguments [expr {$from + 1}]] {
+      string cat $block/ [string range $port 5 end]
+    }]]
+    set result [catch {$command {*}[lreplace $arguments $from [expr {$from + 1}] -through $pins]} message options]
+  }
   if {$result} {
     return -options $options $message
   }
-  note [format "Partition constraints %s: %d exceptions, %d commands dropped, clocks %s" $block \
-    [llength $::block_exceptions] $::block_dropped \
+  note [format "Partition constraints %s: %d exceptions, %d from its inputs, %d commands dropped, clocks %s" $block \
+    [llength $::block_exceptions] [llength $::block_port_exceptions] $::block_dropped \
     [join [lmap {name clock} $::clock_map {string cat $name=$clock}] " "]]
 }
 
