@@ -208,8 +208,9 @@ Findings from verification
 V1 to V3 came from the testbench work on the survivors of the mutation runs,
 V4 and V5 from the project's own simulation checks (``tests/README.rst``),
 V6 to V9 from listing the clock-domain crossings for the sign-off, V10 to
-V12 from the top's third pass (``runs/16_top_third_pass.rst``), and V13 to V16
-from the top's fourth pass (``runs/17_top_fourth_pass.rst``).
+V12 from the top's third pass (``runs/16_top_third_pass.rst``), V13 to V16
+from the top's fourth pass (``runs/17_top_fourth_pass.rst``), and V17 to V19
+from the fifth pass (``runs/18_top_fifth_pass.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -314,11 +315,10 @@ from the top's fourth pass (``runs/17_top_fourth_pass.rst``).
        buffers, and 35 endpoints took 5,777. The rounds still leave 6
        endpoints up to -15.2 ps at sign-off.
      - Medium
-     - Fixed in ``288efb0`` and ``c7ff08d``: the tree step, the repair after
-       global routing and the ECO's shift round aim just under 0, which ends
-       that padding; the ECO's layout rounds, which check setup, keep 5 ps
-       (see V15). The fourth pass's ECO rounds put 89, 333 and no hold
-       buffers where the third pass's put 8,890 and 6,621.
+     - Fixed in ``288efb0`` and ``ad3dc04``: the tree step, the repair after
+       global routing and every ECO round aim just under 0, which ends that
+       padding. The ECO's layout rounds kept 5 ps in between (``c7ff08d``),
+       until V15 was fixed at its cause.
    * - V13
      - The divider's test mux is one OA222 gate, in which the scan clock
        enters two inputs, and the delay chain that balances the
@@ -361,5 +361,34 @@ from the top's fourth pass (``runs/17_top_fourth_pass.rst``).
        timing found the whole path 15 ps over the core period.
      - Low
      - Fixed in ``b9698a7``: those two keep a share of 400 ps, so that the
-       top's bound to the pin is 488.9 ps.
+       top's bound to the pin is 488.9 ps. Flat timing of the fifth pass's
+       layout meets setup in func50 and func25 (+4.5 ps).
+   * - V17
+     - The flat check dropped the partition's bounds and hold waivers on its
+       asynchronous inputs, and the top's exceptions to the partition pins do
+       not reach a flat path. In shift it therefore timed the hold of
+       ``switch_ready`` and ``time_gray`` into the partitions'
+       synchronizers, which both levels waive (-93.2 ps on the fifth pass's
+       second build).
+     - Medium
+     - Fixed in ``137a9ad``: they are applied through each copy's pins.
+   * - V18
+     - With the open extractor's SPEF of both levels, every flat timing
+       session reports 96 drivers without parasitics. Which nets they are
+       was not examined.
+     - Low
+     - Open. Sign-off's parasitics check passes at both levels.
+   * - V19
+     - The tree step balances the core clock on the layout tool's view of
+       the routed trunk. On the open extractor's parasitics of the same
+       layout the partitions' core_clk pins come about 10 ps later at the
+       slow corner and 30 ps later at the fast corner, while the top's
+       registers move by 2.5 ps. The partitions' registers then come 37 to
+       49 ps (slow) and 76 to 85 ps (fast) after the top's mean, and the
+       skew across the hierarchy is 102.2 ps at the fast corner. The
+       partition's own insertion is the same on both extractions (107 ps at
+       the fast corner).
+     - Medium
+     - Open. The trunk's lag that the tree step allows for should be
+       measured on the open extractor's parasitics.
 

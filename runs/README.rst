@@ -209,3 +209,46 @@ did not produce the figure.
      - 1,070 tracks after the repair
      - 0 (router)
      - 76,903 top cells; core skew 69.5 ps; drop 1.63% / 1.87%
+   * - ``18_top_fifth_pass``
+     - ``cd40bf6``
+     - both
+     - ``make signoff`` from a clean checkout: partition whole run; top
+       final GDS, slack and electrical, whole run (see the record)
+     - partition +9.1 (sign-off); top as the fourth build above
+     - partition +4.0; top sign-off -17.8 (113 endpoints, fast)
+     - as the fourth build above
+     - partition 0
+     - partition SIGNOFF PASS in 4,347 s
+   * - ``18_top_fifth_pass``
+     - ``cf8366f``
+     - fallback_switch
+     - first build: ECO on the open extractor's parasitics; sign-off of
+       slack and electrical
+     - sign-off -11.7 (5 endpoints)
+     - sign-off: only the client pins miss
+     - 145 tracks before the repair, 71 after
+     - 20 after routing (core trunk, M6), 0 after the ECO
+     - 7,898 hold buffers in the last round
+   * - ``18_top_fifth_pass``
+     - ``ad3dc04``
+     - fallback_switch
+     - second build: ECO rounds just under 0; sign-off of slack and
+       electrical; own checks
+     - sign-off met besides the client and scan pins; flat +4.5
+     - sign-off -3.4 (2 AXI inputs in shift); flat +5.0 (func), -93.2
+       (shift, before ``137a9ad``)
+     - as the first build
+     - 0 after the ECO
+     - -
+   * - ``18_top_fifth_pass``
+     - ``f22b26c``
+     - fallback_switch
+     - third build, the landing layout: a last shift round; sign-off of
+       slack, electrical, grid, drop and routing; own checks
+     - sign-off met besides the client and scan pins (+4.4 in func50);
+       flat +4.5
+     - sign-off met besides the client pins (+5.0); flat +5.0 (func),
+       -44.0 (shift)
+     - as the first build
+     - 0 after the ECO
+     - 75,253 top cells; core skew 102.2 ps (fast)
