@@ -203,3 +203,16 @@ former.
 
 Every flat session reports 96 drivers without parasitics (finding V18);
 which nets they are was not examined.
+
+Grid, drop and routing of the landing layout
+--------------------------------------------
+
+``signoff run signoff/fallback_switch.toml --only grid,ir -j 3`` on the
+third build::
+
+   PASS  grid         7 of 7 items passed, 1012 s
+   PASS  ir           2 of 2 items passed, 2583 s
+           drop/VDD: 1.6317 % (at most 2), 11.4 mV at u_switch_core.u_free_list_1.u_pointers.u_macro
+           drop/VSS: 1.8667 % (at most 2), 13.1 mV at u_switch_core.u_free_list_0.u_pointers.u_macro
+
+The grid is the fourth pass's, and the drop is within 0.01 points of it.

@@ -251,4 +251,4 @@ did not produce the figure.
        -44.0 (shift)
      - as the first build
      - 0 after the ECO
-     - 75,253 top cells; core skew 102.2 ps (fast)
+     - 75,253 top cells; core skew 102.2 ps (fast); drop 1.63% / 1.87%
