@@ -23,7 +23,9 @@ LEF      Top, partition        Abstract with pins, obstructions and supply pins
 Liberty  Top, partition        Timing model per corner, slow (SS, 0.63 V, 100 C) and fast
                                (FF, 0.77 V, 0 C), written in ``func50``
 Netlist  Top, partition        Routed Verilog netlist with the scan chains stitched
-SPEF     Top, partition        Parasitics of the routed layout per corner
+SPEF     Top, partition        Parasitics of the routed layout, one set for every corner,
+                               from the open extractor as sign-off runs it
+                               (``make flat-timing``)
 SDC      Top, partition        Constraints per mode: ``func50``, ``func25`` and ``shift``
 =======  ====================  ===========================================================
 
