@@ -374,10 +374,13 @@ from the fifth pass (``runs/18_top_fifth_pass.rst``).
      - Fixed in ``137a9ad``: they are applied through each copy's pins.
    * - V18
      - With the open extractor's SPEF of both levels, every flat timing
-       session reports 96 drivers without parasitics. Which nets they are
-       was not examined.
+       session reports 96 drivers without parasitics.
      - Low
-     - Open. Sign-off's parasitics check passes at both levels.
+     - Examined on the fifth pass's layout: they are the top's alone (the
+       partition has none), 92 unused read-data outputs of the three
+       register files and four unused AXI address inputs, whose nets have
+       no load. Sign-off's parasitics check, which counts loaded nets,
+       passes at both levels.
    * - V19
      - The tree step balances the core clock on the layout tool's view of
        the routed trunk. On the open extractor's parasitics of the same

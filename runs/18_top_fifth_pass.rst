@@ -201,8 +201,11 @@ layout tool's extraction puts the partitions' core_clk pins at 466.9 to
 both (106.9 and 107.0 ps at the fast corner). The tree step balanced on the
 former.
 
-Every flat session reports 96 drivers without parasitics (finding V18);
-which nets they are was not examined.
+Every flat session reports 96 drivers without parasitics (finding V18). A
+session of the top alone on its SPEF lists the same 96: 92 read-data outputs
+of the register files in ``u_free_list_0``, ``u_free_list_1`` and
+``u_queue_manager`` and the AXI inputs ``s_axi_araddr`` and ``s_axi_awaddr``
+(two bits each), none of which has a load. The partition alone has none.
 
 Grid, drop and routing of the landing layout
 --------------------------------------------
