@@ -347,7 +347,8 @@ from the fifth pass (``runs/18_top_fifth_pass.rst``).
        the fourth pass's layout the flow met the repeaters' hold into
        ``u_port3`` by 8.6 ps at the fast corner, sign-off found -17.8 ps on
        113 endpoints, and the flow's timer on sign-off's parasitics gave
-       -17.9 ps, with the capture clock 26 ps later and the data unchanged.
+       -17.9 ps, with the required time 25.7 ps later and the data
+       unchanged.
      - Medium
      - Fixed in ``cf8366f``: each ECO round of the top repairs against the
        open extractor's parasitics of its input. On the fifth pass's first

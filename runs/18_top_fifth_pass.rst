@@ -45,8 +45,7 @@ Causes
   the flow met the west repeaters' hold into ``u_port3`` by 8.6 ps at the
   fast corner. The flow's timer on sign-off's own parasitics gave -17.9 ps
   there, against sign-off's -17.8 ps: the required time rose from 363.4 to
-  389.1 ps, since the capture clock came 26 ps later, and the data arrival
-  stayed at 371 ps. Setting the cut resistance in the layout tool's session
+  389.1 ps, and the data arrival stayed at 371 ps. Setting the cut resistance in the layout tool's session
   (``9a388ac``) left its SPEF of the partition byte for byte the same.
 - **V16, time_gray.** The partition's view times ``time_gray`` and
   ``switch_ready`` against ``port_clk_a`` alone, with setup values of -230
