@@ -178,6 +178,14 @@ fallback_switch-cell-check`` on the third build:
      - 76,903, 22.9%
      - 75,253, 23.8%
 
+With the flat check of ``137a9ad``, ``make flat-timing-fails
+clock-check-fails`` on the same layout still reports a miss on each faulty
+input (600 ps of setup uncertainty on the core clock, and delay cells behind
+the partition's core_clk pin)::
+
+   flat-timing: the check caught the fault
+   clock-check: the check caught the fault
+
 The fourth pass's figures came from the layout tool's SPEF of both levels,
 and this pass's from the open extractor's (``137a9ad``), so the two columns
 differ in extraction as well as in layout.
