@@ -226,3 +226,33 @@ third build::
            drop/VSS: 1.8667 % (at most 2), 13.1 mV at u_switch_core.u_free_list_0.u_pointers.u_macro
 
 The grid is the fourth pass's, and the drop is within 0.01 points of it.
+
+The top's whole run from the clean checkout
+-------------------------------------------
+
+The top's whole run of ``make signoff`` (fourth pass's layout, sign-off
+files of ``cd40bf6``) started at 13:41. These checks had reported when this
+pass landed, at about 17:45:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - PASS
+     - lock, design, size, structure, equiv, crossings, placement, bench,
+       rtl, coverage, grid, gatesim, power, parasitics, electrical,
+       corners, ir (1.63% VDD, 1.87% VSS), macros
+   * - OPEN
+     - slack: every failing item under its pending row of ``cd40bf6``,
+       the 113 hold misses of finding V15 among them
+   * - Not applicable
+     - frozen, rebuilt, antenna (the kit has no antenna rules)
+   * - Not reported
+     - mutants, routing, drc (211 of its 701 windows done at 17:03), lvs,
+       clocks, sdc, constrained, exceptions, levels and record; the three
+       timing audits had run for 2 hours 45 minutes on one thread each
+
+The run ends with the session, so it is no sign-off, and ``make signoff``
+did not reach its own checks. Its parts that ran took the partition to
+SIGNOFF PASS and the top to the figures above.
