@@ -135,8 +135,8 @@ func50 and func25), 568 client outputs (output setup, output hold in
 shift), and the 16 scan inputs and outputs in shift. The flow's timer on
 sign-off's own parasitics gives the worst of the other paths in func50:
 setup +4.4 ps at the slow corner, from the west read repeaters into
-``u_port0``, and hold +5.0 ps at the fast corner. The grid, drop and routing
-checks of this layout are at the end.
+``u_port0``, and hold +5.0 ps at the fast corner. The grid and drop checks
+of this layout are at the end.
 
 Own checks of the landing layout
 --------------------------------
@@ -226,6 +226,15 @@ third build::
            drop/VSS: 1.8667 % (at most 2), 13.1 mV at u_switch_core.u_free_list_0.u_pointers.u_macro
 
 The grid is the fourth pass's, and the drop is within 0.01 points of it.
+
+``signoff run signoff/fallback_switch.toml --only routing -j 1`` was started
+on the same layout at 16:35, after the drop analysis had freed its memory (a
+first start beside it had reached 12.8 GB and was stopped). It had not ended
+when this pass landed: its router check works through the die in strips,
+and had finished 8 of about 17 in 40 minutes. The raw marker files of those
+strips hold 139 markers, mostly spacing and end-of-line keep-out on M2 and
+M3, which the check had not yet judged; the ECO's own detailed routing
+ended every round with no marker.
 
 The top's whole run from the clean checkout
 -------------------------------------------

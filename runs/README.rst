@@ -244,7 +244,7 @@ did not produce the figure.
      - ``f22b26c``
      - fallback_switch
      - third build, the landing layout: a last shift round; sign-off of
-       slack, electrical, grid, drop and routing; own checks
+       slack, electrical, grid and drop (routing not ended); own checks
      - sign-off met besides the client and scan pins (+4.4 in func50);
        flat +4.5
      - sign-off met besides the client pins (+5.0); flat +5.0 (func),
