@@ -230,10 +230,12 @@ The grid is the fourth pass's, and the drop is within 0.01 points of it.
 ``signoff run signoff/fallback_switch.toml --only routing -j 1`` was started
 on the same layout at 16:35, after the drop analysis had freed its memory (a
 first start beside it had reached 12.8 GB and was stopped). It had not ended
-when this pass landed: its router check works through the die in strips,
-and had finished 8 of about 17 in 40 minutes. The raw marker files of those
-strips hold 139 markers, mostly spacing and end-of-line keep-out on M2 and
-M3, which the check had not yet judged; the ECO's own detailed routing
+when this pass landed. Its router check went through the die in 14 strips
+of 17 um tiles in 66 minutes, whose raw marker files hold 216 markers
+(141 end-of-line keep-out, 38 spacing, 21 end-of-line spacing, 11 corner
+spacing, 5 minimum width; 128 of them on M3 and 47 on M5), and had then
+begun a second pass with 21 um tiles (7 markers in its first 4 strips).
+The check had not yet judged any of them. The ECO's own detailed routing
 ended every round with no marker.
 
 The top's whole run from the clean checkout
