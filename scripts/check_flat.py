@@ -21,6 +21,7 @@ LINES = {
                         rf"macros {RANGE}, first (\S+), last (\S+)$"),
     "no clock": re.compile(rf"Clock (\S+) (\S+) (\S+): from (\S+) at {NUMBER} ps, registers 0, leg {RANGE}, "
                            rf"dividers {RANGE}, macros {RANGE}$"),
+    "pin": re.compile(rf"Pin (\S+) (\S+) (\S+): {NUMBER} ps$"),
     "end": re.compile(r"End of session$"),
 }
 failures = []
@@ -43,7 +44,7 @@ def info(message):
 def read_session(path):
     if not os.path.isfile(path):
         raise CannotRun(f"missing report {path}")
-    session = {"path": path, "clocks": [], "notes": [], "constraints": []}
+    session = {"path": path, "clocks": [], "notes": [], "constraints": [], "pins": []}
     with open(path) as handle:
         lines = [line.rstrip("\n") for line in handle if line.strip()]
     for line in lines:
@@ -74,6 +75,8 @@ def read_session(path):
                 "clock": values[0], "group": values[1], "from": values[3], "registers": int(values[5]),
                 "mean": float(values[6]), "min": float(values[7]), "max": float(values[8]),
                 "spread": float(values[9]), "leg": values[10], "dividers": values[11], "macros": values[12]})
+        elif kind == "pin":
+            session["pins"].append((values[0], values[1], float(values[3])))
         elif kind == "no clock":
             session["clocks"].append({"clock": values[0], "group": values[1], "from": values[3], "registers": 0,
                                       "leg": values[5], "dividers": values[6], "macros": values[7]})
@@ -114,6 +117,19 @@ def judge_timing(args):
                  f"{os.path.splitext(session['path'])[0]}_paths.txt")
             for note in session["notes"]:
                 info(note)
+            pin_arrivals(session)
+
+
+def pin_arrivals(session):
+    """Print the range of each clock's arrival at each kind of partition pin."""
+    kinds = {}
+    for path, clock, arrival in session["pins"]:
+        kinds.setdefault((path.rsplit("/", 1)[-1], clock), []).append((arrival, path))
+    for (pin, clock), arrivals in sorted(kinds.items()):
+        arrivals.sort()
+        info(f"{clock} at the partitions' {pin} pins: {len(arrivals)} pins, "
+             f"{arrivals[0][0]:.1f} ({arrivals[0][1]}) to {arrivals[-1][0]:.1f} ps ({arrivals[-1][1]}), "
+             f"mean {sum(arrival for arrival, _ in arrivals) / len(arrivals):.1f} ps")
 
 
 def clock_line(session, clock=None, group=None, source=None):

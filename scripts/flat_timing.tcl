@@ -216,6 +216,39 @@ with_output_to_variable text {
 puts $paths $text
 close $paths
 
+# Report the partitions' clock pins
+# Each clock that reaches a partition's core_clk or scan_clk pin is given at
+# the pin's earliest load inside the partition, in every mode, so that the
+# top's trunks can be compared with the partition's own balance (in shift
+# the scan clock reaches both pins).
+proc clock_arrival {pin clock} {
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  expr {($early + $late) / 2}
+}
+foreach name $block_names {
+  foreach pin_name {core_clk scan_clk} {
+    set pin_path $name/$pin_name
+    set loads [get_pins -quiet -of_objects [get_nets -quiet $pin_path] -filter "direction == input"]
+    foreach clock [pin_clocks $pin_path] {
+      set times {}
+      foreach pin $loads {
+        set arrival [clock_arrival $pin $clock]
+        if {$arrival ne ""} {
+          lappend times $arrival
+        }
+      }
+      if {[llength $times]} {
+        note [format "Pin %s %s %s: %.1f ps" $pin_path $clock $corner [tcl::mathfunc::min {*}$times]]
+      }
+    }
+  }
+}
+
 # Measure the clock trees
 # Each register's clock arrives midway between its early and late arrival.
 # A port clock counts from the partition's pin, where it arrives at the
@@ -229,16 +262,6 @@ if {$::env(FLAT_CLOCKS) ne "1"} {
   note "End of session"
   close $summary
   exit
-}
-
-proc clock_arrival {pin clock} {
-  with_output_to_variable text {report_arrival -digits 3 $pin}
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    return ""
-  }
-  expr {($early + $late) / 2}
 }
 
 # Find where each port clock enters its level
