@@ -10,6 +10,11 @@ module fallback_switch_tb;
   localparam int CELL_BLOCKS = 8;
   localparam int MEMORY_CELLS = 512;
 
+  // Ingress buffering of a port
+  localparam int POOL_UNITS = 64;
+  localparam int CELL_UNITS = CELL_BLOCKS / 2;
+  localparam int FIFO_CELLS = 8;
+
   localparam logic [1:0] HEADER_DATA = 2'b01;
   localparam logic [1:0] HEADER_CONTROL = 2'b10;
   localparam logic [63:0] IDLE_DATA = 64'h0000_0000_0000_001E;
@@ -96,6 +101,7 @@ module fallback_switch_tb;
   wire  port_clk [PORTS];
 
   bit      clocks_go = 1'b0;
+  bit      core_run = 1'b1;
   realtime core_period = 0.8889;
   realtime period_a [PORTS];
   realtime period_b [PORTS];
@@ -111,7 +117,7 @@ module fallback_switch_tb;
     wait (clocks_go);
     forever begin
       #(core_period / 2.0);
-      core_clk = ~core_clk;
+      core_clk = core_run ? ~core_clk : 1'b0;
     end
   end
 
@@ -346,6 +352,8 @@ module fallback_switch_tb;
   logic [3:0] slot_client_history [PORTS][5];
   int rx_dropped [PORTS];
   int unsigned junk_count [PORTS];
+  // Assembly units that a port can still hand out while its core side is stopped, -1 for no limit
+  int pool_units [PORTS];
 
   // Ingress clients, indexed port * clients + client
   int source_kind [MAX_QUEUES];
@@ -355,6 +363,8 @@ module fallback_switch_tb;
   int unsigned source_blocks [MAX_QUEUES];
   int frame_left [MAX_QUEUES];
   int gap_left [MAX_QUEUES];
+  // Block of the cell at which each frame starts, or -1 for any
+  int frame_position [MAX_QUEUES];
   int accepted [MAX_QUEUES];
   int cells_before_reset [MAX_QUEUES];
   longint cell_start_ps [MAX_QUEUES];
@@ -585,6 +595,12 @@ module fallback_switch_tb;
         start_pause(index);
         return 1'b0;
       end
+      // Stretch the gap to the source's set block. A stream starts with a frame, because the egress model
+      // cannot tell its first idle blocks from those that a client plays before its first cell.
+      if (!stopping && gap_left[index] == 0 && frame_position[index] >= 0 && position != frame_position[index] &&
+          accepted[index] > 0) begin
+        gap_left[index] = (frame_position[index] - position + CELL_BLOCKS) % CELL_BLOCKS;
+      end
       if (!stopping && gap_left[index] > 0) begin
         gap_left[index]--;
         source_blocks[index]++;
@@ -598,6 +614,11 @@ module fallback_switch_tb;
         return 1'b1;
       end
       frame_left[index] = frame_min - 2 + int'(draw % (frame_max - frame_min + 1));
+
+      // A frame from a set block runs on into the cell after next
+      if (frame_position[index] >= 0 && frame_left[index] < 2 * CELL_BLOCKS - 1 - frame_position[index]) begin
+        frame_left[index] = 2 * CELL_BLOCKS - 1 - frame_position[index];
+      end
       case (draw / 7 % 3)
         0: block_type = 8'h78;
         1: block_type = 8'h33;
@@ -644,6 +665,18 @@ module fallback_switch_tb;
     frame_left[index] = -1;
     gap_left[index] = gap_min + int'(draw / 11 % (gap_max - gap_min + 1));
     source_blocks[index]++;
+    return 1'b1;
+  endfunction
+
+  // Take a unit for a block that starts one, and report whether the port has one for it
+  function automatic bit unit_free(int port, int index);
+    if (accepted[index] % 2 != 0 || pool_units[port] < 0) begin
+      return 1'b1;
+    end
+    if (pool_units[port] == 0) begin
+      return 1'b0;
+    end
+    pool_units[port]--;
     return 1'b1;
   endfunction
 
@@ -924,7 +957,11 @@ module fallback_switch_tb;
             rx_client[port] = 4'(entry);
             rx_header[port] = header;
             rx_data[port] = data;
-            accept_block(index, header, data);
+            if (unit_free(port, index)) begin
+              accept_block(index, header, data);
+            end else begin
+              rx_dropped[port]++;
+            end
           end
         end else if (entry >= clients || source_kind[index] == SOURCE_DROPPED) begin
           junk_count[port]++;
@@ -1525,6 +1562,7 @@ module fallback_switch_tb;
       end
       rx_dropped[port] = 0;
       junk_count[port] = 0;
+      pool_units[port] = -1;
       port_clock_high[port] = 1'b0;
       entry_edges[port] = 0;
       rx_valid[port] = 1'b0;
@@ -1543,6 +1581,7 @@ module fallback_switch_tb;
       source_blocks[index] = 0;
       frame_left[index] = -1;
       gap_left[index] = 0;
+      frame_position[index] = -1;
       accepted[index] = 0;
       cells_before_reset[index] = 0;
       cell_start_ps[index] = 0;
@@ -1740,20 +1779,24 @@ module fallback_switch_tb;
     end
   endtask
 
+  function automatic logic [31:0] client_config(int index);
+    logic [31:0] value;
+    value = '0;
+    value[0] = source_kind[index] == SOURCE_STREAM;
+    value[1] = egress_on[index] && !tx_held[index];
+    value[15:8] = source_queue[index] < 0 ? 8'h0 : 8'(source_queue[index]);
+    return value;
+  endfunction
+
   function automatic void configure_client(int port, int client);
     int index;
-    logic [31:0] value;
     index = port * clients + client;
     if (egress_on[index]) begin
       write_value(client_address(port, client, CLIENT_DELAY), 32'(delay_ticks[index]));
       write_value(client_address(port, client, CLIENT_RATE), {16'(poll_cycles[index]), 8'h0, 8'(lead_blocks[index])});
     end
-    value = '0;
-    value[0] = source_kind[index] == SOURCE_STREAM;
-    value[1] = egress_on[index] && !tx_held[index];
-    value[15:8] = source_queue[index] < 0 ? 8'h0 : 8'(source_queue[index]);
-    if (value != 0) begin
-      write_value(client_address(port, client, CLIENT_CONFIG), value);
+    if (client_config(index) != 0) begin
+      write_value(client_address(port, client, CLIENT_CONFIG), client_config(index));
     end
   endfunction
 
@@ -2083,10 +2126,12 @@ module fallback_switch_tb;
   localparam int RESET_PORT = 2;
 
   // Rate change: ports 0 to 3 boot on leg A and ports 4 to 7 on leg B, and every port then changes leg
-  // twice. Two ports carry traffic and one takes counter reads across its resets.
+  // twice. Four ports carry traffic and one takes counter reads across its resets.
   localparam int FIRST_LEG_B_PORT = 4;
   localparam int LOOP_A_PORT = 2;
   localparam int LOOP_B_PORT = 5;
+  localparam int SPACED_A_PORT = 0;
+  localparam int SPACED_B_PORT = 4;
   localparam int SWEEP_PORT = 3;
 
   // Playout: a port 1% fast, and a client that starts late with a long poll
@@ -2107,7 +2152,7 @@ module fallback_switch_tb;
       "cfg_reset": full_audit = 8'b0010_0010;
       "port_reset": full_audit = 8'b0001_0100;
       "limits", "offset": full_audit = 8'b0000_0011;
-      "rate_change": full_audit = 8'b0010_0100;
+      "rate_change": full_audit = 8'b0011_0101;
       "playout": full_audit = 8'b0000_1100;
       "underrun": full_audit = 8'b0100_0010;
       default: ;
@@ -2240,13 +2285,17 @@ module fallback_switch_tb;
     plan_clients(1e-6);
   endfunction
 
-  // A queue at its limit, then the whole memory
+  // The assembly pools with the core clock stopped, a queue at its limit, then the whole memory
   function automatic void setup_limits();
     setup_standard();
     limited_queue = 2 * clients + 3;
+
+    // Egress clients stay disabled until the core clock runs again. An enabled client keeps polling, and
+    // two request toggles that the stopped core side cannot sample would cancel out.
     for (int queue = 0; queue < queues; queue++) begin
       queue_limit[queue] = 1023;
       loss_mode[queue] = LOSS_CELLS;
+      tx_held[queue] = 1'b1;
     end
     queue_limit[limited_queue] = 4;
     no_drops = 1'b0;
@@ -2287,16 +2336,26 @@ module fallback_switch_tb;
   endfunction
 
   // Two ports each loop two half-rate clients back to themselves, so that
-  // every stream keeps one rate when its port changes leg
+  // every stream keeps one rate when its port changes leg. Two more, one on
+  // each leg, loop two clients of one slot in fourteen, seven slots apart.
+  // Whichever starts first, each cell of one client is then completed seven
+  // cycles after the other's, while that one is still being copied into the
+  // ingress FIFO.
   function automatic void setup_rate_change();
     int pair [16] = '{0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    int spaced [16] = '{0, -1, -1, -1, -1, -1, -1, 1, -1, -1, -1, -1, -1, -1, 0, 0};
     for (int port = 0; port < PORTS; port++) begin
       if (port == LOOP_A_PORT || port == LOOP_B_PORT) begin
         set_calendar(1'b0, port, 2, pair);
         set_calendar(1'b1, port, 2, pair);
-        connect(port, 0, port, 1);
-        connect(port, 1, port, 0);
+      end else if (port == SPACED_A_PORT || port == SPACED_B_PORT) begin
+        set_calendar(1'b0, port, 14, spaced);
+        set_calendar(1'b1, port, 14, spaced);
+      end else begin
+        continue;
       end
+      connect(port, 0, port, 1);
+      connect(port, 1, port, 0);
     end
     plan_clients(1e-6);
   endfunction
@@ -2355,6 +2414,13 @@ module fallback_switch_tb;
     for (int client = 0; client < clients; client++) begin
       may_delete[2 * clients + client] = 1'b1;
       may_insert[FAST_PORT * clients + client] = 1'b1;
+    end
+
+    // The fast port's client c gets frames that start at block 5 - c of a cell and run on into the cell
+    // after next. Most idles that it owes at a cell's first block then fall due inside a frame that began
+    // at another position of its current-cell register, and must wait for the frame's end.
+    for (int client = 0; client < 5; client++) begin
+      frame_position[2 * clients + client] = 5 - client;
     end
 
     // The long delay holds about 34 cells in the queue. The client's slots come in bursts 2.9 ticks
@@ -2655,9 +2721,102 @@ module fallback_switch_tb;
     whole_path = 1'b0;
   endtask
 
-  // Fill one queue to its limit and the memory to full with no slots, then read while writes go on
+  function automatic bit pools_spent();
+    for (int port = 0; port < PORTS; port++) begin
+      if (pool_units[port] != 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Stop the core clock while every port receives at full rate. Each port fills its ingress FIFO and then
+  // its assembly pool, and must then drop every block that needs a unit, as the model does.
+  task automatic fill_assembly_pools();
+    realtime limit;
+    int fewest;
+    int most;
+
+    // Send one cell from client 0 of each port, so that each ingress FIFO fills from an odd slot
+    for (int port = 0; port < PORTS; port++) begin
+      source_state[port * clients] = STATE_RUN;
+      rx_on[port] = 1'b1;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      while (accepted[port * clients] == 0) begin
+        wait_ns(1.0);
+      end
+      source_state[port * clients] = STATE_STOPPING;
+    end
+    while (!sources_stopped()) begin
+      wait_ns(10.0);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (accepted[port * clients] != CELL_BLOCKS) begin
+        stop_bench($sformatf("port %0d sent %0d blocks before the core stall, not one cell", port,
+                             accepted[port * clients]));
+      end
+      source_state[port * clients] = STATE_IDLE;
+    end
+
+    // Let the cells reach the top
+    wait_ns(200.0);
+
+    // Stop the core clock and start every source, with the units a port can hand out meanwhile
+    @(negedge core_clk);
+    core_run = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      pool_units[port] = POOL_UNITS + FIFO_CELLS * CELL_UNITS;
+    end
+    start_sources(0, PORTS);
+    $display("%0.1f ns: core clock stopped, every port receives", $realtime);
+
+    // Receive until every pool is spent and blocks drop
+    limit = $realtime + 2000.0;
+    while (!pools_spent() && $realtime < limit) begin
+      wait_ns(10.0);
+    end
+    wait_ns(50.0);
+    for (int port = 0; port < PORTS; port++) begin
+      rx_on[port] = 1'b0;
+    end
+    wait_ns(20.0);
+    fewest = rx_dropped[0];
+    most = rx_dropped[0];
+    for (int port = 0; port < PORTS; port++) begin
+      if (pool_units[port] != 0 || rx_dropped[port] == 0) begin
+        fail($sformatf("port %0d has %0d units left and dropped %0d blocks in the core stall", port,
+                       pool_units[port], rx_dropped[port]));
+      end
+      fewest = rx_dropped[port] < fewest ? rx_dropped[port] : fewest;
+      most = rx_dropped[port] > most ? rx_dropped[port] : most;
+    end
+
+    // Run the core clock again and let the ports hand their cells over
+    core_run = 1'b1;
+    $display("%0.1f ns: core clock runs again, each port dropped %0d to %0d blocks", $realtime, fewest, most);
+    wait_ns(600.0);
+
+    // Compare the drop counters with the model
+    for (int port = 0; port < PORTS; port++) begin
+      expect_value(port_address(port, PORT_RX_DROPPED), 32'(rx_dropped[port]), '1,
+                   $sformatf("PORT_RX_DROPPED[%0d] after the core stall", port));
+      pool_units[port] = -1;
+    end
+
+    // Enable the egress clients
+    for (int queue = 0; queue < queues; queue++) begin
+      tx_held[queue] = 1'b0;
+      write_value(client_address(queue / clients, queue % clients, CLIENT_CONFIG), client_config(queue));
+    end
+    execute();
+  endtask
+
+  // Fill the assembly pools, then one queue to its limit and the memory to full with no slots, then read
+  // while writes go on
   task automatic run_limits();
     logic [31:0] data;
+    fill_assembly_pools();
     start_traffic();
     set_slots(1'b0);
     poll_register(QUEUE_COUNT + 16'(4 * limited_queue), 32'd4, 32'h3FF, 2000.0, "QUEUE_COUNT at the limit");
@@ -2877,6 +3036,24 @@ module fallback_switch_tb;
     $display("%0.1f ns: port registers", $realtime);
     execute();
 
+    // Client clients + 2 is missing at any client count, and its window lies 0x200 above that of an existing
+    // client, so its word addresses differ from that client's in bit 7 alone. Every port must refuse it
+    // through either repeater and leave the lower client's register as it was.
+    for (int port = 0; port < PORTS; port++) begin
+      int missing;
+      missing = clients + 2;
+      value = 32'h0000_A500 | 32'(port);
+      write_value(client_address(port, missing - 8, CLIENT_DELAY), value);
+      expect_read_error(client_address(port, missing, CLIENT_DELAY),
+                        $sformatf("CLIENT_DELAY of missing client %0d of port %0d", missing, port));
+      expect_write_error(client_address(port, missing, CLIENT_DELAY), ~value, 4'hF,
+                         $sformatf("CLIENT_DELAY of missing client %0d of port %0d", missing, port));
+      expect_value(client_address(port, missing - 8, CLIENT_DELAY), value, 32'hFFFF,
+                   $sformatf("CLIENT_DELAY[%0d][%0d] after a write to client %0d", port, missing - 8, missing));
+    end
+    $display("%0.1f ns: missing clients above offset 0x200", $realtime);
+    execute();
+
     // The rate select of a port in reset takes effect, and the port comes up on leg B
     write_value(port_address(3, PORT_CONTROL), 32'h1);
     expect_value(port_address(3, PORT_CONTROL), 32'h1, 32'h1, "PORT_CONTROL written in reset");
@@ -3067,6 +3244,15 @@ module fallback_switch_tb;
     if (!started[queue] || first_played[queue] < earliest || first_played[queue] > latest) begin
       fail($sformatf("queue %0d starts at %0.1f ns, outside %0.1f to %0.1f ns for its second poll", queue,
                      first_played[queue], earliest, latest));
+    end
+
+    // Check that every client of the fast port inserted idles
+    for (int client = 0; client < 5; client++) begin
+      queue = FAST_PORT * clients + client;
+      $display("%0.1f ns: client %0d of the fast port inserted %0d idles", $realtime, client, total_inserted[queue]);
+      if (total_inserted[queue] == 0) begin
+        fail($sformatf("client %0d of the fast port inserts no idle", client));
+      end
     end
   endtask
 
