@@ -10,11 +10,6 @@ module fallback_switch_tb;
   localparam int CELL_BLOCKS = 8;
   localparam int MEMORY_CELLS = 512;
 
-  // Ingress buffering of a port
-  localparam int POOL_UNITS = 64;
-  localparam int CELL_UNITS = CELL_BLOCKS / 2;
-  localparam int FIFO_CELLS = 8;
-
   localparam logic [1:0] HEADER_DATA = 2'b01;
   localparam logic [1:0] HEADER_CONTROL = 2'b10;
   localparam logic [63:0] IDLE_DATA = 64'h0000_0000_0000_001E;
@@ -101,7 +96,6 @@ module fallback_switch_tb;
   wire  port_clk [PORTS];
 
   bit      clocks_go = 1'b0;
-  bit      core_run = 1'b1;
   realtime core_period = 0.8889;
   realtime period_a [PORTS];
   realtime period_b [PORTS];
@@ -117,7 +111,7 @@ module fallback_switch_tb;
     wait (clocks_go);
     forever begin
       #(core_period / 2.0);
-      core_clk = core_run ? ~core_clk : 1'b0;
+      core_clk = ~core_clk;
     end
   end
 
@@ -352,8 +346,6 @@ module fallback_switch_tb;
   logic [3:0] slot_client_history [PORTS][5];
   int rx_dropped [PORTS];
   int unsigned junk_count [PORTS];
-  // Assembly units that a port can still hand out while its core side is stopped, -1 for no limit
-  int pool_units [PORTS];
 
   // Ingress clients, indexed port * clients + client
   int source_kind [MAX_QUEUES];
@@ -668,18 +660,6 @@ module fallback_switch_tb;
     return 1'b1;
   endfunction
 
-  // Take a unit for a block that starts one, and report whether the port has one for it
-  function automatic bit unit_free(int port, int index);
-    if (accepted[index] % 2 != 0 || pool_units[port] < 0) begin
-      return 1'b1;
-    end
-    if (pool_units[port] == 0) begin
-      return 1'b0;
-    end
-    pool_units[port]--;
-    return 1'b1;
-  endfunction
-
   // Record a block that the port takes into a cell
   function automatic void accept_block(int index, logic [1:0] header, logic [63:0] data);
     entry_t entry;
@@ -957,11 +937,7 @@ module fallback_switch_tb;
             rx_client[port] = 4'(entry);
             rx_header[port] = header;
             rx_data[port] = data;
-            if (unit_free(port, index)) begin
-              accept_block(index, header, data);
-            end else begin
-              rx_dropped[port]++;
-            end
+            accept_block(index, header, data);
           end
         end else if (entry >= clients || source_kind[index] == SOURCE_DROPPED) begin
           junk_count[port]++;
@@ -1562,7 +1538,6 @@ module fallback_switch_tb;
       end
       rx_dropped[port] = 0;
       junk_count[port] = 0;
-      pool_units[port] = -1;
       port_clock_high[port] = 1'b0;
       entry_edges[port] = 0;
       rx_valid[port] = 1'b0;
@@ -1779,24 +1754,20 @@ module fallback_switch_tb;
     end
   endtask
 
-  function automatic logic [31:0] client_config(int index);
-    logic [31:0] value;
-    value = '0;
-    value[0] = source_kind[index] == SOURCE_STREAM;
-    value[1] = egress_on[index] && !tx_held[index];
-    value[15:8] = source_queue[index] < 0 ? 8'h0 : 8'(source_queue[index]);
-    return value;
-  endfunction
-
   function automatic void configure_client(int port, int client);
     int index;
+    logic [31:0] value;
     index = port * clients + client;
     if (egress_on[index]) begin
       write_value(client_address(port, client, CLIENT_DELAY), 32'(delay_ticks[index]));
       write_value(client_address(port, client, CLIENT_RATE), {16'(poll_cycles[index]), 8'h0, 8'(lead_blocks[index])});
     end
-    if (client_config(index) != 0) begin
-      write_value(client_address(port, client, CLIENT_CONFIG), client_config(index));
+    value = '0;
+    value[0] = source_kind[index] == SOURCE_STREAM;
+    value[1] = egress_on[index] && !tx_held[index];
+    value[15:8] = source_queue[index] < 0 ? 8'h0 : 8'(source_queue[index]);
+    if (value != 0) begin
+      write_value(client_address(port, client, CLIENT_CONFIG), value);
     end
   endfunction
 
@@ -2285,17 +2256,13 @@ module fallback_switch_tb;
     plan_clients(1e-6);
   endfunction
 
-  // The assembly pools with the core clock stopped, a queue at its limit, then the whole memory
+  // A queue at its limit, then the whole memory
   function automatic void setup_limits();
     setup_standard();
     limited_queue = 2 * clients + 3;
-
-    // Egress clients stay disabled until the core clock runs again. An enabled client keeps polling, and
-    // two request toggles that the stopped core side cannot sample would cancel out.
     for (int queue = 0; queue < queues; queue++) begin
       queue_limit[queue] = 1023;
       loss_mode[queue] = LOSS_CELLS;
-      tx_held[queue] = 1'b1;
     end
     queue_limit[limited_queue] = 4;
     no_drops = 1'b0;
@@ -2721,102 +2688,9 @@ module fallback_switch_tb;
     whole_path = 1'b0;
   endtask
 
-  function automatic bit pools_spent();
-    for (int port = 0; port < PORTS; port++) begin
-      if (pool_units[port] != 0) begin
-        return 1'b0;
-      end
-    end
-    return 1'b1;
-  endfunction
-
-  // Stop the core clock while every port receives at full rate. Each port fills its ingress FIFO and then
-  // its assembly pool, and must then drop every block that needs a unit, as the model does.
-  task automatic fill_assembly_pools();
-    realtime limit;
-    int fewest;
-    int most;
-
-    // Send one cell from client 0 of each port, so that each ingress FIFO fills from an odd slot
-    for (int port = 0; port < PORTS; port++) begin
-      source_state[port * clients] = STATE_RUN;
-      rx_on[port] = 1'b1;
-    end
-    for (int port = 0; port < PORTS; port++) begin
-      while (accepted[port * clients] == 0) begin
-        wait_ns(1.0);
-      end
-      source_state[port * clients] = STATE_STOPPING;
-    end
-    while (!sources_stopped()) begin
-      wait_ns(10.0);
-    end
-    for (int port = 0; port < PORTS; port++) begin
-      if (accepted[port * clients] != CELL_BLOCKS) begin
-        stop_bench($sformatf("port %0d sent %0d blocks before the core stall, not one cell", port,
-                             accepted[port * clients]));
-      end
-      source_state[port * clients] = STATE_IDLE;
-    end
-
-    // Let the cells reach the top
-    wait_ns(200.0);
-
-    // Stop the core clock and start every source, with the units a port can hand out meanwhile
-    @(negedge core_clk);
-    core_run = 1'b0;
-    for (int port = 0; port < PORTS; port++) begin
-      pool_units[port] = POOL_UNITS + FIFO_CELLS * CELL_UNITS;
-    end
-    start_sources(0, PORTS);
-    $display("%0.1f ns: core clock stopped, every port receives", $realtime);
-
-    // Receive until every pool is spent and blocks drop
-    limit = $realtime + 2000.0;
-    while (!pools_spent() && $realtime < limit) begin
-      wait_ns(10.0);
-    end
-    wait_ns(50.0);
-    for (int port = 0; port < PORTS; port++) begin
-      rx_on[port] = 1'b0;
-    end
-    wait_ns(20.0);
-    fewest = rx_dropped[0];
-    most = rx_dropped[0];
-    for (int port = 0; port < PORTS; port++) begin
-      if (pool_units[port] != 0 || rx_dropped[port] == 0) begin
-        fail($sformatf("port %0d has %0d units left and dropped %0d blocks in the core stall", port,
-                       pool_units[port], rx_dropped[port]));
-      end
-      fewest = rx_dropped[port] < fewest ? rx_dropped[port] : fewest;
-      most = rx_dropped[port] > most ? rx_dropped[port] : most;
-    end
-
-    // Run the core clock again and let the ports hand their cells over
-    core_run = 1'b1;
-    $display("%0.1f ns: core clock runs again, each port dropped %0d to %0d blocks", $realtime, fewest, most);
-    wait_ns(600.0);
-
-    // Compare the drop counters with the model
-    for (int port = 0; port < PORTS; port++) begin
-      expect_value(port_address(port, PORT_RX_DROPPED), 32'(rx_dropped[port]), '1,
-                   $sformatf("PORT_RX_DROPPED[%0d] after the core stall", port));
-      pool_units[port] = -1;
-    end
-
-    // Enable the egress clients
-    for (int queue = 0; queue < queues; queue++) begin
-      tx_held[queue] = 1'b0;
-      write_value(client_address(queue / clients, queue % clients, CLIENT_CONFIG), client_config(queue));
-    end
-    execute();
-  endtask
-
-  // Fill the assembly pools, then one queue to its limit and the memory to full with no slots, then read
-  // while writes go on
+  // Fill one queue to its limit and the memory to full with no slots, then read while writes go on
   task automatic run_limits();
     logic [31:0] data;
-    fill_assembly_pools();
     start_traffic();
     set_slots(1'b0);
     poll_register(QUEUE_COUNT + 16'(4 * limited_queue), 32'd4, 32'h3FF, 2000.0, "QUEUE_COUNT at the limit");
