@@ -43,7 +43,15 @@ proc disconnect_macro_clock_pins {nets {skip {}}} {
 # Find the leaf nets of a tree
 # The walk goes from the root through buffers and inverters, and returns
 # each net that clocks a rising-edge scan flop with the root's polarity, as
-# {net x y driver} with the driver's place in database units.
+# {net x y driver} with the driver's place in database units. The tree
+# builder also uses the clock inverters (CKINVDC), which the walk passes
+# only in the clock trial (CLOCK_TRIAL=1), so that the landing layout builds
+# as it was signed off: in the trial's first build the walk stopped at two
+# of them, and the top's ten cell memories all hung on one leaf net, the
+# last 812 ps late.
+proc clock_trial {} {
+  expr {[info exists ::env(CLOCK_TRIAL)] && $::env(CLOCK_TRIAL) eq "1"}
+}
 proc clock_leaf_nets {root} {
   set leaves {}
   set front [list [list [[ord::get_db_block] findNet $root] 0]]
@@ -56,10 +64,11 @@ proc clock_leaf_nets {root} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match BUF* $master] || [string match INV* $master]} {
+        set inverter [expr {[string match INV* $master] || ([clock_trial] && [string match CKINV* $master])}]
+        if {[string match BUF* $master] || $inverter} {
           set output [[$inst getFirstOutput] getNet]
           if {$output ne "NULL"} {
-            lappend next [list $output [expr {$inverted ^ [string match INV* $master]}]]
+            lappend next [list $output [expr {$inverted ^ $inverter}]]
           }
         } elseif {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
           incr sinks

@@ -35,6 +35,41 @@ foreach entry $::macro_clock_pins {
   }
 }
 
+# Make the top's register tree SLVT in the clock trial
+# The tree builder takes the flow's buffers, which are RVT. Every buffer and
+# inverter from the branch buffer down to the registers takes the SLVT cell
+# of the same size, so that the top's registers scale between the corners
+# as the partitions' SLVT trunks do. The memories' clock buffers are SLVT
+# already.
+if {[clock_trial]} {
+  set swapped 0
+  set nets [list [[ord::get_db_block] findNet $::top_core_net]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![regexp {^(BUF|INV|CKINV)} [$master getName]]} continue
+      set name [regsub {_ASAP7_75t_[A-Z]+$} [$master getName] _ASAP7_75t_SL]
+      if {$name ne [$master getName]} {
+        set slvt [[ord::get_db] findMaster $name]
+        if {$slvt eq "NULL" || $slvt eq ""} {
+          error "clock finish: no SLVT cell $name"
+        }
+        $inst swapMaster $slvt
+        incr swapped
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  puts "Top register tree: $swapped cells made SLVT"
+}
+
 # Time with the built trees
 # The trees were built with clock wires priced as M5. The delay chains are
 # set with the platform's clock wire values, which the reports use too: on
@@ -46,16 +81,17 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Allow for the routing of the core trunk
-# On the second pass the routed core trunk reached the partitions' core_clk
-# pins later than this step's estimate, by 61 ps at the slow corner and 35
-# ps at the fast one on average, up to 77 and 51 at u_port4 and u_port5; it
-# runs through the crowded bus band. The core pins' arrivals count
-# CORE_TRUNK_ROUTING_SLOW and CORE_TRUNK_ROUTING_FAST ps in. The scan trunk,
-# in the empty south margin, came 15 ps (slow) and 18.5 ps (fast) before its
-# estimate on the fourth pass, which left the partitions' core pins up to
-# 31 ps after their scan pins at the fast corner; the scan pins count
-# SCAN_TRUNK_ROUTING_SLOW and SCAN_TRUNK_ROUTING_FAST ps in.
+# Allow for the routing of the trunks and the top's tree
+# The routed trunks reach the partitions' pins later than this step's
+# estimate, and the top's tree differs from it too (config.mk gives the
+# figures of the fifth pass, taken with the open extractor's parasitics,
+# which sign-off uses). At the slow corner, where the core clock's
+# insertion is set, the core pins' arrivals count CORE_TRUNK_ROUTING_SLOW
+# in, which also holds what the partition's own view leaves out of its
+# insertion behind a driven pin, and the top's registers count
+# TOP_TREE_ROUTING_SLOW. At the fast corner, where the scan pins are
+# balanced with the core pins, the core pins count CORE_TRUNK_ROUTING_FAST
+# and the scan pins SCAN_TRUNK_ROUTING_FAST.
 set ::trunk_routing [dict create \
   core_clk [dict create slow $::env(CORE_TRUNK_ROUTING_SLOW) fast $::env(CORE_TRUNK_ROUTING_FAST)] \
   scan_clk [dict create slow $::env(SCAN_TRUNK_ROUTING_SLOW) fast $::env(SCAN_TRUNK_ROUTING_FAST)]]
@@ -117,17 +153,68 @@ if {![string is double -strict $partition_insertion]} {
   error "clock finish: no core_clk insertion in $::env(PARTITION_LATENCY)"
 }
 
+# Find the cells of a delay chain
+proc chain_cells {name} {
+  set chain {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${name}* [lindex [split [$inst getName] /] end]]
+        && [[$inst getMaster] getName] eq $::env(CLOCK_DELAY_CELL)} {
+      lappend chain [$inst getName]
+    }
+  }
+  lsort -dictionary $chain
+}
+
 # Delay a net in up to three passes
-# The first buffer of a chain drives the tree's long root wire and moves the
-# clock more than the later ones, so each pass times a buffer afresh.
+# The first buffer of a chain changes the load of the net's driver as well,
+# so it moves the clock more or less than the later ones, and each pass
+# times a buffer afresh. In the clock trial the buffers go in at one place,
+# and each pass legalizes them before the chain is timed again: spread over the rows, the
+# 31 buffers of the configuration tree's scan chain took about 90 ps more
+# than where they stood on top of each other, in the trial's second build.
+# A pass only adds buffers, so in the trial, where the chain has come out
+# more than half a buffer's delay over its target, buffers come out again
+# one at a time. In the first build seven buffers left the configuration
+# tree 24 ps over its target. A pass that leaves no buffer has taken its trial buffer
+# out again, which can rename the root net, so the passes end there.
 proc delay_in_passes {root name target measure} {
+  if {![clock_trial]} {
+    for {set pass 1} {$pass <= 3} {incr pass} {
+      set before [uplevel #0 $measure]
+      delay_net $root ${name}$pass $target $measure
+      if {abs([uplevel #0 $measure] - $before) < 0.1} {
+        break
+      }
+    }
+    return
+  }
+  set start [uplevel #0 $measure]
   for {set pass 1} {$pass <= 3} {incr pass} {
     set before [uplevel #0 $measure]
+    set count [llength [chain_cells $name]]
     delay_net $root ${name}$pass $target $measure
+    if {[llength [chain_cells $name]] == $count} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
     if {abs([uplevel #0 $measure] - $before) < 0.1} {
       break
     }
   }
+  set chain [chain_cells $name]
+  set now [uplevel #0 $measure]
+  while {[llength $chain]} {
+    set step [expr {($now - $start) / [llength $chain]}]
+    if {$now - $target <= $step / 2} {
+      break
+    }
+    remove_buffers [get_cells [lindex $chain end]]
+    set chain [lrange $chain 0 end-1]
+    estimate_parasitics -placement
+    set now [uplevel #0 $measure]
+  }
+  puts [format "%s: %d delay buffers in all, %.1f ps against %.1f ps" $name [llength $chain] $now $target]
 }
 
 # Give a branch buffer an input net of its own
@@ -154,9 +241,12 @@ delay_in_passes [branch_input $::partition_core_net partition_core_clk] partitio
 # Where the partitions' branch comes out later than the target, the top's
 # registers follow it, so that the core clock stays balanced across the
 # hierarchy.
+proc top_arrival {corner} {
+  expr {[mean_clock_arrival core_clk $corner] + ($corner eq "slow" ? $::env(TOP_TREE_ROUTING_SLOW) : 0.0)}
+}
 set partition_registers [expr {[partition_arrival core_clk core_clk $corner] + $partition_insertion}]
 delay_in_passes [branch_input $::top_core_net top_core_clk] top_core_clk_delay [expr {max($target, $partition_registers)}] \
-  [list mean_clock_arrival core_clk $corner]
+  [list top_arrival $corner]
 
 # Delay the configuration tree up to its own target
 delay_in_passes $::cfg_clock_root cfg_clk_delay $::env(CFG_CLOCK_INSERTION) [list mean_clock_arrival cfg_clk $corner]
@@ -202,7 +292,8 @@ if {[llength $cfg_scan_pins] != [llength [mux_inputs $core_mux_cells $::scan_clo
 }
 set cfg_scan_input [lindex $cfg_scan_pins 0]
 delay_in_passes [buffer_output_net $buffer] cfg_scan_clk_delay \
-  [expr {[pin_arrival $core_scan_input scan_clk $balance_corner] + $core_tree - $cfg_tree}] \
+  [expr {[pin_arrival $core_scan_input scan_clk $balance_corner] + $core_tree - $cfg_tree \
+    - $::env(CFG_SCAN_ROUTING_FAST)}] \
   [list pin_arrival $cfg_scan_input scan_clk $balance_corner]
 
 # Keep the chain as it is
@@ -224,14 +315,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Configuration scan chain: $chain cells kept"
 
-# Balance the partitions' scan pins with their core pins for shift
+# Lead the partitions' core pins with their scan pins for shift
 # In shift the scan clock reaches each partition's core registers through
 # the core clock mux and its port registers through its scan_clk pin, and
 # the partition balances the two from equal pin arrivals. The core pins'
 # arrival from core_clk stands for the scan clock's through the mux, at the
-# fast corner, where hold binds.
+# fast corner, where hold binds. The scan pins come SCAN_CLOCK_LEAD ps
+# earlier, for the derates that the top's two trunks add to the hold of the
+# paths from core-clock to port-clock registers; the paths the other way
+# start from the port clock's longer tree, with about 100 ps to spare.
 delay_in_passes [branch_input $::partition_scan_net partition_scan_clk] partition_scan_clk_delay \
-  [partition_arrival core_clk core_clk $balance_corner] \
+  [expr {[partition_arrival core_clk core_clk $balance_corner] - $::env(SCAN_CLOCK_LEAD)}] \
   [list partition_arrival scan_clk scan_clk $balance_corner]
 
 # Legalize the delay buffers

@@ -16,6 +16,21 @@ if {![llength $core_mux] || ![llength $cfg_mux]} {
 set ::core_clock_root [mux_output_net $core_mux]
 set ::cfg_clock_root [mux_output_net $cfg_mux]
 
+# Make the core clock mux SLVT in the clock trial
+# Its cells are the one stage that the top's registers and the partitions
+# share, and synthesis chose them by the mux's data timing.
+if {[clock_trial]} {
+  foreach cell $core_mux {
+    set inst [sta::sta_to_db_inst $cell]
+    set name [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] "_ASAP7_75t_$::env(CORE_MUX_VT)"]
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL" || $master eq ""} {
+      error "clock preparation: no cell $name for the core clock mux"
+    }
+    $inst swapMaster $master
+  }
+}
+
 # Find the partitions
 set ::partitions {}
 foreach inst [$block getInsts] {

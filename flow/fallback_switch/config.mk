@@ -140,6 +140,53 @@ export CORE_TRUNK_ROUTING_FAST = 35
 # fourth pass (mean over the partitions' scan_clk pins, ps).
 export SCAN_TRUNK_ROUTING_SLOW = -15
 export SCAN_TRUNK_ROUTING_FAST = -18.5
+export TOP_TREE_ROUTING_SLOW = 0
+export CFG_SCAN_ROUTING_FAST = 0
+export SCAN_CLOCK_LEAD = 0
+
+# Clock trial
+# make CLOCK_TRIAL=1 BUILD=FOLDER builds the top with the clock network of
+# runs/19_whole_runs_and_clock_trials.rst, which met the clock targets and
+# has had no whole sign-off run. Every cell of the top's clock network is
+# SLVT: with LVT trunks and an RVT tree the partitions' core_clk pins come
+# at 455 ps at the slow corner, which puts their registers 40 ps over the
+# target, and the top's registers, delayed to follow them, take 1.80 times
+# as long at the slow corner as at the fast one against the partitions'
+# 1.56, so that the partitions' registers come 80 ps after the top's at the
+# fast corner. With SLVT cells both branches scale alike (1.52 and 1.45).
+# The routing lags are those measured in the trial's builds with the open
+# extractor's parasitics.
+ifeq ($(CLOCK_TRIAL),1)
+# The top's registers spread up to 28 ps above their mean at the slow
+# corner, so the chains aim the mean 5 ps under the 595 ps target.
+export CORE_CLOCK_INSERTION = 590
+export PIN_BUFFER_CELL = BUFx4_ASAP7_75t_SL
+export BRANCH_BUFFER_CELL = BUFx16f_ASAP7_75t_SL
+export MUX_BUFFER_CELL = BUFx6f_ASAP7_75t_SL
+export CORE_MUX_VT = SL
+export TRUNK_BUFFER_CELL = BUFx16f_ASAP7_75t_SL
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_SL
+# The partitions' registers came 87 ps after the estimate of their core_clk
+# pins plus the partition's own insertion at the slow corner: about 65 ps
+# in the routed trunk, which weaves between M6 and M7 through the bus band,
+# and the rest inside the partition, whose pin is driven through a wire
+# where the partition's own view has an ideal edge.
+export CORE_TRUNK_ROUTING_SLOW = 87
+export CORE_TRUNK_ROUTING_FAST = 65
+export SCAN_TRUNK_ROUTING_SLOW = -10.6
+export SCAN_TRUNK_ROUTING_FAST = 10
+# The top's registers came this much after the legalized estimate (ps).
+export TOP_TREE_ROUTING_SLOW = -9.5
+# In shift the configuration registers came 63 ps after the core registers
+# at the fast corner, and 134 ps at the slow one, with their scan chain of
+# 30 delay buffers balanced on the estimate.
+export CFG_SCAN_ROUTING_FAST = 63
+# In shift the partitions' scan_clk pins lead their core_clk pins by this
+# much at the fast corner (ps). No lead meets the hold of both kinds of
+# crossing inside a partition (finding V20), and 5 ps leaves both at about
+# -15 ps.
+export SCAN_CLOCK_LEAD = 5
+endif
 
 # Routing
 # Detailed routing starts only if global routing leaves hold met and setup

@@ -7,7 +7,9 @@
 # registers of both levels, which the top's own timing cannot see behind
 # the partitions' views, and on the fourth pass's second build it found the
 # output's hold 33.8 ps short at the fast corner. Four delay cells at the
-# port give it about 50 ps at that corner.
+# port give it about 50 ps at that corner. In the clock trial, whose
+# partitions' registers come level with the top's, the fourth cell cost the
+# output 12.6 ps of setup at the slow corner, so three go in.
 set port_net [get_nets -of_objects [get_ports cfg_phase]]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -15,8 +17,9 @@ set box [[lindex [[$block findBTerm cfg_phase] getBPins] 0] getBBox]
 set core [$block getCoreArea]
 set x [expr {double(min(max([$box xMin], [$core xMin]), [$core xMax] - $units)) / $units}]
 set y [expr {double(min(max([$box yMin], [$core yMin]), [$core yMax] - $units)) / $units}]
-for {set index 0} {$index < 4} {incr index} {
+set cells [expr {[info exists ::env(CLOCK_TRIAL)] && $::env(CLOCK_TRIAL) eq "1" ? 3 : 4}]
+for {set index 0} {$index < $cells} {incr index} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name $port_net] -location [list $x $y] \
     -buffer_name cfg_phase_delay -net_name cfg_phase_delay_net
 }
-puts "cfg_phase: 4 delay cells at ($x, $y)"
+puts "cfg_phase: $cells delay cells at ($x, $y)"
