@@ -209,8 +209,10 @@ V1 to V3 came from the testbench work on the survivors of the mutation runs,
 V4 and V5 from the project's own simulation checks (``tests/README.rst``),
 V6 to V9 from listing the clock-domain crossings for the sign-off, V10 to
 V12 from the top's third pass (``runs/16_top_third_pass.rst``), V13 to V16
-from the top's fourth pass (``runs/17_top_fourth_pass.rst``), and V17 to V19
-from the fifth pass (``runs/18_top_fifth_pass.rst``).
+from the top's fourth pass (``runs/17_top_fourth_pass.rst``), V17 to V19
+from the fifth pass (``runs/18_top_fifth_pass.rst``), and V20 to V24 from the
+fifth pass's whole runs and the trials of the clock network
+(``runs/19_whole_runs_and_clock_trials.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -393,6 +395,63 @@ from the fifth pass (``runs/18_top_fifth_pass.rst``).
        partition's own insertion is the same on both extractions (107 ps at
        the fast corner).
      - Medium
-     - Open. The trunk's lag that the tree step allows for should be
-       measured on the open extractor's parasitics.
-
+     - Open. Traced further on the fifth pass's rebuild: the routed core
+       trunk weaves between M6 and M7 through the bus band (75 to 95 vias
+       on an edge, against 10 on the scan trunk), and its wires take 27 to
+       36 ps an edge at both corners. The partitions' pins came at 456.7 ps
+       (slow), which alone puts their registers 40 ps over the target. Four
+       trial builds with an SLVT clock network and corrections measured on
+       the open extractor's parasitics followed. The fourth met the targets
+       (at most 610.8 ps, skew 39.3 ps slow and 39.2 ps fast) and the flat
+       timing of func50 and func25. It is in the flow as the clock trial
+       (``CLOCK_TRIAL=1``) and has had no whole sign-off run.
+   * - V20
+     - In shift the paths inside a partition from core-clock registers to
+       port-clock registers, and those the other way, start and end on the
+       top's two trunks, whose derates are not common. Flat timing of the
+       fifth pass puts their hold slack at about -20 ps plus the lead of the
+       scan_clk pins over the core_clk pins for the first kind, and about
+       -9 ps less that lead for the second, so no alignment of the pins
+       meets both. The partition alone, with ideal pins, meets both.
+     - Medium
+     - Open. It needs hold margin for these crossings inside the partition,
+       or one trunk for both pins in shift.
+   * - V21
+     - In shift the configuration registers come 71 ps (slow) and 31 ps
+       (fast) after the core registers on the fifth pass's layout, because
+       the tree step balances the scan chain ahead of the divider's test mux
+       on its estimate at the fast corner. Hold repair in shift then puts
+       delay on the AXI and register-router paths into them, which costs
+       their setup in the functional modes.
+     - Medium
+     - Open on the landing layout. The clock trial measured the lag at the
+       fast corner and takes it off the chain's target.
+   * - V22
+     - The walk that finds a tree's leaf nets for the memories' clock pins
+       passes buffers and inverters by name and stops at the tree builder's
+       clock inverters (``CKINVDC``). On the fifth pass's layout one of them
+       stands at the second level of the top's tree, so the memories near
+       its quarter hang on leaves further away.
+     - Low
+     - Open on the landing layout (the memories' clocks are at 604.8 to
+       642.2 ps at the slow corner). In a trial with two such inverters the
+       ten cell memories hung on one leaf net and the last was clocked at
+       812 ps. The walk was mended in the trials; the partition's tree has
+       none, and its layout came out byte for byte the same.
+   * - V23
+     - The ``limits`` run of the testbench fails with 9 of 20 other
+       testbench seeds, at the limited queue 15, with "played ... before its
+       delay": after cells are dropped there the client is ahead of its
+       delay, and the hold model allows only 3 ticks after an inserted idle.
+     - Medium
+     - Open. The default seed passes, and sign-off runs it.
+   * - V24
+     - Two mutants survive every testbench run: a bit of ``free_map`` in the
+       segmenter's ``spare_valid`` and the parity of the ingress FIFO's
+       release pointer. Both act only when a port runs out of assembly
+       units, which needs the core side stalled while the port receives at
+       full rate, outside the clocks that the specification allows.
+     - Low
+     - Open. A testbench run that stops ``core_clk`` for 300 ns caught both
+       and was taken out again, because it tests outside the specification
+       and has not been run on the netlists.

@@ -252,3 +252,25 @@ did not produce the figure.
      - as the first build
      - 0 after the ECO
      - 75,253 top cells; core skew 102.2 ps (fast); drop 1.63% / 1.87%
+   * - ``19_whole_runs_and_clock_trials``
+     - ``5106106``
+     - fallback_switch
+     - the landing layout rebuilt from an empty build folder; whole sign-off
+       run, every check reported
+     - sign-off met besides the client and scan pins (+4.7 in func50);
+       flat +4.5
+     - sign-off met besides the client pins (+1.0 in shift); flat +5.0
+       (func), -44.0 (shift)
+     - as ``18_top_fifth_pass``
+     - 0 (routing and DRC checks)
+     - 75,253 top cells; core skew 102.2 ps (fast); drop 1.63% / 1.87%
+   * - ``19_whole_runs_and_clock_trials``
+     - ``24ba6b7``
+     - fallback_switch, clock trial (``CLOCK_TRIAL=1``)
+     - fourth build: flat and clock checks, sign-off of slack
+     - sign-off met besides the client and scan pins (+4.1 in func50);
+       flat +4.5
+     - flat +6.7 (func), -25.8 (shift)
+     - -
+     - 0 after the ECO
+     - 74,806 top cells; core skew 39.3 ps (slow), 39.2 ps (fast)

@@ -18,16 +18,16 @@ fallback_port,wire_length_um,266902
 fallback_switch,bench_switched_gcells_per_s,0.7812
 fallback_switch,bench_window_end_ns,4655.3
 fallback_switch,bench_window_start_ns,3155.3
-fallback_switch,cell_area_um2,10440.5
+fallback_switch,cell_area_um2,9385.8
 fallback_switch,core_area_um2,336840
 fallback_switch,die_area_um2,343003
-fallback_switch,excepted_endpoints,1260
-fallback_switch,exceptions,17
-fallback_switch,hold_slack_ns,-0.270606
-fallback_switch,max_delays_ns,5.8889
+fallback_switch,excepted_endpoints,1284
+fallback_switch,exceptions,18
+fallback_switch,hold_slack_ns,-0.270585
+fallback_switch,max_delays_ns,7.0167
 fallback_switch,period_ns,0.8889
-fallback_switch,power_mw,387.1
-fallback_switch,setup_slack_ns,-5.52749
+fallback_switch,power_mw,99.9738
+fallback_switch,setup_slack_ns,-5.56638
 fallback_switch,synth_cells,32336
-fallback_switch,timed_endpoints,85681
-fallback_switch,wire_length_um,2.43641e+06
+fallback_switch,timed_endpoints,85914
+fallback_switch,wire_length_um,2.46828e+06
