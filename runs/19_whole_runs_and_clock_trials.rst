@@ -252,13 +252,28 @@ shift also takes in the partitions' 16 scan outputs at the fast corner
 against the A leg as it does their setup. Its cell check passed with 74,806
 cells and an SLVT share of 24.9%.
 
-The trial has had no whole run, no grid, drop, DRC or LVS check, so it did
-not replace the landing layout. The whole run takes about two and a half
-hours on this machine, and is the next step for it.
+The trial's rebuild from the committed flow (``24ba6b7``, the same DEF as
+the fourth build) then had
+``signoff run --only drc,lvs,routing,grid,ir,electrical,parasitics,corners
+-j 12``::
+
+   PASS  grid         7 of 7 items passed, 1368 s
+   PASS  electrical   19 of 19 items passed, 1415 s
+   PASS  parasitics   3 of 3 items passed, 1420 s
+   PASS  corners      14 of 14 items passed, 1421 s
+   PASS  ir           2 of 2 items passed, 2376 s
+   PASS  lvs          7 of 7 items passed, 2768 s
+
+The drop is 1.63% (VDD) and 1.87% (VSS), as on the landing layout. DRC and
+routing had not reported 57 minutes in, when this record was written, and
+the rest of a whole run has not been made, so the trial did not replace the
+landing layout. A whole run takes about two and a half hours on this
+machine, and is the next step for it.
 
 Not run
 -------
 
-- A whole run on the clock trial's layout.
+- A whole run on the clock trial's layout, whose DRC and routing checks
+  had not ended.
 - ``make signoff`` as one command: its steps ran one by one on the empty
   build folder (the builds, the two whole runs and ``make -k own-checks``).
