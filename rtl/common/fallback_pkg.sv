@@ -8,6 +8,8 @@ package fallback_pkg;
   localparam int QUEUES = PORTS * CLIENTS;
   localparam int CELL_BITS = 576;
   localparam int HEADER_LSB = 512;
+  localparam int EGRESS_SLOTS = 8;
+  localparam int SLOT_BITS = $clog2(EGRESS_SLOTS);
 
   // Header fields
   localparam int SEQUENCE_LSB = 48;
