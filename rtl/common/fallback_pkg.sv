@@ -8,8 +8,9 @@ package fallback_pkg;
   localparam int QUEUES = PORTS * CLIENTS;
   localparam int CELL_BITS = 576;
   localparam int HEADER_LSB = 512;
-  localparam int EGRESS_SLOTS = 8;
+  localparam int EGRESS_SLOTS = CLIENTS <= 6 ? 16 : 32;
   localparam int SLOT_BITS = $clog2(EGRESS_SLOTS);
+  localparam int SHARE_POOL = EGRESS_SLOTS - 2 * CLIENTS;
 
   // Header fields
   localparam int SEQUENCE_LSB = 48;
