@@ -238,7 +238,10 @@ Clients request their cells from the top ahead of time. A client asks for
 its next cell when the blocks left in its current cell and in its requested
 and resident cells fall to ``lead``, with at most three cells requested or
 resident. A resident cell stops counting once its copy into the current cell
-register has begun. A client that has no cell asks once every ``poll`` port cycles
+register has begun. A client also asks only while it holds fewer egress
+buffer slots than its share, which is 2 plus its part of the shared pool by
+its transmit slots in the last 64 port cycles, at most 4 (*Fallback switch
+specification*, "Egress buffer share"). A client that has no cell asks once every ``poll`` port cycles
 until it gets one. An empty answer costs nothing but the request.
 
 Cell format

@@ -58,11 +58,33 @@ with the outcome given in the *Interface specification*, "Where requests
 meet".
 
 A client asks for its cells ahead of time, with at most three cells requested
-or resident. The partition issues a request only when it has reserved an
-egress FIFO slot for the answer, and an answer does not wait at the top. The
-playout holds a client's first cell until its release time, plays one block a
-slot, and inserts or deletes idle blocks between frames to hold the playout
-delay, by the rules of the *Interface specification*, "Client transmit".
+or resident beyond the one being copied into its current-cell register. The
+partition issues a request only when it has reserved an egress buffer slot
+for the answer, and an answer does not wait at the top. The playout holds a
+client's first cell until its release time, plays one block a slot, and
+inserts or deletes idle blocks between frames to hold the playout delay, by
+the rules of the *Interface specification*, "Client transmit".
+
+Egress buffer share
+-------------------
+
+A client holds an egress slot from its request until the slot is released,
+at once for an empty answer and otherwise when the cell's copy into the
+current-cell register ends. That copy runs block by block as the cell before
+it is played, so every active client holds at least one slot for as long as
+it plays, whatever its rate. The buffer therefore has ``EGRESS_SLOTS`` slots,
+16 for up to 6 clients and 32 for 7 to 12, which leaves a pool of
+``SHARE_POOL = EGRESS_SLOTS - 2 * CLIENTS`` slots beyond two per client (4 at
+6 clients, 8 at 12).
+
+The playout counts the transmit slots of each client in windows of 64 port
+cycles. At the end of each window the client's share becomes
+``2 + floor(SHARE_POOL * count / 64)``, at most 4, and after a reset it is 2.
+A client requests only while it holds fewer slots than its share. The shares
+of a port add up to at most ``EGRESS_SLOTS``, so a request always finds a
+free slot, apart from the few core cycles in which a release crosses to the
+core clock. A slow client's cells therefore wait at the top, not in the
+partition, and a fast client gets the pool in proportion to its slots.
 
 Units
 -----
@@ -89,16 +111,17 @@ Units
    ``cell_writer``        core            Two staging registers of one cell each. One is offered on
                                           ``cell_wr_*`` while the other fills.
    ``dequeue_requester``  core            Turns the playout's request toggles into ``deq_*`` requests,
-                                          one in the port's calendar slot, and reserves an egress slot
-                                          for each.
-   ``egress_fifo``        core to port    8 cell slots in the macro, headers in a register array. An
+                                          one in the port's calendar slot, and reserves the lowest free
+                                          egress slot for each.
+   ``egress_fifo``        core to port    16 cell slots in the macro (32 in two macros above 6 clients),
+                                          headers in a register array. An
                                           answer is written into its reserved slot. The port side
                                           releases slots in any order, each release crossing back by a
                                           toggle. An empty answer goes to its client without payload.
    ``playout``            port            Per client a current-cell register, refilled position by
                                           position from the client's oldest resident cell. Release and
-                                          age checks, idle insertion and deletion, the CRC check, and
-                                          the block for each announced slot.
+                                          age checks, idle insertion and deletion, the CRC check, the
+                                          block for each announced slot, and each client's egress share.
    ``time_receiver``      port            Synchronizes the Gray-coded time base bit by bit and converts it
                                           to binary.
    ``client_counters``    port            Per-client counters, read from the core side by a request and
@@ -242,9 +265,9 @@ Top and partition macros
      - ``regfile_64x64``
      - 8
    * - ``egress_fifo`` (write core clock, read port clock)
-     - ``fakeregfile_64x64``
-     - ``regfile_64x64``
-     - 8
+     - ``fakeregfile_128x64``
+     - ``regfile_128x64``
+     - 8 (16 above 6 clients)
    * - ``cell_memory`` payload slices
      - ``fakeram_256x128``
      - ``ram_256x128``
@@ -540,4 +563,4 @@ Field widths                           None, because four client bits and the 8-
 =====================================  ================================================
 
 The floorplan is sized from the synthesized netlist, so another value needs
-a new partition size. The egress FIFO keeps its 8 cell slots whatever the value.
+a new partition size. The egress buffer has 32 slots in two macros above 6 clients.
