@@ -142,6 +142,9 @@ Later, each reset can be used alone. ``core_rst_n`` also resets every port
 domain and loses the queued cells, ``cfg_rst_n`` resets the AXI slave alone,
 and ``port<n>_rst_n`` takes one port down while the others run. The
 *Interface specification*, "Reset behaviour", gives what you see meanwhile.
+A core reset returns every port to leg A. Hold ``port<n>_rst_n`` of a 25G
+port low through the core reset, and bring the port back with steps 2 to 6
+of the rate change.
 
 Scan
 ----

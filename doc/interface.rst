@@ -109,6 +109,12 @@ cycles, and the port clock domains stay in reset until that has finished.
 ``STATUS.ready`` then reads 1. Cells that were queued at the reset are lost,
 and no cell received before the reset is transmitted after it.
 
+The port serves slots from the one sampled at the second edge after the
+release. It takes blocks from the one sampled at the fourth edge, and blocks
+sampled at the second and third edges are dropped and counted in
+``PORT_RX_DROPPED``, because the client enables pass a synchronizer that the
+port reset clears.
+
 After ``port<n>_rst_n`` is released, port ``n`` starts with empty assembly
 buffers, sequence numbers at 0 and every client without a cell. Cells for its
 egress clients that are queued at the top are kept and played out normally.
@@ -142,7 +148,9 @@ Blocks of different clients may interleave in any order and the port may
 carry a block in every cycle. A block is taken into client ``c``'s stream when
 ``c`` is below ``CLIENTS`` and ``rx_enable`` of that client is set. Other blocks
 are dropped and counted in ``PORT_RX_DROPPED``. A block is also dropped and
-counted there when no assembly unit is free.
+counted there when no assembly unit is free, and when it is sampled at the
+second or third port clock edge after a reset of the port domain ("Reset
+behaviour").
 
 Every eight blocks of a client form one cell. The first block sets the cell's
 timestamp. A partial cell waits for its client's next blocks however long
@@ -211,13 +219,14 @@ The playout rules are:
   already holds, and then plays idle blocks. Its first cell after a start, a
   reset or an underrun is held until the time base reaches the cell's
   timestamp plus the client's ``delay``, and idle blocks are played
-  meanwhile.
+  meanwhile and are not counted.
 * Once released, a client plays its stream in order, one block a slot.
 * If the next block is not there when the slot comes, the client has
   underrun. Between frames it plays an idle block and counts
   ``IDLE_INSERTED``. Inside a frame it plays the error block and counts
   ``UNDERRUNS``, and the frame is lost to the receiver. Either way the next
-  cell is released by time again.
+  cell is released by time again. After an underrun inside a cell, the rest
+  of that cell is played once all of it is in place.
 * When a client plays the first block of a cell, the playout compares that
   cell's age (the time base minus its timestamp) with ``delay``. If the age
   is more than two ticks short, the client owes one idle block. If it is more
@@ -227,7 +236,9 @@ The playout rules are:
   slot between frames whose next block is the idle block, which is then
   skipped for the block after it, and counts ``IDLE_DELETED``. A correction
   not made by the first block of the following cell is replaced by that
-  cell's comparison. The age is taken at a cell's first block only, because
+  cell's comparison. The slot of the compared first block counts. An owed
+  idle block goes in front of it, and a first block that is the idle block is
+  deleted. The age is taken at a cell's first block only, because
   later blocks of a slow client's cell arrived well after its timestamp.
 * Idle blocks are never inserted or deleted inside a frame, and blocks are
   never reordered, repeated or changed.
@@ -241,8 +252,14 @@ resident. A resident cell stops counting once its copy into the current cell
 register has begun. A client also asks only while it holds fewer egress
 buffer slots than its share, which is 2 plus its part of the shared pool by
 its transmit slots in the last 64 port cycles, at most 4 (*Fallback switch
-specification*, "Egress buffer share"). A client that has no cell asks once every ``poll`` port cycles
-until it gets one. An empty answer costs nothing but the request.
+specification*, "Egress buffer share"). A client that has no cell asks once
+every ``poll`` port cycles until it gets one. An empty answer costs nothing
+but the request and its turn. Requests, empty ones included, take turns among
+the port's clients, one in eight core cycles, so polls take turns from the
+clients that have cells. At 50G the polls of ``k`` clients leave a full-rate
+client of the same port its requests when ``poll`` is at least ``18.2 * k``
+port cycles (91 for five clients, 200 for eleven), and at 25G at least
+``9.1 * k``.
 
 Cell format
 -----------
@@ -333,7 +350,8 @@ Top registers, core clock domain, reset by ``core_rst_n``:
      - ``STATUS``
      - RO
      - 0
-     - Bit 0 ``ready``: the free lists are full after reset.
+     - Bit 0 ``ready``: set when the free lists have refilled after
+       ``core_rst_n``, and held until the next core reset.
    * - 0x0008
      - ``CELLS_WRITTEN``
      - RO
@@ -348,8 +366,8 @@ Top registers, core clock domain, reset by ``core_rst_n``:
      - ``CELLS_DROPPED``
      - RO
      - 0
-     - Cells dropped because their queue was at its limit or both groups were
-       full.
+     - Cells dropped because their queue was at its limit or does not exist,
+       or both groups were full.
    * - 0x0014
      - ``WRITE_HOLDS``
      - RO
@@ -408,7 +426,8 @@ start at ``0x1000 + 0x400 * n``. Offsets within that window:
      - RW
      - 0
      - Bit 0 ``rx_enable``, bit 1 ``tx_enable``, bits 15:8 destination queue
-       of ingress client ``c``.
+       of ingress client ``c``. A cell for a queue that does not exist is
+       dropped and counted in ``CELLS_DROPPED``.
    * - 0x044 + 0x40*c
      - ``CLIENT_DELAY[c]``
      - RW
@@ -419,6 +438,7 @@ start at ``0x1000 + 0x400 * n``. Offsets within that window:
      - RW
      - 0
      - ``lead`` in blocks in bits 7:0, ``poll`` in port cycles in bits 31:16.
+       ``poll`` 0 acts as 1.
    * - 0x060 + 0x40*c
      - ``RX_BLOCKS[c]``
      - RO, port domain
