@@ -35,9 +35,9 @@ PIN_ROWS = {
 # each must stand in
 MACROS = {
     "fallback_port": [
-        ("assembly RAM", "fakeregfile_128x64", None, "southwest"),
+        ("assembly RAM", "fakeregfile_128x64", ("wclk", "!core_clk"), "southwest"),
         ("ingress FIFO", "fakeregfile_64x64", ("rclk", "core_clk"), "northwest"),
-        ("egress FIFO", "fakeregfile_64x64", ("wclk", "core_clk"), "northeast"),
+        ("egress buffer", "fakeregfile_128x64", ("wclk", "core_clk"), "northeast"),
     ],
 }
 
@@ -214,9 +214,11 @@ def check_macros(design, level, settings, sizes):
             if component["master"] != master:
                 continue
             if clock:
+                # A root that starts with "!" names a clock that the pin must not be on
                 pin, root = clock
                 net = next((n for n, loads in design["nets"].items() if (name, pin) in loads), None)
-                if net is None or ("PIN", root) not in design["nets"][net]:
+                on_root = net is not None and ("PIN", root.lstrip("!")) in design["nets"][net]
+                if net is None or on_root == root.startswith("!"):
                     continue
             found.append((name, component))
         if len(found) != 1:

@@ -8,25 +8,28 @@ set core [$block getCoreArea]
 set ::macro_units $units
 set ::macro_core [lmap edge {xMin xMax yMin yMax} {expr {double([$core $edge]) / $units}}]
 
-# Find the macros by what they connect to
-# The assembly RAM is the only 128x64 register file. Of the two FIFOs, the
-# ingress FIFO is read on core_clk and the egress FIFO written on it.
+# Find the macros by their clocks
+# The assembly RAM is the register file with neither port on core_clk. The
+# ingress FIFO is read on core_clk, and the egress buffer, one or two macros,
+# is written on it.
 set assembly ""
 set ingress ""
-set egress ""
+set egress {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master eq "fakeregfile_128x64"} {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set read_clock [[[$inst findITerm rclk] getNet] getName]
+  set write_clock [[[$inst findITerm wclk] getNet] getName]
+  if {$read_clock eq "core_clk"} {
+    set ingress $inst
+  } elseif {$write_clock eq "core_clk"} {
+    lappend egress $inst
+  } else {
     set assembly $inst
-  } elseif {$master eq "fakeregfile_64x64"} {
-    if {[[[$inst findITerm rclk] getNet] getName] eq "core_clk"} {
-      set ingress $inst
-    } elseif {[[[$inst findITerm wclk] getNet] getName] eq "core_clk"} {
-      set egress $inst
-    }
   }
 }
-foreach {role inst} [list "assembly RAM" $assembly "ingress FIFO" $ingress "egress FIFO" $egress] {
+foreach {role inst} [list "assembly RAM" $assembly "ingress FIFO" $ingress "egress buffer" [lindex $egress 0]] {
   if {$inst eq ""} {
     error "macro placement: no $role found"
   }
@@ -65,12 +68,23 @@ place_register_file $assembly southwest MY
 # Ingress FIFO north-west, under the cell write pins, pins to the east
 place_register_file $ingress northwest MY
 
-# Egress FIFO north-east, under the cell read pins, pins to the west
-place_register_file $egress northeast R0
+# Egress buffer north-east, under the cell read pins, pins to the west
+# A second macro stands beside the first, its pins also to the west.
+place_register_file [lindex $egress 0] northeast R0
+if {[llength $egress] > 1} {
+  set first [lindex $egress 0]
+  set second [lindex $egress 1]
+  set gap [expr {2 * $::env(MACRO_HALO) + 1.0}]
+  set x [expr {double([[$first getBBox] xMin]) / $units - $gap - double([[$second getMaster] getWidth]) / $units}]
+  set y [expr {double([[$first getBBox] yMin]) / $units}]
+  place_macro -macro_name [$second getName] -location [list $x $y] -orientation R0 -exact
+  $second setPlacementStatus FIRM
+  puts [format "Placed %s (%s) at %.3f %.3f R0" [$second getName] [[$second getMaster] getName] $x $y]
+}
 
 # Halos
 # Rows are cut 2 um around each macro, and the placer keeps the same halo.
 set halo [expr {round($::env(MACRO_HALO) * $units)}]
-foreach inst [list $assembly $ingress $egress] {
+foreach inst [list $assembly $ingress {*}$egress] {
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
