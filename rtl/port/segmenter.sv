@@ -143,6 +143,7 @@ module segmenter
   logic [15:0]         selected_sequence;
   logic [15:0]         selected_timestamp;
   logic [6:0]          selected_control;
+  logic [7:0]          selected_queue;
   logic                needs_unit;
   logic                take;
   logic                consume;
@@ -172,6 +173,7 @@ module segmenter
   // Completed cells
   logic [3:0][5:0]     queue_units [QUEUE_DEPTH];
   logic [3:0]          queue_client [QUEUE_DEPTH];
+  logic [7:0]          queue_destination [QUEUE_DEPTH];
   logic [15:0]         queue_sequence [QUEUE_DEPTH];
   logic [15:0]         queue_timestamp [QUEUE_DEPTH];
   logic [7:0]          queue_control [QUEUE_DEPTH];
@@ -198,7 +200,6 @@ module segmenter
   logic                fetch_valid;
   logic [2:0]          fetch_word;
   logic [2:0]          fetch_slot;
-  logic [7:0]          head_queue;
   logic [7:0]          copy_queue;
   logic [47:0]         header_fields;
   logic [15:0]         header_crc;
@@ -251,6 +252,7 @@ module segmenter
     selected_sequence = '0;
     selected_timestamp = '0;
     selected_control = '0;
+    selected_queue = '0;
     for (int c = 0; c < CLIENTS; c++) begin
       selected_count = selected_count | (block_count[c] & {3{decode_select[c]}});
       selected_units = selected_units | (client_units[c] & {24{decode_select[c]}});
@@ -258,6 +260,7 @@ module segmenter
       selected_sequence = selected_sequence | (sequence_number[c] & {16{decode_select[c]}});
       selected_timestamp = selected_timestamp | (timestamp[c] & {16{decode_select[c]}});
       selected_control = selected_control | (control_bits[c] & {7{decode_select[c]}});
+      selected_queue = selected_queue | (client_queue[8*c +: 8] & {8{decode_select[c]}});
     end
   end
 
@@ -414,11 +417,14 @@ module segmenter
   end
 
   // Queue completed cells. At most 16 can wait, because each holds four of
-  // the 64 units.
+  // the 64 units. The destination is taken with the last block, while the
+  // client is still enabled. Software may change it as soon as the client is
+  // disabled, and the copy can start many cycles later.
   always_ff @(posedge clk) begin
     if (cell_done) begin
       queue_units[queue_tail[3:0]] <= selected_units;
       queue_client[queue_tail[3:0]] <= decode_client;
+      queue_destination[queue_tail[3:0]] <= selected_queue;
       queue_sequence[queue_tail[3:0]] <= selected_sequence;
       queue_timestamp[queue_tail[3:0]] <= selected_timestamp;
       queue_control[queue_tail[3:0]] <= {decode_control, selected_control};
@@ -449,18 +455,11 @@ module segmenter
   assign copy_start = queue_head != queue_tail && fifo_ready && (!read_enable || read_last);
   assign fifo_reserve = copy_start;
 
-  always_comb begin
-    head_queue = '0;
-    for (int c = 0; c < CLIENTS; c++) begin
-      head_queue = head_queue | (client_queue[8*c +: 8] & {8{queue_client[head_index] == 4'(c)}});
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (copy_start) begin
       copy_units <= queue_units[head_index];
       copy_client <= queue_client[head_index];
-      copy_queue <= head_queue;
+      copy_queue <= queue_destination[head_index];
       copy_sequence <= queue_sequence[head_index];
       copy_timestamp <= queue_timestamp[head_index];
       copy_control <= queue_control[head_index];
