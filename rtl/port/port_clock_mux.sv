@@ -12,6 +12,7 @@ module port_clock_mux (
 );
 
   localparam int LEGS = 2;
+  localparam int RESET_DELAY = 11;
 
   logic [LEGS-1:0] leg_clk;
   logic [LEGS-1:0] leg_reset;
@@ -22,6 +23,8 @@ module port_clock_mux (
   logic            function_clk;
   logic            select_held;
   logic [6:0]      settle_count;
+  logic [RESET_DELAY-1:0] reset_delay;
+  logic [LEGS-1:0] stop_in_reset;
 
   assign leg_clk = {clk_b, clk_a};
 
@@ -41,6 +44,19 @@ module port_clock_mux (
   always_ff @(posedge core_clk) begin
     toggle_clear <= core_reset;
   end
+
+  // Delay the core reset further
+  always_ff @(posedge core_clk) begin
+    reset_delay <= {reset_delay[RESET_DELAY-2:0], toggle_clear};
+  end
+
+  // Flag leg B as stopped 13 core cycles (11.6 ns) into a core reset, which
+  // clears its enable even when its clock stands still. A running leg B has
+  // cleared the enable through its own request chain within 3.5 of its
+  // periods (9 ns) by then, so the clear never cuts a pulse. Every stage of
+  // the delay must show the reset, so that flops that power up high rarely
+  // clear the enable early.
+  assign stop_in_reset = {&reset_delay, 1'b0};
 
   // Pass a new select to the legs at most once in 64 core cycles. A select
   // taken back before the legs have handed over would let both enables rise,
@@ -157,7 +173,7 @@ module port_clock_mux (
     // four edges, by which time the request chain holds a fresh value.
     always_ff @(posedge core_clk) begin
       if (core_reset) begin
-        stopped <= 1'b0;
+        stopped <= stop_in_reset[leg];
       end else if (idle_count[5]) begin
         stopped <= 1'b1;
       end else if (edge_count[2]) begin
