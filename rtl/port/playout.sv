@@ -546,9 +546,10 @@ module playout
     logic                 owe_insert_state;
     logic                 owe_delete_state;
     logic                 evaluated_state;
-    logic [2:0]           resident_state [3];
-    logic [2:0]           resident_next [3];
-    logic [1:0]           resident_count;
+    logic [2:0]           resident_state [4];
+    logic [2:0]           resident_next [4];
+    logic [2:0]           resident_count;
+    logic                 finishing_state;
     logic [1:0]           requested;
     logic [5:0]           blocks_left;
     logic [1:0]           consumed;
@@ -600,6 +601,7 @@ module playout
     logic                 answered;
     logic                 pushed;
     logic                 emptied;
+    logic                 freed;
     logic [POSITIONS-1:0] pick_mask;
     logic [POSITIONS-1:0] fill_mask;
     logic [POSITIONS-1:0] clear_mask;
@@ -608,7 +610,7 @@ module playout
     logic                 lead_reached;
     logic                 poll_due;
     logic                 request_now;
-    logic [1:0]           push_at;
+    logic [2:0]           push_at;
 
     // Export the state to the shared logic
     for (genvar position = 0; position < POSITIONS; position++) begin : g_export
@@ -622,7 +624,7 @@ module playout
     assign cell_crc[client] = crc_state;
     assign current_timestamp[client] = timestamp_state;
     assign head_slot[client] = resident_state[0];
-    assign head_present[client] = resident_count != 2'd0;
+    assign head_present[client] = resident_count != 3'd0;
     assign generation[client] = generation_state;
     assign request_toggle[client] = toggle_state;
 
@@ -698,6 +700,7 @@ module playout
     assign answered = arrival_valid && arrival_client == 4'(client);
     assign pushed = answered && !arrival_empty;
     assign emptied = answered && arrival_empty;
+    assign freed = fill_valid && fill_last && fill_client == CLIENT_BITS'(client);
     assign pick_mask = picked ? fill_first[client] : '0;
     assign fill_mask = filled ? POSITIONS'(1) << fill_position : '0;
     assign clear_mask = played ? played_mask : '0;
@@ -710,8 +713,10 @@ module playout
     // that the first poll comes at once and with the poll setting of then.
     // The head cell stops counting once its copy into the current register
     // has begun, because its blocks then stand in for the current cell's.
-    // A 50G client at the full port rate underran with it counted.
-    assign outstanding = 3'(requested) + 3'(resident_count) - 3'(|copied_state);
+    // A 50G client at the full port rate underran with it counted. A head
+    // whose last word is picked but not yet copied still holds its egress
+    // slot, and is then the one cell that does not count.
+    assign outstanding = 3'(requested) + resident_count - 3'(|copied_state & ~finishing_state);
     assign has_cell = blocks_left > {1'b0, requested, 3'b000};
     assign lead_reached = 8'(blocks_left) <= client_lead[8*client +: 8];
     assign poll_due = lower_zero & upper_zero;
@@ -728,10 +733,11 @@ module playout
       if (popped) begin
         resident_next[0] = resident_state[1];
         resident_next[1] = resident_state[2];
+        resident_next[2] = resident_state[3];
       end
-      push_at = resident_count - 2'(popped);
+      push_at = resident_count - 3'(popped);
       if (pushed) begin
-        resident_next[push_at] = arrival_slot;
+        resident_next[push_at[1:0]] = arrival_slot;
       end
     end
 
@@ -767,6 +773,7 @@ module playout
         owe_delete_state <= 1'b0;
         evaluated_state <= 1'b0;
         resident_count <= '0;
+        finishing_state <= 1'b0;
         requested <= '0;
         blocks_left <= '0;
         consumed <= '0;
@@ -832,7 +839,12 @@ module playout
 
         // Request. One toggle at most every other port cycle, so that the
         // core clock samples every change.
-        resident_count <= resident_count + 2'(pushed) - 2'(popped);
+        resident_count <= resident_count + 3'(pushed) - 3'(popped);
+        if (popped) begin
+          finishing_state <= 1'b1;
+        end else if (freed) begin
+          finishing_state <= 1'b0;
+        end
         requested <= requested + 2'(request_now) - 2'(answered);
         consumed <= played ? played_count : 2'd0;
         blocks_left <= blocks_left
