@@ -563,10 +563,9 @@ module playout
     logic [2:0]           following;
     logic [POSITIONS-1:0] pointer_mask;
     logic [POSITIONS-1:0] following_mask;
-    logic [POSITIONS-1:0] ahead_mask;
     logic                 block_present;
     logic                 cell_present;
-    logic                 ahead_present;
+    logic                 following_present;
     logic                 block_idle;
     logic                 fresh;
     logic                 due;
@@ -636,8 +635,7 @@ module playout
     assign following_mask = POSITIONS'(1) << following;
     assign block_present = |(valid_state & pointer_mask);
     assign cell_present = &(valid_state | (pointer_mask - POSITIONS'(1)));
-    assign ahead_mask = following_mask | (POSITIONS'(1) << (pointer_state + 3'd2)) | (POSITIONS'(1) << (pointer_state + 3'd3));
-    assign ahead_present = &(valid_state | ~ahead_mask);
+    assign following_present = |(valid_state & following_mask);
     assign block_idle = |(idle_state & pointer_mask);
 
     // Use the head cell's ages when the current cell changed after the
@@ -665,11 +663,11 @@ module playout
     assign insert = ~hold & ~play;
     assign next_released = play | (released_state & block_present);
 
-    // Delete only with the three blocks after the idle block in place. Each
-    // deletion costs the refill a word that it cannot make up while the
-    // client takes every slot, and the client would later underrun, maybe in
-    // a frame.
-    assign skip = play & ~frame_state & want_delete & block_idle & ahead_present;
+    // Delete only with the block after the idle block in place, because the
+    // slot plays that block instead. Blocks further on are not waited for.
+    // The refill copies one word a cycle, so a client that plays in every
+    // cycle never has them, and late in a cell they belong to the next cell.
+    assign skip = play & ~frame_state & want_delete & block_idle & following_present;
 
     // Track frames over the block that is played
     assign played_start = skip ? |(start_state & following_mask) : |(start_state & pointer_mask);
