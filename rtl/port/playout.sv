@@ -283,7 +283,7 @@ module playout
       lookup_active <= 1'b0;
     end else begin
       lookup_valid <= slot_valid;
-      lookup_active <= slot_valid & |(slot_select & tx_enable);
+      lookup_active <= slot_valid & |slot_select;
     end
     lookup_client <= slot_client;
     lookup_generation <= |(slot_select & generation);
@@ -573,6 +573,7 @@ module playout
     logic                 late;
     logic                 hold;
     logic                 underrun;
+    logic                 counted;
     logic                 evaluation;
     logic                 want_insert;
     logic                 want_delete;
@@ -653,6 +654,10 @@ module playout
     assign hold = ~released_state & ~(block_present & due & cell_present);
     assign underrun = released_state & ~block_present;
 
+    // A disabled client plays out its cells and then idle blocks, and its
+    // underrun counts nothing
+    assign counted = tx_enable[client] | ~underrun;
+
     // Compare the age once a cell, at its first block. The later blocks of a
     // slow client's cell arrived long after its timestamp, so their ages
     // would call for deletions that the stream does not need.
@@ -687,9 +692,9 @@ module playout
     assign played = decided && play;
     assign wrapped = played && wrap;
     assign client_played[client] = played;
-    assign client_idle_inserted[client] = decided && insert && !frame_state;
+    assign client_idle_inserted[client] = decided && insert && !frame_state && counted;
     assign client_skipped[client] = decided && skip;
-    assign client_error[client] = decided && underrun && frame_state;
+    assign client_error[client] = decided && underrun && frame_state && counted;
     assign client_select_mask[client] = played ? select_mask : '0;
     assign picked = grant[client];
     assign filled = fill_valid && fill_client == CLIENT_BITS'(client);
@@ -791,9 +796,7 @@ module playout
         end
 
         // Play
-        if (!tx_enable[client]) begin
-          released_state <= 1'b0;
-        end else if (decided) begin
+        if (decided) begin
           released_state <= next_released;
         end
         if (played) begin
