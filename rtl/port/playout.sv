@@ -63,12 +63,18 @@ module playout
   logic [2:0]           head_slot [CLIENTS];
   logic [CLIENTS-1:0]   head_present;
   logic [CLIENTS-1:0]   generation;
+  logic [CLIENTS-1:0]   current_wrapped;
 
   // Slot pipeline
   logic                   slot_valid;
   logic [3:0]             slot_client;
   logic [24:0]            current_parts [CLIENTS];
   logic [24:0]            slot_parts [8];
+  logic [7:0]             slot_upper;
+  logic [7:0]             slot_wrapped;
+  logic [7:0]             slot_now_upper;
+  logic [7:0]             slot_now_wrapped;
+  logic [7:0]             arrival_mask;
   logic [CLIENTS-1:0]     slot_select;
   logic [7:0]             head_select;
   logic [24:0]            selected_current_parts;
@@ -76,6 +82,10 @@ module playout
   logic [24:0]            selected_head_parts;
   logic [24:0]            lookup_current_parts;
   logic [24:0]            lookup_head_parts;
+  logic                   lookup_current_wrapped;
+  logic                   lookup_head_wrapped;
+  logic [16:0]            lookup_current_span;
+  logic [16:0]            lookup_head_span;
   logic                   lookup_valid;
   logic                   lookup_active;
   logic [3:0]             lookup_client;
@@ -103,6 +113,8 @@ module playout
   logic [POSITIONS-1:0]     client_select_mask [CLIENTS];
   logic [2:0]               decide_head_slot;
   logic [15:0]              decide_head_timestamp;
+  logic                     decide_head_upper;
+  logic                     decide_head_wrapped;
 
   // Output
   logic                     out_valid;
@@ -237,6 +249,10 @@ module playout
     joined_age = {parts[8] ? parts[24:17] : parts[16:9], parts[7:0]};
   endfunction
 
+  function automatic logic upper_age(input logic [24:0] parts);
+    upper_age = parts[8] ? parts[24] : parts[16];
+  endfunction
+
   // Slot pins, straight into flops
   always_ff @(posedge port_clk) begin
     slot_valid <= tx_slot_valid;
@@ -251,6 +267,31 @@ module playout
     end
     for (int slot = 0; slot < 8; slot++) begin
       slot_parts[slot] = age_parts(time_now, slot_timestamp[16*slot +: 16]);
+    end
+  end
+
+  // Mark the ages that have passed 65535. The age is taken modulo 65536,
+  // so without the mark a held cell would be due only until its age wraps,
+  // and a client whose slots lie further apart than that could miss it. An
+  // age that falls from the upper half to the lower has wrapped. The mark
+  // starts when the cell arrives, so a cell must arrive younger than 65536
+  // ticks.
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      slot_now_upper[slot] = upper_age(slot_parts[slot]);
+    end
+  end
+
+  assign slot_now_wrapped = slot_wrapped | (slot_upper & ~slot_now_upper);
+  assign arrival_mask = arrival_valid ? 8'(1) << arrival_slot : 8'd0;
+
+  always_ff @(posedge port_clk) begin
+    if (port_reset) begin
+      slot_upper <= '0;
+      slot_wrapped <= '0;
+    end else begin
+      slot_upper <= slot_now_upper;
+      slot_wrapped <= (slot_wrapped & ~arrival_mask) | (slot_upper & ~slot_now_upper);
     end
   end
 
@@ -289,12 +330,16 @@ module playout
     lookup_generation <= |(slot_select & generation);
     lookup_current_parts <= selected_current_parts;
     lookup_head_parts <= selected_head_parts;
+    lookup_current_wrapped <= |(slot_select & current_wrapped);
+    lookup_head_wrapped <= |(head_select & slot_now_wrapped);
     lookup_delay <= selected_delay;
   end
 
   // Compare both ages with the delay
   assign lookup_current_age = joined_age(lookup_current_parts);
   assign lookup_head_age = joined_age(lookup_head_parts);
+  assign lookup_current_span = {lookup_current_wrapped, lookup_current_age};
+  assign lookup_head_span = {lookup_head_wrapped, lookup_head_age};
 
   always_ff @(posedge port_clk) begin
     if (port_reset) begin
@@ -309,12 +354,12 @@ module playout
       compare_select[client] <= lookup_client == 4'(client);
     end
     compare_generation <= lookup_generation;
-    compare_current_due <= lookup_current_age >= lookup_delay;
-    compare_current_early <= 17'(lookup_current_age) + 17'd2 < 17'(lookup_delay);
-    compare_current_late <= 17'(lookup_current_age) > 17'(lookup_delay) + 17'd2;
-    compare_head_due <= lookup_head_age >= lookup_delay;
-    compare_head_early <= 17'(lookup_head_age) + 17'd2 < 17'(lookup_delay);
-    compare_head_late <= 17'(lookup_head_age) > 17'(lookup_delay) + 17'd2;
+    compare_current_due <= lookup_current_span >= 17'(lookup_delay);
+    compare_current_early <= 18'(lookup_current_span) + 18'd2 < 18'(lookup_delay);
+    compare_current_late <= 18'(lookup_current_span) > 18'(lookup_delay) + 18'd2;
+    compare_head_due <= lookup_head_span >= 17'(lookup_delay);
+    compare_head_early <= 18'(lookup_head_span) + 18'd2 < 18'(lookup_delay);
+    compare_head_late <= 18'(lookup_head_span) > 18'(lookup_delay) + 18'd2;
   end
 
   // Select the head cell's timestamp of the decided client
@@ -326,6 +371,8 @@ module playout
   end
 
   assign decide_head_timestamp = slot_timestamp[16*decide_head_slot +: 16];
+  assign decide_head_upper = slot_now_upper[decide_head_slot];
+  assign decide_head_wrapped = slot_now_wrapped[decide_head_slot];
 
   always_ff @(posedge port_clk) begin
     if (port_reset) begin
@@ -539,6 +586,9 @@ module playout
     logic [15:0]          crc_state;
     logic [2:0]           pointer_state;
     logic [15:0]          timestamp_state;
+    logic                 upper_state;
+    logic                 wrapped_state;
+    logic                 current_upper;
     logic                 current_state;
     logic                 generation_state;
     logic                 released_state;
@@ -626,6 +676,8 @@ module playout
     assign head_slot[client] = resident_state[0];
     assign head_present[client] = resident_count != 3'd0;
     assign generation[client] = generation_state;
+    assign current_wrapped[client] = wrapped_state;
+    assign current_upper = upper_age(current_parts[client]);
     assign request_toggle[client] = toggle_state;
 
     // Decide the slot from this client's own state. Every client decides in
@@ -768,6 +820,8 @@ module playout
         pending_state <= '0;
         pointer_state <= '0;
         timestamp_state <= '0;
+        upper_state <= 1'b0;
+        wrapped_state <= 1'b0;
         current_state <= 1'b0;
         generation_state <= 1'b0;
         released_state <= 1'b0;
@@ -819,14 +873,20 @@ module playout
         end
 
         // Take the next cell as current when the pointer wraps or a cell
-        // arrives for a client without one
+        // arrives for a client without one. Its wrap mark comes with it.
+        upper_state <= current_upper;
+        wrapped_state <= wrapped_state | (upper_state & ~current_upper);
         if (wrapped) begin
           if (head_present[client]) begin
             timestamp_state <= decide_head_timestamp;
+            upper_state <= decide_head_upper;
+            wrapped_state <= decide_head_wrapped;
             current_state <= 1'b1;
             generation_state <= ~generation_state;
           end else if (pushed) begin
             timestamp_state <= arrival_timestamp;
+            upper_state <= |(arrival_mask & slot_now_upper);
+            wrapped_state <= |(arrival_mask & slot_upper & ~slot_now_upper);
             current_state <= 1'b1;
             generation_state <= ~generation_state;
           end else begin
@@ -834,6 +894,8 @@ module playout
           end
         end else if (pushed && !current_state) begin
           timestamp_state <= arrival_timestamp;
+          upper_state <= |(arrival_mask & slot_now_upper);
+          wrapped_state <= |(arrival_mask & slot_upper & ~slot_now_upper);
           current_state <= 1'b1;
           generation_state <= ~generation_state;
         end
