@@ -24,18 +24,18 @@ module playout
 
   // Egress buffer, port side
   input  logic                  arrival_valid,
-  input  logic [2:0]            arrival_slot,
+  input  logic [SLOT_BITS-1:0]  arrival_slot,
   input  logic [3:0]            arrival_client,
   input  logic                  arrival_empty,
   input  logic [15:0]           arrival_timestamp,
-  input  logic [127:0]          slot_timestamp,
-  input  logic [63:0]           slot_control,
-  input  logic [127:0]          slot_term,
+  input  logic [EGRESS_SLOTS*16-1:0] slot_timestamp,
+  input  logic [EGRESS_SLOTS*8-1:0]  slot_control,
+  input  logic [EGRESS_SLOTS*16-1:0] slot_term,
   output logic                  read_enable,
-  output logic [2:0]            read_slot,
+  output logic [SLOT_BITS-1:0]  read_slot,
   output logic [2:0]            read_index,
   input  logic [63:0]           read_data,
-  output logic [7:0]            release_slots,
+  output logic [EGRESS_SLOTS-1:0] release_slots,
 
   // Counter events
   output logic [3:0]            slot_event_client,
@@ -51,6 +51,9 @@ module playout
 
   localparam int CLIENT_BITS = $clog2(CLIENTS);
   localparam int POSITIONS = 8;
+  localparam int WINDOW_CYCLES = 64;
+  localparam int SHARE_THREE = SHARE_POOL > 0 ? (WINDOW_CYCLES + SHARE_POOL - 1) / SHARE_POOL : WINDOW_CYCLES + 1;
+  localparam int SHARE_FOUR = SHARE_POOL > 0 ? (2 * WINDOW_CYCLES + SHARE_POOL - 1) / SHARE_POOL : WINDOW_CYCLES + 1;
 
   // Client state, driven by the client blocks at the end
   logic [63:0]          cell_word [CLIENTS][POSITIONS];
@@ -60,23 +63,27 @@ module playout
   logic [POSITIONS-1:0] word_control [CLIENTS];
   logic [15:0]          cell_crc [CLIENTS];
   logic [15:0]          current_timestamp [CLIENTS];
-  logic [2:0]           head_slot [CLIENTS];
+  logic [SLOT_BITS-1:0] head_slot [CLIENTS];
   logic [CLIENTS-1:0]   head_present;
   logic [CLIENTS-1:0]   generation;
   logic [CLIENTS-1:0]   current_wrapped;
+
+  // Egress buffer share
+  logic [5:0]             window_count;
+  logic                   window_turn;
 
   // Slot pipeline
   logic                   slot_valid;
   logic [3:0]             slot_client;
   logic [24:0]            current_parts [CLIENTS];
-  logic [24:0]            slot_parts [8];
-  logic [7:0]             slot_upper;
-  logic [7:0]             slot_wrapped;
-  logic [7:0]             slot_now_upper;
-  logic [7:0]             slot_now_wrapped;
-  logic [7:0]             arrival_mask;
+  logic [24:0]            slot_parts [EGRESS_SLOTS];
+  logic [EGRESS_SLOTS-1:0] slot_upper;
+  logic [EGRESS_SLOTS-1:0] slot_wrapped;
+  logic [EGRESS_SLOTS-1:0] slot_now_upper;
+  logic [EGRESS_SLOTS-1:0] slot_now_wrapped;
+  logic [EGRESS_SLOTS-1:0] arrival_mask;
   logic [CLIENTS-1:0]     slot_select;
-  logic [7:0]             head_select;
+  logic [EGRESS_SLOTS-1:0] head_select;
   logic [24:0]            selected_current_parts;
   logic [15:0]            selected_delay;
   logic [24:0]            selected_head_parts;
@@ -111,7 +118,7 @@ module playout
   logic [CLIENTS-1:0]       client_skipped;
   logic [CLIENTS-1:0]       client_error;
   logic [POSITIONS-1:0]     client_select_mask [CLIENTS];
-  logic [2:0]               decide_head_slot;
+  logic [SLOT_BITS-1:0]     decide_head_slot;
   logic [15:0]              decide_head_timestamp;
   logic                     decide_head_upper;
   logic                     decide_head_wrapped;
@@ -135,20 +142,20 @@ module playout
   logic [CLIENTS-1:0]       grant;
   logic [CLIENT_BITS-1:0]   grant_client;
   logic [2:0]               grant_position;
-  logic [2:0]               grant_slot;
+  logic [SLOT_BITS-1:0]     grant_slot;
   logic [CLIENT_BITS-1:0]   read_client;
   logic                     read_last;
   logic                     load_valid;
   logic [CLIENT_BITS-1:0]   load_client;
   logic [2:0]               load_position;
-  logic [2:0]               load_slot;
+  logic [SLOT_BITS-1:0]     load_slot;
   logic                     load_last;
   logic                     load_control;
   logic [15:0]              load_term;
   logic                     fill_valid;
   logic [CLIENT_BITS-1:0]   fill_client;
   logic [2:0]               fill_position;
-  logic [2:0]               fill_slot;
+  logic [SLOT_BITS-1:0]     fill_slot;
   logic                     fill_last;
   logic                     fill_control;
   logic [15:0]              fill_term;
@@ -265,10 +272,21 @@ module playout
     for (int client = 0; client < CLIENTS; client++) begin
       current_parts[client] = age_parts(time_now, current_timestamp[client]);
     end
-    for (int slot = 0; slot < 8; slot++) begin
+    for (int slot = 0; slot < EGRESS_SLOTS; slot++) begin
       slot_parts[slot] = age_parts(time_now, slot_timestamp[16*slot +: 16]);
     end
   end
+
+  // Count the share windows
+  always_ff @(posedge port_clk) begin
+    if (port_reset) begin
+      window_count <= '0;
+    end else begin
+      window_count <= window_count + 6'd1;
+    end
+  end
+
+  assign window_turn = window_count == 6'd0;
 
   // Mark the ages that have passed 65535. The age is taken modulo 65536,
   // so without the mark a held cell would be due only until its age wraps,
@@ -277,13 +295,13 @@ module playout
   // starts when the cell arrives, so a cell must arrive younger than 65536
   // ticks.
   always_comb begin
-    for (int slot = 0; slot < 8; slot++) begin
+    for (int slot = 0; slot < EGRESS_SLOTS; slot++) begin
       slot_now_upper[slot] = upper_age(slot_parts[slot]);
     end
   end
 
   assign slot_now_wrapped = slot_wrapped | (slot_upper & ~slot_now_upper);
-  assign arrival_mask = arrival_valid ? 8'(1) << arrival_slot : 8'd0;
+  assign arrival_mask = arrival_valid ? EGRESS_SLOTS'(1) << arrival_slot : '0;
 
   always_ff @(posedge port_clk) begin
     if (port_reset) begin
@@ -308,12 +326,12 @@ module playout
       slot_select[client] = slot_client == 4'(client);
       selected_current_parts = selected_current_parts | (current_parts[client] & {25{slot_select[client]}});
       selected_delay = selected_delay | (client_delay[16*client +: 16] & {16{slot_select[client]}});
-      head_select = head_select | ((8'(1) << head_slot[client]) & {8{slot_select[client] & head_present[client]}});
+      head_select = head_select | ((EGRESS_SLOTS'(1) << head_slot[client]) & {EGRESS_SLOTS{slot_select[client] & head_present[client]}});
     end
 
     // Without a head cell the head age is the time itself
-    selected_head_parts = {8'd0, time_now[15:8], 1'b0, time_now[7:0]} & {25{head_select == 8'd0}};
-    for (int slot = 0; slot < 8; slot++) begin
+    selected_head_parts = {8'd0, time_now[15:8], 1'b0, time_now[7:0]} & {25{head_select == '0}};
+    for (int slot = 0; slot < EGRESS_SLOTS; slot++) begin
       selected_head_parts = selected_head_parts | (slot_parts[slot] & {25{head_select[slot]}});
     end
   end
@@ -366,7 +384,7 @@ module playout
   always_comb begin
     decide_head_slot = '0;
     for (int client = 0; client < CLIENTS; client++) begin
-      decide_head_slot = decide_head_slot | (head_slot[client] & {3{compare_select[client]}});
+      decide_head_slot = decide_head_slot | (head_slot[client] & {SLOT_BITS{compare_select[client]}});
     end
   end
 
@@ -521,7 +539,7 @@ module playout
     || fill_data[7:0] == 8'hFF);
 
   // Free the slot with the copy of its last word
-  assign release_slots = (fill_valid && fill_last) ? 8'(1) << fill_slot : 8'd0;
+  assign release_slots = (fill_valid && fill_last) ? EGRESS_SLOTS'(1) << fill_slot : '0;
 
   // Run the CRC over the words as they are copied, which is in word order.
   // The CRC is linear, so the shares of the word's two halves are taken one
@@ -596,8 +614,8 @@ module playout
     logic                 owe_insert_state;
     logic                 owe_delete_state;
     logic                 evaluated_state;
-    logic [2:0]           resident_state [4];
-    logic [2:0]           resident_next [4];
+    logic [SLOT_BITS-1:0] resident_state [4];
+    logic [SLOT_BITS-1:0] resident_next [4];
     logic [2:0]           resident_count;
     logic                 finishing_state;
     logic [1:0]           requested;
@@ -661,6 +679,10 @@ module playout
     logic                 poll_due;
     logic                 request_now;
     logic [2:0]           push_at;
+    logic                 announced;
+    logic [6:0]           slot_count;
+    logic [2:0]           share_state;
+    logic [2:0]           held;
 
     // Export the state to the shared logic
     for (genvar position = 0; position < POSITIONS; position++) begin : g_export
@@ -778,7 +800,28 @@ module playout
     assign request_now = tx_enable[client]
       && !request_recent
       && outstanding < 3'd3
+      && held < share_state
       && (has_cell ? lead_reached : poll_due);
+
+    // Hold fewer egress slots than the client's share before a request. A
+    // slot is held from the request until its release, at the answer when
+    // it is empty and with the copy of the last word otherwise. The share
+    // is 2 plus SHARE_POOL times the slots of the last window over the
+    // window length, at most 4, and the two thresholds replace the product.
+    assign held = 3'(requested) + resident_count + 3'(finishing_state);
+    assign announced = slot_valid && slot_select[client];
+
+    always_ff @(posedge port_clk) begin
+      if (port_reset) begin
+        slot_count <= '0;
+        share_state <= 3'd2;
+      end else if (window_turn) begin
+        slot_count <= 7'(announced);
+        share_state <= 3'd2 + 3'(slot_count >= 7'(SHARE_THREE)) + 3'(slot_count >= 7'(SHARE_FOUR));
+      end else begin
+        slot_count <= slot_count + 7'(announced);
+      end
+    end
 
     // Queue the resident cells in arrival order. The head leaves the queue
     // when its last word is picked, and its slot is released once that word
