@@ -24,18 +24,18 @@ module playout
 
   // Egress buffer, port side
   input  logic                  arrival_valid,
-  input  logic [2:0]            arrival_slot,
+  input  logic [SLOT_BITS-1:0]  arrival_slot,
   input  logic [3:0]            arrival_client,
   input  logic                  arrival_empty,
   input  logic [15:0]           arrival_timestamp,
-  input  logic [127:0]          slot_timestamp,
-  input  logic [63:0]           slot_control,
-  input  logic [127:0]          slot_term,
+  input  logic [EGRESS_SLOTS*16-1:0] slot_timestamp,
+  input  logic [EGRESS_SLOTS*8-1:0]  slot_control,
+  input  logic [EGRESS_SLOTS*16-1:0] slot_term,
   output logic                  read_enable,
-  output logic [2:0]            read_slot,
+  output logic [SLOT_BITS-1:0]  read_slot,
   output logic [2:0]            read_index,
   input  logic [63:0]           read_data,
-  output logic [7:0]            release_slots,
+  output logic [EGRESS_SLOTS-1:0] release_slots,
 
   // Counter events
   output logic [3:0]            slot_event_client,
@@ -51,6 +51,9 @@ module playout
 
   localparam int CLIENT_BITS = $clog2(CLIENTS);
   localparam int POSITIONS = 8;
+  localparam int WINDOW_CYCLES = 64;
+  localparam int SHARE_THREE = SHARE_POOL > 0 ? (WINDOW_CYCLES + SHARE_POOL - 1) / SHARE_POOL : WINDOW_CYCLES + 1;
+  localparam int SHARE_FOUR = SHARE_POOL > 0 ? (2 * WINDOW_CYCLES + SHARE_POOL - 1) / SHARE_POOL : WINDOW_CYCLES + 1;
 
   // Client state, driven by the client blocks at the end
   logic [63:0]          cell_word [CLIENTS][POSITIONS];
@@ -60,22 +63,36 @@ module playout
   logic [POSITIONS-1:0] word_control [CLIENTS];
   logic [15:0]          cell_crc [CLIENTS];
   logic [15:0]          current_timestamp [CLIENTS];
-  logic [2:0]           head_slot [CLIENTS];
+  logic [SLOT_BITS-1:0] head_slot [CLIENTS];
   logic [CLIENTS-1:0]   head_present;
   logic [CLIENTS-1:0]   generation;
+  logic [CLIENTS-1:0]   current_wrapped;
+
+  // Egress buffer share
+  logic [5:0]             window_count;
+  logic                   window_turn;
 
   // Slot pipeline
   logic                   slot_valid;
   logic [3:0]             slot_client;
   logic [24:0]            current_parts [CLIENTS];
-  logic [24:0]            slot_parts [8];
+  logic [24:0]            slot_parts [EGRESS_SLOTS];
+  logic [EGRESS_SLOTS-1:0] slot_upper;
+  logic [EGRESS_SLOTS-1:0] slot_wrapped;
+  logic [EGRESS_SLOTS-1:0] slot_now_upper;
+  logic [EGRESS_SLOTS-1:0] slot_now_wrapped;
+  logic [EGRESS_SLOTS-1:0] arrival_mask;
   logic [CLIENTS-1:0]     slot_select;
-  logic [7:0]             head_select;
+  logic [EGRESS_SLOTS-1:0] head_select;
   logic [24:0]            selected_current_parts;
   logic [15:0]            selected_delay;
   logic [24:0]            selected_head_parts;
   logic [24:0]            lookup_current_parts;
   logic [24:0]            lookup_head_parts;
+  logic                   lookup_current_wrapped;
+  logic                   lookup_head_wrapped;
+  logic [16:0]            lookup_current_span;
+  logic [16:0]            lookup_head_span;
   logic                   lookup_valid;
   logic                   lookup_active;
   logic [3:0]             lookup_client;
@@ -101,8 +118,10 @@ module playout
   logic [CLIENTS-1:0]       client_skipped;
   logic [CLIENTS-1:0]       client_error;
   logic [POSITIONS-1:0]     client_select_mask [CLIENTS];
-  logic [2:0]               decide_head_slot;
+  logic [SLOT_BITS-1:0]     decide_head_slot;
   logic [15:0]              decide_head_timestamp;
+  logic                     decide_head_upper;
+  logic                     decide_head_wrapped;
 
   // Output
   logic                     out_valid;
@@ -123,20 +142,20 @@ module playout
   logic [CLIENTS-1:0]       grant;
   logic [CLIENT_BITS-1:0]   grant_client;
   logic [2:0]               grant_position;
-  logic [2:0]               grant_slot;
+  logic [SLOT_BITS-1:0]     grant_slot;
   logic [CLIENT_BITS-1:0]   read_client;
   logic                     read_last;
   logic                     load_valid;
   logic [CLIENT_BITS-1:0]   load_client;
   logic [2:0]               load_position;
-  logic [2:0]               load_slot;
+  logic [SLOT_BITS-1:0]     load_slot;
   logic                     load_last;
   logic                     load_control;
   logic [15:0]              load_term;
   logic                     fill_valid;
   logic [CLIENT_BITS-1:0]   fill_client;
   logic [2:0]               fill_position;
-  logic [2:0]               fill_slot;
+  logic [SLOT_BITS-1:0]     fill_slot;
   logic                     fill_last;
   logic                     fill_control;
   logic [15:0]              fill_term;
@@ -237,6 +256,10 @@ module playout
     joined_age = {parts[8] ? parts[24:17] : parts[16:9], parts[7:0]};
   endfunction
 
+  function automatic logic upper_age(input logic [24:0] parts);
+    upper_age = parts[8] ? parts[24] : parts[16];
+  endfunction
+
   // Slot pins, straight into flops
   always_ff @(posedge port_clk) begin
     slot_valid <= tx_slot_valid;
@@ -249,8 +272,44 @@ module playout
     for (int client = 0; client < CLIENTS; client++) begin
       current_parts[client] = age_parts(time_now, current_timestamp[client]);
     end
-    for (int slot = 0; slot < 8; slot++) begin
+    for (int slot = 0; slot < EGRESS_SLOTS; slot++) begin
       slot_parts[slot] = age_parts(time_now, slot_timestamp[16*slot +: 16]);
+    end
+  end
+
+  // Count the share windows
+  always_ff @(posedge port_clk) begin
+    if (port_reset) begin
+      window_count <= '0;
+    end else begin
+      window_count <= window_count + 6'd1;
+    end
+  end
+
+  assign window_turn = window_count == 6'd0;
+
+  // Mark the ages that have passed 65535. The age is taken modulo 65536,
+  // so without the mark a held cell would be due only until its age wraps,
+  // and a client whose slots lie further apart than that could miss it. An
+  // age that falls from the upper half to the lower has wrapped. The mark
+  // starts when the cell arrives, so a cell must arrive younger than 65536
+  // ticks.
+  always_comb begin
+    for (int slot = 0; slot < EGRESS_SLOTS; slot++) begin
+      slot_now_upper[slot] = upper_age(slot_parts[slot]);
+    end
+  end
+
+  assign slot_now_wrapped = slot_wrapped | (slot_upper & ~slot_now_upper);
+  assign arrival_mask = arrival_valid ? EGRESS_SLOTS'(1) << arrival_slot : '0;
+
+  always_ff @(posedge port_clk) begin
+    if (port_reset) begin
+      slot_upper <= '0;
+      slot_wrapped <= '0;
+    end else begin
+      slot_upper <= slot_now_upper;
+      slot_wrapped <= (slot_wrapped & ~arrival_mask) | (slot_upper & ~slot_now_upper);
     end
   end
 
@@ -267,12 +326,12 @@ module playout
       slot_select[client] = slot_client == 4'(client);
       selected_current_parts = selected_current_parts | (current_parts[client] & {25{slot_select[client]}});
       selected_delay = selected_delay | (client_delay[16*client +: 16] & {16{slot_select[client]}});
-      head_select = head_select | ((8'(1) << head_slot[client]) & {8{slot_select[client] & head_present[client]}});
+      head_select = head_select | ((EGRESS_SLOTS'(1) << head_slot[client]) & {EGRESS_SLOTS{slot_select[client] & head_present[client]}});
     end
 
     // Without a head cell the head age is the time itself
-    selected_head_parts = {8'd0, time_now[15:8], 1'b0, time_now[7:0]} & {25{head_select == 8'd0}};
-    for (int slot = 0; slot < 8; slot++) begin
+    selected_head_parts = {8'd0, time_now[15:8], 1'b0, time_now[7:0]} & {25{head_select == '0}};
+    for (int slot = 0; slot < EGRESS_SLOTS; slot++) begin
       selected_head_parts = selected_head_parts | (slot_parts[slot] & {25{head_select[slot]}});
     end
   end
@@ -283,18 +342,22 @@ module playout
       lookup_active <= 1'b0;
     end else begin
       lookup_valid <= slot_valid;
-      lookup_active <= slot_valid & |(slot_select & tx_enable);
+      lookup_active <= slot_valid & |slot_select;
     end
     lookup_client <= slot_client;
     lookup_generation <= |(slot_select & generation);
     lookup_current_parts <= selected_current_parts;
     lookup_head_parts <= selected_head_parts;
+    lookup_current_wrapped <= |(slot_select & current_wrapped);
+    lookup_head_wrapped <= |(head_select & slot_now_wrapped);
     lookup_delay <= selected_delay;
   end
 
   // Compare both ages with the delay
   assign lookup_current_age = joined_age(lookup_current_parts);
   assign lookup_head_age = joined_age(lookup_head_parts);
+  assign lookup_current_span = {lookup_current_wrapped, lookup_current_age};
+  assign lookup_head_span = {lookup_head_wrapped, lookup_head_age};
 
   always_ff @(posedge port_clk) begin
     if (port_reset) begin
@@ -309,23 +372,25 @@ module playout
       compare_select[client] <= lookup_client == 4'(client);
     end
     compare_generation <= lookup_generation;
-    compare_current_due <= lookup_current_age >= lookup_delay;
-    compare_current_early <= 17'(lookup_current_age) + 17'd2 < 17'(lookup_delay);
-    compare_current_late <= 17'(lookup_current_age) > 17'(lookup_delay) + 17'd2;
-    compare_head_due <= lookup_head_age >= lookup_delay;
-    compare_head_early <= 17'(lookup_head_age) + 17'd2 < 17'(lookup_delay);
-    compare_head_late <= 17'(lookup_head_age) > 17'(lookup_delay) + 17'd2;
+    compare_current_due <= lookup_current_span >= 17'(lookup_delay);
+    compare_current_early <= 18'(lookup_current_span) + 18'd2 < 18'(lookup_delay);
+    compare_current_late <= 18'(lookup_current_span) > 18'(lookup_delay) + 18'd2;
+    compare_head_due <= lookup_head_span >= 17'(lookup_delay);
+    compare_head_early <= 18'(lookup_head_span) + 18'd2 < 18'(lookup_delay);
+    compare_head_late <= 18'(lookup_head_span) > 18'(lookup_delay) + 18'd2;
   end
 
   // Select the head cell's timestamp of the decided client
   always_comb begin
     decide_head_slot = '0;
     for (int client = 0; client < CLIENTS; client++) begin
-      decide_head_slot = decide_head_slot | (head_slot[client] & {3{compare_select[client]}});
+      decide_head_slot = decide_head_slot | (head_slot[client] & {SLOT_BITS{compare_select[client]}});
     end
   end
 
   assign decide_head_timestamp = slot_timestamp[16*decide_head_slot +: 16];
+  assign decide_head_upper = slot_now_upper[decide_head_slot];
+  assign decide_head_wrapped = slot_now_wrapped[decide_head_slot];
 
   always_ff @(posedge port_clk) begin
     if (port_reset) begin
@@ -474,7 +539,7 @@ module playout
     || fill_data[7:0] == 8'hFF);
 
   // Free the slot with the copy of its last word
-  assign release_slots = (fill_valid && fill_last) ? 8'(1) << fill_slot : 8'd0;
+  assign release_slots = (fill_valid && fill_last) ? EGRESS_SLOTS'(1) << fill_slot : '0;
 
   // Run the CRC over the words as they are copied, which is in word order.
   // The CRC is linear, so the shares of the word's two halves are taken one
@@ -539,6 +604,9 @@ module playout
     logic [15:0]          crc_state;
     logic [2:0]           pointer_state;
     logic [15:0]          timestamp_state;
+    logic                 upper_state;
+    logic                 wrapped_state;
+    logic                 current_upper;
     logic                 current_state;
     logic                 generation_state;
     logic                 released_state;
@@ -546,9 +614,10 @@ module playout
     logic                 owe_insert_state;
     logic                 owe_delete_state;
     logic                 evaluated_state;
-    logic [2:0]           resident_state [3];
-    logic [2:0]           resident_next [3];
-    logic [1:0]           resident_count;
+    logic [SLOT_BITS-1:0] resident_state [4];
+    logic [SLOT_BITS-1:0] resident_next [4];
+    logic [2:0]           resident_count;
+    logic                 finishing_state;
     logic [1:0]           requested;
     logic [5:0]           blocks_left;
     logic [1:0]           consumed;
@@ -562,10 +631,9 @@ module playout
     logic [2:0]           following;
     logic [POSITIONS-1:0] pointer_mask;
     logic [POSITIONS-1:0] following_mask;
-    logic [POSITIONS-1:0] ahead_mask;
     logic                 block_present;
     logic                 cell_present;
-    logic                 ahead_present;
+    logic                 following_present;
     logic                 block_idle;
     logic                 fresh;
     logic                 due;
@@ -573,6 +641,7 @@ module playout
     logic                 late;
     logic                 hold;
     logic                 underrun;
+    logic                 counted;
     logic                 evaluation;
     logic                 want_insert;
     logic                 want_delete;
@@ -600,6 +669,7 @@ module playout
     logic                 answered;
     logic                 pushed;
     logic                 emptied;
+    logic                 freed;
     logic [POSITIONS-1:0] pick_mask;
     logic [POSITIONS-1:0] fill_mask;
     logic [POSITIONS-1:0] clear_mask;
@@ -608,7 +678,11 @@ module playout
     logic                 lead_reached;
     logic                 poll_due;
     logic                 request_now;
-    logic [1:0]           push_at;
+    logic [2:0]           push_at;
+    logic                 announced;
+    logic [6:0]           slot_count;
+    logic [2:0]           share_state;
+    logic [2:0]           held;
 
     // Export the state to the shared logic
     for (genvar position = 0; position < POSITIONS; position++) begin : g_export
@@ -622,8 +696,10 @@ module playout
     assign cell_crc[client] = crc_state;
     assign current_timestamp[client] = timestamp_state;
     assign head_slot[client] = resident_state[0];
-    assign head_present[client] = resident_count != 2'd0;
+    assign head_present[client] = resident_count != 3'd0;
     assign generation[client] = generation_state;
+    assign current_wrapped[client] = wrapped_state;
+    assign current_upper = upper_age(current_parts[client]);
     assign request_toggle[client] = toggle_state;
 
     // Decide the slot from this client's own state. Every client decides in
@@ -634,8 +710,7 @@ module playout
     assign following_mask = POSITIONS'(1) << following;
     assign block_present = |(valid_state & pointer_mask);
     assign cell_present = &(valid_state | (pointer_mask - POSITIONS'(1)));
-    assign ahead_mask = following_mask | (POSITIONS'(1) << (pointer_state + 3'd2)) | (POSITIONS'(1) << (pointer_state + 3'd3));
-    assign ahead_present = &(valid_state | ~ahead_mask);
+    assign following_present = |(valid_state & following_mask);
     assign block_idle = |(idle_state & pointer_mask);
 
     // Use the head cell's ages when the current cell changed after the
@@ -653,6 +728,10 @@ module playout
     assign hold = ~released_state & ~(block_present & due & cell_present);
     assign underrun = released_state & ~block_present;
 
+    // A disabled client plays out its cells and then idle blocks, and its
+    // underrun counts nothing
+    assign counted = tx_enable[client] | ~underrun;
+
     // Compare the age once a cell, at its first block. The later blocks of a
     // slow client's cell arrived long after its timestamp, so their ages
     // would call for deletions that the stream does not need.
@@ -663,11 +742,11 @@ module playout
     assign insert = ~hold & ~play;
     assign next_released = play | (released_state & block_present);
 
-    // Delete only with the three blocks after the idle block in place. Each
-    // deletion costs the refill a word that it cannot make up while the
-    // client takes every slot, and the client would later underrun, maybe in
-    // a frame.
-    assign skip = play & ~frame_state & want_delete & block_idle & ahead_present;
+    // Delete only with the block after the idle block in place, because the
+    // slot plays that block instead. Blocks further on are not waited for.
+    // The refill copies one word a cycle, so a client that plays in every
+    // cycle never has them, and late in a cell they belong to the next cell.
+    assign skip = play & ~frame_state & want_delete & block_idle & following_present;
 
     // Track frames over the block that is played
     assign played_start = skip ? |(start_state & following_mask) : |(start_state & pointer_mask);
@@ -687,9 +766,9 @@ module playout
     assign played = decided && play;
     assign wrapped = played && wrap;
     assign client_played[client] = played;
-    assign client_idle_inserted[client] = decided && insert && !frame_state;
+    assign client_idle_inserted[client] = decided && insert && !frame_state && counted;
     assign client_skipped[client] = decided && skip;
-    assign client_error[client] = decided && underrun && frame_state;
+    assign client_error[client] = decided && underrun && frame_state && counted;
     assign client_select_mask[client] = played ? select_mask : '0;
     assign picked = grant[client];
     assign filled = fill_valid && fill_client == CLIENT_BITS'(client);
@@ -698,6 +777,7 @@ module playout
     assign answered = arrival_valid && arrival_client == 4'(client);
     assign pushed = answered && !arrival_empty;
     assign emptied = answered && arrival_empty;
+    assign freed = fill_valid && fill_last && fill_client == CLIENT_BITS'(client);
     assign pick_mask = picked ? fill_first[client] : '0;
     assign fill_mask = filled ? POSITIONS'(1) << fill_position : '0;
     assign clear_mask = played ? played_mask : '0;
@@ -710,15 +790,38 @@ module playout
     // that the first poll comes at once and with the poll setting of then.
     // The head cell stops counting once its copy into the current register
     // has begun, because its blocks then stand in for the current cell's.
-    // A 50G client at the full port rate underran with it counted.
-    assign outstanding = 3'(requested) + 3'(resident_count) - 3'(|copied_state);
+    // A 50G client at the full port rate underran with it counted. A head
+    // whose last word is picked but not yet copied still holds its egress
+    // slot, and is then the one cell that does not count.
+    assign outstanding = 3'(requested) + resident_count - 3'(|copied_state & ~finishing_state);
     assign has_cell = blocks_left > {1'b0, requested, 3'b000};
     assign lead_reached = 8'(blocks_left) <= client_lead[8*client +: 8];
     assign poll_due = lower_zero & upper_zero;
     assign request_now = tx_enable[client]
       && !request_recent
       && outstanding < 3'd3
+      && held < share_state
       && (has_cell ? lead_reached : poll_due);
+
+    // Hold fewer egress slots than the client's share before a request. A
+    // slot is held from the request until its release, at the answer when
+    // it is empty and with the copy of the last word otherwise. The share
+    // is 2 plus SHARE_POOL times the slots of the last window over the
+    // window length, at most 4, and the two thresholds replace the product.
+    assign held = 3'(requested) + resident_count + 3'(finishing_state);
+    assign announced = slot_valid && slot_select[client];
+
+    always_ff @(posedge port_clk) begin
+      if (port_reset) begin
+        slot_count <= '0;
+        share_state <= 3'd2;
+      end else if (window_turn) begin
+        slot_count <= 7'(announced);
+        share_state <= 3'd2 + 3'(slot_count >= 7'(SHARE_THREE)) + 3'(slot_count >= 7'(SHARE_FOUR));
+      end else begin
+        slot_count <= slot_count + 7'(announced);
+      end
+    end
 
     // Queue the resident cells in arrival order. The head leaves the queue
     // when its last word is picked, and its slot is released once that word
@@ -728,10 +831,11 @@ module playout
       if (popped) begin
         resident_next[0] = resident_state[1];
         resident_next[1] = resident_state[2];
+        resident_next[2] = resident_state[3];
       end
-      push_at = resident_count - 2'(popped);
+      push_at = resident_count - 3'(popped);
       if (pushed) begin
-        resident_next[push_at] = arrival_slot;
+        resident_next[push_at[1:0]] = arrival_slot;
       end
     end
 
@@ -759,6 +863,8 @@ module playout
         pending_state <= '0;
         pointer_state <= '0;
         timestamp_state <= '0;
+        upper_state <= 1'b0;
+        wrapped_state <= 1'b0;
         current_state <= 1'b0;
         generation_state <= 1'b0;
         released_state <= 1'b0;
@@ -767,6 +873,7 @@ module playout
         owe_delete_state <= 1'b0;
         evaluated_state <= 1'b0;
         resident_count <= '0;
+        finishing_state <= 1'b0;
         requested <= '0;
         blocks_left <= '0;
         consumed <= '0;
@@ -786,9 +893,7 @@ module playout
         end
 
         // Play
-        if (!tx_enable[client]) begin
-          released_state <= 1'b0;
-        end else if (decided) begin
+        if (decided) begin
           released_state <= next_released;
         end
         if (played) begin
@@ -811,14 +916,20 @@ module playout
         end
 
         // Take the next cell as current when the pointer wraps or a cell
-        // arrives for a client without one
+        // arrives for a client without one. Its wrap mark comes with it.
+        upper_state <= current_upper;
+        wrapped_state <= wrapped_state | (upper_state & ~current_upper);
         if (wrapped) begin
           if (head_present[client]) begin
             timestamp_state <= decide_head_timestamp;
+            upper_state <= decide_head_upper;
+            wrapped_state <= decide_head_wrapped;
             current_state <= 1'b1;
             generation_state <= ~generation_state;
           end else if (pushed) begin
             timestamp_state <= arrival_timestamp;
+            upper_state <= |(arrival_mask & slot_now_upper);
+            wrapped_state <= |(arrival_mask & slot_upper & ~slot_now_upper);
             current_state <= 1'b1;
             generation_state <= ~generation_state;
           end else begin
@@ -826,13 +937,20 @@ module playout
           end
         end else if (pushed && !current_state) begin
           timestamp_state <= arrival_timestamp;
+          upper_state <= |(arrival_mask & slot_now_upper);
+          wrapped_state <= |(arrival_mask & slot_upper & ~slot_now_upper);
           current_state <= 1'b1;
           generation_state <= ~generation_state;
         end
 
         // Request. One toggle at most every other port cycle, so that the
         // core clock samples every change.
-        resident_count <= resident_count + 2'(pushed) - 2'(popped);
+        resident_count <= resident_count + 3'(pushed) - 3'(popped);
+        if (popped) begin
+          finishing_state <= 1'b1;
+        end else if (freed) begin
+          finishing_state <= 1'b0;
+        end
         requested <= requested + 2'(request_now) - 2'(answered);
         consumed <= played ? played_count : 2'd0;
         blocks_left <= blocks_left
