@@ -24,18 +24,18 @@ module playout
 
   // Egress buffer, port side
   input  logic                  arrival_valid,
-  input  logic [2:0]            arrival_slot,
+  input  logic [SLOT_BITS-1:0]  arrival_slot,
   input  logic [3:0]            arrival_client,
   input  logic                  arrival_empty,
   input  logic [15:0]           arrival_timestamp,
-  input  logic [127:0]          slot_timestamp,
-  input  logic [63:0]           slot_control,
-  input  logic [127:0]          slot_term,
+  input  logic [16*EGRESS_SLOTS-1:0] slot_timestamp,
+  input  logic [8*EGRESS_SLOTS-1:0]  slot_control,
+  input  logic [16*EGRESS_SLOTS-1:0] slot_term,
   output logic                  read_enable,
-  output logic [2:0]            read_slot,
+  output logic [SLOT_BITS-1:0]  read_slot,
   output logic [2:0]            read_index,
   input  logic [63:0]           read_data,
-  output logic [7:0]            release_slots,
+  output logic [EGRESS_SLOTS-1:0] release_slots,
 
   // Counter events
   output logic [3:0]            slot_event_client,
@@ -60,7 +60,7 @@ module playout
   logic [POSITIONS-1:0] word_control [CLIENTS];
   logic [15:0]          cell_crc [CLIENTS];
   logic [15:0]          current_timestamp [CLIENTS];
-  logic [2:0]           head_slot [CLIENTS];
+  logic [SLOT_BITS-1:0] head_slot [CLIENTS];
   logic [CLIENTS-1:0]   head_present;
   logic [CLIENTS-1:0]   generation;
 
@@ -68,9 +68,9 @@ module playout
   logic                   slot_valid;
   logic [3:0]             slot_client;
   logic [24:0]            current_parts [CLIENTS];
-  logic [24:0]            slot_parts [8];
+  logic [24:0]            slot_parts [EGRESS_SLOTS];
   logic [CLIENTS-1:0]     slot_select;
-  logic [7:0]             head_select;
+  logic [EGRESS_SLOTS-1:0] head_select;
   logic [24:0]            selected_current_parts;
   logic [15:0]            selected_delay;
   logic [24:0]            selected_head_parts;
@@ -101,7 +101,7 @@ module playout
   logic [CLIENTS-1:0]       client_skipped;
   logic [CLIENTS-1:0]       client_error;
   logic [POSITIONS-1:0]     client_select_mask [CLIENTS];
-  logic [2:0]               decide_head_slot;
+  logic [SLOT_BITS-1:0]     decide_head_slot;
   logic [15:0]              decide_head_timestamp;
 
   // Output
@@ -123,20 +123,20 @@ module playout
   logic [CLIENTS-1:0]       grant;
   logic [CLIENT_BITS-1:0]   grant_client;
   logic [2:0]               grant_position;
-  logic [2:0]               grant_slot;
+  logic [SLOT_BITS-1:0]     grant_slot;
   logic [CLIENT_BITS-1:0]   read_client;
   logic                     read_last;
   logic                     load_valid;
   logic [CLIENT_BITS-1:0]   load_client;
   logic [2:0]               load_position;
-  logic [2:0]               load_slot;
+  logic [SLOT_BITS-1:0]     load_slot;
   logic                     load_last;
   logic                     load_control;
   logic [15:0]              load_term;
   logic                     fill_valid;
   logic [CLIENT_BITS-1:0]   fill_client;
   logic [2:0]               fill_position;
-  logic [2:0]               fill_slot;
+  logic [SLOT_BITS-1:0]     fill_slot;
   logic                     fill_last;
   logic                     fill_control;
   logic [15:0]              fill_term;
@@ -249,7 +249,7 @@ module playout
     for (int client = 0; client < CLIENTS; client++) begin
       current_parts[client] = age_parts(time_now, current_timestamp[client]);
     end
-    for (int slot = 0; slot < 8; slot++) begin
+    for (int slot = 0; slot < EGRESS_SLOTS; slot++) begin
       slot_parts[slot] = age_parts(time_now, slot_timestamp[16*slot +: 16]);
     end
   end
@@ -267,12 +267,12 @@ module playout
       slot_select[client] = slot_client == 4'(client);
       selected_current_parts = selected_current_parts | (current_parts[client] & {25{slot_select[client]}});
       selected_delay = selected_delay | (client_delay[16*client +: 16] & {16{slot_select[client]}});
-      head_select = head_select | ((8'(1) << head_slot[client]) & {8{slot_select[client] & head_present[client]}});
+      head_select = head_select | ((EGRESS_SLOTS'(1) << head_slot[client]) & {EGRESS_SLOTS{slot_select[client] & head_present[client]}});
     end
 
     // Without a head cell the head age is the time itself
-    selected_head_parts = {8'd0, time_now[15:8], 1'b0, time_now[7:0]} & {25{head_select == 8'd0}};
-    for (int slot = 0; slot < 8; slot++) begin
+    selected_head_parts = {8'd0, time_now[15:8], 1'b0, time_now[7:0]} & {25{head_select == '0}};
+    for (int slot = 0; slot < EGRESS_SLOTS; slot++) begin
       selected_head_parts = selected_head_parts | (slot_parts[slot] & {25{head_select[slot]}});
     end
   end
@@ -321,7 +321,7 @@ module playout
   always_comb begin
     decide_head_slot = '0;
     for (int client = 0; client < CLIENTS; client++) begin
-      decide_head_slot = decide_head_slot | (head_slot[client] & {3{compare_select[client]}});
+      decide_head_slot = decide_head_slot | (head_slot[client] & {SLOT_BITS{compare_select[client]}});
     end
   end
 
@@ -474,7 +474,7 @@ module playout
     || fill_data[7:0] == 8'hFF);
 
   // Free the slot with the copy of its last word
-  assign release_slots = (fill_valid && fill_last) ? 8'(1) << fill_slot : 8'd0;
+  assign release_slots = (fill_valid && fill_last) ? EGRESS_SLOTS'(1) << fill_slot : '0;
 
   // Run the CRC over the words as they are copied, which is in word order.
   // The CRC is linear, so the shares of the word's two halves are taken one
@@ -546,8 +546,8 @@ module playout
     logic                 owe_insert_state;
     logic                 owe_delete_state;
     logic                 evaluated_state;
-    logic [2:0]           resident_state [3];
-    logic [2:0]           resident_next [3];
+    logic [SLOT_BITS-1:0] resident_state [3];
+    logic [SLOT_BITS-1:0] resident_next [3];
     logic [1:0]           resident_count;
     logic [1:0]           requested;
     logic [5:0]           blocks_left;
