@@ -3,30 +3,30 @@
 module dequeue_requester
   import fallback_pkg::*;
 (
-  input  logic               core_clk,
-  input  logic               path_reset,
-  input  logic [CLIENTS-1:0] request_toggle,
-  input  logic               deq_slot,
-  output logic               deq_valid,
-  output logic [3:0]         deq_client,
-  input  logic               cell_rd_valid,
-  input  logic               cell_rd_empty,
-  input  logic [575:0]       cell_rd_data,
-  input  logic               slot_available,
-  input  logic [2:0]         free_slot,
-  output logic               reserve,
-  output logic [2:0]         write_slot,
-  output logic               word_write,
-  output logic [2:0]         word_index,
-  output logic [63:0]        word_data,
-  output logic               header_write,
-  output logic [3:0]         header_client,
-  output logic               header_empty,
-  output logic [15:0]        header_timestamp,
-  output logic [7:0]         header_control,
-  output logic [15:0]        header_term,
-  output logic               commit,
-  output logic [2:0]         commit_slot
+  input  logic                  core_clk,
+  input  logic                  path_reset,
+  input  logic [CLIENTS-1:0]    request_toggle,
+  input  logic                  deq_slot,
+  output logic                  deq_valid,
+  output logic [3:0]            deq_client,
+  input  logic                  cell_rd_valid,
+  input  logic                  cell_rd_empty,
+  input  logic [575:0]          cell_rd_data,
+  input  logic                  slot_available,
+  input  logic [SLOT_BITS-1:0]  free_slot,
+  output logic                  reserve,
+  output logic [SLOT_BITS-1:0]  write_slot,
+  output logic                  word_write,
+  output logic [2:0]            word_index,
+  output logic [63:0]           word_data,
+  output logic                  header_write,
+  output logic [3:0]            header_client,
+  output logic                  header_empty,
+  output logic [15:0]           header_timestamp,
+  output logic [7:0]            header_control,
+  output logic [15:0]           header_term,
+  output logic                  commit,
+  output logic [SLOT_BITS-1:0]  commit_slot
 );
 
   localparam int CLIENT_BITS = $clog2(CLIENTS);
@@ -57,10 +57,10 @@ module dequeue_requester
   logic [CLIENTS-1:0]     next_choice;
   logic                   slot_captured;
   logic [1:0]             tracked_valid;
-  logic [2:0]             tracked_slot [2];
+  logic [SLOT_BITS-1:0]   tracked_slot [2];
   logic [CLIENT_BITS-1:0] tracked_client [2];
   logic [1:0]             tracked_next_valid;
-  logic [2:0]             tracked_next_slot [2];
+  logic [SLOT_BITS-1:0]   tracked_next_slot [2];
   logic [CLIENT_BITS-1:0] tracked_next_client [2];
   logic                   answer_valid;
   logic                   answer_empty;
@@ -68,7 +68,7 @@ module dequeue_requester
   logic                   shifting;
   logic                   writing;
   logic [2:0]             write_index;
-  logic [2:0]             later_slot;
+  logic [SLOT_BITS-1:0]   later_slot;
   logic                   later_empty;
   logic [CLIENTS-1:0]     candidate;
   logic [63:0]            header;

@@ -83,9 +83,9 @@ module fallback_port
 
   logic [CLIENTS-1:0]    request_toggle;
   logic                  slot_available;
-  logic [2:0]            free_slot;
+  logic [SLOT_BITS-1:0]  free_slot;
   logic                  reserve;
-  logic [2:0]            write_slot;
+  logic [SLOT_BITS-1:0]  write_slot;
   logic                  word_write;
   logic [2:0]            word_index;
   logic [63:0]           word_data;
@@ -96,21 +96,21 @@ module fallback_port
   logic [7:0]            header_control;
   logic [15:0]           header_term;
   logic                  commit;
-  logic [2:0]            commit_slot;
+  logic [SLOT_BITS-1:0]  commit_slot;
 
   logic                  arrival_valid;
-  logic [2:0]            arrival_slot;
+  logic [SLOT_BITS-1:0]  arrival_slot;
   logic [3:0]            arrival_client;
   logic                  arrival_empty;
   logic [15:0]           arrival_timestamp;
-  logic [127:0]          slot_timestamp;
-  logic [63:0]           slot_control;
-  logic [127:0]          slot_term;
+  logic [16*EGRESS_SLOTS-1:0] slot_timestamp;
+  logic [8*EGRESS_SLOTS-1:0]  slot_control;
+  logic [16*EGRESS_SLOTS-1:0] slot_term;
   logic                  read_enable;
-  logic [2:0]            read_slot;
+  logic [SLOT_BITS-1:0]  read_slot;
   logic [2:0]            read_index;
   logic [63:0]           read_data;
-  logic [7:0]            release_slots;
+  logic [EGRESS_SLOTS-1:0] release_slots;
 
   logic [3:0]            slot_event_client;
   logic                  tx_block_event;
