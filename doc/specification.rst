@@ -23,7 +23,12 @@ die of 1126.224 x 304.56 um. A later change to the RTL needs a reason from a
 report, a review finding or a failing test. Commit ``78bd229`` is such a
 change: it adds the repeater registers described under "Partition boundary",
 for the setup misses of the top's first whole sign-off run on the wires to
-the end partitions.
+the end partitions. The egress buffer was later enlarged from 8 slots to
+``EGRESS_SLOTS``. Each client holds a slot for the cell that is being copied
+into its current-cell register, and with 6 to 12 clients eight slots let a
+fast client starve beside slow ones. With it the partition synthesizes to
+50,718 cells in 7,980 um² at 6 clients, and the floorplan below has not been
+redone for it.
 
 Data flow
 ---------
@@ -60,7 +65,9 @@ meet".
 A client asks for its cells ahead of time, with at most three cells requested
 or resident. The partition issues a request only when it has reserved an
 egress FIFO slot for the answer, and an answer does not wait at the top. The
-playout holds a client's first cell until its release time, plays one block a
+client holds that slot until it is released, at once for an empty answer and
+otherwise when the cell's copy into the client's current-cell register ends.
+The playout holds a client's first cell until its release time, plays one block a
 slot, and inserts or deletes idle blocks between frames to hold the playout
 delay, by the rules of the *Interface specification*, "Client transmit".
 
@@ -91,8 +98,11 @@ Units
    ``dequeue_requester``  core            Turns the playout's request toggles into ``deq_*`` requests,
                                           one in the port's calendar slot, and reserves an egress slot
                                           for each.
-   ``egress_fifo``        core to port    8 cell slots in the macro, headers in a register array. An
-                                          answer is written into its reserved slot. The port side
+   ``egress_fifo``        core to port    ``EGRESS_SLOTS`` cell slots, 16 in one macro for up to 6
+                                          clients and 32 in two macros above, where the slot's top bit
+                                          selects the macro. Headers in a register array. The lowest
+                                          free slot is offered. An answer is written into its reserved
+                                          slot, and arrivals are taken in write order. The port side
                                           releases slots in any order, each release crossing back by a
                                           toggle. An empty answer goes to its client without payload.
    ``playout``            port            Per client a current-cell register, refilled position by
@@ -242,9 +252,9 @@ Top and partition macros
      - ``regfile_64x64``
      - 8
    * - ``egress_fifo`` (write core clock, read port clock)
-     - ``fakeregfile_64x64``
-     - ``regfile_64x64``
-     - 8
+     - ``fakeregfile_128x64``
+     - ``regfile_128x64``
+     - 8, or 16 above 6 clients
    * - ``cell_memory`` payload slices
      - ``fakeram_256x128``
      - ``ram_256x128``
@@ -537,7 +547,10 @@ Register map                           Client windows up to offset 0x33C of the 
 Field widths                           None, because four client bits and the 8-bit
                                        ``client`` header field hold 12 clients and 96
                                        queues
+Egress buffer                          ``EGRESS_SLOTS``, 16 slots in one macro up to 6
+                                       clients and 32 in two macros from 7, which adds
+                                       eight macros to the block
 =====================================  ================================================
 
 The floorplan is sized from the synthesized netlist, so another value needs
-a new partition size. The egress FIFO keeps its 8 cell slots whatever the value.
+a new partition size.
