@@ -23,7 +23,9 @@ die of 1126.224 x 304.56 um. A later change to the RTL needs a reason from a
 report, a review finding or a failing test. Commit ``78bd229`` is such a
 change: it adds the repeater registers described under "Partition boundary",
 for the setup misses of the top's first whole sign-off run on the wires to
-the end partitions.
+the end partitions. The layout round after it enlarges the egress buffer
+("Egress buffer share") and mends the playout, segmenter and port clock mux
+faults that the testbench's later runs show.
 
 Data flow
 ---------
@@ -560,6 +562,9 @@ Register map                           Client windows up to offset 0x33C of the 
 Field widths                           None, because four client bits and the 8-bit
                                        ``client`` header field hold 12 clients and 96
                                        queues
+Egress buffer                          16 slots in one macro up to 6 clients and 32 in
+                                       two macros from 7, which adds eight macros to
+                                       the block
 =====================================  ================================================
 
 The floorplan is sized from the synthesized netlist, so another value needs
