@@ -202,6 +202,79 @@ Second review
        routed layout is open.
      - Fixed
 
+Review of the egress buffer share
+---------------------------------
+
+The enlarged egress buffer and its share per client ("Egress buffer share" in
+the *Fallback switch specification*) were reviewed in the same way, against
+the requirements and the plan alone, with a model of the request round trip
+at the port cycle. The round trip from a request to the cell's first block in
+the current-cell register is 12 to 20 port cycles at 50G and 8.5 to 13 at
+25G, plus 5.6 port cycles at 50G for each request served before it. A client
+that holds ``S`` slots at full rate covers a round trip of ``8 * (S - 1)`` of
+its own slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 24 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - DR17
+     - At 50G and 6 clients, one client owns 40 of 48 calendar slots (share
+       4) and five own one each, whose cells end together. Their five
+       requests come just before the fast client's, and round robin serves
+       them first. The fast cell arrives after 36 port cycles against the 24
+       that four slots cover, and about two error blocks follow every slow
+       cell. At 12 clients it is about 8.5.
+     - High
+     - Requests of clients whose share is above two and that have a cell in
+       play are served before the others.
+     - Testbench check of the 40-of-48 calendar with five slow clients.
+     - Open
+   * - DR18
+     - Two clients own 32 of 64 slots each and hold four slots. The calendar
+       moves their slots to two other clients, whose shares rise to four
+       while the first two keep theirs until their cells are played. The
+       port then needs 18 of 16 slots, and the plan did not say what a
+       request does without a free slot.
+     - Medium
+     - Slots beyond two come from a pool that the playout counts, one grant
+       a port cycle while fewer than ``SHARE_POOL`` are in use, so that every
+       client can reach two slots. A request without a free slot waits for
+       the next calendar slot.
+     - Testbench runs ``rate_change`` and ``playout``, which change the
+       calendar under traffic.
+     - Open
+   * - DR19
+     - After a reset or a faster calendar, the share follows only at the end
+       of the next whole window, up to 128 port cycles later. A full-rate
+       client at share 2 covers a round trip of 8 port cycles and underran
+       at every phase at 50G in the model.
+     - Medium
+     - The share also follows the count of the window in progress once that
+       count is larger.
+     - Testbench run ``workload``, which starts every port at full rate
+       after reset.
+     - Open
+   * - DR20
+     - The floorplan text still gave two 64x64 egress and ingress macros and
+       750 um² of macros, against 796 um² with the 128x64 egress macro. Above
+       6 clients the block has 45 macros, not 37.
+     - Low
+     - The floorplan section is rewritten from the new layout's run.
+     - The partition's floorplan run.
+     - Open
+
+The review also left the refill bandwidth open. A client that plays in every
+slot refills one word a cycle and so has no spare word for a deletion; this is
+V2. Two macros above 6 clients would give two read ports, which the plan
+does not use.
+
 Findings from verification
 --------------------------
 

@@ -80,13 +80,26 @@ it plays, whatever its rate. The buffer therefore has ``EGRESS_SLOTS`` slots,
 6 clients, 8 at 12).
 
 The playout counts the transmit slots of each client in windows of 64 port
-cycles. At the end of each window the client's share becomes
-``2 + floor(SHARE_POOL * count / 64)``, at most 4, and after a reset it is 2.
-A client requests only while it holds fewer slots than its share. The shares
-of a port add up to at most ``EGRESS_SLOTS``, so a request always finds a
-free slot, apart from the few core cycles in which a release crosses to the
-core clock. A slow client's cells therefore wait at the top, not in the
-partition, and a fast client gets the pool in proportion to its slots.
+cycles. The client's share is ``2 + floor(SHARE_POOL * count / 64)``, at most
+4, where the count is that of the last whole window or, once it is larger,
+that of the window in progress, so that a faster calendar or a start after
+reset raises the share within the window. After a reset every share is 2.
+
+A client requests only while it holds fewer slots than its share, and a slot
+beyond its second comes from the pool. The playout counts the pool slots in
+use, the slots that clients hold beyond two each, and grants at most one pool
+slot a port cycle, only while that count is below ``SHARE_POOL``. Every
+client can therefore always reach two slots, even when a share has just
+fallen, and a request finds a free slot apart from the few core cycles in
+which a release crosses to the core clock. Such a request waits for the
+port's next calendar slot.
+
+The dequeue requester serves first the requests of clients whose share is
+above two and that have a cell in play, and serves the rest in round robin.
+A fast client then waits for at most the one request being served, and a
+slow client, whose cell lasts far longer than the round trip, takes the
+calendar slots that the fast clients leave. Polls of clients without a cell
+are served in round robin with the slow clients.
 
 Units
 -----
