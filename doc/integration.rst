@@ -50,7 +50,8 @@ Pin                Connect to                          Note
 ``core_clk``       Chip PLL, 1.125 GHz                 Drives the core tree of both
                                                        levels and the cfg divider
 ``port<n>_clk_a``  SerDes word clock of port ``n``     Needed while ``rate_select`` is 0
-                   in 50G mode
+                   in 50G mode                         and the port is used, and for idle
+                                                       transmit outputs from power-on
 ``port<n>_clk_b``  SerDes word clock of port ``n``     Needed while ``rate_select`` is 1
                    in 25G mode
 ``scan_clk``       Test pin, 100 MHz                   Used only with ``test_mode`` high
@@ -59,7 +60,12 @@ Pin                Connect to                          Note
 =================  ==================================  ==================================
 
 ``cfg_clk`` is generated inside the block as ``core_clk`` divided by two, and
-you do not supply it. The leg that is not selected may run or stop. The
+you do not supply it. The leg that is not selected may run or stop. Leg A
+may also be stopped from power-on, for a port that boots at 25G. Such a port
+has no port clock until ``rate_select`` is set to 1 (boot step 4), and until
+then its transmit outputs keep their power-up values, with ``tx_valid``
+possibly high. Once leg B is selected, with ``port<n>_rst_n`` still low, they
+show the idle block with ``tx_valid`` low from the second leg B edge. The
 insertion delays in the *Fallback switch specification*, "Clocks and modes",
 are targets, and the run records give the measured values that the chip's
 clock balance must use.
@@ -126,9 +132,12 @@ Every reset is synchronized inside the block, and each domain needs its clock
 while its reset is asserted. Boot the block in this order:
 
 #. Start ``core_clk`` and the port clocks. Hold ``core_rst_n``, ``cfg_rst_n``
-   and every ``port<n>_rst_n`` low until each running clock has had at least
-   two rising edges.
-#. Release ``core_rst_n`` and ``cfg_rst_n``.
+   and every ``port<n>_rst_n`` low for at least 32 core cycles and until each
+   running clock has had at least two rising edges.
+#. Release ``core_rst_n``, and ``cfg_rst_n`` at least 16 core cycles later.
+   The AXI slave's reset is synchronous to ``cfg_clk``, which the divider
+   gives only from the core reset's release in a four-state simulation,
+   although it runs from power-on in silicon.
 #. Read ``STATUS`` until ``ready`` reads 1.
 #. Configure the block with the port resets still low. Set ``rate_select``
    with steps 2 to 5 of the rate change above, and then ``QUEUE_LIMIT``,

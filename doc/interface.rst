@@ -57,7 +57,9 @@ Clocks and resets
 ``cfg_clk`` is ``core_clk`` divided by two inside the block. The AXI4-Lite
 port is sampled on its rising edges, which are the rising edges of
 ``core_clk`` that end a cycle with ``cfg_phase`` high. An AXI master that runs
-on ``core_clk`` changes its outputs only after such an edge.
+on ``core_clk`` changes its outputs only after such an edge. Just after
+``core_rst_n`` is released, one ``cfg_clk`` period can last three core cycles,
+and ``cfg_phase`` follows it.
 
 Each port's rate is chosen by the ``rate_select`` bit of its ``PORT_CONTROL``
 register: 0 selects leg A (50G), 1 selects leg B (25G). Change it only while
@@ -426,8 +428,10 @@ start at ``0x1000 + 0x400 * n``. Offsets within that window:
      - RW
      - 0
      - Bit 0 ``rx_enable``, bit 1 ``tx_enable``, bits 15:8 destination queue
-       of ingress client ``c``. A cell for a queue that does not exist is
-       dropped and counted in ``CELLS_DROPPED``.
+       of ingress client ``c``. A cell takes the destination queue that
+       ``CLIENT_CONFIG`` holds when its last block is taken. A cell for a
+       queue that does not exist is dropped and counted in
+       ``CELLS_DROPPED``.
    * - 0x044 + 0x40*c
      - ``CLIENT_DELAY[c]``
      - RW

@@ -312,7 +312,8 @@ Cell format
 The cell format, its CRC and the bit order on the buses between the partitions
 and the top are defined in the *Interface specification*, "Cell format". The
 segmenter takes the header's ``client`` field, the destination queue, from
-``CLIENT_CONFIG`` of the ingress client.
+``CLIENT_CONFIG`` of the ingress client when the cell's last block is taken,
+and keeps it with the completed cell until the cell is copied.
 
 Latency and throughput
 ----------------------
