@@ -38,10 +38,18 @@ RESET = re.compile(r"rst_n$")
 RESET_CYCLES = 40
 RUN_CYCLES = 768
 
-# The divider that makes cfg_clk resolves only after the core reset is
-# released, so the configuration reset is held 16 core cycles longer to give
-# the AXI slave clock edges while it is in reset.
-CFG_RESET_DELAY = 16
+# Power-on with leg B stopped, as the integration notes allow for the leg
+# that is not selected. The transmit outputs must hold the idle block with
+# tx_valid low from the second edge of leg A on, so they are checked from the
+# third edge to the release. An unknown start hides a leg that gets no clock,
+# because the first unknown clock edge takes the reset branch, so these runs
+# start the design from random two-state values instead.
+STOPPED_LEG = re.compile(r"clk_b$")
+STOPPED_SEEDS = (1, 2, 3)
+STOPPED_RESET_CYCLES = 300
+IDLE_FROM_EDGE = 3
+IDLE_HEADER = "2'b10"
+IDLE_DATA = "64'h0000_0000_0000_001E"
 
 # The partition alone has no top to report that the free lists are full. The
 # testbench raises switch_ready after the 256 cycles of the refill.
@@ -100,8 +108,27 @@ def clock_period(name):
     return None
 
 
-def write_testbench(level, ports, path):
-    """Write the testbench of one level from its port list."""
+def transmit_groups(ports):
+    """Find each transmit output group and the leg A clock of its port."""
+    names = {port.name for port in ports}
+    groups = []
+    for port in ports:
+        match = re.fullmatch(r"(\w*)tx_valid", port.name)
+        if not match or port.direction != "output":
+            continue
+        prefix = match.group(1)
+        clock = prefix + "clk_a" if prefix + "clk_a" in names else "port_clk_a"
+        header, data = prefix + "tx_header", prefix + "tx_data"
+        if clock not in names or header not in names or data not in names:
+            raise CannotRun(f"no leg A clock, header or data beside {port.name}")
+        groups.append((port.name, header, data, clock))
+    if not groups:
+        raise CannotRun("no transmit outputs found")
+    return groups
+
+
+def write_testbench(level, ports, path, stopped_leg):
+    """Write the testbench of one level from its port list, with leg B stopped or running."""
     inputs = [port for port in ports if port.direction == "input"]
     outputs = [port for port in ports if port.direction == "output"]
     checked = [port for port in outputs if CHECKED.search(port.name) and not UNCHECKED.search(port.name)]
@@ -120,6 +147,8 @@ def write_testbench(level, ports, path):
     if "core_clk" not in [name for name, _ in clocks]:
         raise CannotRun(f"{level} has no core_clk input")
     held = [port for port in inputs if port.name not in [name for name, _ in clocks] + resets]
+    groups = transmit_groups(ports) if stopped_leg else []
+    reset_cycles = STOPPED_RESET_CYCLES if stopped_leg else RESET_CYCLES
 
     lines = [
         f"// Reset check testbench of {level}",
@@ -128,16 +157,17 @@ def write_testbench(level, ports, path):
         "",
         "module reset_check_tb;",
         "",
-        f"  localparam int RESET_CYCLES = {RESET_CYCLES};",
+        f"  localparam int RESET_CYCLES = {reset_cycles};",
         f"  localparam int RUN_CYCLES = {RUN_CYCLES};",
-        f"  localparam int CFG_RESET_DELAY = {CFG_RESET_DELAY};",
         f"  localparam int SWITCH_READY_CYCLE = {SWITCH_READY_CYCLE};",
+        f"  localparam int IDLE_FROM_EDGE = {IDLE_FROM_EDGE};",
         "",
     ]
     lines += [f"  {port.declaration()};" for port in ports]
     lines += [
         "",
         "  logic checking = 1'b0;",
+        "  logic in_reset = 1'b1;",
         "  int   errors = 0;",
         "",
         f"  {level} dut (",
@@ -150,6 +180,9 @@ def write_testbench(level, ports, path):
     lines.append("  // Run every clock from the start")
     for index, (name, period) in enumerate(clocks):
         offset = 0.037 + 0.113 * index
+        if stopped_leg and STOPPED_LEG.search(name):
+            lines += [f"  initial {name} = 1'b0;", ""]
+            continue
         lines += [
             "  initial begin",
             f"    {name} = 1'b0;",
@@ -198,6 +231,21 @@ def write_testbench(level, ports, path):
         "",
     ]
 
+    # Idle transmit outputs during the reset, from the given edge of leg A
+    for valid, header, data, clock in groups:
+        lines += [
+            "  initial begin",
+            f"    repeat (IDLE_FROM_EDGE) @(posedge {clock});",
+            "    while (in_reset) begin",
+            f"      @(negedge {clock});",
+            f"      if (in_reset && ({valid} !== 1'b0 || {header} !== {IDLE_HEADER} || {data} !== {IDLE_DATA})) begin",
+            f"        miss(\"{valid} in reset\", $sformatf(\"%b with %b %h\", {valid}, {header}, {data}));",
+            "      end",
+            "    end",
+            "  end",
+            "",
+        ]
+
     # Reset sequence
     lines += [
         "  initial begin",
@@ -206,20 +254,17 @@ def write_testbench(level, ports, path):
     lines += [f"    {name} = 1'b0;" for name in resets]
     lines += [f"    {port.name} = '0;" for port in held]
     lines += [
-        f"    $display(\"{level}: resets {', '.join(resets)} asserted, registers unknown\");",
+        f"    $display(\"{level}: resets {', '.join(resets)} asserted, "
+        + ("registers random, leg B stopped" if stopped_leg else "registers unknown") + "\");",
         f"    $display(\"{level}: checking {len(checked)} of {len(outputs)} outputs: "
         + ", ".join(port.name for port in checked) + "\");",
         "    repeat (RESET_CYCLES) @(posedge core_clk);",
         "",
-        "    // Release the core and port resets, then the configuration reset",
+        "    // Release every reset together",
     ]
-    lines += [f"    {name} <= 1'b1;" for name in resets if name != "cfg_rst_n"]
-    if "cfg_rst_n" in resets:
-        lines += [
-            "    repeat (CFG_RESET_DELAY) @(posedge core_clk);",
-            "    cfg_rst_n <= 1'b1;",
-        ]
+    lines += [f"    {name} <= 1'b1;" for name in resets]
     lines += [
+        "    in_reset = 1'b0;",
         "    @(posedge core_clk);",
         "    $display(\"%0.3f ns: resets released, checking\", $realtime);",
         "    checking = 1'b1;",
@@ -247,7 +292,7 @@ def write_testbench(level, ports, path):
         "      $display(\"RESET CHECK PASS\");",
         "    end else begin",
         "      foreach (misses[name]) begin",
-        "        $display(\"%s unknown at %0d checks\", name, misses[name]);",
+        "        $display(\"%s missed at %0d checks\", name, misses[name]);",
         "      end",
         "      $display(\"RESET CHECK FAIL: %0d misses\", errors);",
         "    end",
@@ -321,45 +366,54 @@ def main():
             replaced[source] = drop_reset(source, register, args.work)
 
         for level in args.level or list(LEVELS):
-            print(f"reset-check: {level}", flush=True)
             level_dir = args.work / level
             level_dir.mkdir(exist_ok=True)
             top_source = ROOT / LEVELS[level][-1] / f"{level}.sv"
             if not top_source.is_file():
                 raise CannotRun(f"{top_source} is missing")
             ports = read_ports(top_source, level)
-            testbench = level_dir / "reset_check_tb.sv"
-            write_testbench(level, ports, testbench)
 
             # Package first, then the RTL and the macro models
             package = ROOT / PACKAGE
             files = [package]
             for folder in LEVELS[level] + [MACRO_MODELS]:
                 files += [path for path in sorted((ROOT / folder).glob("*.sv")) if path != package]
-            files = [replaced.get(path.resolve(), path) for path in files] + [testbench]
-            file_list = level_dir / "files.f"
-            file_list.write_text("\n".join(str(path) for path in files) + "\n")
+            files = [replaced.get(path.resolve(), path) for path in files]
 
-            command = shlex.split(args.simulator) + ["-f", str(file_list), "--top", "reset_check_tb"]
-            lines, exit_code = simulate(command, args.timeout)
+            # Every clock running from an unknown start, then leg B stopped from random starts
+            cases = [(level, False, [])]
+            cases += [(f"{level} with leg B stopped, seed {seed}", True,
+                       [f"--two-state=random:{seed}", "--two-state-module", level]) for seed in STOPPED_SEEDS]
+            for case, stopped_leg, start_options in cases:
+                case_dir = level_dir / ("leg_b_stopped" if stopped_leg else "clocks_running")
+                case_dir.mkdir(exist_ok=True)
+                testbench = case_dir / "reset_check_tb.sv"
+                write_testbench(level, ports, testbench, stopped_leg)
+                file_list = case_dir / "files.f"
+                file_list.write_text("\n".join(str(path.resolve()) for path in files + [testbench]) + "\n")
 
-            # The verdict decides, because an RTL assertion that fires while
-            # the reset is still unknown also ends the run with an error code
-            if exit_code != 0:
-                print(f"reset-check: the simulator ended {level} with exit code {exit_code}", flush=True)
-            if "RESET CHECK PASS" in lines:
-                print(f"reset-check: {level} passed", flush=True)
-            elif any(line.startswith("RESET CHECK FAIL") for line in lines):
-                print(f"reset-check: {level} FAILED", flush=True)
-                failed.append(level)
-            else:
-                raise CannotRun(f"the simulation of {level} printed no verdict")
+                print(f"reset-check: {case}", flush=True)
+                command = shlex.split(args.simulator) + ["-f", str(file_list), "--top", "reset_check_tb"]
+                lines, exit_code = simulate(command + start_options, args.timeout)
+
+                # The verdict decides, because an RTL assertion that fires while
+                # the reset is still unknown also ends the run with an error code
+                if exit_code != 0:
+                    print(f"reset-check: the simulator ended {case} with exit code {exit_code}", flush=True)
+                if "RESET CHECK PASS" in lines:
+                    print(f"reset-check: {case} passed", flush=True)
+                elif any(line.startswith("RESET CHECK FAIL") for line in lines):
+                    print(f"reset-check: {case} FAILED", flush=True)
+                    failed.append(case)
+                else:
+                    raise CannotRun(f"the simulation of {case} printed no verdict")
     except CannotRun as error:
         print(f"reset-check: cannot run: {error}", flush=True)
         return CANNOT_RUN
 
     if failed:
-        print("reset-check: FAIL, unknown control outputs after reset in " + ", ".join(failed), flush=True)
+        print("reset-check: FAIL, control outputs unknown after reset or not idle during it in " + ", ".join(failed),
+              flush=True)
         return MISS
     print("reset-check: PASS, every control output known after reset", flush=True)
     return PASS
