@@ -694,7 +694,7 @@ module fallback_switch_tb;
       cells_started[queue]++;
     end
 
-    // Check the release by time of a client's first cell after a start or an underrun
+    // Check the release by time of a client's first cell after a start, a reset or an underrun
     if (hold_check[queue] && entry.cell_start) begin
       earliest = longint'(entry.cell_ps) + longint'(delay_ticks[queue] - hold_margin[queue]) * tick_ps - 12000;
       if (now_ps() < earliest) begin
@@ -776,12 +776,16 @@ module fallback_switch_tb;
       end
       inserted_count[queue]++;
       total_inserted[queue]++;
-      if (!in_inserted_run[queue]) begin
+
+      // Hold the next cell to its delay only after a second idle in a row. A single idle may be the one
+      // owed by the age comparison, which releases nothing, but the next comparison comes with a stream block.
+      if (in_inserted_run[queue]) begin
+        hold_check[queue] = 1'b1;
+        hold_margin[queue] = 1;
+      end else begin
         inserted_runs[queue]++;
       end
       in_inserted_run[queue] = 1'b1;
-      hold_check[queue] = 1'b1;
-      hold_margin[queue] = 3;
       return;
     end
 
