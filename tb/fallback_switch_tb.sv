@@ -332,10 +332,11 @@ module fallback_switch_tb;
   real   lead_ns = 100.0;
 
   // Port calendars, one entry a port cycle, each a client number or -1 for none
-  int rx_calendar [PORTS][16];
+  localparam int CALENDAR_CYCLES = 64;
+  int rx_calendar [PORTS][CALENDAR_CYCLES];
   int rx_length [PORTS];
   int rx_position [PORTS];
-  int tx_calendar [PORTS][16];
+  int tx_calendar [PORTS][CALENDAR_CYCLES];
   int tx_length [PORTS];
   int tx_position [PORTS];
   bit rx_on [PORTS];
@@ -363,6 +364,13 @@ module fallback_switch_tb;
   int pause_kind [MAX_QUEUES];
   realtime pause_length [MAX_QUEUES];
   realtime pause_end [MAX_QUEUES];
+  // Block kinds repeated by a pattern source (S start, D data, T terminate, I idle), or empty for random frames
+  string source_pattern [MAX_QUEUES];
+  int block_limit [MAX_QUEUES];
+  int source_frame_min [MAX_QUEUES];
+  int source_frame_max [MAX_QUEUES];
+  int source_gap_min [MAX_QUEUES];
+  int source_gap_max [MAX_QUEUES];
 
   // Frame profile
   int frame_min = 2;
@@ -389,6 +397,8 @@ module fallback_switch_tb;
   bit strict [MAX_QUEUES];
   bit may_delete [MAX_QUEUES];
   bit may_insert [MAX_QUEUES];
+  // Queues whose cells wait past the drain
+  bit long_hold [MAX_QUEUES];
   bit tx_held [MAX_QUEUES];
   realtime first_played [MAX_QUEUES];
   bit in_inserted_run [MAX_QUEUES];
@@ -558,10 +568,16 @@ module fallback_switch_tb;
     int position;
     bit data_block;
     byte unsigned block_type;
+    int shortest;
+    int longest;
 
     header = HEADER_DATA;
     data = '0;
     if (source_state[index] == STATE_IDLE || source_state[index] == STATE_STOPPED) begin
+      return 1'b0;
+    end
+    if (block_limit[index] > 0 && accepted[index] >= block_limit[index]) begin
+      source_state[index] = STATE_STOPPED;
       return 1'b0;
     end
     if (source_state[index] == STATE_PAUSED) begin
@@ -576,7 +592,36 @@ module fallback_switch_tb;
     tag = mix64({8'(epoch), 8'(index), 16'h5A5A, source_blocks[index]});
     draw = source_next_random(index);
 
+    // Pattern sources stop between frames at a cell boundary
+    if (source_pattern[index].len() > 0) begin
+      if (stopping && position == 0 && frame_left[index] < 0) begin
+        source_state[index] = STATE_STOPPED;
+        return 1'b0;
+      end
+      case (source_pattern[index][source_blocks[index] % source_pattern[index].len()])
+        "S": begin
+          header = HEADER_CONTROL;
+          data = {tag[63:8], 8'h78};
+          frame_left[index] = 0;
+        end
+        "T": begin
+          header = HEADER_CONTROL;
+          data = {tag[63:8], 8'h87};
+          frame_left[index] = -1;
+        end
+        "I": begin
+          header = HEADER_CONTROL;
+          data = IDLE_DATA;
+        end
+        default: data = tag;
+      endcase
+      source_blocks[index]++;
+      return 1'b1;
+    end
+
     // Between frames: stop, pause, gap or a new frame
+    shortest = source_frame_min[index] < 0 ? frame_min : source_frame_min[index];
+    longest = source_frame_min[index] < 0 ? frame_max : source_frame_max[index];
     if (frame_left[index] < 0) begin
       if (stopping && position == 0) begin
         source_state[index] = STATE_STOPPED;
@@ -605,7 +650,7 @@ module fallback_switch_tb;
         end
         return 1'b1;
       end
-      frame_left[index] = frame_min - 2 + int'(draw % (frame_max - frame_min + 1));
+      frame_left[index] = shortest - 2 + int'(draw % (longest - shortest + 1));
 
       // A frame from a set block runs on into the cell after next
       if (frame_position[index] >= 0 && frame_left[index] < 2 * CELL_BLOCKS - 1 - frame_position[index]) begin
@@ -655,7 +700,8 @@ module fallback_switch_tb;
     header = control_header(index);
     data = {tag[63:8], block_type};
     frame_left[index] = -1;
-    gap_left[index] = gap_min + int'(draw / 11 % (gap_max - gap_min + 1));
+    gap_left[index] = source_frame_min[index] < 0 ? gap_min + int'(draw / 11 % (gap_max - gap_min + 1)) :
+        source_gap_min[index] + int'(draw / 11 % (source_gap_max[index] - source_gap_min[index] + 1));
     source_blocks[index]++;
     return 1'b1;
   endfunction
@@ -716,6 +762,19 @@ module fallback_switch_tb;
     end
   endfunction
 
+  // A first block after a reset may follow idles from the start of its cell, which went by as the client's own
+  function automatic bit idle_cell_head(int queue, int position);
+    for (int earlier = position - 1; earlier >= 0; earlier--) begin
+      if (!is_idle(expected[queue][earlier].header, expected[queue][earlier].data)) begin
+        return 1'b0;
+      end
+      if (expected[queue][earlier].cell_start) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Classify one transmitted block of an egress client
   function automatic void observe_block(int queue, int port, logic [1:0] header, logic [63:0] data);
     bit idle;
@@ -732,6 +791,10 @@ module fallback_switch_tb;
       slots_after_start[queue]++;
     end
 
+    // Before its first block a client plays idles of its own, which can look like the stream's
+    if (!started[queue] && idle) begin
+      return;
+    end
     match = expected[queue].size() > 0 && expected[queue][0].header == header && expected[queue][0].data == data;
 
     // Delete stream idles the playout skipped between frames
@@ -768,7 +831,10 @@ module fallback_switch_tb;
         total_inserted[queue]++;
         return;
       end
-      if (inside_frame[queue]) begin
+      if (tx_held[queue] && (inside_frame[queue] || expected[queue].size() > 0 && !expected[queue][0].cell_start)) begin
+        fail($sformatf("queue %0d: tx_enable clear, idle block played before the end of the cell that the client holds",
+                       queue));
+      end else if (inside_frame[queue]) begin
         fail($sformatf("queue %0d: idle block inserted inside a frame", queue));
       end
       if (strict[queue]) begin
@@ -809,8 +875,8 @@ module fallback_switch_tb;
     if (loss_mode[queue] != LOSS_NONE) begin
       found = -1;
       for (int position = 1; position < expected[queue].size(); position++) begin
-        if (expected[queue][position].cell_start && expected[queue][position].header == header &&
-            expected[queue][position].data == data) begin
+        if (expected[queue][position].header == header && expected[queue][position].data == data &&
+            (expected[queue][position].cell_start || !started[queue] && idle_cell_head(queue, position))) begin
           found = position;
           break;
         end
@@ -1467,7 +1533,7 @@ module fallback_switch_tb;
     for (int port = 0; port < PORTS; port++) begin
       rx_length[port] = 0;
       tx_length[port] = 0;
-      for (int slot = 0; slot < 16; slot++) begin
+      for (int slot = 0; slot < CALENDAR_CYCLES; slot++) begin
         rx_calendar[port][slot] = -1;
         tx_calendar[port][slot] = -1;
       end
@@ -1475,11 +1541,11 @@ module fallback_switch_tb;
   endfunction
 
   function automatic void set_calendar(bit transmit, int port, int length, int entries [16]);
-    for (int slot = 0; slot < 16; slot++) begin
+    for (int slot = 0; slot < CALENDAR_CYCLES; slot++) begin
       if (transmit) begin
-        tx_calendar[port][slot] = slot < length ? entries[slot] : -1;
+        tx_calendar[port][slot] = slot < length && slot < 16 ? entries[slot] : -1;
       end else begin
-        rx_calendar[port][slot] = slot < length ? entries[slot] : -1;
+        rx_calendar[port][slot] = slot < length && slot < 16 ? entries[slot] : -1;
       end
     end
     if (transmit) begin
@@ -1567,6 +1633,9 @@ module fallback_switch_tb;
       pause_kind[index] = PAUSE_NONE;
       pause_length[index] = 0.0;
       pause_end[index] = 0.0;
+      source_pattern[index] = "";
+      block_limit[index] = 0;
+      source_frame_min[index] = -1;
       egress_on[index] = 1'b0;
       egress_source[index] = -1;
       delay_ticks[index] = 0;
@@ -1586,6 +1655,7 @@ module fallback_switch_tb;
       total_inserted[index] = 0;
       total_deleted[index] = 0;
       total_errors[index] = 0;
+      long_hold[index] = 1'b0;
     end
     for (int port = 0; port < PORTS; port++) begin
       reset_egress_model(port);
@@ -1675,7 +1745,9 @@ module fallback_switch_tb;
     repeat (count) @(negedge core_clk);
   endtask
 
-  // Apply every reset, then release the core and configuration resets
+  // Apply every reset, then release the core and configuration resets. The time base starts at the release.
+  realtime released_at = 0.0;
+
   task automatic power_on();
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
@@ -1690,6 +1762,7 @@ module fallback_switch_tb;
     wait_core_cycles(28);
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
+    released_at = $realtime;
 
     // The port clock mux holds its leg dividers clear until the third core edge after the release,
     // so count leg B edges from there
@@ -1840,7 +1913,7 @@ module fallback_switch_tb;
   function automatic bit all_started(int except);
     for (int queue = 0; queue < queues; queue++) begin
       if (egress_source[queue] >= 0 && tx_on[queue / clients] && !tx_held[queue] && !started[queue] &&
-          queue != except) begin
+          !long_hold[queue] && queue != except) begin
         return 1'b0;
       end
     end
@@ -1856,7 +1929,7 @@ module fallback_switch_tb;
     end
     for (int queue = 0; queue < queues; queue++) begin
       if (egress_source[queue] >= 0 && tx_on[queue / clients] && !tx_held[queue] && !started[queue] &&
-          queue != except) begin
+          !long_hold[queue] && queue != except) begin
         fail($sformatf("egress client %0d has played nothing", queue));
       end
     end
@@ -1914,7 +1987,7 @@ module fallback_switch_tb;
 
   function automatic bit all_played();
     for (int queue = 0; queue < queues; queue++) begin
-      if (expected[queue].size() != 0) begin
+      if (expected[queue].size() != 0 && !long_hold[queue]) begin
         return 1'b0;
       end
     end
@@ -1941,7 +2014,7 @@ module fallback_switch_tb;
     for (int queue = 0; queue < queues; queue++) begin
       int left;
       left = expected[queue].size();
-      if (left == 0) begin
+      if (left == 0 || long_hold[queue]) begin
         continue;
       end
       if (loss_mode[queue] == LOSS_CELLS && left % CELL_BLOCKS == 0 && expected[queue][0].cell_start) begin
@@ -2083,6 +2156,29 @@ module fallback_switch_tb;
     audit_top();
   endtask
 
+  // Restore the settings that a setup may change, before the next test of a run
+  function automatic void reset_run_settings();
+    audit_first = 0;
+    audit_count = PORTS;
+    full_audit = 8'b0010_0001;
+    finish_traffic_enabled = 1'b1;
+    idle_free = 1'b1;
+    no_drops = 1'b1;
+    whole_path = 1'b1;
+    frame_min = 2;
+    frame_max = 24;
+    gap_min = 0;
+    gap_max = 0;
+    odd_header_percent = 0;
+    ordered_set_percent = 0;
+    limited_queue = 0;
+    window_open = 1'b0;
+    core_reset_quiet = 1'b0;
+    cfg_reset_quiet = 1'b0;
+    axi_abort = 1'b0;
+    axi_monitor_on = 1'b0;
+  endfunction
+
   // Core period from the plusarg, and the tick of eight core cycles
   function automatic void set_core_period();
     real value;
@@ -2156,6 +2252,7 @@ module fallback_switch_tb;
       end
       "playout": period_a[FAST_PORT] = 1.28 * 0.99;
       "axi": held_at_boot[3] = 1'b1;
+      "faults": leg_b[MOVE_PORT] = 1'b1;
       "rate_change": begin
         for (int port = FIRST_LEG_B_PORT; port < PORTS; port++) begin
           leg_b[port] = 1'b1;
@@ -2407,6 +2504,159 @@ module fallback_switch_tb;
     may_delete[queue] = 1'b1;
     poll_cycles[queue] = POLL_CYCLES;
     source_state[egress_source[queue]] = STATE_STOPPED;
+  endfunction
+
+  // Faults: a port or a pair of ports for each playout rule, all at once
+  localparam int STUCK_PORT = 0;
+  localparam int SHARED_PORT = 1;
+  localparam int LATE_SOURCE_PORT = 2;
+  localparam int LATE_PORT = 3;
+  localparam int WRAP_PORT = 4;
+  localparam int DISABLE_PORT = 6;
+  localparam int MOVE_PORT = 7;
+  localparam int MOVE_CLIENT = 5;
+  localparam int FAULT_CYCLES = 48;
+  localparam int STUCK_SLOTS = 7;
+  localparam int SHARED_MAIN_SLOTS = 40;
+  localparam int DISABLED_CLIENTS = 5;
+  localparam int WRAP_CLIENTS = 5;
+  localparam int WRAP_DELAY = 65535;
+  localparam int WRAP_EARLY_DELAY = 65000;
+
+  int unsigned plan_random = 1;
+
+  function automatic int unsigned next_plan_random();
+    plan_random ^= plan_random << 13;
+    plan_random ^= plan_random >> 17;
+    plan_random ^= plan_random << 5;
+    return plan_random;
+  endfunction
+
+  // Give a client free cycles of a calendar at random places
+  function automatic void draw_slots(bit transmit, int port, int client, int count, int length);
+    int slot;
+    for (int n = 0; n < count; n++) begin
+      do begin
+        slot = int'(next_plan_random() % length);
+      end while ((transmit ? tx_calendar[port][slot] : rx_calendar[port][slot]) >= 0);
+      if (transmit) begin
+        tx_calendar[port][slot] = client;
+      end else begin
+        rx_calendar[port][slot] = client;
+      end
+    end
+  endfunction
+
+  // Delay of a rate-matched client with its lead and poll set, as plan_clients works it out
+  function automatic int planned_delay(int queue);
+    realtime tick_ns;
+    tick_ns = real'(tick_ps) / 1000.0;
+    return int'($ceil(((CELL_BLOCKS + lead_blocks[queue]) * block_period(1'b0, egress_source[queue]) +
+                       poll_cycles[queue] * active_period(queue / clients) + 120.0) / tick_ns)) + 2;
+  endfunction
+
+  function automatic void setup_faults();
+    int queue;
+    int source;
+    realtime tick_ns;
+    tick_ns = real'(tick_ps) / 1000.0;
+    plan_random = seed * 32'h2545_F491 + 32'h6C07_8965;
+
+    // Two clients of 7 cycles in 48 at random places, each way
+    rx_length[STUCK_PORT] = FAULT_CYCLES;
+    tx_length[STUCK_PORT] = FAULT_CYCLES;
+    for (int client = 0; client < 2; client++) begin
+      draw_slots(1'b0, STUCK_PORT, client, STUCK_SLOTS, FAULT_CYCLES);
+      draw_slots(1'b1, STUCK_PORT, client, STUCK_SLOTS, FAULT_CYCLES);
+      connect(STUCK_PORT, client, STUCK_PORT, client);
+    end
+
+    // One client of 40 cycles in 48 and five of one cycle each
+    rx_length[SHARED_PORT] = FAULT_CYCLES;
+    tx_length[SHARED_PORT] = FAULT_CYCLES;
+    for (int slot = 0; slot < SHARED_MAIN_SLOTS + clients - 1; slot++) begin
+      rx_calendar[SHARED_PORT][slot] = slot < SHARED_MAIN_SLOTS ? 0 : slot - SHARED_MAIN_SLOTS + 1;
+      tx_calendar[SHARED_PORT][slot] = rx_calendar[SHARED_PORT][slot];
+    end
+    for (int client = 0; client < clients; client++) begin
+      connect(SHARED_PORT, client, SHARED_PORT, client);
+    end
+
+    // One flow in every cycle, into a port that will be reset
+    rx_length[LATE_SOURCE_PORT] = 1;
+    rx_calendar[LATE_SOURCE_PORT][0] = 0;
+    tx_length[LATE_PORT] = 1;
+    tx_calendar[LATE_PORT][0] = 0;
+    connect(LATE_SOURCE_PORT, 0, LATE_PORT, 0);
+
+    // Five clients of one cycle in five, four of which are disabled for a while
+    rx_length[DISABLE_PORT] = DISABLED_CLIENTS;
+    tx_length[DISABLE_PORT] = DISABLED_CLIENTS;
+    for (int client = 0; client < DISABLED_CLIENTS; client++) begin
+      rx_calendar[DISABLE_PORT][client] = client;
+      tx_calendar[DISABLE_PORT][client] = client;
+      connect(DISABLE_PORT, client, DISABLE_PORT, client);
+    end
+
+    // Every client of a 25G port in turn, each to its own queue
+    set_round_robin(MOVE_PORT);
+    for (int client = 0; client < clients; client++) begin
+      connect(MOVE_PORT, client, MOVE_PORT, client);
+    end
+    plan_clients(1e-6);
+
+    for (int client = 0; client < 2; client++) begin
+      queue = STUCK_PORT * clients + client;
+      lead_blocks[queue] = client == 0 ? 32 : 255;
+      poll_cycles[queue] = 8;
+      delay_ticks[queue] = int'($ceil((CELL_BLOCKS * block_period(1'b0, egress_source[queue]) + 250.0) / tick_ns));
+    end
+    for (int client = 0; client < clients; client++) begin
+      queue = SHARED_PORT * clients + client;
+      lead_blocks[queue] = client == 0 ? 24 : 16;
+      poll_cycles[queue] = 8;
+      delay_ticks[queue] = planned_delay(queue);
+    end
+
+    // Frames of 2 to 6 data blocks with 2 to 5 idles between them
+    queue = LATE_PORT * clients;
+    source = egress_source[queue];
+    delay_ticks[queue] = 40;
+    lead_blocks[queue] = 24;
+    queue_limit[queue] = 500;
+    may_delete[queue] = 1'b1;
+    source_frame_min[source] = 4;
+    source_frame_max[source] = 8;
+    source_gap_min[source] = 2;
+    source_gap_max[source] = 5;
+
+    // Every cell of these sources is one frame, so that a cell boundary lies between frames
+    for (int client = 0; client < DISABLED_CLIENTS; client++) begin
+      queue = DISABLE_PORT * clients + client;
+      lead_blocks[queue] = 16;
+      poll_cycles[queue] = 8;
+      delay_ticks[queue] = planned_delay(queue);
+      source_pattern[egress_source[queue]] = "SDDDDDDT";
+    end
+    source_pattern[MOVE_PORT * clients + MOVE_CLIENT] = "SDDDDDDT";
+
+    // Two cells each for clients one slot in 64 apart, released only near the wrap of the time base
+    rx_length[WRAP_PORT] = WRAP_CLIENTS;
+    tx_length[WRAP_PORT] = CALENDAR_CYCLES;
+    for (int client = 0; client < WRAP_CLIENTS; client++) begin
+      rx_calendar[WRAP_PORT][client] = client;
+      draw_slots(1'b1, WRAP_PORT, client, 1, CALENDAR_CYCLES);
+      connect(WRAP_PORT, client, WRAP_PORT, client);
+      queue = WRAP_PORT * clients + client;
+      source = egress_source[queue];
+      delay_ticks[queue] = client < WRAP_CLIENTS - 1 ? WRAP_DELAY : WRAP_EARLY_DELAY;
+      lead_blocks[queue] = 24;
+      poll_cycles[queue] = 8;
+      source_pattern[source] = "SDDDDDDT";
+      block_limit[source] = 2 * CELL_BLOCKS;
+      long_hold[queue] = 1'b1;
+    end
+    finish_traffic_enabled = 1'b0;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -3111,7 +3361,7 @@ module fallback_switch_tb;
     wait_all_started(1000.0, queue);
 
     // Play on past tick 1024, where bit 10 of the time base first rises
-    wait_ns(real'(SETTLE_TICKS) * real'(tick_ps) / 1000.0 - $realtime);
+    wait_ns(released_at + real'(SETTLE_TICKS) * real'(tick_ps) / 1000.0 - $realtime);
     $display("%0.1f ns: time base past tick %0d", $realtime, SETTLE_TICKS);
 
     // The late client plays from its second poll, a round trip after it
@@ -3132,6 +3382,165 @@ module fallback_switch_tb;
         fail($sformatf("client %0d of the fast port inserts no idle", client));
       end
     end
+  endtask
+
+  // Stream blocks of a client must keep up with its slots over a window
+  function automatic void check_progress(int queue, int played, realtime from, string rule);
+    int due;
+    due = int'((($realtime - from) / block_period(1'b1, queue)));
+    if (played < due * 9 / 10) begin
+      fail($sformatf("queue %0d plays %0d of %0d stream blocks due from %0.1f to %0.1f ns (%s)", queue, played, due,
+                     from, $realtime, rule));
+    end
+  endfunction
+
+  task automatic run_faults();
+    realtime window_start;
+    realtime last_block;
+    realtime due [WRAP_CLIENTS];
+    realtime latest;
+    realtime spacing;
+    int stuck_before [2];
+    int kept_before;
+    int disabled_before [DISABLED_CLIENTS];
+    int late_queue;
+    int move_index;
+    int old_queue;
+    int new_queue;
+    int target;
+    int queue;
+    late_queue = LATE_PORT * clients;
+    move_index = MOVE_PORT * clients + MOVE_CLIENT;
+    old_queue = source_queue[move_index];
+    new_queue = DISABLE_PORT * clients + DISABLED_CLIENTS;
+
+    start_traffic();
+    wait_all_started(3000.0);
+    wait_ns(300.0);
+    for (int client = 0; client < clients; client++) begin
+      strict[SHARED_PORT * clients + client] = 1'b1;
+      strict[DISABLE_PORT * clients + client] = client == 0;
+    end
+    window_start = $realtime;
+    for (int client = 0; client < 2; client++) begin
+      stuck_before[client] = total_stream[STUCK_PORT * clients + client];
+    end
+
+    // Clear tx_enable of four clients, which then play out the cells that they hold
+    $display("%0.1f ns: tx_enable of clients 1 to %0d of port %0d cleared", $realtime, DISABLED_CLIENTS - 1,
+             DISABLE_PORT);
+    kept_before = total_stream[DISABLE_PORT * clients];
+    for (int client = 1; client < DISABLED_CLIENTS; client++) begin
+      queue = DISABLE_PORT * clients + client;
+      disabled_before[client] = total_stream[queue];
+      tx_held[queue] = 1'b1;
+      write_value(client_address(DISABLE_PORT, client, CLIENT_CONFIG), {16'h0, 8'(source_queue[queue]), 8'h01});
+    end
+    execute();
+
+    // Hold the egress port of one flow in reset while its source runs on
+    $display("%0.1f ns: port %0d reset for 1 us", $realtime, LATE_PORT);
+    loss_mode[late_queue] = LOSS_RESET;
+    port_rst_n[LATE_PORT] = 1'b0;
+    port_phase[LATE_PORT] = PORT_UNSURE;
+    expect_reset_entry(LATE_PORT);
+    wait_ns(4.0 * 1.28);
+    port_phase[LATE_PORT] = PORT_RESET;
+    reset_egress_model(LATE_PORT);
+
+    // Clear rx_enable just after the last block of a cell, then give the client a new queue. The cell is
+    // complete before the clear and must reach the old queue.
+    target = (accepted[move_index] / CELL_BLOCKS + 1) * CELL_BLOCKS;
+    wait (accepted[move_index] >= target);
+    last_block = $realtime;
+    source_state[move_index] = STATE_STOPPED;
+    write_value(client_address(MOVE_PORT, MOVE_CLIENT, CLIENT_CONFIG), {16'h0, 8'(old_queue), 8'h02});
+    write_value(client_address(MOVE_PORT, MOVE_CLIENT, CLIENT_CONFIG), {16'h0, 8'(new_queue), 8'h02});
+    execute();
+    $display("%0.1f ns: client %0d of port %0d moved from queue %0d to queue %0d with rx_enable clear, %0.1f ns after its last block",
+             $realtime, MOVE_CLIENT, MOVE_PORT, old_queue, new_queue, $realtime - last_block);
+
+    // Release the port and enable the clients again
+    wait_ns(window_start + 1000.0 - $realtime);
+    for (int client = 1; client < DISABLED_CLIENTS; client++) begin
+      queue = DISABLE_PORT * clients + client;
+      if (total_stream[queue] - disabled_before[client] > 4 * CELL_BLOCKS) begin
+        fail($sformatf("queue %0d plays %0d stream blocks after its tx_enable was cleared", queue,
+                       total_stream[queue] - disabled_before[client]));
+      end
+    end
+    check_progress(DISABLE_PORT * clients, total_stream[DISABLE_PORT * clients] - kept_before, window_start,
+                   "beside clients whose tx_enable is clear");
+    for (int client = 1; client < DISABLED_CLIENTS; client++) begin
+      tx_held[DISABLE_PORT * clients + client] = 1'b0;
+      configure_client(DISABLE_PORT, client);
+    end
+    execute();
+    port_rst_n[LATE_PORT] = 1'b1;
+    port_phase[LATE_PORT] = PORT_UNSURE;
+    wait_ports_live(LATE_PORT, 1);
+    expect_value(QUEUE_COUNT + 16'(4 * new_queue), 32'h0, 32'h3FF,
+                 $sformatf("QUEUE_COUNT[%0d], a destination written while rx_enable was clear", new_queue));
+    execute();
+
+    // A client more than two ticks late deletes the next idle between frames
+    wait_ns(1500.0);
+    expect_between(client_address(LATE_PORT, 0, IDLE_DELETED), 20, 32'h7FFF_FFFF,
+                   $sformatf("IDLE_DELETED[%0d][0] 1.5 us after a port reset made the client late", LATE_PORT));
+    execute();
+    for (int client = 0; client < 2; client++) begin
+      queue = STUCK_PORT * clients + client;
+      check_progress(queue, total_stream[queue] - stuck_before[client], window_start,
+                     $sformatf("lead %0d", lead_blocks[queue]));
+    end
+
+    // Play out every flow but the long ones
+    set_strict(1'b0);
+    stop_sources();
+    drain(600.0, 8000.0);
+    expect_value(CELLS_DROPPED, 32'h0, '1, "CELLS_DROPPED");
+    execute();
+
+    // Park every other port in reset with its clocks stopped until the long delays end
+    for (int port = 0; port < PORTS; port++) begin
+      if (port != WRAP_PORT) begin
+        port_rst_n[port] = 1'b0;
+        port_phase[port] = PORT_OFF;
+        rx_on[port] = 1'b0;
+        tx_on[port] = 1'b0;
+      end
+    end
+    wait_ns(8.0 * 2.56);
+    for (int port = 0; port < PORTS; port++) begin
+      if (port != WRAP_PORT) begin
+        run_a[port] = 1'b0;
+        run_b[port] = 1'b0;
+      end
+    end
+
+    // Each cell is released at the first slot after the time base reaches its timestamp plus the delay
+    spacing = active_period(WRAP_PORT) * CALENDAR_CYCLES;
+    latest = 0.0;
+    for (int client = 0; client < WRAP_CLIENTS; client++) begin
+      queue = WRAP_PORT * clients + client;
+      due[client] = real'(expected[queue][0].cell_ps) / 1000.0 + delay_ticks[queue] * real'(tick_ps) / 1000.0;
+      latest = due[client] > latest ? due[client] : latest;
+    end
+    $display("%0.1f ns: waiting for delays of %0d and %0d ticks, due by %0.1f ns", $realtime, WRAP_EARLY_DELAY,
+             WRAP_DELAY, latest);
+    wait_ns(latest + spacing + 200.0 - $realtime);
+    for (int client = 0; client < WRAP_CLIENTS; client++) begin
+      queue = WRAP_PORT * clients + client;
+      if (!started[queue]) begin
+        fail($sformatf("queue %0d with a delay of %0d ticks, due at %0.1f ns, has played nothing by %0.1f ns",
+                       queue, delay_ticks[queue], due[client], $realtime));
+      end else if (first_played[queue] > due[client] + spacing + 3.0 * real'(tick_ps) / 1000.0 + 10.0) begin
+        fail($sformatf("queue %0d with a delay of %0d ticks, due at %0.1f ns, plays first at %0.1f ns", queue,
+                       delay_ticks[queue], due[client], first_played[queue]));
+      end
+      long_hold[queue] = 1'b0;
+    end
+    drain(600.0, 4000.0);
   endtask
 
   task automatic run_offset();
@@ -3177,37 +3586,20 @@ module fallback_switch_tb;
 
   // ---------------------------------------------------------------------------
   // Main
+  //
+  // A run takes one test or several separated by commas. Each test starts from power-on.
 
-  realtime watchdog_ns = 40000.0;
+  localparam realtime TEST_WATCHDOG_NS = 40000.0;
+  localparam realtime WRAP_WATCHDOG_NS = 480000.0;
 
-  initial begin
-    int unsigned value;
-    if ($value$plusargs("test=%s", test_name)) begin
-      $display("test %s", test_name);
-    end
-    if ($value$plusargs("seed=%d", value)) begin
-      seed = value;
-    end
-    if ($value$plusargs("max_failures=%d", value)) begin
-      max_failures = int'(value);
-    end
-    if ($value$plusargs("trace_queue=%d", value)) begin
-      trace_queue = int'(value);
-    end
-    if ($value$plusargs("lead_ns=%f", lead_ns)) begin
-      $display("requests %0.1f ns ahead", lead_ns);
-    end
-    if ($value$plusargs("window_ns=%f", window_length)) begin
-      $display("window of %0.1f ns", window_length);
-    end
-    set_core_period();
+  realtime watchdog_ns = 0.0;
+  bit      watchdog_set = 1'b0;
+  string   known_tests [$] = '{"workload", "func25", "mixed", "core_reset", "cfg_reset", "port_reset", "limits",
+                               "underrun", "axi", "offset", "rate_change", "playout", "faults"};
+
+  task automatic run_test();
+    reset_run_settings();
     reset_test_state();
-    $display("fallback_switch_tb: test %s, core period %0.4f ns, seed %0d", test_name, core_period, seed);
-    if (!(test_name inside {"workload", "func25", "mixed", "core_reset", "cfg_reset", "port_reset", "limits",
-                            "underrun", "axi", "offset", "rate_change", "playout"})) begin
-      $display("BENCH FAIL unknown test %s", test_name);
-      $finish;
-    end
     setup_clocks();
     power_on();
     read_configuration();
@@ -3221,6 +3613,7 @@ module fallback_switch_tb;
       "offset": setup_offset();
       "rate_change": setup_rate_change();
       "playout": setup_playout();
+      "faults": setup_faults();
       default: ;
     endcase
     if (test_name != "axi") begin
@@ -3239,6 +3632,7 @@ module fallback_switch_tb;
       "axi": run_axi();
       "rate_change": run_rate_change();
       "playout": run_playout();
+      "faults": run_faults();
       default: run_offset();
     endcase
 
@@ -3248,9 +3642,68 @@ module fallback_switch_tb;
     if (test_name == "offset") begin
       audit_offset();
     end
+    $display("%0.1f ns: test %s done", $realtime, test_name);
+  endtask
+
+  initial begin
+    int unsigned value;
+    string list;
+    string tests [$];
+    int start;
+    list = test_name;
+    if ($value$plusargs("test=%s", list)) begin
+      $display("test %s", list);
+    end
+    if ($value$plusargs("seed=%d", value)) begin
+      seed = value;
+    end
+    if ($value$plusargs("max_failures=%d", value)) begin
+      max_failures = int'(value);
+    end
+    if ($value$plusargs("trace_queue=%d", value)) begin
+      trace_queue = int'(value);
+    end
+    if ($value$plusargs("lead_ns=%f", lead_ns)) begin
+      $display("requests %0.1f ns ahead", lead_ns);
+    end
+    if ($value$plusargs("window_ns=%f", window_length)) begin
+      $display("window of %0.1f ns", window_length);
+    end
+    set_core_period();
+
+    // Split the list and check every name
+    start = 0;
+    for (int position = 0; position <= list.len(); position++) begin
+      if (position == list.len() || list[position] == ",") begin
+        tests.push_back(list.substr(start, position - 1));
+        start = position + 1;
+      end
+    end
+    foreach (tests[n]) begin
+      bit known;
+      known = 1'b0;
+      foreach (known_tests[k]) begin
+        known |= tests[n] == known_tests[k];
+      end
+      if (!known) begin
+        $display("BENCH FAIL unknown test %s", tests[n]);
+        $finish;
+      end
+      watchdog_ns += tests[n] == "faults" ? WRAP_WATCHDOG_NS : TEST_WATCHDOG_NS;
+    end
+    if ($value$plusargs("watchdog_ns=%f", watchdog_ns)) begin
+      $display("watchdog at %0.1f ns", watchdog_ns);
+    end
+    watchdog_set = 1'b1;
+
+    foreach (tests[n]) begin
+      test_name = tests[n];
+      epoch = 16 * n;
+      $display("fallback_switch_tb: test %s, core period %0.4f ns, seed %0d", test_name, core_period, seed);
+      run_test();
+    end
 
     if (failures == 0) begin
-      $display("%0.1f ns: test %s done", $realtime, test_name);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d failures", failures);
@@ -3260,10 +3713,7 @@ module fallback_switch_tb;
 
   // Watchdog
   initial begin
-    real value;
-    if ($value$plusargs("watchdog_ns=%f", value)) begin
-      watchdog_ns = value;
-    end
+    wait (watchdog_set);
     #(watchdog_ns);
     $display("BENCH FAIL watchdog at %0.1f ns", $realtime);
     $finish;
