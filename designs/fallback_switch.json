@@ -196,15 +196,15 @@
       "+test=workload",
       "+test=func25",
       "+test=mixed",
-      "+test=core_reset",
-      "+test=cfg_reset",
+      "+test=core_reset,cfg_reset",
       "+test=port_reset",
       "+test=limits",
-      "+test=underrun",
-      "+test=axi",
-      "+test=offset",
-      "+test=rate_change",
-      "+test=playout"
+      "+test=underrun,rate_change",
+      "+test=axi,offset",
+      "+test=playout",
+      "+test=faults",
+      "+test=limits,playout +seed=3",
+      "+test=offset,mixed +seed=5"
     ],
     "timescale": "1ns/1ps"
   },
