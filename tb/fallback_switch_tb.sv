@@ -2253,6 +2253,7 @@ module fallback_switch_tb;
       "playout": period_a[FAST_PORT] = 1.28 * 0.99;
       "axi": held_at_boot[3] = 1'b1;
       "faults": leg_b[MOVE_PORT] = 1'b1;
+      "wrap": ;
       "rate_change": begin
         for (int port = FIRST_LEG_B_PORT; port < PORTS; port++) begin
           leg_b[port] = 1'b1;
@@ -2561,6 +2562,11 @@ module fallback_switch_tb;
     realtime tick_ns;
     tick_ns = real'(tick_ps) / 1000.0;
     plan_random = seed * 32'h2545_F491 + 32'h6C07_8965;
+    finish_traffic_enabled = 1'b0;
+    if (test_name == "wrap") begin
+      setup_wrap();
+      return;
+    end
 
     // Two clients of 7 cycles in 48 at random places, each way
     rx_length[STUCK_PORT] = FAULT_CYCLES;
@@ -2639,8 +2645,14 @@ module fallback_switch_tb;
       source_pattern[egress_source[queue]] = "SDDDDDDT";
     end
     source_pattern[MOVE_PORT * clients + MOVE_CLIENT] = "SDDDDDDT";
+  endfunction
 
-    // Two cells each for clients one slot in 64 apart, released only near the wrap of the time base
+  function automatic void setup_wrap();
+    int queue;
+    int source;
+
+    // Two cells each for clients one slot in 64 apart, released only near the wrap of the time base. The
+    // clients are enabled shortly before, so that the port can be parked with its clock stopped meanwhile.
     rx_length[WRAP_PORT] = WRAP_CLIENTS;
     tx_length[WRAP_PORT] = CALENDAR_CYCLES;
     for (int client = 0; client < WRAP_CLIENTS; client++) begin
@@ -2655,8 +2667,8 @@ module fallback_switch_tb;
       source_pattern[source] = "SDDDDDDT";
       block_limit[source] = 2 * CELL_BLOCKS;
       long_hold[queue] = 1'b1;
+      tx_held[queue] = 1'b1;
     end
-    finish_traffic_enabled = 1'b0;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -3397,9 +3409,6 @@ module fallback_switch_tb;
   task automatic run_faults();
     realtime window_start;
     realtime last_block;
-    realtime due [WRAP_CLIENTS];
-    realtime latest;
-    realtime spacing;
     int stuck_before [2];
     int kept_before;
     int disabled_before [DISABLED_CLIENTS];
@@ -3415,6 +3424,10 @@ module fallback_switch_tb;
     new_queue = DISABLE_PORT * clients + DISABLED_CLIENTS;
 
     start_traffic();
+    if (test_name == "wrap") begin
+      run_wrap();
+      return;
+    end
     wait_all_started(3000.0);
     wait_ns(300.0);
     for (int client = 0; client < clients; client++) begin
@@ -3500,34 +3513,60 @@ module fallback_switch_tb;
     drain(600.0, 8000.0);
     expect_value(CELLS_DROPPED, 32'h0, '1, "CELLS_DROPPED");
     execute();
+  endtask
 
-    // Park every other port in reset with its clocks stopped until the long delays end
+  // Long delays near the wrap of the time base. The run lasts about 470 us, which takes 15 to 20 s alone, so it is
+  // left out of the sign-off runs and run by hand with +test=wrap.
+  task automatic run_wrap();
+    realtime due [WRAP_CLIENTS];
+    realtime earliest;
+    realtime latest;
+    realtime spacing;
+    int queue;
+    wait_ns(500.0);
+
+    // Park every port in reset with its clocks stopped until shortly before the long delays end
     for (int port = 0; port < PORTS; port++) begin
-      if (port != WRAP_PORT) begin
-        port_rst_n[port] = 1'b0;
-        port_phase[port] = PORT_OFF;
-        rx_on[port] = 1'b0;
-        tx_on[port] = 1'b0;
-      end
+      port_rst_n[port] = 1'b0;
+      port_phase[port] = PORT_OFF;
+      rx_on[port] = 1'b0;
+      tx_on[port] = 1'b0;
     end
     wait_ns(8.0 * 2.56);
     for (int port = 0; port < PORTS; port++) begin
-      if (port != WRAP_PORT) begin
-        run_a[port] = 1'b0;
-        run_b[port] = 1'b0;
-      end
+      run_a[port] = 1'b0;
+      run_b[port] = 1'b0;
     end
-
-    // Each cell is released at the first slot after the time base reaches its timestamp plus the delay
     spacing = active_period(WRAP_PORT) * CALENDAR_CYCLES;
+    earliest = 1.0e9;
     latest = 0.0;
     for (int client = 0; client < WRAP_CLIENTS; client++) begin
       queue = WRAP_PORT * clients + client;
       due[client] = real'(expected[queue][0].cell_ps) / 1000.0 + delay_ticks[queue] * real'(tick_ps) / 1000.0;
+      earliest = due[client] < earliest ? due[client] : earliest;
       latest = due[client] > latest ? due[client] : latest;
     end
-    $display("%0.1f ns: waiting for delays of %0d and %0d ticks, due by %0.1f ns", $realtime, WRAP_EARLY_DELAY,
-             WRAP_DELAY, latest);
+    $display("%0.1f ns: ports parked, delays of %0d and %0d ticks due from %0.1f to %0.1f ns", $realtime,
+             WRAP_EARLY_DELAY, WRAP_DELAY, earliest, latest);
+    wait_ns(earliest - 2000.0 - $realtime);
+
+    // Bring the port up and start its clients, whose first cells are then held to their delays
+    run_a[WRAP_PORT] = 1'b1;
+    run_b[WRAP_PORT] = 1'b1;
+    wait_ns(8.0 * 2.56);
+    port_rst_n[WRAP_PORT] = 1'b1;
+    port_phase[WRAP_PORT] = PORT_UNSURE;
+    reset_egress_model(WRAP_PORT);
+    wait_ports_live(WRAP_PORT, 1);
+    tx_on[WRAP_PORT] = 1'b1;
+    for (int client = 0; client < WRAP_CLIENTS; client++) begin
+      tx_held[WRAP_PORT * clients + client] = 1'b0;
+      configure_client(WRAP_PORT, client);
+    end
+    execute();
+    $display("%0.1f ns: clients of port %0d enabled", $realtime, WRAP_PORT);
+
+    // Each cell is released at the first slot after the time base reaches its timestamp plus the delay
     wait_ns(latest + spacing + 200.0 - $realtime);
     for (int client = 0; client < WRAP_CLIENTS; client++) begin
       queue = WRAP_PORT * clients + client;
@@ -3595,7 +3634,7 @@ module fallback_switch_tb;
   realtime watchdog_ns = 0.0;
   bit      watchdog_set = 1'b0;
   string   known_tests [$] = '{"workload", "func25", "mixed", "core_reset", "cfg_reset", "port_reset", "limits",
-                               "underrun", "axi", "offset", "rate_change", "playout", "faults"};
+                               "underrun", "axi", "offset", "rate_change", "playout", "faults", "wrap"};
 
   task automatic run_test();
     reset_run_settings();
@@ -3613,7 +3652,7 @@ module fallback_switch_tb;
       "offset": setup_offset();
       "rate_change": setup_rate_change();
       "playout": setup_playout();
-      "faults": setup_faults();
+      "faults", "wrap": setup_faults();
       default: ;
     endcase
     if (test_name != "axi") begin
@@ -3632,7 +3671,7 @@ module fallback_switch_tb;
       "axi": run_axi();
       "rate_change": run_rate_change();
       "playout": run_playout();
-      "faults": run_faults();
+      "faults", "wrap": run_faults();
       default: run_offset();
     endcase
 
@@ -3689,7 +3728,7 @@ module fallback_switch_tb;
         $display("BENCH FAIL unknown test %s", tests[n]);
         $finish;
       end
-      watchdog_ns += tests[n] == "faults" ? WRAP_WATCHDOG_NS : TEST_WATCHDOG_NS;
+      watchdog_ns += tests[n] == "wrap" ? WRAP_WATCHDOG_NS : TEST_WATCHDOG_NS;
     end
     if ($value$plusargs("watchdog_ns=%f", watchdog_ns)) begin
       $display("watchdog at %0.1f ns", watchdog_ns);
