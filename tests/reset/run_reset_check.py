@@ -38,6 +38,11 @@ RESET = re.compile(r"rst_n$")
 RESET_CYCLES = 40
 RUN_CYCLES = 768
 
+# The Integration notes release cfg_rst_n 16 core cycles after core_rst_n,
+# because the AXI slave's synchronous reset needs cfg_clk, which a four-state
+# simulation resolves only from the core reset's release.
+CFG_RESET_DELAY = 16
+
 # Power-on with leg B stopped, as the integration notes allow for the leg
 # that is not selected. The transmit outputs must hold the idle block with
 # tx_valid low from the second edge of leg A on, so they are checked from the
@@ -260,9 +265,14 @@ def write_testbench(level, ports, path, stopped_leg):
         + ", ".join(port.name for port in checked) + "\");",
         "    repeat (RESET_CYCLES) @(posedge core_clk);",
         "",
-        "    // Release every reset together",
+        "    // Release the resets in the documented order",
     ]
-    lines += [f"    {name} <= 1'b1;" for name in resets]
+    lines += [f"    {name} <= 1'b1;" for name in resets if name != "cfg_rst_n"]
+    if "cfg_rst_n" in resets:
+        lines += [
+            f"    repeat ({CFG_RESET_DELAY}) @(posedge core_clk);",
+            "    cfg_rst_n <= 1'b1;",
+        ]
     lines += [
         "    in_reset = 1'b0;",
         "    @(posedge core_clk);",
