@@ -358,7 +358,7 @@ ci:
 	$(PYTHON) model/reference.py --self-test
 	signoff run signoff/fallback_port.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/fallback_port-function
 	signoff run signoff/fallback_switch.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/fallback_switch-function
-	$(MAKE) mux-pulse mux-pulse-fails reset-check reset-check-fails
+	$(MAKE) mux-pulse mux-pulse-fails reset-check reset-check-fails bench-wrap
 	$(MAKE) fallback_port-global_place
 	$(MAKE) fallback_port-equivalence
 	signoff run signoff/fallback_port.toml --early $(BUILD)/fallback_port/global_place.def --out $(BUILD)/ci/fallback_port-early

@@ -132,7 +132,7 @@ Every reset is synchronized inside the block, and each domain needs its clock
 while its reset is asserted. Boot the block in this order:
 
 #. Start ``core_clk`` and the port clocks. Hold ``core_rst_n``, ``cfg_rst_n``
-   and every ``port<n>_rst_n`` low for at least 32 core cycles and until each
+   and every ``port<n>_rst_n`` low for at least 40 core cycles and until each
    running clock has had at least two rising edges.
 #. Release ``core_rst_n``, and ``cfg_rst_n`` at least 16 core cycles later.
    The AXI slave's reset is synchronous to ``cfg_clk``, which the divider

@@ -77,7 +77,10 @@ Reset behaviour
 Every reset input passes through a two-flop synchronizer into each clock
 domain that it resets. A domain enters reset at the second rising edge of its
 clock after the assertion and leaves it at the second edge after the release,
-so its clock must run while the reset is asserted.
+so its clock must run while the reset is asserted. At power-on a port's
+clock starts within 32 core cycles of the assertion of ``core_rst_n``, once
+the port clock mux has cleared a leg enable that powered up set on a stopped
+leg, and the port domain enters reset at its second edge.
 
 .. list-table::
    :header-rows: 1

@@ -2185,7 +2185,9 @@ module fallback_switch_tb;
     if ($value$plusargs("period_ns=%f", value)) begin
       core_period = value;
     end
-    tick_ps = longint'(8.0 * core_period * 1000.0);
+    // The clock toggles every half period rounded to the 1 ps precision, so
+    // the tick follows that rounded period and not the plusarg's.
+    tick_ps = 16 * longint'(core_period * 500.0);
   endfunction
 
   // ---------------------------------------------------------------------------

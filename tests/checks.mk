@@ -14,7 +14,7 @@ define expect_miss
 	else echo "$(2): the check did not catch $(3) (exit $$status)"; exit 1; fi
 endef
 
-.PHONY: mux-pulse mux-pulse-fails reset-check reset-check-fails
+.PHONY: mux-pulse mux-pulse-fails reset-check reset-check-fails bench-wrap
 
 # Port clock mux pulses
 MUX_PULSE = $(PYTHON) tests/mux_pulse/run_mux_pulse.py --simulator '$(TESTS_SIMULATE)'
@@ -56,3 +56,17 @@ $(1)-scan-shift-fails:
 	$$(call expect_miss,$$($(1)_SCAN_SHIFT) --work $(TESTS_BUILD)/scan_shift/$(1)_cut --cut-chain auto,$(1)-scan-shift,a chain cut at one flop)
 endef
 $(foreach level,fallback_port fallback_switch,$(eval $(call scan_shift_rules,$(level))))
+
+# Delays near the wrap of the time base
+# The testbench's wrap run lasts about 470 us of simulated time, far beyond
+# the sign-off's budget for all bench runs, so it runs here instead.
+bench-wrap:
+	mkdir -p $(TESTS_BUILD)/wrap
+	$(PYTHON) -c "import json; d = json.load(open('designs/fallback_switch.json')); print('\n'.join(d['files'] + ['rtl/macro_models/%s.sv' % m for m in d['macros'] if m.startswith('fake')] + d['bench']['files']))" > $(TESTS_BUILD)/wrap/files.f
+	@$(TESTS_SIMULATE) -f $(TESTS_BUILD)/wrap/files.f --top fallback_switch_tb --timescale 1ns/1ps \
+	  +test=wrap +period_ns=0.8889 > $(TESTS_BUILD)/wrap/run.log 2>&1; status=$$?; \
+	tail -3 $(TESTS_BUILD)/wrap/run.log; \
+	if [ $$status -ne 0 ] || grep -q "BENCH FAIL" $(TESTS_BUILD)/wrap/run.log || \
+	  ! tail -1 $(TESTS_BUILD)/wrap/run.log | grep -q "^BENCH PASS"; then \
+	  echo "bench-wrap: FAIL (exit $$status)"; exit 1; fi; \
+	echo "bench-wrap: PASS"

@@ -103,7 +103,7 @@ module cell_memory
   assign read_data = (group_data[0] & {CELL_BITS{data_select[0]}}) | (group_data[1] & {CELL_BITS{data_select[1]}});
 
   // Check that a write never meets a read of its group
-  group_conflict : assert property (@(posedge clk) disable iff (reset)
+  group_conflict : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (write_valid && read_valid) |-> (write_pointer[8] != read_pointer[8]));
 
 endmodule

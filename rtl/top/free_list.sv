@@ -112,7 +112,7 @@ module free_list (
   end
 
   // Check the callers
-  pop_not_empty : assert property (@(posedge clk) disable iff (reset) pop |-> !empty);
-  push_not_full : assert property (@(posedge clk) disable iff (reset) push |-> filled && (free_count != 9'd256));
+  pop_not_empty : assert property (@(posedge clk) disable iff (reset !== 1'b0) pop |-> !empty);
+  push_not_full : assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> filled && (free_count != 9'd256));
 
 endmodule

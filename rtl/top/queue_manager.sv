@@ -129,10 +129,10 @@ module queue_manager
 
   // Check that the link read data only ever carries the head of a queue
   // that holds cells, and that the two head updates never meet
-  next_head_occupied : assert property (@(posedge clk) disable iff (reset)
+  next_head_occupied : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     next_head_valid |-> ((next_head_queue & occupied) != '0));
 
-  head_sources : assert property (@(posedge clk) disable iff (reset)
+  head_sources : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(next_head_valid && ((next_head_queue & enqueue_select & (~occupied | last_leaves) & ~dequeue_taken) != '0)));
 
 endmodule

@@ -293,7 +293,7 @@ module write_arbiter
   end
 
   // Check the group rule
-  write_has_pointer : assert property (@(posedge clk) disable iff (reset)
+  write_has_pointer : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     write |-> !(target ? empty_1 : empty_0));
 
 endmodule

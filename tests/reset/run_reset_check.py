@@ -53,6 +53,10 @@ STOPPED_LEG = re.compile(r"clk_b$")
 STOPPED_SEEDS = (1, 2, 3)
 STOPPED_RESET_CYCLES = 300
 IDLE_FROM_EDGE = 3
+# At power-on the port clock starts within 32 core cycles, once the mux has
+# cleared an enable that powered up set on a stopped leg, so the edges count
+# from then.
+IDLE_FROM_CORE_CYCLES = 32
 IDLE_HEADER = "2'b10"
 IDLE_DATA = "64'h0000_0000_0000_001E"
 
@@ -240,6 +244,7 @@ def write_testbench(level, ports, path, stopped_leg):
     for valid, header, data, clock in groups:
         lines += [
             "  initial begin",
+            f"    repeat ({IDLE_FROM_CORE_CYCLES}) @(posedge core_clk);",
             f"    repeat (IDLE_FROM_EDGE) @(posedge {clock});",
             "    while (in_reset) begin",
             f"      @(negedge {clock});",
