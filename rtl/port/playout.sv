@@ -71,6 +71,15 @@ module playout
   // Egress buffer share
   logic [5:0]             window_count;
   logic                   window_turn;
+  logic [CLIENTS-1:0]     pool_want;
+  logic [CLIENTS-1:0]     pool_grant;
+  logic [CLIENTS-1:0]     pool_after;
+  logic [2*CLIENTS-1:0]   pool_both;
+  logic [1:0]             pool_held [CLIENTS];
+  logic [5:0]             pool_count;
+  logic [5:0]             pool_used;
+  logic                   pool_granted;
+  logic                   pool_open;
 
   // Slot pipeline
   logic                   slot_valid;
@@ -287,6 +296,37 @@ module playout
   end
 
   assign window_turn = window_count == 6'd0;
+
+  // Count the pool slots in use, the slots held beyond two by each client.
+  // The count is a cycle old, so a grant of the last cycle is added to it.
+  always_comb begin
+    pool_count = '0;
+    for (int client = 0; client < CLIENTS; client++) begin
+      pool_count = pool_count + 6'(pool_held[client]);
+    end
+  end
+
+  assign pool_open = 7'(pool_used) + 7'(pool_granted) < 7'(SHARE_POOL);
+
+  // Grant one pool slot a cycle, in turn after the client granted last
+  assign pool_both = lowest_request({pool_want, pool_want & pool_after});
+  assign pool_grant = pool_open ? pool_both[CLIENTS-1:0] | pool_both[2*CLIENTS-1:CLIENTS] : '0;
+
+  always_ff @(posedge port_clk) begin
+    if (port_reset) begin
+      pool_used <= '0;
+      pool_granted <= 1'b0;
+      pool_after <= '0;
+    end else begin
+      pool_used <= pool_count;
+      pool_granted <= |pool_grant;
+      if (|pool_grant) begin
+        for (int client = 0; client < CLIENTS; client++) begin
+          pool_after[client] <= |(pool_grant & ((CLIENTS'(1) << client) - CLIENTS'(1)));
+        end
+      end
+    end
+  end
 
   // Mark the ages that have passed 65535. The age is taken modulo 65536,
   // so without the mark a held cell would be due only until its age wraps,
@@ -677,11 +717,13 @@ module playout
     logic                 has_cell;
     logic                 lead_reached;
     logic                 poll_due;
+    logic                 request_ready;
     logic                 request_now;
     logic [2:0]           push_at;
     logic                 announced;
     logic [6:0]           slot_count;
     logic [2:0]           share_state;
+    logic [2:0]           share_now;
     logic [2:0]           held;
 
     // Export the state to the shared logic
@@ -797,19 +839,27 @@ module playout
     assign has_cell = blocks_left > {1'b0, requested, 3'b000};
     assign lead_reached = 8'(blocks_left) <= client_lead[8*client +: 8];
     assign poll_due = lower_zero & upper_zero;
-    assign request_now = tx_enable[client]
+    assign request_ready = tx_enable[client]
       && !request_recent
       && outstanding < 3'd3
       && held < share_state
       && (has_cell ? lead_reached : poll_due);
 
+    // Take a slot beyond the second from the pool
+    assign pool_want[client] = request_ready && held >= 3'd2;
+    assign request_now = request_ready && (held < 3'd2 || pool_grant[client]);
+
     // Hold fewer egress slots than the client's share before a request. A
     // slot is held from the request until its release, at the answer when
     // it is empty and with the copy of the last word otherwise. The share
-    // is 2 plus SHARE_POOL times the slots of the last window over the
-    // window length, at most 4, and the two thresholds replace the product.
+    // is 2 plus SHARE_POOL times the slots counted over the window length,
+    // at most 4, and the two thresholds replace the product. The count is
+    // that of the last whole window or the larger one of the window in
+    // progress, so the share follows a faster calendar at once.
     assign held = 3'(requested) + resident_count + 3'(finishing_state);
+    assign pool_held[client] = held > 3'd2 ? 2'(held - 3'd2) : 2'd0;
     assign announced = slot_valid && slot_select[client];
+    assign share_now = 3'd2 + 3'(slot_count >= 7'(SHARE_THREE)) + 3'(slot_count >= 7'(SHARE_FOUR));
 
     always_ff @(posedge port_clk) begin
       if (port_reset) begin
@@ -817,9 +867,12 @@ module playout
         share_state <= 3'd2;
       end else if (window_turn) begin
         slot_count <= 7'(announced);
-        share_state <= 3'd2 + 3'(slot_count >= 7'(SHARE_THREE)) + 3'(slot_count >= 7'(SHARE_FOUR));
+        share_state <= share_now;
       end else begin
         slot_count <= slot_count + 7'(announced);
+        if (share_now > share_state) begin
+          share_state <= share_now;
+        end
       end
     end
 
