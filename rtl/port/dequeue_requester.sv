@@ -6,6 +6,7 @@ module dequeue_requester
   input  logic                  core_clk,
   input  logic                  path_reset,
   input  logic [CLIENTS-1:0]    request_toggle,
+  input  logic [CLIENTS-1:0]    priority_level,
   input  logic                  deq_slot,
   output logic                  deq_valid,
   output logic [3:0]            deq_client,
@@ -45,15 +46,25 @@ module dequeue_requester
 
   localparam logic [16*48-1:0] HEADER_MASKS = header_masks();
 
+  // Keep the lowest set bit, each bit looking at all bits below it
+  function automatic logic [2*CLIENTS-1:0] lowest_request(input logic [2*CLIENTS-1:0] mask);
+    for (int index = 0; index < 2 * CLIENTS; index++) begin
+      lowest_request[index] = mask[index] & ~|(mask & (((2*CLIENTS)'(1) << index) - (2*CLIENTS)'(1)));
+    end
+  endfunction
+
   logic [CLIENTS-1:0]     request_synchronized;
   logic [CLIENTS-1:0]     request_seen;
   logic [CLIENTS-1:0]     request_new;
+  logic [CLIENTS-1:0]     priority_synchronized;
+  logic [CLIENTS-1:0]     urgent;
   logic [1:0]             pending [CLIENTS];
   logic [CLIENTS-1:0]     served_after;
   logic                   choice_valid;
   logic [CLIENTS-1:0]     choice;
   logic [CLIENT_BITS-1:0] choice_client;
-  logic [2*CLIENTS-1:0]   next_choice_both;
+  logic [2*CLIENTS-1:0]   urgent_both;
+  logic [2*CLIENTS-1:0]   candidate_both;
   logic [CLIENTS-1:0]     next_choice;
   logic                   slot_captured;
   logic [1:0]             tracked_valid;
@@ -87,26 +98,35 @@ module dequeue_requester
 
   assign request_new = request_synchronized ^ request_seen;
 
-  // Choose the next client with a request after the one served last. A
-  // request counts from the cycle its toggle is seen.
+  // Priority levels of the clients. Each bit is a level that changes far
+  // more slowly than a request, and a stale bit only reorders requests.
+  sync_2ff #(
+    .WIDTH (CLIENTS)
+  ) u_priority_sync (
+    .clk      (core_clk),
+    .reset    (path_reset),
+    .data_in  (priority_level),
+    .data_out (priority_synchronized)
+  );
+
+  // Choose the next client with a request after the one served last,
+  // among the clients with priority first. A request counts from the cycle
+  // its toggle is seen.
   always_comb begin
     for (int client = 0; client < CLIENTS; client++) begin
       candidate[client] = pending[client] != 2'd0 || request_new[client];
     end
   end
 
-  // Take the lowest candidate of the doubled vector, whose lower half holds
-  // the clients after the one served last
-  always_comb begin
-    logic below;
-    below = 1'b0;
-    for (int index = 0; index < 2 * CLIENTS; index++) begin
-      next_choice_both[index] = (index < CLIENTS ? candidate[index % CLIENTS] & served_after[index % CLIENTS] : candidate[index % CLIENTS]) & ~below;
-      below = below | next_choice_both[index];
-    end
-  end
+  assign urgent = candidate & priority_synchronized;
 
-  assign next_choice = next_choice_both[CLIENTS-1:0] | next_choice_both[2*CLIENTS-1:CLIENTS];
+  // Take the lowest request of the doubled vector, whose lower half holds
+  // the clients after the one served last
+  assign urgent_both = lowest_request({urgent, urgent & served_after});
+  assign candidate_both = lowest_request({candidate, candidate & served_after});
+  assign next_choice = |urgent
+    ? urgent_both[CLIENTS-1:0] | urgent_both[2*CLIENTS-1:CLIENTS]
+    : candidate_both[CLIENTS-1:0] | candidate_both[2*CLIENTS-1:CLIENTS];
 
   always_comb begin
     choice_client = '0;

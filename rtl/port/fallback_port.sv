@@ -82,6 +82,7 @@ module fallback_port
   logic                  rx_drop;
 
   logic [CLIENTS-1:0]    request_toggle;
+  logic [CLIENTS-1:0]    priority_level;
   logic                  slot_available;
   logic [SLOT_BITS-1:0]  free_slot;
   logic                  reserve;
@@ -230,6 +231,7 @@ module fallback_port
     .core_clk         (core_clk),
     .path_reset       (path_reset),
     .request_toggle   (request_toggle),
+    .priority_level   (priority_level),
     .deq_slot         (deq_slot),
     .deq_valid        (deq_valid),
     .deq_client       (deq_client),
@@ -303,6 +305,7 @@ module fallback_port
     .tx_header           (tx_header),
     .tx_data             (tx_data),
     .request_toggle      (request_toggle),
+    .priority_level      (priority_level),
     .arrival_valid       (arrival_valid),
     .arrival_slot        (arrival_slot),
     .arrival_client      (arrival_client),

@@ -21,6 +21,7 @@ module playout
 
   // Requests to the dequeue requester
   output logic [CLIENTS-1:0]    request_toggle,
+  output logic [CLIENTS-1:0]    priority_level,
 
   // Egress buffer, port side
   input  logic                  arrival_valid,
@@ -667,6 +668,7 @@ module playout
     logic                 upper_zero;
     logic                 toggle_state;
     logic                 request_recent;
+    logic                 priority_state;
 
     logic [2:0]           following;
     logic [POSITIONS-1:0] pointer_mask;
@@ -743,6 +745,7 @@ module playout
     assign current_wrapped[client] = wrapped_state;
     assign current_upper = upper_age(current_parts[client]);
     assign request_toggle[client] = toggle_state;
+    assign priority_level[client] = priority_state;
 
     // Decide the slot from this client's own state. Every client decides in
     // parallel and only the one in the slot takes effect, which keeps the
@@ -873,6 +876,15 @@ module playout
         if (share_now > share_state) begin
           share_state <= share_now;
         end
+      end
+    end
+
+    // Raise the priority of a fast client with a cell in play
+    always_ff @(posedge port_clk) begin
+      if (port_reset) begin
+        priority_state <= 1'b0;
+      end else begin
+        priority_state <= share_state > 3'd2 && (current_state || head_present[client]);
       end
     end
 
