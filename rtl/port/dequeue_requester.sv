@@ -25,6 +25,7 @@ module dequeue_requester
   output logic                  header_empty,
   output logic [15:0]           header_timestamp,
   output logic [7:0]            header_control,
+  output logic [7:0]            header_idle,
   output logic [15:0]           header_term,
   output logic                  commit,
   output logic [SLOT_BITS-1:0]  commit_slot
@@ -269,6 +270,13 @@ module dequeue_requester
   assign header_empty = answer_empty;
   assign header_timestamp = header[TIMESTAMP_LSB +: 16];
   assign header_control = header[CONTROL_LSB +: 8];
+
+  // Mark the words that are the idle block
+  always_comb begin
+    for (int word = 0; word < 8; word++) begin
+      header_idle[word] = header[CONTROL_LSB + word] && payload[64*word +: 64] == IDLE_BLOCK;
+    end
+  end
 
   // Pass the header's share of the CRC, already added to the CRC field, with
   // the entry. The CRC is linear, so the playout only has to shift its CRC

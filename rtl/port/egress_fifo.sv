@@ -18,6 +18,7 @@ module egress_fifo
   input  logic                       header_empty,
   input  logic [15:0]                header_timestamp,
   input  logic [7:0]                 header_control,
+  input  logic [7:0]                 header_idle,
   input  logic [15:0]                header_term,
   input  logic                       commit,
   input  logic [SLOT_BITS-1:0]       commit_slot,
@@ -32,6 +33,7 @@ module egress_fifo
   output logic [15:0]                arrival_timestamp,
   output logic [16*EGRESS_SLOTS-1:0] slot_timestamp,
   output logic [8*EGRESS_SLOTS-1:0]  slot_control,
+  output logic [8*EGRESS_SLOTS-1:0]  slot_idle,
   output logic [16*EGRESS_SLOTS-1:0] slot_term,
   input  logic                       read_enable,
   input  logic [SLOT_BITS-1:0]       read_slot,
@@ -47,6 +49,7 @@ module egress_fifo
   logic [SLOTS-1:0]     entry_empty;
   logic [15:0]          entry_timestamp [SLOTS];
   logic [7:0]           entry_control [SLOTS];
+  logic [7:0]           entry_idle [SLOTS];
   logic [15:0]          entry_term [SLOTS];
   logic [SLOT_BITS-1:0] entry_order [SLOTS];
   logic [SLOT_BITS-1:0] write_order;
@@ -160,6 +163,7 @@ module egress_fifo
       entry_empty[write_slot] <= header_empty;
       entry_timestamp[write_slot] <= header_timestamp;
       entry_control[write_slot] <= header_control;
+      entry_idle[write_slot] <= header_idle;
       entry_term[write_slot] <= header_term;
       entry_order[write_slot] <= write_order;
     end
@@ -242,6 +246,7 @@ module egress_fifo
     for (int slot = 0; slot < SLOTS; slot++) begin
       slot_timestamp[16*slot +: 16] = entry_timestamp[slot];
       slot_control[8*slot +: 8] = entry_control[slot];
+      slot_idle[8*slot +: 8] = entry_idle[slot];
       slot_term[16*slot +: 16] = entry_term[slot];
     end
   end

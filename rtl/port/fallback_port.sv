@@ -95,6 +95,7 @@ module fallback_port
   logic                  header_empty;
   logic [15:0]           header_timestamp;
   logic [7:0]            header_control;
+  logic [7:0]            header_idle;
   logic [15:0]           header_term;
   logic                  commit;
   logic [SLOT_BITS-1:0]  commit_slot;
@@ -106,6 +107,7 @@ module fallback_port
   logic [15:0]           arrival_timestamp;
   logic [16*EGRESS_SLOTS-1:0] slot_timestamp;
   logic [8*EGRESS_SLOTS-1:0]  slot_control;
+  logic [8*EGRESS_SLOTS-1:0]  slot_idle;
   logic [16*EGRESS_SLOTS-1:0] slot_term;
   logic                  read_enable;
   logic [SLOT_BITS-1:0]  read_slot;
@@ -250,6 +252,7 @@ module fallback_port
     .header_empty     (header_empty),
     .header_timestamp (header_timestamp),
     .header_control   (header_control),
+    .header_idle      (header_idle),
     .header_term      (header_term),
     .commit           (commit),
     .commit_slot      (commit_slot)
@@ -270,6 +273,7 @@ module fallback_port
     .header_empty      (header_empty),
     .header_timestamp  (header_timestamp),
     .header_control    (header_control),
+    .header_idle       (header_idle),
     .header_term       (header_term),
     .commit            (commit),
     .commit_slot       (commit_slot),
@@ -282,6 +286,7 @@ module fallback_port
     .arrival_timestamp (arrival_timestamp),
     .slot_timestamp    (slot_timestamp),
     .slot_control      (slot_control),
+    .slot_idle         (slot_idle),
     .slot_term         (slot_term),
     .read_enable       (read_enable),
     .read_slot         (read_slot),
@@ -313,6 +318,7 @@ module fallback_port
     .arrival_timestamp   (arrival_timestamp),
     .slot_timestamp      (slot_timestamp),
     .slot_control        (slot_control),
+    .slot_idle           (slot_idle),
     .slot_term           (slot_term),
     .read_enable         (read_enable),
     .read_slot           (read_slot),

@@ -31,6 +31,7 @@ module playout
   input  logic [15:0]           arrival_timestamp,
   input  logic [EGRESS_SLOTS*16-1:0] slot_timestamp,
   input  logic [EGRESS_SLOTS*8-1:0]  slot_control,
+  input  logic [EGRESS_SLOTS*8-1:0]  slot_idle,
   input  logic [EGRESS_SLOTS*16-1:0] slot_term,
   output logic                  read_enable,
   output logic [SLOT_BITS-1:0]  read_slot,
@@ -145,6 +146,10 @@ module playout
   // Refill
   logic [POSITIONS-1:0]     fillable [CLIENTS];
   logic [POSITIONS-1:0]     fill_first [CLIENTS];
+  logic [POSITIONS-1:0]     fill_marked [CLIENTS];
+  logic [CLIENTS-1:0]       fill_pair;
+  logic [CLIENTS-1:0]       fill_alone;
+  logic [POSITIONS-1:0]     fill_picks [CLIENTS];
   logic [CLIENTS-1:0]       fill_wanted;
   logic [CLIENTS-1:0]       head_finishing;
   logic [CLIENTS-1:0]       picked_after;
@@ -153,9 +158,16 @@ module playout
   logic [CLIENT_BITS-1:0]   grant_client;
   logic [2:0]               grant_position;
   logic [SLOT_BITS-1:0]     grant_slot;
+  logic                     grant_pair;
+  logic                     grant_alone;
+  logic                     read_valid;
   logic [CLIENT_BITS-1:0]   read_client;
   logic                     read_last;
+  logic                     read_pair;
+  logic                     read_alone;
   logic                     load_valid;
+  logic                     load_pair;
+  logic                     load_alone;
   logic [CLIENT_BITS-1:0]   load_client;
   logic [2:0]               load_position;
   logic [SLOT_BITS-1:0]     load_slot;
@@ -167,6 +179,8 @@ module playout
   logic [2:0]               fill_position;
   logic [SLOT_BITS-1:0]     fill_slot;
   logic                     fill_last;
+  logic                     fill_paired;
+  logic [POSITIONS-1:0]     fill_lower;
   logic                     fill_control;
   logic [15:0]              fill_term;
   logic [63:0]              fill_data;
@@ -176,6 +190,8 @@ module playout
   logic                     crc_valid;
   logic [CLIENT_BITS-1:0]   crc_client;
   logic                     crc_first;
+  logic                     crc_pair;
+  logic                     crc_pair_first;
   logic                     crc_last;
   logic [15:0]              crc_upper_term;
   logic [15:0]              crc_lower_term;
@@ -228,8 +244,24 @@ module playout
     end
   endfunction
 
+  // Shift over two zero words
+  function automatic logic [16*16-1:0] double_shift_masks();
+    logic [15:0] image;
+    double_shift_masks = '0;
+    for (int source = 0; source < 16; source++) begin
+      image = crc16_word(crc16_word(16'(1) << source, 64'd0), 64'd0);
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        double_shift_masks[16*bit_index + source] = image[bit_index];
+      end
+    end
+  endfunction
+
   localparam logic [16*64-1:0] WORD_MASKS = word_masks();
   localparam logic [16*16-1:0] WORD_SHIFT_MASKS = shift_masks(1'b0);
+  localparam logic [16*16-1:0] DOUBLE_SHIFT_MASKS = double_shift_masks();
+  localparam logic [15:0] CRC_FIRST = crc16_word(CRC_INIT, 64'd0);
+  localparam logic [15:0] CRC_IDLE_FIRST = crc16_word(crc16_word(CRC_INIT, IDLE_BLOCK), 64'd0);
+  localparam logic [15:0] CRC_IDLE_SHARE = crc16_word(crc16_word(16'h0000, IDLE_BLOCK), 64'd0);
   localparam logic [16*16-1:0] HEADER_SHIFT_MASKS = shift_masks(1'b1);
 
   // Share of a word in the CRC, from a CRC of zero
@@ -243,6 +275,12 @@ module playout
   function automatic logic [15:0] crc_shift(input logic [15:0] crc);
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
       crc_shift[bit_index] = ^(crc & WORD_SHIFT_MASKS[16*bit_index +: 16]);
+    end
+  endfunction
+
+  function automatic logic [15:0] crc_double_shift(input logic [15:0] crc);
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      crc_double_shift[bit_index] = ^(crc & DOUBLE_SHIFT_MASKS[16*bit_index +: 16]);
     end
   endfunction
 
@@ -503,7 +541,21 @@ module playout
       fillable[client] = ~word_valid[client] & ~word_pending[client] & ~word_copied[client] & {POSITIONS{head_present[client]}};
       fill_first[client] = lowest_position(fillable[client]);
       fill_wanted[client] = |fillable[client];
-      head_finishing[client] = &(word_copied[client] | fill_first[client]);
+    end
+  end
+
+  // Fill a position whose word is the idle block without a read, together
+  // with the position after it when that one can be filled too. The read
+  // then serves the second position, so a client that deletes idle blocks
+  // needs no more reads than it plays. An idle block that is filled alone
+  // also skips the read.
+  always_comb begin
+    for (int client = 0; client < CLIENTS; client++) begin
+      fill_marked[client] = slot_idle[8*head_slot[client] +: 8];
+      fill_pair[client] = |(fill_first[client] & fill_marked[client] & (fillable[client] >> 1));
+      fill_alone[client] = |(fill_first[client] & fill_marked[client]) & ~fill_pair[client];
+      fill_picks[client] = fill_first[client] | (fill_pair[client] ? fill_first[client] << 1 : '0);
+      head_finishing[client] = &(word_copied[client] | fill_picks[client]);
     end
   end
 
@@ -516,23 +568,29 @@ module playout
     grant_client = '0;
     grant_position = '0;
     grant_slot = '0;
+    grant_pair = 1'b0;
+    grant_alone = 1'b0;
     for (int client = 0; client < CLIENTS; client++) begin
       if (grant[client]) begin
         grant_client = grant_client | CLIENT_BITS'(client);
         grant_slot = grant_slot | head_slot[client];
+        grant_pair = grant_pair | fill_pair[client];
+        grant_alone = grant_alone | fill_alone[client];
         for (int position = 0; position < POSITIONS; position++) begin
           if (fill_first[client][position]) begin
-            grant_position = grant_position | 3'(position);
+            grant_position = grant_position | 3'(fill_pair[client] ? position + 1 : position);
           end
         end
       end
     end
   end
 
-  // Read the word, then hold it for one cycle before the copy
+  // Read the word, then hold it for one cycle before the copy. A pair reads
+  // its second position.
   always_ff @(posedge port_clk) begin
     if (port_reset) begin
       picked_after <= '0;
+      read_valid <= 1'b0;
       read_enable <= 1'b0;
       load_valid <= 1'b0;
       fill_valid <= 1'b0;
@@ -542,28 +600,36 @@ module playout
           picked_after[client] <= |(grant & ((CLIENTS'(1) << client) - CLIENTS'(1)));
         end
       end
-      read_enable <= |grant;
-      load_valid <= read_enable;
+      read_valid <= |grant;
+      read_enable <= |grant & ~grant_alone;
+      load_valid <= read_valid;
       fill_valid <= load_valid;
     end
     read_client <= grant_client;
     read_slot <= grant_slot;
     read_index <= grant_position;
     read_last <= |(grant & head_finishing);
+    read_pair <= grant_pair;
+    read_alone <= grant_alone;
     load_client <= read_client;
     load_slot <= read_slot;
     load_position <= read_index;
     load_last <= read_last;
+    load_pair <= read_pair;
+    load_alone <= read_alone;
     load_control <= slot_control[8*read_slot + 32'(read_index)];
     load_term <= slot_term[16*read_slot +: 16];
     fill_client <= load_client;
     fill_slot <= load_slot;
     fill_position <= load_position;
     fill_last <= load_last;
+    fill_paired <= load_pair;
     fill_control <= load_control;
     fill_term <= load_term;
-    fill_data <= read_data;
+    fill_data <= load_alone ? IDLE_BLOCK : read_data;
   end
+
+  assign fill_lower = fill_paired ? POSITIONS'(1) << (fill_position - 3'd1) : '0;
 
   // Classify the word for the playout rules
   assign fill_idle = fill_control && fill_data == IDLE_BLOCK;
@@ -587,9 +653,20 @@ module playout
   // cycle ahead and the client's state is only shifted and added to them.
   // The state is fetched a cycle ahead too, and the result just written
   // replaces it when the same client copied a word in the cycle before.
-  assign crc_next = (crc_first ? crc16_word(CRC_INIT, 64'd0) : crc_shift(crc_bypass ? crc_result : crc_base))
-    ^ crc_upper_term
-    ^ crc_lower_term;
+  // An idle block filled with the word in front of it is taken into the
+  // state first.
+  always_comb begin
+    if (crc_pair_first) begin
+      crc_next = CRC_IDLE_FIRST;
+    end else if (crc_first) begin
+      crc_next = CRC_FIRST;
+    end else if (crc_pair) begin
+      crc_next = crc_double_shift(crc_bypass ? crc_result : crc_base) ^ CRC_IDLE_SHARE;
+    end else begin
+      crc_next = crc_shift(crc_bypass ? crc_result : crc_base);
+    end
+    crc_next = crc_next ^ crc_upper_term ^ crc_lower_term;
+  end
 
   // Fetch the CRC state of the client being filled. It is selected by AND
   // and OR, so that a client number of CLIENTS or above reads zero and not
@@ -626,6 +703,8 @@ module playout
     crc_result <= crc_next;
     last_term <= fill_term;
     crc_first <= fill_position == 3'd0;
+    crc_pair <= fill_paired;
+    crc_pair_first <= fill_paired && fill_position == 3'd1;
     crc_upper_term <= word_share({fill_data[63:32], 32'd0});
     crc_lower_term <= word_share({32'd0, fill_data[31:0]});
     check_client <= crc_client;
@@ -768,7 +847,7 @@ module playout
 
     // Apply the playout rules. A held client plays idle blocks and counts
     // none. It is released only with the rest of its current cell in place,
-    // because the refill copies no faster than a full-rate client plays and
+    // because the refill reads no faster than a full-rate client plays and
     // could not catch up later.
     assign hold = ~released_state & ~(block_present & due & cell_present);
     assign underrun = released_state & ~block_present;
@@ -789,7 +868,7 @@ module playout
 
     // Delete only with the block after the idle block in place, because the
     // slot plays that block instead. Blocks further on are not waited for.
-    // The refill copies one word a cycle, so a client that plays in every
+    // The refill reads one word a cycle, so a client that plays in every
     // cycle never has them, and late in a cell they belong to the next cell.
     assign skip = play & ~frame_state & want_delete & block_idle & following_present;
 
@@ -823,8 +902,8 @@ module playout
     assign pushed = answered && !arrival_empty;
     assign emptied = answered && arrival_empty;
     assign freed = fill_valid && fill_last && fill_client == CLIENT_BITS'(client);
-    assign pick_mask = picked ? fill_first[client] : '0;
-    assign fill_mask = filled ? POSITIONS'(1) << fill_position : '0;
+    assign pick_mask = picked ? fill_picks[client] : '0;
+    assign fill_mask = filled ? (POSITIONS'(1) << fill_position) | fill_lower : '0;
     assign clear_mask = played ? played_mask : '0;
 
     // Ask for a cell by lead, or by poll while the client has none. Played
@@ -907,7 +986,13 @@ module playout
     // Current-cell words and their classes
     always_ff @(posedge port_clk) begin
       for (int position = 0; position < POSITIONS; position++) begin
-        if (fill_mask[position]) begin
+        if (filled && fill_lower[position]) begin
+          word_state[position] <= IDLE_BLOCK;
+          control_state[position] <= 1'b1;
+          idle_state[position] <= 1'b1;
+          start_state[position] <= 1'b0;
+          end_state[position] <= 1'b0;
+        end else if (fill_mask[position]) begin
           word_state[position] <= fill_data;
           control_state[position] <= fill_control;
           idle_state[position] <= fill_idle;
