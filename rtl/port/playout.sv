@@ -66,6 +66,7 @@ module playout
   logic [15:0]          cell_crc [CLIENTS];
   logic [15:0]          current_timestamp [CLIENTS];
   logic [SLOT_BITS-1:0] head_slot [CLIENTS];
+  logic [POSITIONS-1:0] head_idle [CLIENTS];
   logic [CLIENTS-1:0]   head_present;
   logic [CLIENTS-1:0]   generation;
   logic [CLIENTS-1:0]   current_wrapped;
@@ -146,8 +147,8 @@ module playout
   // Refill
   logic [POSITIONS-1:0]     fillable [CLIENTS];
   logic [POSITIONS-1:0]     fill_first [CLIENTS];
-  logic [POSITIONS-1:0]     fill_marked [CLIENTS];
   logic [CLIENTS-1:0]       fill_pair;
+  logic [CLIENTS-1:0]       pair_finishing;
   logic [CLIENTS-1:0]       fill_alone;
   logic [POSITIONS-1:0]     fill_picks [CLIENTS];
   logic [CLIENTS-1:0]       fill_wanted;
@@ -551,11 +552,27 @@ module playout
   // also skips the read.
   always_comb begin
     for (int client = 0; client < CLIENTS; client++) begin
-      fill_marked[client] = slot_idle[8*head_slot[client] +: 8];
-      fill_pair[client] = |(fill_first[client] & fill_marked[client] & (fillable[client] >> 1));
-      fill_alone[client] = |(fill_first[client] & fill_marked[client]) & ~fill_pair[client];
+      fill_pair[client] = |(fill_first[client] & head_idle[client] & (fillable[client] >> 1));
+      fill_alone[client] = |(fill_first[client] & head_idle[client]) & ~fill_pair[client];
       fill_picks[client] = fill_first[client] | (fill_pair[client] ? fill_first[client] << 1 : '0);
-      head_finishing[client] = &(word_copied[client] | fill_picks[client]);
+    end
+  end
+
+  // Find the heads whose last words are picked now. A pair finishes the
+  // head when its two positions are all that is left, which is found
+  // without the lowest position to keep the path to the resident queues
+  // short.
+  always_comb begin
+    for (int client = 0; client < CLIENTS; client++) begin
+      pair_finishing[client] = 1'b0;
+      for (int position = 0; position < POSITIONS - 1; position++) begin
+        pair_finishing[client] = pair_finishing[client]
+          | (word_copied[client] == ~(POSITIONS'(3) << position)
+             && fillable[client][position]
+             && fillable[client][position + 1]
+             && head_idle[client][position]);
+      end
+      head_finishing[client] = &(word_copied[client] | fill_first[client]) | pair_finishing[client];
     end
   end
 
@@ -736,6 +753,8 @@ module playout
     logic                 evaluated_state;
     logic [SLOT_BITS-1:0] resident_state [4];
     logic [SLOT_BITS-1:0] resident_next [4];
+    logic [POSITIONS-1:0] marks_state;
+    logic                 marks_ready;
     logic [2:0]           resident_count;
     logic                 finishing_state;
     logic [1:0]           requested;
@@ -819,6 +838,7 @@ module playout
     assign cell_crc[client] = crc_state;
     assign current_timestamp[client] = timestamp_state;
     assign head_slot[client] = resident_state[0];
+    assign head_idle[client] = marks_ready ? marks_state : '0;
     assign head_present[client] = resident_count != 3'd0;
     assign generation[client] = generation_state;
     assign current_wrapped[client] = wrapped_state;
@@ -1004,6 +1024,18 @@ module playout
         crc_state <= crc_next;
       end
       resident_state <= resident_next;
+    end
+
+    // Take the idle marks of the head from its slot entry. The marks lag the
+    // head by a cycle, so a new head is filled without them in its first
+    // cycle, which keeps the slot mux off the path to the resident queue.
+    always_ff @(posedge port_clk) begin
+      marks_state <= slot_idle[8*resident_state[0] +: 8];
+      if (port_reset) begin
+        marks_ready <= 1'b0;
+      end else begin
+        marks_ready <= !popped && !(pushed && resident_count == 3'd0);
+      end
     end
 
     always_ff @(posedge port_clk) begin
