@@ -1029,8 +1029,12 @@ module playout
     // Take the idle marks of the head from its slot entry. The marks lag the
     // head by a cycle, so a new head is filled without them in its first
     // cycle, which keeps the slot mux off the path to the resident queue.
+    // The entry is read only while the slot holds a resident cell, because
+    // the core side may be writing a free slot.
     always_ff @(posedge port_clk) begin
-      marks_state <= slot_idle[8*resident_state[0] +: 8];
+      if (head_present[client]) begin
+        marks_state <= slot_idle[8*resident_state[0] +: 8];
+      end
       if (port_reset) begin
         marks_ready <= 1'b0;
       end else begin
