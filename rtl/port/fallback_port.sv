@@ -82,6 +82,7 @@ module fallback_port
   logic                  rx_drop;
 
   logic [CLIENTS-1:0]    request_toggle;
+  logic [CLIENTS-1:0]    priority_level;
   logic                  slot_available;
   logic [SLOT_BITS-1:0]  free_slot;
   logic                  reserve;
@@ -94,6 +95,7 @@ module fallback_port
   logic                  header_empty;
   logic [15:0]           header_timestamp;
   logic [7:0]            header_control;
+  logic [7:0]            header_idle;
   logic [15:0]           header_term;
   logic                  commit;
   logic [SLOT_BITS-1:0]  commit_slot;
@@ -105,6 +107,7 @@ module fallback_port
   logic [15:0]           arrival_timestamp;
   logic [16*EGRESS_SLOTS-1:0] slot_timestamp;
   logic [8*EGRESS_SLOTS-1:0]  slot_control;
+  logic [8*EGRESS_SLOTS-1:0]  slot_idle;
   logic [16*EGRESS_SLOTS-1:0] slot_term;
   logic                  read_enable;
   logic [SLOT_BITS-1:0]  read_slot;
@@ -230,6 +233,7 @@ module fallback_port
     .core_clk         (core_clk),
     .path_reset       (path_reset),
     .request_toggle   (request_toggle),
+    .priority_level   (priority_level),
     .deq_slot         (deq_slot),
     .deq_valid        (deq_valid),
     .deq_client       (deq_client),
@@ -248,6 +252,7 @@ module fallback_port
     .header_empty     (header_empty),
     .header_timestamp (header_timestamp),
     .header_control   (header_control),
+    .header_idle      (header_idle),
     .header_term      (header_term),
     .commit           (commit),
     .commit_slot      (commit_slot)
@@ -268,6 +273,7 @@ module fallback_port
     .header_empty      (header_empty),
     .header_timestamp  (header_timestamp),
     .header_control    (header_control),
+    .header_idle       (header_idle),
     .header_term       (header_term),
     .commit            (commit),
     .commit_slot       (commit_slot),
@@ -280,6 +286,7 @@ module fallback_port
     .arrival_timestamp (arrival_timestamp),
     .slot_timestamp    (slot_timestamp),
     .slot_control      (slot_control),
+    .slot_idle         (slot_idle),
     .slot_term         (slot_term),
     .read_enable       (read_enable),
     .read_slot         (read_slot),
@@ -303,6 +310,7 @@ module fallback_port
     .tx_header           (tx_header),
     .tx_data             (tx_data),
     .request_toggle      (request_toggle),
+    .priority_level      (priority_level),
     .arrival_valid       (arrival_valid),
     .arrival_slot        (arrival_slot),
     .arrival_client      (arrival_client),
@@ -310,6 +318,7 @@ module fallback_port
     .arrival_timestamp   (arrival_timestamp),
     .slot_timestamp      (slot_timestamp),
     .slot_control        (slot_control),
+    .slot_idle           (slot_idle),
     .slot_term           (slot_term),
     .read_enable         (read_enable),
     .read_slot           (read_slot),

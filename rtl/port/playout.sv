@@ -21,6 +21,7 @@ module playout
 
   // Requests to the dequeue requester
   output logic [CLIENTS-1:0]    request_toggle,
+  output logic [CLIENTS-1:0]    priority_level,
 
   // Egress buffer, port side
   input  logic                  arrival_valid,
@@ -30,6 +31,7 @@ module playout
   input  logic [15:0]           arrival_timestamp,
   input  logic [EGRESS_SLOTS*16-1:0] slot_timestamp,
   input  logic [EGRESS_SLOTS*8-1:0]  slot_control,
+  input  logic [EGRESS_SLOTS*8-1:0]  slot_idle,
   input  logic [EGRESS_SLOTS*16-1:0] slot_term,
   output logic                  read_enable,
   output logic [SLOT_BITS-1:0]  read_slot,
@@ -64,6 +66,7 @@ module playout
   logic [15:0]          cell_crc [CLIENTS];
   logic [15:0]          current_timestamp [CLIENTS];
   logic [SLOT_BITS-1:0] head_slot [CLIENTS];
+  logic [POSITIONS-1:0] head_idle [CLIENTS];
   logic [CLIENTS-1:0]   head_present;
   logic [CLIENTS-1:0]   generation;
   logic [CLIENTS-1:0]   current_wrapped;
@@ -71,6 +74,15 @@ module playout
   // Egress buffer share
   logic [5:0]             window_count;
   logic                   window_turn;
+  logic [CLIENTS-1:0]     pool_want;
+  logic [CLIENTS-1:0]     pool_grant;
+  logic [CLIENTS-1:0]     pool_after;
+  logic [2*CLIENTS-1:0]   pool_both;
+  logic [1:0]             pool_held [CLIENTS];
+  logic [5:0]             pool_count;
+  logic [5:0]             pool_used;
+  logic                   pool_granted;
+  logic                   pool_open;
 
   // Slot pipeline
   logic                   slot_valid;
@@ -135,6 +147,10 @@ module playout
   // Refill
   logic [POSITIONS-1:0]     fillable [CLIENTS];
   logic [POSITIONS-1:0]     fill_first [CLIENTS];
+  logic [CLIENTS-1:0]       fill_pair;
+  logic [CLIENTS-1:0]       pair_finishing;
+  logic [CLIENTS-1:0]       fill_alone;
+  logic [POSITIONS-1:0]     fill_picks [CLIENTS];
   logic [CLIENTS-1:0]       fill_wanted;
   logic [CLIENTS-1:0]       head_finishing;
   logic [CLIENTS-1:0]       picked_after;
@@ -143,9 +159,16 @@ module playout
   logic [CLIENT_BITS-1:0]   grant_client;
   logic [2:0]               grant_position;
   logic [SLOT_BITS-1:0]     grant_slot;
+  logic                     grant_pair;
+  logic                     grant_alone;
+  logic                     read_valid;
   logic [CLIENT_BITS-1:0]   read_client;
   logic                     read_last;
+  logic                     read_pair;
+  logic                     read_alone;
   logic                     load_valid;
+  logic                     load_pair;
+  logic                     load_alone;
   logic [CLIENT_BITS-1:0]   load_client;
   logic [2:0]               load_position;
   logic [SLOT_BITS-1:0]     load_slot;
@@ -157,6 +180,8 @@ module playout
   logic [2:0]               fill_position;
   logic [SLOT_BITS-1:0]     fill_slot;
   logic                     fill_last;
+  logic                     fill_paired;
+  logic [POSITIONS-1:0]     fill_lower;
   logic                     fill_control;
   logic [15:0]              fill_term;
   logic [63:0]              fill_data;
@@ -166,6 +191,8 @@ module playout
   logic                     crc_valid;
   logic [CLIENT_BITS-1:0]   crc_client;
   logic                     crc_first;
+  logic                     crc_pair;
+  logic                     crc_pair_first;
   logic                     crc_last;
   logic [15:0]              crc_upper_term;
   logic [15:0]              crc_lower_term;
@@ -218,8 +245,24 @@ module playout
     end
   endfunction
 
+  // Shift over two zero words
+  function automatic logic [16*16-1:0] double_shift_masks();
+    logic [15:0] image;
+    double_shift_masks = '0;
+    for (int source = 0; source < 16; source++) begin
+      image = crc16_word(crc16_word(16'(1) << source, 64'd0), 64'd0);
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        double_shift_masks[16*bit_index + source] = image[bit_index];
+      end
+    end
+  endfunction
+
   localparam logic [16*64-1:0] WORD_MASKS = word_masks();
   localparam logic [16*16-1:0] WORD_SHIFT_MASKS = shift_masks(1'b0);
+  localparam logic [16*16-1:0] DOUBLE_SHIFT_MASKS = double_shift_masks();
+  localparam logic [15:0] CRC_FIRST = crc16_word(CRC_INIT, 64'd0);
+  localparam logic [15:0] CRC_IDLE_FIRST = crc16_word(crc16_word(CRC_INIT, IDLE_BLOCK), 64'd0);
+  localparam logic [15:0] CRC_IDLE_SHARE = crc16_word(crc16_word(16'h0000, IDLE_BLOCK), 64'd0);
   localparam logic [16*16-1:0] HEADER_SHIFT_MASKS = shift_masks(1'b1);
 
   // Share of a word in the CRC, from a CRC of zero
@@ -233,6 +276,12 @@ module playout
   function automatic logic [15:0] crc_shift(input logic [15:0] crc);
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
       crc_shift[bit_index] = ^(crc & WORD_SHIFT_MASKS[16*bit_index +: 16]);
+    end
+  endfunction
+
+  function automatic logic [15:0] crc_double_shift(input logic [15:0] crc);
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      crc_double_shift[bit_index] = ^(crc & DOUBLE_SHIFT_MASKS[16*bit_index +: 16]);
     end
   endfunction
 
@@ -287,6 +336,37 @@ module playout
   end
 
   assign window_turn = window_count == 6'd0;
+
+  // Count the pool slots in use, the slots held beyond two by each client.
+  // The count is a cycle old, so a grant of the last cycle is added to it.
+  always_comb begin
+    pool_count = '0;
+    for (int client = 0; client < CLIENTS; client++) begin
+      pool_count = pool_count + 6'(pool_held[client]);
+    end
+  end
+
+  assign pool_open = 7'(pool_used) + 7'(pool_granted) < 7'(SHARE_POOL);
+
+  // Grant one pool slot a cycle, in turn after the client granted last
+  assign pool_both = lowest_request({pool_want, pool_want & pool_after});
+  assign pool_grant = pool_open ? pool_both[CLIENTS-1:0] | pool_both[2*CLIENTS-1:CLIENTS] : '0;
+
+  always_ff @(posedge port_clk) begin
+    if (port_reset) begin
+      pool_used <= '0;
+      pool_granted <= 1'b0;
+      pool_after <= '0;
+    end else begin
+      pool_used <= pool_count;
+      pool_granted <= |pool_grant;
+      if (|pool_grant) begin
+        for (int client = 0; client < CLIENTS; client++) begin
+          pool_after[client] <= |(pool_grant & ((CLIENTS'(1) << client) - CLIENTS'(1)));
+        end
+      end
+    end
+  end
 
   // Mark the ages that have passed 65535. The age is taken modulo 65536,
   // so without the mark a held cell would be due only until its age wraps,
@@ -462,7 +542,37 @@ module playout
       fillable[client] = ~word_valid[client] & ~word_pending[client] & ~word_copied[client] & {POSITIONS{head_present[client]}};
       fill_first[client] = lowest_position(fillable[client]);
       fill_wanted[client] = |fillable[client];
-      head_finishing[client] = &(word_copied[client] | fill_first[client]);
+    end
+  end
+
+  // Fill a position whose word is the idle block without a read, together
+  // with the position after it when that one can be filled too. The read
+  // then serves the second position, so a client that deletes idle blocks
+  // needs no more reads than it plays. An idle block that is filled alone
+  // also skips the read.
+  always_comb begin
+    for (int client = 0; client < CLIENTS; client++) begin
+      fill_pair[client] = |(fill_first[client] & head_idle[client] & (fillable[client] >> 1));
+      fill_alone[client] = |(fill_first[client] & head_idle[client]) & ~fill_pair[client];
+      fill_picks[client] = fill_first[client] | (fill_pair[client] ? fill_first[client] << 1 : '0);
+    end
+  end
+
+  // Find the heads whose last words are picked now. A pair finishes the
+  // head when its two positions are all that is left, which is found
+  // without the lowest position to keep the path to the resident queues
+  // short.
+  always_comb begin
+    for (int client = 0; client < CLIENTS; client++) begin
+      pair_finishing[client] = 1'b0;
+      for (int position = 0; position < POSITIONS - 1; position++) begin
+        pair_finishing[client] = pair_finishing[client]
+          | (word_copied[client] == ~(POSITIONS'(3) << position)
+             && fillable[client][position]
+             && fillable[client][position + 1]
+             && head_idle[client][position]);
+      end
+      head_finishing[client] = &(word_copied[client] | fill_first[client]) | pair_finishing[client];
     end
   end
 
@@ -475,23 +585,29 @@ module playout
     grant_client = '0;
     grant_position = '0;
     grant_slot = '0;
+    grant_pair = 1'b0;
+    grant_alone = 1'b0;
     for (int client = 0; client < CLIENTS; client++) begin
       if (grant[client]) begin
         grant_client = grant_client | CLIENT_BITS'(client);
         grant_slot = grant_slot | head_slot[client];
+        grant_pair = grant_pair | fill_pair[client];
+        grant_alone = grant_alone | fill_alone[client];
         for (int position = 0; position < POSITIONS; position++) begin
           if (fill_first[client][position]) begin
-            grant_position = grant_position | 3'(position);
+            grant_position = grant_position | 3'(fill_pair[client] ? position + 1 : position);
           end
         end
       end
     end
   end
 
-  // Read the word, then hold it for one cycle before the copy
+  // Read the word, then hold it for one cycle before the copy. A pair reads
+  // its second position.
   always_ff @(posedge port_clk) begin
     if (port_reset) begin
       picked_after <= '0;
+      read_valid <= 1'b0;
       read_enable <= 1'b0;
       load_valid <= 1'b0;
       fill_valid <= 1'b0;
@@ -501,28 +617,36 @@ module playout
           picked_after[client] <= |(grant & ((CLIENTS'(1) << client) - CLIENTS'(1)));
         end
       end
-      read_enable <= |grant;
-      load_valid <= read_enable;
+      read_valid <= |grant;
+      read_enable <= |grant & ~grant_alone;
+      load_valid <= read_valid;
       fill_valid <= load_valid;
     end
     read_client <= grant_client;
     read_slot <= grant_slot;
     read_index <= grant_position;
     read_last <= |(grant & head_finishing);
+    read_pair <= grant_pair;
+    read_alone <= grant_alone;
     load_client <= read_client;
     load_slot <= read_slot;
     load_position <= read_index;
     load_last <= read_last;
+    load_pair <= read_pair;
+    load_alone <= read_alone;
     load_control <= slot_control[8*read_slot + 32'(read_index)];
     load_term <= slot_term[16*read_slot +: 16];
     fill_client <= load_client;
     fill_slot <= load_slot;
     fill_position <= load_position;
     fill_last <= load_last;
+    fill_paired <= load_pair;
     fill_control <= load_control;
     fill_term <= load_term;
-    fill_data <= read_data;
+    fill_data <= load_alone ? IDLE_BLOCK : read_data;
   end
+
+  assign fill_lower = fill_paired ? POSITIONS'(1) << (fill_position - 3'd1) : '0;
 
   // Classify the word for the playout rules
   assign fill_idle = fill_control && fill_data == IDLE_BLOCK;
@@ -546,9 +670,20 @@ module playout
   // cycle ahead and the client's state is only shifted and added to them.
   // The state is fetched a cycle ahead too, and the result just written
   // replaces it when the same client copied a word in the cycle before.
-  assign crc_next = (crc_first ? crc16_word(CRC_INIT, 64'd0) : crc_shift(crc_bypass ? crc_result : crc_base))
-    ^ crc_upper_term
-    ^ crc_lower_term;
+  // An idle block filled with the word in front of it is taken into the
+  // state first.
+  always_comb begin
+    if (crc_pair_first) begin
+      crc_next = CRC_IDLE_FIRST;
+    end else if (crc_first) begin
+      crc_next = CRC_FIRST;
+    end else if (crc_pair) begin
+      crc_next = crc_double_shift(crc_bypass ? crc_result : crc_base) ^ CRC_IDLE_SHARE;
+    end else begin
+      crc_next = crc_shift(crc_bypass ? crc_result : crc_base);
+    end
+    crc_next = crc_next ^ crc_upper_term ^ crc_lower_term;
+  end
 
   // Fetch the CRC state of the client being filled. It is selected by AND
   // and OR, so that a client number of CLIENTS or above reads zero and not
@@ -585,6 +720,8 @@ module playout
     crc_result <= crc_next;
     last_term <= fill_term;
     crc_first <= fill_position == 3'd0;
+    crc_pair <= fill_paired;
+    crc_pair_first <= fill_paired && fill_position == 3'd1;
     crc_upper_term <= word_share({fill_data[63:32], 32'd0});
     crc_lower_term <= word_share({32'd0, fill_data[31:0]});
     check_client <= crc_client;
@@ -616,6 +753,8 @@ module playout
     logic                 evaluated_state;
     logic [SLOT_BITS-1:0] resident_state [4];
     logic [SLOT_BITS-1:0] resident_next [4];
+    logic [POSITIONS-1:0] marks_state;
+    logic                 marks_ready;
     logic [2:0]           resident_count;
     logic                 finishing_state;
     logic [1:0]           requested;
@@ -627,6 +766,7 @@ module playout
     logic                 upper_zero;
     logic                 toggle_state;
     logic                 request_recent;
+    logic                 priority_state;
 
     logic [2:0]           following;
     logic [POSITIONS-1:0] pointer_mask;
@@ -677,11 +817,13 @@ module playout
     logic                 has_cell;
     logic                 lead_reached;
     logic                 poll_due;
+    logic                 request_ready;
     logic                 request_now;
     logic [2:0]           push_at;
     logic                 announced;
     logic [6:0]           slot_count;
     logic [2:0]           share_state;
+    logic [2:0]           share_now;
     logic [2:0]           held;
 
     // Export the state to the shared logic
@@ -696,11 +838,13 @@ module playout
     assign cell_crc[client] = crc_state;
     assign current_timestamp[client] = timestamp_state;
     assign head_slot[client] = resident_state[0];
+    assign head_idle[client] = marks_ready ? marks_state : '0;
     assign head_present[client] = resident_count != 3'd0;
     assign generation[client] = generation_state;
     assign current_wrapped[client] = wrapped_state;
     assign current_upper = upper_age(current_parts[client]);
     assign request_toggle[client] = toggle_state;
+    assign priority_level[client] = priority_state;
 
     // Decide the slot from this client's own state. Every client decides in
     // parallel and only the one in the slot takes effect, which keeps the
@@ -723,7 +867,7 @@ module playout
 
     // Apply the playout rules. A held client plays idle blocks and counts
     // none. It is released only with the rest of its current cell in place,
-    // because the refill copies no faster than a full-rate client plays and
+    // because the refill reads no faster than a full-rate client plays and
     // could not catch up later.
     assign hold = ~released_state & ~(block_present & due & cell_present);
     assign underrun = released_state & ~block_present;
@@ -744,7 +888,7 @@ module playout
 
     // Delete only with the block after the idle block in place, because the
     // slot plays that block instead. Blocks further on are not waited for.
-    // The refill copies one word a cycle, so a client that plays in every
+    // The refill reads one word a cycle, so a client that plays in every
     // cycle never has them, and late in a cell they belong to the next cell.
     assign skip = play & ~frame_state & want_delete & block_idle & following_present;
 
@@ -778,8 +922,8 @@ module playout
     assign pushed = answered && !arrival_empty;
     assign emptied = answered && arrival_empty;
     assign freed = fill_valid && fill_last && fill_client == CLIENT_BITS'(client);
-    assign pick_mask = picked ? fill_first[client] : '0;
-    assign fill_mask = filled ? POSITIONS'(1) << fill_position : '0;
+    assign pick_mask = picked ? fill_picks[client] : '0;
+    assign fill_mask = filled ? (POSITIONS'(1) << fill_position) | fill_lower : '0;
     assign clear_mask = played ? played_mask : '0;
 
     // Ask for a cell by lead, or by poll while the client has none. Played
@@ -797,19 +941,27 @@ module playout
     assign has_cell = blocks_left > {1'b0, requested, 3'b000};
     assign lead_reached = 8'(blocks_left) <= client_lead[8*client +: 8];
     assign poll_due = lower_zero & upper_zero;
-    assign request_now = tx_enable[client]
+    assign request_ready = tx_enable[client]
       && !request_recent
       && outstanding < 3'd3
       && held < share_state
       && (has_cell ? lead_reached : poll_due);
 
+    // Take a slot beyond the second from the pool
+    assign pool_want[client] = request_ready && held >= 3'd2;
+    assign request_now = request_ready && (held < 3'd2 || pool_grant[client]);
+
     // Hold fewer egress slots than the client's share before a request. A
     // slot is held from the request until its release, at the answer when
     // it is empty and with the copy of the last word otherwise. The share
-    // is 2 plus SHARE_POOL times the slots of the last window over the
-    // window length, at most 4, and the two thresholds replace the product.
+    // is 2 plus SHARE_POOL times the slots counted over the window length,
+    // at most 4, and the two thresholds replace the product. The count is
+    // that of the last whole window or the larger one of the window in
+    // progress, so the share follows a faster calendar at once.
     assign held = 3'(requested) + resident_count + 3'(finishing_state);
+    assign pool_held[client] = held > 3'd2 ? 2'(held - 3'd2) : 2'd0;
     assign announced = slot_valid && slot_select[client];
+    assign share_now = 3'd2 + 3'(slot_count >= 7'(SHARE_THREE)) + 3'(slot_count >= 7'(SHARE_FOUR));
 
     always_ff @(posedge port_clk) begin
       if (port_reset) begin
@@ -817,9 +969,21 @@ module playout
         share_state <= 3'd2;
       end else if (window_turn) begin
         slot_count <= 7'(announced);
-        share_state <= 3'd2 + 3'(slot_count >= 7'(SHARE_THREE)) + 3'(slot_count >= 7'(SHARE_FOUR));
+        share_state <= share_now;
       end else begin
         slot_count <= slot_count + 7'(announced);
+        if (share_now > share_state) begin
+          share_state <= share_now;
+        end
+      end
+    end
+
+    // Raise the priority of a fast client with a cell in play
+    always_ff @(posedge port_clk) begin
+      if (port_reset) begin
+        priority_state <= 1'b0;
+      end else begin
+        priority_state <= share_state > 3'd2 && (current_state || head_present[client]);
       end
     end
 
@@ -842,7 +1006,13 @@ module playout
     // Current-cell words and their classes
     always_ff @(posedge port_clk) begin
       for (int position = 0; position < POSITIONS; position++) begin
-        if (fill_mask[position]) begin
+        if (filled && fill_lower[position]) begin
+          word_state[position] <= IDLE_BLOCK;
+          control_state[position] <= 1'b1;
+          idle_state[position] <= 1'b1;
+          start_state[position] <= 1'b0;
+          end_state[position] <= 1'b0;
+        end else if (fill_mask[position]) begin
           word_state[position] <= fill_data;
           control_state[position] <= fill_control;
           idle_state[position] <= fill_idle;
@@ -854,6 +1024,22 @@ module playout
         crc_state <= crc_next;
       end
       resident_state <= resident_next;
+    end
+
+    // Take the idle marks of the head from its slot entry. The marks lag the
+    // head by a cycle, so a new head is filled without them in its first
+    // cycle, which keeps the slot mux off the path to the resident queue.
+    // The entry is read only while the slot holds a resident cell, because
+    // the core side may be writing a free slot.
+    always_ff @(posedge port_clk) begin
+      if (head_present[client]) begin
+        marks_state <= slot_idle[8*resident_state[0] +: 8];
+      end
+      if (port_reset) begin
+        marks_ready <= 1'b0;
+      end else begin
+        marks_ready <= !popped && !(pushed && resident_count == 3'd0);
+      end
     end
 
     always_ff @(posedge port_clk) begin
