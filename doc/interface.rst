@@ -492,7 +492,9 @@ domain's reset. Configuration registers of a port are reset by ``core_rst_n``
 only, so that you can configure a port while it is down. Change a client's
 configuration only while that client's ``rx_enable`` or ``tx_enable``, as
 applies, is clear, because the port clock domain reads it without a
-handshake.
+handshake. A client whose ``tx_enable`` is clear still plays out the cells
+that it holds, at most four, so change its ``CLIENT_DELAY`` and
+``CLIENT_RATE`` only once its ``TX_BLOCKS`` has stopped.
 
 Where requests meet
 -------------------

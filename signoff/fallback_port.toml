@@ -117,6 +117,12 @@ reason = "One request toggle per client, changed at most every other port cycle.
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_playout.g_client[*].priority_state"]
+to = ["u_dequeue_requester.u_priority_sync.stage1"]
+reason = "One priority level per client, set while its egress share is above two and it has a cell in play, and changed at most once a port cycle."
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["port_reset_copy"]
 to = ["u_port_registers.u_port_reset_sync.stage1"]
 reason = "Registered copy of the port domain's reset, a level that PORT_STATUS and pending counter reads follow."
@@ -192,7 +198,7 @@ reason = "A header entry is written with its commit and read on core_clk only fo
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_egress_fifo.entry_client", "u_egress_fifo.entry_empty", "u_egress_fifo.entry_order", "u_egress_fifo.entry_timestamp", "u_egress_fifo.entry_control", "u_egress_fifo.entry_term"]
+from = ["u_egress_fifo.entry_client", "u_egress_fifo.entry_empty", "u_egress_fifo.entry_order", "u_egress_fifo.entry_timestamp", "u_egress_fifo.entry_control", "u_egress_fifo.entry_term", "u_egress_fifo.entry_idle"]
 reason = "A slot entry is written a core cycle before its arrival toggle and read on the port clock only while the synchronized toggle shows the slot arrived and until its release."
 
 [[crossing]]
@@ -211,13 +217,13 @@ reason = "The counter value is written with the acknowledge toggle and held unti
 [[crossing]]
 scheme = "static"
 from = ["u_port_registers.client_queue"]
-to = ["u_ingress_path.u_segmenter.copy_queue"]
-reason = "The destination queue in CLIENT_CONFIG is changed only while the client's rx_enable is clear (Interface specification, Register map). rx_enable itself crosses through u_enable_sync."
+to = ["u_ingress_path.u_segmenter.queue_destination"]
+reason = "The destination queue in CLIENT_CONFIG is changed only while the client's rx_enable is clear (Interface specification, Register map), and is taken with the last block of a cell that was received while rx_enable was set. rx_enable itself crosses through u_enable_sync."
 
 [[crossing]]
 scheme = "static"
 from = ["u_port_registers.client_delay", "u_port_registers.client_lead", "u_port_registers.client_poll"]
-reason = "CLIENT_DELAY and CLIENT_RATE are changed only while the client's tx_enable is clear (Interface specification, Register map). The playout acts on them only for clients whose synchronized tx_enable is set."
+reason = "CLIENT_DELAY and CLIENT_RATE are changed only while the client's tx_enable is clear and its TX_BLOCKS has stopped (Interface specification, Register map), so the playout never acts on them while they change."
 
 # Leg clears of the port clock mux
 [[crossing]]
