@@ -154,7 +154,7 @@ module playout
   logic [CLIENTS-1:0]       fill_wanted;
   logic [CLIENTS-1:0]       head_finishing;
   logic [CLIENTS-1:0]       picked_after;
-  logic [2*CLIENTS-1:0]     grant_both;
+  logic [CLIENTS-1:0]       served_before [CLIENTS];
   logic [CLIENTS-1:0]       grant;
   logic [CLIENT_BITS-1:0]   grant_client;
   logic [2:0]               grant_position;
@@ -576,10 +576,24 @@ module playout
     end
   end
 
-  // Serve the clients in turn after the one served last. The lower half of
-  // the doubled request vector holds the clients after it.
-  assign grant_both = lowest_request({fill_wanted, fill_wanted & picked_after});
-  assign grant = grant_both[CLIENTS-1:0] | grant_both[2*CLIENTS-1:CLIENTS];
+  // Serve the clients with the priority level first, and within each level
+  // in turn after the one served last. The order of every pair of clients
+  // is decoded from registers, so a request passes only one AND-OR on its
+  // way to the grant, which keeps the path to the resident queues short.
+  always_comb begin
+    for (int client = 0; client < CLIENTS; client++) begin
+      for (int other = 0; other < CLIENTS; other++) begin
+        if (priority_level[other] != priority_level[client]) begin
+          served_before[client][other] = priority_level[other];
+        end else if (picked_after[other] != picked_after[client]) begin
+          served_before[client][other] = picked_after[other];
+        end else begin
+          served_before[client][other] = other < client;
+        end
+      end
+      grant[client] = fill_wanted[client] & ~|(fill_wanted & served_before[client]);
+    end
+  end
 
   always_comb begin
     grant_client = '0;
