@@ -153,7 +153,9 @@ module playout
   logic [POSITIONS-1:0]     fill_picks [CLIENTS];
   logic [CLIENTS-1:0]       fill_wanted;
   logic [CLIENTS-1:0]       head_finishing;
-  logic [CLIENTS-1:0]       picked_after;
+  logic [CLIENTS-1:0]       urgent_after;
+  logic [CLIENTS-1:0]       common_after;
+  logic [CLIENTS-1:0]       level_after [CLIENTS];
   logic [CLIENTS-1:0]       served_before [CLIENTS];
   logic [CLIENTS-1:0]       grant;
   logic [CLIENT_BITS-1:0]   grant_client;
@@ -577,16 +579,22 @@ module playout
   end
 
   // Serve the clients with the priority level first, and within each level
-  // in turn after the one served last. The order of every pair of clients
-  // is decoded from registers, so a request passes only one AND-OR on its
-  // way to the grant, which keeps the path to the resident queues short.
+  // in turn after the one of that level served last. The order of every
+  // pair of clients is decoded from registers, so a request passes only one
+  // AND-OR on its way to the grant, which keeps the path to the resident
+  // queues short.
+  //
+  // Each level keeps its own turn. A shared turn would be moved back by
+  // every fast client served between two slow ones, which serves the slow
+  // clients in number order and starves the last of them.
   always_comb begin
     for (int client = 0; client < CLIENTS; client++) begin
+      level_after[client] = priority_level[client] ? urgent_after : common_after;
       for (int other = 0; other < CLIENTS; other++) begin
         if (priority_level[other] != priority_level[client]) begin
           served_before[client][other] = priority_level[other];
-        end else if (picked_after[other] != picked_after[client]) begin
-          served_before[client][other] = picked_after[other];
+        end else if (level_after[client][other] != level_after[client][client]) begin
+          served_before[client][other] = level_after[client][other];
         end else begin
           served_before[client][other] = other < client;
         end
@@ -620,15 +628,18 @@ module playout
   // its second position.
   always_ff @(posedge port_clk) begin
     if (port_reset) begin
-      picked_after <= '0;
+      urgent_after <= '0;
+      common_after <= '0;
       read_valid <= 1'b0;
       read_enable <= 1'b0;
       load_valid <= 1'b0;
       fill_valid <= 1'b0;
     end else begin
-      if (|grant) begin
-        for (int client = 0; client < CLIENTS; client++) begin
-          picked_after[client] <= |(grant & ((CLIENTS'(1) << client) - CLIENTS'(1)));
+      for (int client = 0; client < CLIENTS; client++) begin
+        if (|(grant & priority_level)) begin
+          urgent_after[client] <= |(grant & ((CLIENTS'(1) << client) - CLIENTS'(1)));
+        end else if (|grant) begin
+          common_after[client] <= |(grant & ((CLIENTS'(1) << client) - CLIENTS'(1)));
         end
       end
       read_valid <= |grant;
