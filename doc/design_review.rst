@@ -150,9 +150,12 @@ Second review
      - Eight egress slots cannot serve one 40G client beside seven 1G
        clients whose cells end together, because that mix needs ten slots.
      - High
-     - None yet. The partition keeps eight slots.
-     - No testbench run yet.
-     - Open
+     - The egress buffer has 16 slots (32 above 6 clients), and each client
+       may hold two plus a share of the pool by its rate ("Egress buffer
+       share" in the *Fallback switch specification*).
+     - Testbench run ``faults``, port 1: 40 of 48 slots beside five
+       one-slot clients, no underrun and no drop.
+     - Fixed
    * - DR12
      - Nothing corrected a shrinking playout delay. With an egress clock
        100 ppm fast, a client underran inside a frame every 20 ms.
@@ -233,9 +236,11 @@ its own slots.
        cell. At 12 clients it is about 8.5.
      - High
      - Requests of clients whose share is above two and that have a cell in
-       play are served before the others.
-     - Testbench check of the 40-of-48 calendar with five slow clients.
-     - Open
+       play are served before the others, in the dequeue requester and in
+       the refill, with a round-robin turn for each level.
+     - Testbench run ``faults``, port 1, the 40-of-48 calendar with five
+       slow clients.
+     - Fixed
    * - DR18
      - Two clients own 32 of 64 slots each and hold four slots. The calendar
        moves their slots to two other clients, whose shares rise to four
@@ -249,7 +254,7 @@ its own slots.
        the next calendar slot.
      - Testbench runs ``rate_change`` and ``playout``, which change the
        calendar under traffic.
-     - Open
+     - Fixed
    * - DR19
      - After a reset or a faster calendar, the share follows only at the end
        of the next whole window, up to 128 port cycles later. A full-rate
@@ -260,20 +265,20 @@ its own slots.
        count is larger.
      - Testbench run ``workload``, which starts every port at full rate
        after reset.
-     - Open
+     - Fixed
    * - DR20
      - The floorplan text still gave two 64x64 egress and ingress macros and
        750 um² of macros, against 796 um² with the 128x64 egress macro. Above
        6 clients the block has 45 macros, not 37.
      - Low
      - The floorplan section is rewritten from the new layout's run.
-     - The partition's floorplan run.
-     - Open
+     - The partition's floorplan run (``runs/20_egress_share_and_port_mends.rst``).
+     - Fixed
 
 The review also left the refill bandwidth open. A client that plays in every
-slot refills one word a cycle and so has no spare word for a deletion; this is
-V2. Two macros above 6 clients would give two read ports, which the plan
-does not use.
+slot refilled one word a cycle and so had no spare word for a deletion (V1).
+The idle words of each cell are now marked on the core side and filled
+without a read.
 
 Findings from verification
 --------------------------
@@ -303,7 +308,10 @@ fifth pass's whole runs and the trials of the clock network
        without bound, against "Client transmit" of the *Interface
        specification*.
      - High
-     - Open. No run checks it, because the runs keep one spare slot.
+     - Fixed. A deletion needs only the block after the idle block, and
+       idle words are filled without a read. Testbench run ``faults``,
+       ports 2 and 3, holds ``IDLE_DELETED`` to 20 within 1.5 us of a port
+       reset that made the client late, at every slot of its port.
    * - V2
      - A calendar with every slot used and one client bunched (a 3/8 client
        in one burst beside five 1/8 clients) underruns with equal clocks. The
@@ -311,12 +319,15 @@ fifth pass's whole runs and the trials of the clock network
        cells, because the refill has no spare cycle. A 7/8 and 1/8 calendar
        on a 1% slow port behaves alike.
      - High
-     - Open. The test calendars keep a spare cycle.
+     - Open. The refill now serves fast clients first and fills idle words
+       without a read, but no run checks a bunched calendar with every slot
+       used.
    * - V3
      - The assertion ``push_not_full`` in ``free_list`` fires at time 0 from
        some random start states, because it is not gated by the reset.
      - Low
-     - Open. It would fail a simulation of the netlist from a random start.
+     - Fixed. The assertions of the top are disabled while their reset is
+       unknown.
    * - V4
      - The port clock mux gave high pulses of 61 to 531 ps when the rate
        select was written back before the legs had handed over, because
@@ -332,8 +343,7 @@ fifth pass's whole runs and the trials of the clock network
        start, because ``disable iff (reset)`` does nothing while the reset
        itself is still unknown. It is the same weakness as V3.
      - Low
-     - Open. ``reset-check`` judges by its own result and prints the
-       simulator's exit code as a note.
+     - Fixed, as V3. ``make bench-wrap`` exits 0 in four states.
    * - V6
      - A leg's ``stopped`` flag clears its enable asynchronously and is
        released four leg edges after the leg restarts, while that leg's
@@ -352,7 +362,8 @@ fifth pass's whole runs and the trials of the clock network
        should capture the queue with the first block, or the *Interface
        specification* should state a wait.
      - Medium
-     - Open. Listed as a static crossing on the register map's rule.
+     - Fixed. The segmenter takes the queue with the cell's last block and
+       keeps it with the completed cell. Testbench run ``faults``, port 7.
    * - V8
      - Right after a reset of a port domain, the port side can answer an old
        counter request while a new read changes ``counter_select``, which
@@ -366,7 +377,8 @@ fifth pass's whole runs and the trials of the clock network
        idle blocks, because its lookup needs ``tx_enable``. The static
        crossing entry of the client settings relies on the RTL's behaviour.
      - Low
-     - Open. The specification or the RTL is to change.
+     - Fixed. A disabled client keeps its slot decisions and release and
+       plays out its cells. Testbench run ``faults``, port 6.
    * - V10
      - In shift the 96 configuration registers had no clock: the
        constraints disabled, as an unselected mux leg, the delay chain that
@@ -517,7 +529,10 @@ fifth pass's whole runs and the trials of the clock network
        delay": after cells are dropped there the client is ahead of its
        delay, and the hold model allows only 3 ticks after an inserted idle.
      - Medium
-     - Open. The default seed passes, and sign-off runs it.
+     - Fixed. The hold model holds a cell to its delay only after an
+       underrun, as the *Interface specification* does, and the bench runs
+       seeds 3 and 5 beside the default seed. Every run passed on seeds 1 to
+       6.
    * - V24
      - Two mutants survive every testbench run: a bit of ``free_map`` in the
        segmenter's ``spare_valid`` and the parity of the ingress FIFO's

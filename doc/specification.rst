@@ -99,7 +99,15 @@ above two and that have a cell in play, and serves the rest in round robin.
 A fast client then waits for at most the one request being served, and a
 slow client, whose cell lasts far longer than the round trip, takes the
 calendar slots that the fast clients leave. Polls of clients without a cell
-are served in round robin with the slow clients.
+are served in round robin with the slow clients. The refill of the
+current-cell registers, one read of the egress macro a port cycle for the
+whole port, serves the clients of the two levels in the same order, with a
+round-robin turn of its own for each level.
+
+The core side marks each cell's idle words as it writes the cell, and the
+marks travel with the slot entry. The refill fills a marked position with the
+idle block without a read, so a client that deletes idle blocks never needs
+more reads than it plays, even when it owns every slot of its port.
 
 Units
 -----

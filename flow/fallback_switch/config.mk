@@ -27,15 +27,15 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_ABST
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_ABSTRACT_DIR)/fallback_port_fast.lib
 
 # Floorplan
-# The die holds eight partitions of 136.08 um with nine channels of 9.936 um
+# The die holds eight partitions of 138.24 um with nine channels of 9.936 um
 # (23 steps of the 0.432 um placement grid), the two ends included, which
-# makes it 1178.064 um wide. From south to north it holds a 6.48 um margin,
+# makes it 1195.344 um wide. From south to north it holds a 6.48 um margin,
 # the partitions, an 80 um bus band, the 84 um memory row and a north
-# margin of 4.48 um, 311.04 um in all, which is 1136 rows inside the core.
+# margin of 4.48 um, 313.2 um in all, which is 1144 rows inside the core.
 # The partition placement stops if the partition's abstract leaves a
 # channel wider than PARTITION_CHANNEL_MAX, or does not fit.
-export DIE_AREA = 0 0 1178.064 311.04
-export CORE_AREA = 2.16 2.16 1175.904 308.88
+export DIE_AREA = 0 0 1195.344 313.2
+export CORE_AREA = 2.16 2.16 1193.184 311.04
 export PARTITION_SOUTH = 6.48
 export PARTITION_CHANNEL_MAX = 10.0
 export FOOTPRINT_TCL = $(LEVEL_FLOW)/partitions.tcl
