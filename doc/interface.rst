@@ -257,7 +257,13 @@ resident. A resident cell stops counting once its copy into the current cell
 register has begun. A client also asks only while it holds fewer egress
 buffer slots than its share, which is 2 plus its part of the shared pool by
 its transmit slots in the last 64 port cycles, at most 4 (*Fallback switch
-specification*, "Egress buffer share"). A client that has no cell asks once
+specification*, "Egress buffer share"). From a request to its cell's first
+block in the current-cell register takes at most 20 port cycles at 50G and
+13 at 25G, with the crossings, the calendar slot and the copy, and each
+request of the same priority served before it adds 5.6 and 2.8 port cycles,
+which gives 48 and 27 with all six clients of a port waiting. A client does
+not underrun while ``lead`` times its slot spacing covers that round trip.
+A client that has no cell asks once
 every ``poll`` port cycles until it gets one. An empty answer costs nothing
 but the request and its turn. Requests, empty ones included, take turns among
 the port's clients, one in eight core cycles, so polls take turns from the
