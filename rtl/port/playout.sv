@@ -90,6 +90,7 @@ module playout
   logic [24:0]            current_parts [CLIENTS];
   logic [24:0]            slot_parts [EGRESS_SLOTS];
   logic [EGRESS_SLOTS-1:0] slot_upper;
+  logic [EGRESS_SLOTS-1:0] slot_resident;
   logic [EGRESS_SLOTS-1:0] slot_wrapped;
   logic [EGRESS_SLOTS-1:0] slot_now_upper;
   logic [EGRESS_SLOTS-1:0] slot_now_wrapped;
@@ -385,13 +386,29 @@ module playout
   assign slot_now_wrapped = slot_wrapped | (slot_upper & ~slot_now_upper);
   assign arrival_mask = arrival_valid ? EGRESS_SLOTS'(1) << arrival_slot : '0;
 
+  // Sample a slot's age only while its cell is resident, because the core
+  // side rewrites the entry of a free slot at any time.
+  always_ff @(posedge port_clk) begin
+    if (port_reset) begin
+      slot_resident <= '0;
+    end else begin
+      slot_resident <= (slot_resident | (arrival_mask & {EGRESS_SLOTS{~arrival_empty}})) & ~release_slots;
+    end
+  end
+
   always_ff @(posedge port_clk) begin
     if (port_reset) begin
       slot_upper <= '0;
       slot_wrapped <= '0;
     end else begin
-      slot_upper <= slot_now_upper;
-      slot_wrapped <= (slot_wrapped & ~arrival_mask) | (slot_upper & ~slot_now_upper);
+      for (int slot = 0; slot < EGRESS_SLOTS; slot++) begin
+        if (arrival_mask[slot]) begin
+          slot_upper[slot] <= 1'b0;
+        end else if (slot_resident[slot]) begin
+          slot_upper[slot] <= slot_now_upper[slot];
+        end
+      end
+      slot_wrapped <= (slot_wrapped & ~arrival_mask) | (slot_upper & ~slot_now_upper & slot_resident);
     end
   end
 
