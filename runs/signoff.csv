@@ -2,19 +2,19 @@ name,figure,value
 fallback_port,bench_switched_gcells_per_s,0.7812
 fallback_port,bench_window_end_ns,4655.3
 fallback_port,bench_window_start_ns,3155.3
-fallback_port,cell_area_um2,8474.14
-fallback_port,core_area_um2,15695.1
-fallback_port,die_area_um2,16796.2
-fallback_port,excepted_endpoints,2624
+fallback_port,cell_area_um2,9416.73
+fallback_port,core_area_um2,17934.6
+fallback_port,die_area_um2,19110.3
+fallback_port,excepted_endpoints,3940
 fallback_port,exceptions,28
-fallback_port,hold_slack_ns,0.004032
+fallback_port,hold_slack_ns,0.008468
 fallback_port,max_delays_ns,4.7289
 fallback_port,period_ns,0.8889
-fallback_port,power_mw,35.8841
-fallback_port,setup_slack_ns,0.009062
-fallback_port,synth_cells,47890
-fallback_port,timed_endpoints,74389
-fallback_port,wire_length_um,266902
+fallback_port,power_mw,37.5868
+fallback_port,setup_slack_ns,0.007651
+fallback_port,synth_cells,54021
+fallback_port,timed_endpoints,80566
+fallback_port,wire_length_um,320129
 fallback_switch,bench_switched_gcells_per_s,0.7812
 fallback_switch,bench_window_end_ns,4655.3
 fallback_switch,bench_window_start_ns,3155.3
