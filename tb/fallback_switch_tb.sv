@@ -2266,6 +2266,8 @@ module fallback_switch_tb;
     endcase
   endfunction
 
+  localparam int SINGLE_CLIENT = 4;
+
   // Every port at full rate, all clients in turn, every slot used, back-to-back frames
   function automatic void setup_standard();
     for (int port = 0; port < PORTS; port++) begin
@@ -2275,9 +2277,12 @@ module fallback_switch_tb;
     plan_clients(1e-6);
   endfunction
 
-  // Ports 0 and 1 swap one full-rate client, the others carry all their clients
+  // Ports 0 and 1 swap one full-rate client, the others carry all their clients. The
+  // full-rate client is client 4 with the longest lead, so that it holds a cell in copy and
+  // three more resident, in four egress slots. Its delay stays planned for the lead of 100 ns.
   function automatic void setup_func25();
-    int single [16] = '{default: 0};
+    int single [16] = '{default: SINGLE_CLIENT};
+    int queue;
     for (int port = 0; port < PORTS; port++) begin
       if (port < 2) begin
         set_calendar(1'b0, port, 1, single);
@@ -2286,10 +2291,14 @@ module fallback_switch_tb;
         set_round_robin(port);
       end
     end
-    connect(0, 0, 1, 0);
-    connect(1, 0, 0, 0);
+    connect(0, SINGLE_CLIENT, 1, SINGLE_CLIENT);
+    connect(1, SINGLE_CLIENT, 0, SINGLE_CLIENT);
     connect_spread(2, 6);
     plan_clients(1e-6);
+    for (int port = 0; port < 2; port++) begin
+      queue = port * clients + SINGLE_CLIENT;
+      lead_blocks[queue] = 255;
+    end
     odd_header_percent = 10;
   endfunction
 
