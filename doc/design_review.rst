@@ -290,7 +290,8 @@ V12 from the top's third pass (``runs/16_top_third_pass.rst``), V13 to V16
 from the top's fourth pass (``runs/17_top_fourth_pass.rst``), V17 to V19
 from the fifth pass (``runs/18_top_fifth_pass.rst``), and V20 to V24 from the
 fifth pass's whole runs and the trials of the clock network
-(``runs/19_whole_runs_and_clock_trials.rst``).
+(``runs/19_whole_runs_and_clock_trials.rst``), and V25 to V29 from the layout
+round of the egress share (``runs/20_egress_share_and_port_mends.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -543,3 +544,41 @@ fifth pass's whole runs and the trials of the clock network
      - Open. A testbench run that stops ``core_clk`` for 300 ns caught both
        and was taken out again, because it tests outside the specification
        and has not been run on the netlists.
+   * - V25
+     - Five mutants of the partition survive: the egress macro's read enable
+       stuck at 1, bit 0 of the requester's second tracked slot, the reset
+       value of leg B's edge detector, the refill's turn among priority
+       clients, and client 0's deletion look-ahead. The first changes only
+       reads that the playout never uses. The second and third need an
+       answer latency or a core reset shorter than the design gives.
+     - Low
+     - Open. No run has two priority clients on one port or a late slow
+       client 0. Listed in ``signoff/pending`` (83.3% against 85%).
+   * - V26
+     - The leg enable net of the port clock mux reaches 332 ps of slew at the
+       slow corner against 320 ps. Case analysis holds the enables in every
+       mode, and the layout's repair did not buffer the net.
+     - Low
+     - Open. A buffer on the net is the next ECO. Listed in
+       ``signoff/pending``.
+   * - V27
+     - A client on every slot of its port that catches up after a port
+       reset deletes about 87 idle blocks a microsecond, but underruns about
+       53 times on the way, because deleting one block a cell uses cells
+       faster than its lead of three cells covers the round trip.
+     - Medium
+     - Open. The ``faults`` run checks the deletions and not the underruns
+       during the catch-up.
+   * - V28
+     - The dequeue requester keeps one round-robin pointer for both priority
+       levels, so among slow clients the lower numbers are served first
+       after each fast request. The refill keeps a turn for each level.
+     - Low
+     - Open. No run shows an underrun from it.
+   * - V29
+     - The port clock can give a runt at power-on, before the port domain
+       enters reset, if all eleven delay flops of the leg B clear or both leg
+       enables power up set with both legs running. It is never seen after
+       a reset.
+     - Low
+     - Open. No check covers power-up before the first reset.
