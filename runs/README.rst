@@ -274,3 +274,21 @@ did not produce the figure.
      - -
      - 0 after the ECO
      - 74,806 top cells; core skew 39.3 ps (slow), 39.2 ps (fast)
+   * - ``20_egress_share_and_port_mends``
+     - ``3af9060``
+     - fallback_port
+     - sign-off, whole run
+     - +7.7 / 0 at sign-off; +4.9 in the flow
+     - +8.5
+     - -
+     - 0 judged
+     - 54,021 synthesized, 9,417 um2 placed, die 138.24 um
+   * - ``20_egress_share_and_port_mends``
+     - ``3af9060``
+     - fallback_switch
+     - sign-off, checks in groups
+     - flat +2.9 (func)
+     - flat +4.8 (func), -44.1 (shift)
+     - -
+     - not judged
+     - die 1195.344 x 313.2 um
