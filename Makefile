@@ -40,7 +40,8 @@ endef
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_RESULTS := $$($(1)_DIR)/flow/results
-$(1)_FLOW_FILES = flow/$(1)/config.mk $$(sort $$(wildcard flow/$(1)/*.tcl flow/common/*.tcl)) $$($(1)_SDC) $$($(1)_VIEWS) $$(wildcard tools/hooks/$(1)_*.tcl)
+$(1)_FLOW_FILES = flow/$(1)/config.mk $$(sort $$(filter-out flow/$(1)/eco_edits.tcl,$$(wildcard flow/$(1)/*.tcl flow/common/*.tcl))) \
+  $$($(1)_SDC) $$($(1)_VIEWS) $$(wildcard tools/hooks/$(1)_*.tcl)
 $(1)_FLOW = $$(layout_flow) DESIGN_CONFIG=$$(abspath flow/$(1)/config.mk) \
   WORK_HOME=$$(abspath $$($(1)_DIR)/flow) \
   RESULTS_DIR=$$(abspath $$($(1)_RESULTS)) \
@@ -145,7 +146,7 @@ $$($(1)_DIR)/routed.def: $$($(1)_DIR)/routed.inputs
 # round, and LEVEL_ECO_HOLD_SETTINGS those of the hold-only rounds, which
 # override the former. A mode may come more than once; each round's database
 # and log carry its number.
-$(1)_ECO_FILES = $$($(1)_DIR)/routed.def $$($(1)_FLOW_FILES) \
+$(1)_ECO_FILES = $$($(1)_DIR)/routed.def $$($(1)_FLOW_FILES) $$(wildcard flow/$(1)/eco_edits.tcl) \
   $$(if $$($(1)_ECO_PARASITICS),$$(wildcard $$($(1)_ECO_PARASITICS)/*.spef))
 
 $$($(1)_DIR)/eco.inputs: FORCE | $$($(1)_DIR)/routed.def
