@@ -92,7 +92,7 @@
       "+test=limits",
       "+test=underrun,rate_change",
       "+test=axi,offset",
-      "+test=playout",
+      "+test=playout,deletion",
       "+test=faults",
       "+test=limits,playout +seed=3",
       "+test=offset,mixed +seed=5"

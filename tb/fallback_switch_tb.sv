@@ -418,6 +418,8 @@ module fallback_switch_tb;
   int total_inserted [MAX_QUEUES];
   int total_deleted [MAX_QUEUES];
   int total_errors [MAX_QUEUES];
+  // Largest lateness of a cell's first block against the client's delay, in ps
+  longint latest_start [MAX_QUEUES];
 
   // Throughput window
   bit      window_open = 1'b0;
@@ -732,6 +734,7 @@ module fallback_switch_tb;
   function automatic void stream_block(int queue);
     entry_t entry;
     longint earliest;
+    longint lateness;
     entry = expected[queue].pop_front();
     consumed_count[queue]++;
     stream_count[queue]++;
@@ -749,6 +752,12 @@ module fallback_switch_tb;
       end
     end
     hold_check[queue] = 1'b0;
+
+    // Track how late each cell starts against its delay
+    if (entry.cell_start) begin
+      lateness = now_ps() - longint'(entry.cell_ps) - longint'(delay_ticks[queue]) * tick_ps;
+      latest_start[queue] = lateness > latest_start[queue] ? lateness : latest_start[queue];
+    end
 
     if (!started[queue]) begin
       started[queue] = 1'b1;
@@ -1655,6 +1664,7 @@ module fallback_switch_tb;
       total_inserted[index] = 0;
       total_deleted[index] = 0;
       total_errors[index] = 0;
+      latest_start[index] = 0;
       long_hold[index] = 1'b0;
     end
     for (int port = 0; port < PORTS; port++) begin
@@ -2228,6 +2238,7 @@ module fallback_switch_tb;
       "rate_change": full_audit = 8'b0011_0101;
       "playout": full_audit = 8'b0000_1100;
       "underrun": full_audit = 8'b0100_0010;
+      "deletion": full_audit = 8'b0000_0011;
       default: ;
     endcase
     case (test_name)
@@ -2253,6 +2264,7 @@ module fallback_switch_tb;
         period_a[1] = 1.28 * 0.99;
       end
       "playout": period_a[FAST_PORT] = 1.28 * 0.99;
+      "deletion": period_a[1] = 1.28 * 0.99;
       "axi": held_at_boot[3] = 1'b1;
       "faults": leg_b[MOVE_PORT] = 1'b1;
       "wrap": ;
@@ -2516,6 +2528,24 @@ module fallback_switch_tb;
     may_delete[queue] = 1'b1;
     poll_cycles[queue] = POLL_CYCLES;
     source_state[egress_source[queue]] = STATE_STOPPED;
+  endfunction
+
+  // Deletion: port 1 runs 1% fast and feeds client 0 of port 0, one slot in eight. Every second cell
+  // of the stream ends a frame at block 0 and holds its only idle at block 1, so the deletions that
+  // the slow client owes as it falls behind are due with its pointer at block 1.
+  localparam int DELETION_QUEUE = 0;
+  localparam int DELETION_SOURCE_PORT = 1;
+  localparam realtime DELETION_NS = 6000.0;
+
+  function automatic void setup_deletion();
+    int sparse [16] = '{0, -1, -1, -1, -1, -1, -1, -1, 0, 0, 0, 0, 0, 0, 0, 0};
+    set_calendar(1'b0, DELETION_SOURCE_PORT, 8, sparse);
+    set_calendar(1'b1, 0, 8, sparse);
+    connect(DELETION_SOURCE_PORT, 0, 0, 0);
+    plan_clients(0.03);
+    source_pattern[egress_source[DELETION_QUEUE]] = "SDDDDDDDTISDDDDT";
+    may_delete[DELETION_QUEUE] = 1'b1;
+    audit_count = 2;
   endfunction
 
   // Faults: a port or a pair of ports for each playout rule, all at once
@@ -3407,6 +3437,30 @@ module fallback_switch_tb;
     end
   endtask
 
+  // The slow client must delete the idles that its fast source leaves it, each with the frame start behind it
+  task automatic run_deletion();
+    realtime slot_ns;
+    realtime limit_ns;
+    start_traffic();
+    wait_all_started(3000.0);
+    set_strict(1'b1);
+    wait_ns(DELETION_NS);
+
+    // Allow two ticks for the rule, two for the timestamp's rounding and the pipelines, and one slot,
+    // because each deletion takes back one slot
+    slot_ns = block_period(1'b1, DELETION_QUEUE);
+    limit_ns = real'(tick_ps) * 4.0 / 1000.0 + slot_ns;
+    $display("%0.1f ns: client 0 of port 0 deleted %0d idles, its cells started at most %0.1f ns late", $realtime,
+             total_deleted[DELETION_QUEUE], real'(latest_start[DELETION_QUEUE]) / 1000.0);
+    if (total_deleted[DELETION_QUEUE] == 0) begin
+      fail("client 0 of port 0 falls behind its fast source and deletes no idle");
+    end
+    if (real'(latest_start[DELETION_QUEUE]) / 1000.0 > limit_ns) begin
+      fail($sformatf("client 0 of port 0 starts a cell %0.1f ns past its delay, over %0.1f ns",
+                     real'(latest_start[DELETION_QUEUE]) / 1000.0, limit_ns));
+    end
+  endtask
+
   // Stream blocks of a client must keep up with its slots over a window
   function automatic void check_progress(int queue, int played, realtime from, string rule);
     int due;
@@ -3645,7 +3699,8 @@ module fallback_switch_tb;
   realtime watchdog_ns = 0.0;
   bit      watchdog_set = 1'b0;
   string   known_tests [$] = '{"workload", "func25", "mixed", "core_reset", "cfg_reset", "port_reset", "limits",
-                               "underrun", "axi", "offset", "rate_change", "playout", "faults", "wrap"};
+                               "underrun", "axi", "offset", "rate_change", "playout", "faults", "wrap",
+                               "deletion"};
 
   task automatic run_test();
     reset_run_settings();
@@ -3663,6 +3718,7 @@ module fallback_switch_tb;
       "offset": setup_offset();
       "rate_change": setup_rate_change();
       "playout": setup_playout();
+      "deletion": setup_deletion();
       "faults", "wrap": setup_faults();
       default: ;
     endcase
@@ -3682,6 +3738,7 @@ module fallback_switch_tb;
       "axi": run_axi();
       "rate_change": run_rate_change();
       "playout": run_playout();
+      "deletion": run_deletion();
       "faults", "wrap": run_faults();
       default: run_offset();
     endcase
