@@ -92,7 +92,7 @@
       "+test=limits",
       "+test=underrun,rate_change",
       "+test=axi,offset",
-      "+test=playout,deletion",
+      "+test=playout,deletion,priority",
       "+test=faults",
       "+test=limits,playout +seed=3",
       "+test=offset,mixed +seed=5"

@@ -2239,6 +2239,7 @@ module fallback_switch_tb;
       "playout": full_audit = 8'b0000_1100;
       "underrun": full_audit = 8'b0100_0010;
       "deletion": full_audit = 8'b0000_0011;
+      "priority": full_audit = 8'b0000_0011;
       default: ;
     endcase
     case (test_name)
@@ -2545,6 +2546,28 @@ module fallback_switch_tb;
     plan_clients(0.03);
     source_pattern[egress_source[DELETION_QUEUE]] = "SDDDDDDDTISDDDDT";
     may_delete[DELETION_QUEUE] = 1'b1;
+    audit_count = 2;
+  endfunction
+
+  // Priority: port 1 feeds every client of port 0, which plays in every cycle. In each three cycles
+  // clients 0 and 1 take one each and one of clients 2 to 5 the third, so the two fast clients hold the
+  // priority level and the refill serves two clients in one level and four in the other, each level in
+  // its own turn. Streams are frames without idles, so every block takes a read.
+  localparam int PRIORITY_CYCLES = 48;
+  localparam int PRIORITY_FAST = 2;
+  localparam realtime PRIORITY_NS = 3000.0;
+
+  function automatic void setup_priority();
+    for (int slot = 0; slot < PRIORITY_CYCLES; slot++) begin
+      rx_calendar[1][slot] = slot % 3 < PRIORITY_FAST ? slot % 3 : PRIORITY_FAST + slot / 3 % (clients - PRIORITY_FAST);
+      tx_calendar[0][slot] = rx_calendar[1][slot];
+    end
+    rx_length[1] = PRIORITY_CYCLES;
+    tx_length[0] = PRIORITY_CYCLES;
+    for (int client = 0; client < clients; client++) begin
+      connect(1, client, 0, client);
+    end
+    plan_clients(1e-6);
     audit_count = 2;
   endfunction
 
@@ -3461,6 +3484,24 @@ module fallback_switch_tb;
     end
   endtask
 
+  // Every lead covers the round trip, so no client of port 0 may underrun from its first block on, even
+  // while the first cells of all six are copied at once
+  task automatic run_priority();
+    start_traffic();
+    wait_all_started(3000.0);
+    wait_ns(300.0);
+    set_strict(1'b1);
+    wait_ns(PRIORITY_NS);
+    for (int client = 0; client < clients; client++) begin
+      $display("%0.1f ns: client %0d of port 0 started at %0.1f ns, %0d idles inserted, %0d underruns", $realtime,
+               client, first_played[client], total_inserted[client], total_errors[client]);
+      if (total_inserted[client] != 0 || total_errors[client] != 0) begin
+        fail($sformatf("client %0d of port 0 underran with its lead of %0d blocks, %0d idles inserted and %0d error blocks",
+                       client, lead_blocks[client], total_inserted[client], total_errors[client]));
+      end
+    end
+  endtask
+
   // Stream blocks of a client must keep up with its slots over a window
   function automatic void check_progress(int queue, int played, realtime from, string rule);
     int due;
@@ -3700,7 +3741,7 @@ module fallback_switch_tb;
   bit      watchdog_set = 1'b0;
   string   known_tests [$] = '{"workload", "func25", "mixed", "core_reset", "cfg_reset", "port_reset", "limits",
                                "underrun", "axi", "offset", "rate_change", "playout", "faults", "wrap",
-                               "deletion"};
+                               "deletion", "priority"};
 
   task automatic run_test();
     reset_run_settings();
@@ -3719,6 +3760,7 @@ module fallback_switch_tb;
       "rate_change": setup_rate_change();
       "playout": setup_playout();
       "deletion": setup_deletion();
+      "priority": setup_priority();
       "faults", "wrap": setup_faults();
       default: ;
     endcase
@@ -3739,6 +3781,7 @@ module fallback_switch_tb;
       "rate_change": run_rate_change();
       "playout": run_playout();
       "deletion": run_deletion();
+      "priority": run_priority();
       "faults", "wrap": run_faults();
       default: run_offset();
     endcase
