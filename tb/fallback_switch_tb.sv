@@ -2555,6 +2555,7 @@ module fallback_switch_tb;
   // its own turn. Streams are frames without idles, so every block takes a read.
   localparam int PRIORITY_CYCLES = 48;
   localparam int PRIORITY_FAST = 2;
+  localparam int PRIORITY_SLOW_LEAD = 4;
   localparam realtime PRIORITY_NS = 3000.0;
 
   function automatic void setup_priority();
@@ -2568,6 +2569,12 @@ module fallback_switch_tb;
       connect(1, client, 0, client);
     end
     plan_clients(1e-6);
+
+    // Shorten the slow clients' lead to four slots of twelve cycles, which still covers the round trip
+    // with all six clients waiting. A refill that leaves one of them behind then shows as an underrun.
+    for (int client = PRIORITY_FAST; client < clients; client++) begin
+      lead_blocks[client] = PRIORITY_SLOW_LEAD;
+    end
     audit_count = 2;
   endfunction
 
@@ -3484,8 +3491,7 @@ module fallback_switch_tb;
     end
   endtask
 
-  // Every lead covers the round trip, so no client of port 0 may underrun from its first block on, even
-  // while the first cells of all six are copied at once
+  // Every lead covers the round trip, so no client of port 0 may underrun from its first block on
   task automatic run_priority();
     start_traffic();
     wait_all_started(3000.0);
