@@ -23,3 +23,18 @@ for {set index 0} {$index < $cells} {incr index} {
     -buffer_name cfg_phase_delay -net_name cfg_phase_delay_net
 }
 puts "cfg_phase: $cells delay cells at ($x, $y)"
+
+# Delay the read answer into u_port4
+# Flat timing of the layout round of the egress share found the read answer
+# bit 525 from the east repeater 1.8 ps short of hold into u_port4's
+# dequeue requester at the fast corner, where the top's timing through the
+# partition's view met it. The path has over 400 ps of setup at the slow
+# corner, so one buffer above the partition's pin on its north edge takes
+# the hold.
+set answer_pin [get_pins {u_port4/cell_rd_data[525]}]
+set box [[$block findITerm [get_full_name $answer_pin]] getBBox]
+set x [expr {double([$box xMin]) / $units}]
+set y [expr {double([$box yMax]) / $units + 2.0}]
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $answer_pin -location [list $x $y] \
+  -buffer_name read_answer_delay -net_name read_answer_delay_net
+puts "[get_full_name $answer_pin]: a delay buffer at ($x, $y)"
