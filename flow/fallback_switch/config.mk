@@ -144,18 +144,20 @@ export TOP_TREE_ROUTING_SLOW = 0
 export CFG_SCAN_ROUTING_FAST = 0
 export SCAN_CLOCK_LEAD = 0
 
-# Clock trial
-# make CLOCK_TRIAL=1 BUILD=FOLDER builds the top with the clock network of
-# runs/19_whole_runs_and_clock_trials.rst, which met the clock targets and
-# has had no whole sign-off run. Every cell of the top's clock network is
-# SLVT: with LVT trunks and an RVT tree the partitions' core_clk pins come
-# at 455 ps at the slow corner, which puts their registers 40 ps over the
-# target, and the top's registers, delayed to follow them, take 1.80 times
-# as long at the slow corner as at the fast one against the partitions'
-# 1.56, so that the partitions' registers come 80 ps after the top's at the
-# fast corner. With SLVT cells both branches scale alike (1.52 and 1.45).
-# The routing lags are those measured in the trial's builds with the open
-# extractor's parasitics.
+# SLVT clock network
+# The top's clock network is SLVT, as first built in the clock trial of
+# runs/19_whole_runs_and_clock_trials.rst. With LVT trunks and an RVT tree
+# the partitions' core_clk pins come at 455 ps at the slow corner, which
+# puts their registers 40 ps over the target, and the top's registers,
+# delayed to follow them, take 1.80 times as long at the slow corner as at
+# the fast one against the partitions' 1.56, so that the partitions'
+# registers come 80 ps after the top's at the fast corner. With SLVT cells
+# both branches scale alike (1.52 and 1.45). On the layout of the egress
+# share the LVT network left the core clock's skew at 128.9 ps at the fast
+# corner, and the SLVT network 86.2 ps. The routing lags are those measured
+# in the trial's builds with the open extractor's parasitics. The scripts
+# read the switch as CLOCK_TRIAL, and CLOCK_TRIAL=0 builds the LVT network.
+export CLOCK_TRIAL ?= 1
 ifeq ($(CLOCK_TRIAL),1)
 # The top's registers spread up to 28 ps above their mean at the slow
 # corner, so the chains aim the mean 5 ps under the 595 ps target.
