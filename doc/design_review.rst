@@ -489,8 +489,13 @@ round of the egress share (``runs/20_egress_share_and_port_mends.rst``).
        trial builds with an SLVT clock network and corrections measured on
        the open extractor's parasitics followed. The fourth met the targets
        (at most 610.8 ps, skew 39.3 ps slow and 39.2 ps fast) and the flat
-       timing of func50 and func25. It is in the flow as the clock trial
-       (``CLOCK_TRIAL=1``) and has had no whole sign-off run.
+       timing of func50 and func25. That SLVT network is the top's
+       default from the layout of the egress share on. On that wider top
+       the skew meets (86.2 ps at the fast corner), but the partitions'
+       registers still come at up to 651.4 ps at the slow corner, because
+       the routed core trunk lags the estimate by 35 to 55 ps more than the
+       trial measured (``runs/21_partition_signoff_and_slvt_clocks.rst``).
+       The trunk's lag needs to be measured again on this layout.
    * - V20
      - In shift the paths inside a partition from core-clock registers to
        port-clock registers, and those the other way, start and end on the
@@ -510,8 +515,10 @@ round of the egress share (``runs/20_egress_share_and_port_mends.rst``).
        delay on the AXI and register-router paths into them, which costs
        their setup in the functional modes.
      - Medium
-     - Open on the landing layout. The clock trial measured the lag at the
-       fast corner and takes it off the chain's target.
+     - Fixed with the SLVT clock network, which takes the lag measured at
+       the fast corner off the chain's target. On the landing layout the
+       top's sign-off meets setup by +13.8 ps and flat timing of func50 by
+       +7.7 ps (``runs/21_partition_signoff_and_slvt_clocks.rst``).
    * - V22
      - The walk that finds a tree's leaf nets for the memories' clock pins
        passes buffers and inverters by name and stops at the tree builder's
@@ -552,15 +559,17 @@ round of the egress share (``runs/20_egress_share_and_port_mends.rst``).
        reads that the playout never uses. The second and third need an
        answer latency or a core reset shorter than the design gives.
      - Low
-     - Open. No run has two priority clients on one port or a late slow
-       client 0. Listed in ``signoff/pending`` (83.3% against 85%).
+     - Fixed in the testbench. The ``deletion`` run plays a late slow
+       client 0 and the ``priority`` run two priority clients on one port,
+       and each catches its mutant. 27 of 30 are caught (90%), and the
+       first three survive (``runs/21_partition_signoff_and_slvt_clocks.rst``).
    * - V26
      - The leg enable net of the port clock mux reaches 332 ps of slew at the
        slow corner against 320 ps. Case analysis holds the enables in every
        mode, and the layout's repair did not buffer the net.
      - Low
-     - Open. A buffer on the net is the next ECO. Listed in
-       ``signoff/pending``.
+     - Fixed. The partition's first ECO round buffers the net, and the
+       electrical check passes (``runs/21_partition_signoff_and_slvt_clocks.rst``).
    * - V27
      - A client on every slot of its port that catches up after a port
        reset deletes about 87 idle blocks a microsecond, but underruns about
