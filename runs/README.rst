@@ -292,3 +292,21 @@ did not produce the figure.
      - -
      - not judged
      - die 1195.344 x 313.2 um
+   * - ``21_partition_signoff_and_slvt_clocks``
+     - ``c3a91e1``
+     - fallback_port
+     - sign-off, whole run
+     - +7.7 / 0 at sign-off; +4.0 in the flow
+     - +8.1
+     - -
+     - 0 judged
+     - 54,021 synthesized, 64,259 cells final, die 138.24 um
+   * - ``21_partition_signoff_and_slvt_clocks``
+     - ``704dcd6``
+     - fallback_switch, SLVT clock network
+     - sign-off, whole run
+     - +13.8 at sign-off besides the client and scan pins; flat +7.7
+     - +3.4 at sign-off besides those pins; flat +5.9 (func), -61.5 (shift)
+     - -
+     - 0 judged
+     - 80,695 top cells; core skew 86.2 ps (fast); drop 1.76% / 1.95%

@@ -2,32 +2,32 @@ name,figure,value
 fallback_port,bench_switched_gcells_per_s,0.7812
 fallback_port,bench_window_end_ns,4655.3
 fallback_port,bench_window_start_ns,3155.3
-fallback_port,cell_area_um2,9416.73
+fallback_port,cell_area_um2,9415.81
 fallback_port,core_area_um2,17934.6
 fallback_port,die_area_um2,19110.3
 fallback_port,excepted_endpoints,3940
 fallback_port,exceptions,28
-fallback_port,hold_slack_ns,0.008468
+fallback_port,hold_slack_ns,0.008089
 fallback_port,max_delays_ns,4.7289
 fallback_port,period_ns,0.8889
-fallback_port,power_mw,37.5868
-fallback_port,setup_slack_ns,0.007651
+fallback_port,power_mw,37.5842
+fallback_port,setup_slack_ns,0.007687
 fallback_port,synth_cells,54021
 fallback_port,timed_endpoints,80566
-fallback_port,wire_length_um,320129
+fallback_port,wire_length_um,320310
 fallback_switch,bench_switched_gcells_per_s,0.7812
 fallback_switch,bench_window_end_ns,4655.3
 fallback_switch,bench_window_start_ns,3155.3
-fallback_switch,cell_area_um2,9385.8
-fallback_switch,core_area_um2,336840
-fallback_switch,die_area_um2,343003
+fallback_switch,cell_area_um2,9831.41
+fallback_switch,core_area_um2,367883
+fallback_switch,die_area_um2,374382
 fallback_switch,excepted_endpoints,1284
 fallback_switch,exceptions,18
-fallback_switch,hold_slack_ns,-0.270585
+fallback_switch,hold_slack_ns,-0.272223
 fallback_switch,max_delays_ns,7.0167
 fallback_switch,period_ns,0.8889
-fallback_switch,power_mw,99.9738
-fallback_switch,setup_slack_ns,-5.56638
-fallback_switch,synth_cells,32336
+fallback_switch,power_mw,402.22
+fallback_switch,setup_slack_ns,-5.54424
+fallback_switch,synth_cells,32406
 fallback_switch,timed_endpoints,85914
-fallback_switch,wire_length_um,2.46828e+06
+fallback_switch,wire_length_um,2.54439e+06
