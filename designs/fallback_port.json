@@ -92,8 +92,8 @@
       "+test=limits",
       "+test=underrun,rate_change",
       "+test=axi,offset",
-      "+test=playout,deletion,priority",
-      "+test=faults",
+      "+test=playout,deletion,priority,turns",
+      "+test=faults,catchup,boundary",
       "+test=limits,playout +seed=3",
       "+test=offset,mixed +seed=5"
     ],

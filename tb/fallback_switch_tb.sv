@@ -412,6 +412,7 @@ module fallback_switch_tb;
   int consumed_count [MAX_QUEUES];
   int cells_started [MAX_QUEUES];
   int slots_after_start [MAX_QUEUES];
+  int slots_seen [MAX_QUEUES];
   int skipped_cells [MAX_QUEUES];
   int skipped_blocks [MAX_QUEUES];
   int total_stream [MAX_QUEUES];
@@ -420,6 +421,13 @@ module fallback_switch_tb;
   int total_errors [MAX_QUEUES];
   // Largest lateness of a cell's first block against the client's delay, in ps
   longint latest_start [MAX_QUEUES];
+  // Cells whose first block came more than LATE_TICKS past the delay, those of them that hold an idle block,
+  // and the idle blocks deleted within them
+  bit cell_late [MAX_QUEUES];
+  bit cell_idle [MAX_QUEUES];
+  int late_cells [MAX_QUEUES];
+  int late_idle_cells [MAX_QUEUES];
+  int late_deletions [MAX_QUEUES];
 
   // Throughput window
   bit      window_open = 1'b0;
@@ -515,6 +523,21 @@ module fallback_switch_tb;
       return 0.0;
     end
     return active_period(port) * (transmit ? tx_length[port] : rx_length[port]) / count;
+  endfunction
+
+  // Longest wait in ns from any cycle to a slot of the client, or 0 when it has no calendar entry
+  function automatic realtime longest_gap(int port, int client);
+    int gap;
+    int longest;
+    longest = 0;
+    for (int slot = 0; slot < tx_length[port]; slot++) begin
+      gap = 1;
+      while (gap <= tx_length[port] && tx_calendar[port][(slot + gap) % tx_length[port]] != client) begin
+        gap++;
+      end
+      longest = gap > longest ? gap : longest;
+    end
+    return longest > tx_length[port] ? 0.0 : active_period(port) * longest;
   endfunction
 
   function automatic bit is_idle(logic [1:0] header, logic [63:0] data);
@@ -731,11 +754,34 @@ module fallback_switch_tb;
   // ---------------------------------------------------------------------------
   // Egress checking
 
+  // A client compares a cell's age with its delay to within two ticks, and the timestamp and the pipelines
+  // add up to one more, so a cell is surely late past this
+  localparam int LATE_TICKS = 4;
+
+  // Count the late cells, their idle blocks and the deletions within them
+  function automatic void count_late(int queue, entry_t entry, bit deleted);
+    longint lateness;
+    if (entry.cell_start) begin
+      lateness = now_ps() - longint'(entry.cell_ps) - longint'(delay_ticks[queue]) * tick_ps;
+      cell_late[queue] = lateness > LATE_TICKS * tick_ps;
+      cell_idle[queue] = 1'b0;
+      late_cells[queue] += int'(cell_late[queue]);
+    end
+    if (is_idle(entry.header, entry.data) && !cell_idle[queue]) begin
+      cell_idle[queue] = 1'b1;
+      late_idle_cells[queue] += int'(cell_late[queue]);
+    end
+    if (deleted && cell_late[queue]) begin
+      late_deletions[queue]++;
+    end
+  endfunction
+
   function automatic void stream_block(int queue);
     entry_t entry;
     longint earliest;
     longint lateness;
     entry = expected[queue].pop_front();
+    count_late(queue, entry, 1'b0);
     consumed_count[queue]++;
     stream_count[queue]++;
     total_stream[queue]++;
@@ -796,6 +842,7 @@ module fallback_switch_tb;
       $display("  %0.3f ns: queue %0d plays %s, next expected %s", $realtime, queue, block_text(header, data),
                expected[queue].size() > 0 ? block_text(expected[queue][0].header, expected[queue][0].data) : "none");
     end
+    slots_seen[queue]++;
     if (started[queue]) begin
       slots_after_start[queue]++;
     end
@@ -816,7 +863,7 @@ module fallback_switch_tb;
         if (expected[queue][0].cell_start) begin
           cells_started[queue]++;
         end
-        void'(expected[queue].pop_front());
+        count_late(queue, expected[queue].pop_front(), 1'b1);
         consumed_count[queue]++;
         deleted_count[queue]++;
         total_deleted[queue]++;
@@ -1665,6 +1712,12 @@ module fallback_switch_tb;
       total_deleted[index] = 0;
       total_errors[index] = 0;
       latest_start[index] = 0;
+      cell_late[index] = 1'b0;
+      cell_idle[index] = 1'b0;
+      late_cells[index] = 0;
+      late_idle_cells[index] = 0;
+      late_deletions[index] = 0;
+      slots_seen[index] = 0;
       long_hold[index] = 1'b0;
     end
     for (int port = 0; port < PORTS; port++) begin
@@ -2240,6 +2293,7 @@ module fallback_switch_tb;
       "underrun": full_audit = 8'b0100_0010;
       "deletion": full_audit = 8'b0000_0011;
       "priority": full_audit = 8'b0000_0011;
+      "turns": full_audit = 8'b0000_0101;
       default: ;
     endcase
     case (test_name)
@@ -2268,6 +2322,10 @@ module fallback_switch_tb;
       "deletion": period_a[1] = 1.28 * 0.99;
       "axi": held_at_boot[3] = 1'b1;
       "faults": leg_b[MOVE_PORT] = 1'b1;
+      "turns": begin
+        leg_b[TURNS_WIDE_SOURCE_PORT] = 1'b1;
+        leg_b[TURNS_WIDE_PORT] = 1'b1;
+      end
       "wrap": ;
       "rate_change": begin
         for (int port = FIRST_LEG_B_PORT; port < PORTS; port++) begin
@@ -2576,6 +2634,129 @@ module fallback_switch_tb;
       lead_blocks[client] = PRIORITY_SLOW_LEAD;
     end
     audit_count = 2;
+  endfunction
+
+  // Turns: one ingress port feeds every egress client of a port with the same calendar of 48 cycles. A
+  // fast client holds the priority level, and slow clients beside it poll between cells, so that requests
+  // queue for their turns. One client at the end of the port must still take its turn. Port 0 gets
+  // its 50G clients from port 1 at any client count, and with 12 clients port 2 gets its 25G clients
+  // from port 3.
+  localparam int TURNS_SOURCE_PORT = 1;
+  localparam int TURNS_PORT = 0;
+  localparam int TURNS_WIDE_SOURCE_PORT = 3;
+  localparam int TURNS_WIDE_PORT = 2;
+  localparam int TURNS_WIDE_CLIENTS = 12;
+  localparam int TURNS_CYCLES = 48;
+  localparam int TURNS_POLL = 8;
+  localparam int TURNS_SLOW_LEAD = 16;
+  localparam realtime TURNS_MARGIN_NS = 320.0;
+  localparam realtime TURNS_SETTLE_NS = 2000.0;
+  localparam realtime TURNS_NS = 6000.0;
+
+  // Both calendars of a port pair, and a flow for every client with slots. Each delay is the time to
+  // receive a cell plus the margin, which leaves the slow clients without a cell between cells.
+  function automatic void set_turns_pair(int source_port, int port, int entries [TURNS_CYCLES], int leads [MAX_CLIENTS]);
+    int queue;
+    realtime tick_ns;
+    tick_ns = real'(tick_ps) / 1000.0;
+    rx_length[source_port] = TURNS_CYCLES;
+    tx_length[port] = TURNS_CYCLES;
+    for (int slot = 0; slot < TURNS_CYCLES; slot++) begin
+      rx_calendar[source_port][slot] = entries[slot];
+      tx_calendar[port][slot] = entries[slot];
+    end
+    for (int client = 0; client < clients; client++) begin
+      if (calendar_count(1'b1, port, client) > 0) begin
+        connect(source_port, client, port, client);
+      end
+    end
+    plan_clients(1e-6);
+    for (int client = 0; client < clients; client++) begin
+      queue = port * clients + client;
+      if (!egress_on[queue]) begin
+        continue;
+      end
+      lead_blocks[queue] = leads[client];
+      poll_cycles[queue] = TURNS_POLL;
+      delay_ticks[queue] = int'($ceil(((CELL_BLOCKS - 1) * block_period(1'b0, egress_source[queue]) +
+                                       TURNS_MARGIN_NS) / tick_ns));
+    end
+  endfunction
+
+  function automatic void setup_turns();
+    int slow_clients [4] = '{1, 2, 3, 5};
+    int entries [TURNS_CYCLES];
+    int leads [MAX_CLIENTS];
+
+    // 50G: client 0 in 40 cycles with a lead of 24, then clients 1, 2, 3 and 5 in one cycle each
+    leads = '{default: TURNS_SLOW_LEAD};
+    leads[0] = 24;
+    for (int slot = 0; slot < TURNS_CYCLES; slot++) begin
+      entries[slot] = slot < 40 ? 0 : slot < 44 ? slow_clients[slot - 40] : -1;
+    end
+    set_turns_pair(TURNS_SOURCE_PORT, TURNS_PORT, entries, leads);
+
+    // 25G: clients 0, 1 and 2 in 16, 8 and 8 cycles with a lead of 24, then clients 3 to 10 in one cycle
+    // each, and client 11 in four cycles with a lead of 8
+    if (clients >= TURNS_WIDE_CLIENTS) begin
+      leads = '{default: TURNS_SLOW_LEAD};
+      leads[0] = 24;
+      leads[1] = 24;
+      leads[2] = 24;
+      leads[11] = 8;
+      for (int slot = 0; slot < TURNS_CYCLES; slot++) begin
+        entries[slot] = slot < 16 ? 0 : slot < 24 ? 1 : slot < 32 ? 2 : slot < 40 ? 3 + slot - 32 : slot < 44 ? 11 : -1;
+      end
+      set_turns_pair(TURNS_WIDE_SOURCE_PORT, TURNS_WIDE_PORT, entries, leads);
+    end
+    audit_count = clients >= TURNS_WIDE_CLIENTS ? 4 : 2;
+  endfunction
+
+  // Catchup and boundary: port 2 feeds client 0 of port 3, whose port is then held in reset for 1 us while
+  // the source runs on. The client comes back late by more than the reset, with a backlog at the top.
+  localparam int LATE_FLOW_SOURCE_PORT = 2;
+  localparam int LATE_FLOW_PORT = 3;
+  localparam realtime LATE_FLOW_RUN_NS = 2000.0;
+  localparam realtime LATE_FLOW_RESET_NS = 1000.0;
+  localparam realtime CATCHUP_NS = 4000.0;
+  localparam realtime BOUNDARY_NS = 3000.0;
+  localparam int BOUNDARY_LEAST_CELLS = 20;
+
+  // Full rate each way, frames of 2 to 6 data blocks with 2 to 5 idles between them
+  function automatic void setup_catchup();
+    int queue;
+    int source;
+    rx_length[LATE_FLOW_SOURCE_PORT] = 1;
+    rx_calendar[LATE_FLOW_SOURCE_PORT][0] = 0;
+    tx_length[LATE_FLOW_PORT] = 1;
+    tx_calendar[LATE_FLOW_PORT][0] = 0;
+    connect(LATE_FLOW_SOURCE_PORT, 0, LATE_FLOW_PORT, 0);
+    plan_clients(1e-6);
+    queue = LATE_FLOW_PORT * clients;
+    source = egress_source[queue];
+    delay_ticks[queue] = 40;
+    lead_blocks[queue] = 24;
+    queue_limit[queue] = 500;
+    source_frame_min[source] = 4;
+    source_frame_max[source] = 8;
+    source_gap_min[source] = 2;
+    source_gap_max[source] = 5;
+    finish_traffic_enabled = 1'b0;
+  endfunction
+
+  // One slot in eight cycles each way, and cells of a frame of seven blocks and the idle block
+  function automatic void setup_boundary();
+    int sparse [16] = '{0, -1, -1, -1, -1, -1, -1, -1, 0, 0, 0, 0, 0, 0, 0, 0};
+    int queue;
+    set_calendar(1'b0, LATE_FLOW_SOURCE_PORT, 8, sparse);
+    set_calendar(1'b1, LATE_FLOW_PORT, 8, sparse);
+    connect(LATE_FLOW_SOURCE_PORT, 0, LATE_FLOW_PORT, 0);
+    plan_clients(1e-6);
+    queue = LATE_FLOW_PORT * clients;
+    lead_blocks[queue] = 24;
+    delay_ticks[queue] = planned_delay(queue);
+    source_pattern[egress_source[queue]] = "SDDDDDTI";
+    finish_traffic_enabled = 1'b0;
   endfunction
 
   // Faults: a port or a pair of ports for each playout rule, all at once
@@ -3508,6 +3689,228 @@ module fallback_switch_tb;
     end
   endtask
 
+  // Every client with cells queued gets its request turn and then plays a stream block in every slot,
+  // no later than its delay. The turn rule fails once, for its worst client, because one starved client
+  // also leaves others short.
+  task automatic run_turns();
+    int ports [2] = '{TURNS_PORT, TURNS_WIDE_PORT};
+    int blocks_before [MAX_QUEUES];
+    int cells_before [MAX_QUEUES];
+    int slots_before [MAX_QUEUES];
+    int missed_before [MAX_QUEUES];
+    int queued [MAX_QUEUES];
+    int due [MAX_QUEUES];
+    int played [MAX_QUEUES];
+    realtime limit_ns [MAX_QUEUES];
+    int turns_queues [$];
+    realtime window_start;
+    int worst;
+    int short_count;
+    int missed;
+    logic [31:0] count;
+
+    for (int pair = 0; pair < (clients >= TURNS_WIDE_CLIENTS ? 2 : 1); pair++) begin
+      for (int queue = ports[pair] * clients; queue < (ports[pair] + 1) * clients; queue++) begin
+        if (egress_source[queue] >= 0) begin
+          turns_queues.push_back(queue);
+        end
+      end
+    end
+
+    start_traffic();
+    wait_ns(TURNS_SETTLE_NS);
+    window_start = $realtime;
+    foreach (turns_queues[n]) begin
+      blocks_before[turns_queues[n]] = total_stream[turns_queues[n]];
+      cells_before[turns_queues[n]] = cells_started[turns_queues[n]];
+      slots_before[turns_queues[n]] = slots_seen[turns_queues[n]];
+      missed_before[turns_queues[n]] = total_inserted[turns_queues[n]] + total_errors[turns_queues[n]];
+      latest_start[turns_queues[n]] = 0;
+    end
+    $display("%0.1f ns: counting the blocks of every client for %0.1f ns", $realtime, TURNS_NS);
+    wait_ns(TURNS_NS);
+
+    // Take the counts at one time, then the queue lengths
+    foreach (turns_queues[n]) begin
+      due[turns_queues[n]] = slots_seen[turns_queues[n]] - slots_before[turns_queues[n]];
+      played[turns_queues[n]] = total_stream[turns_queues[n]] - blocks_before[turns_queues[n]];
+    end
+    foreach (turns_queues[n]) begin
+      int queue;
+      queue = turns_queues[n];
+      read_register(QUEUE_COUNT + 16'(4 * queue), count);
+      queued[queue] = int'(count[9:0]);
+
+      // Allow the rule's ticks, the first cell's wait for a slot and the eight port cycles of the pipelines
+      limit_ns[queue] = real'(LATE_TICKS * tick_ps) / 1000.0 + longest_gap(queue / clients, queue % clients) +
+                        8.0 * active_period(queue / clients);
+      $display("  client %0d of port %0d: %0d of %0d blocks due, %0d cells, %0d underruns, %0d queued, at most %0.1f ns late",
+               queue % clients, queue / clients, played[queue], due[queue], cells_started[queue] - cells_before[queue],
+               total_inserted[queue] + total_errors[queue] - missed_before[queue], queued[queue],
+               real'(latest_start[queue]) / 1000.0);
+    end
+
+    // Every client has been released before the window opens, so each slot carries a stream block. Name the
+    // client with the smallest share of its blocks played, and of those the one that missed most.
+    worst = -1;
+    short_count = 0;
+    foreach (turns_queues[n]) begin
+      int queue;
+      queue = turns_queues[n];
+      if (played[queue] < due[queue]) begin
+        short_count++;
+        if (worst < 0 || played[queue] * due[worst] < played[worst] * due[queue] ||
+            played[queue] * due[worst] == played[worst] * due[queue] && due[queue] - played[queue] > due[worst] - played[worst]) begin
+          worst = queue;
+        end
+      end
+    end
+    if (worst >= 0) begin
+      fail($sformatf("queue %0d (client %0d of port %0d, lead %0d): played %0d of %0d blocks due (%0d of %0d cells) from %0.1f to %0.1f ns with %0d cells queued, and %0d clients fell short; a client with cells queued must get its request turn",
+                     worst, worst % clients, worst / clients, lead_blocks[worst], played[worst], due[worst],
+                     cells_started[worst] - cells_before[worst], due[worst] / CELL_BLOCKS, window_start, $realtime,
+                     queued[worst], short_count));
+    end
+
+    // No underrun and no cell past its delay
+    foreach (turns_queues[n]) begin
+      int queue;
+      queue = turns_queues[n];
+      missed = total_inserted[queue] + total_errors[queue] - missed_before[queue];
+      if (missed != 0) begin
+        fail($sformatf("queue %0d (client %0d of port %0d, lead %0d): %0d underruns from %0.1f to %0.1f ns",
+                       queue, queue % clients, queue / clients, lead_blocks[queue], missed, window_start, $realtime));
+      end
+      if (real'(latest_start[queue]) / 1000.0 > limit_ns[queue]) begin
+        fail($sformatf("queue %0d (client %0d of port %0d): a cell starts %0.1f ns past its delay, over %0.1f ns",
+                       queue, queue % clients, queue / clients, real'(latest_start[queue]) / 1000.0, limit_ns[queue]));
+      end
+    end
+  endtask
+
+  // Hold an egress port in reset while its sources run on, then bring it back
+  task automatic hold_port_reset(int port, realtime length);
+    for (int client = 0; client < clients; client++) begin
+      loss_mode[port * clients + client] = LOSS_RESET;
+      strict[port * clients + client] = 1'b0;
+    end
+    $display("%0.1f ns: port %0d reset for %0.1f ns", $realtime, port, length);
+    port_rst_n[port] = 1'b0;
+    port_phase[port] = PORT_UNSURE;
+    expect_reset_entry(port);
+    wait_ns(4.0 * active_period(port));
+    port_phase[port] = PORT_RESET;
+    reset_egress_model(port);
+    wait_ns(length - 4.0 * active_period(port));
+    port_rst_n[port] = 1'b1;
+    port_phase[port] = PORT_UNSURE;
+    wait_ports_live(port, 1);
+    $display("%0.1f ns: port %0d live again", $realtime, port);
+  endtask
+
+  // Run a flow into steady state, then make its client late by a reset of the egress port
+  task automatic make_late_flow();
+    realtime started_at;
+    started_at = $realtime;
+    start_traffic();
+    wait_all_started(LATE_FLOW_RUN_NS);
+    wait_ns(300.0);
+    set_strict(1'b1);
+    wait_ns(started_at + LATE_FLOW_RUN_NS - $realtime);
+    hold_port_reset(LATE_FLOW_PORT, LATE_FLOW_RESET_NS);
+  endtask
+
+  // Play out the backlog and check that no cell was dropped. The counter audit of finish_traffic
+  // expects streams without idles, so it is left out here.
+  task automatic finish_late_flow();
+    set_strict(1'b0);
+    stop_sources();
+    drain(600.0, 8000.0);
+    expect_value(CELLS_DROPPED, 32'h0, '1, "CELLS_DROPPED");
+    execute();
+  endtask
+
+  // A late cell owes one deletion, made at its first idle block, so a late client deletes once in every
+  // late cell that holds an idle block
+  function automatic void check_late_deletions(int queue, int cells, int idle_cells, int deletions, realtime from);
+    $display("%0.1f ns: queue %0d played %0d cells more than %0d ticks late from %0.1f ns, %0d of them with an idle block, and deleted %0d idles in them",
+             $realtime, queue, cells, LATE_TICKS, from, idle_cells, deletions);
+    if (deletions < idle_cells - 1 || deletions > idle_cells) begin
+      fail($sformatf("queue %0d deleted %0d idle blocks in %0d late cells that hold one, from %0.1f to %0.1f ns; a cell more than two ticks late owes one deletion",
+                     queue, deletions, idle_cells, from, $realtime));
+    end
+  endfunction
+
+  // A client late by the reset works off its backlog one deletion a cell, with no underrun while cells wait
+  task automatic run_catchup();
+    int queue;
+    int errors_before;
+    int inserted_before;
+    int cells_before;
+    int idle_cells_before;
+    int deletions_before;
+    int errors;
+    int inserted;
+    realtime window_start;
+    logic [31:0] count;
+    logic [31:0] underruns;
+    logic [31:0] idles;
+    queue = LATE_FLOW_PORT * clients;
+    make_late_flow();
+    window_start = $realtime;
+    errors_before = total_errors[queue];
+    inserted_before = total_inserted[queue];
+    cells_before = late_cells[queue];
+    idle_cells_before = late_idle_cells[queue];
+    deletions_before = late_deletions[queue];
+    read_register(QUEUE_COUNT + 16'(4 * queue), count);
+    $display("%0.1f ns: %0d cells queued for client 0 of port %0d", $realtime, count[9:0], LATE_FLOW_PORT);
+    wait_ns(CATCHUP_NS);
+
+    errors = total_errors[queue] - errors_before;
+    inserted = total_inserted[queue] - inserted_before;
+    read_register(QUEUE_COUNT + 16'(4 * queue), count);
+    read_register(client_address(LATE_FLOW_PORT, 0, UNDERRUNS), underruns);
+    read_register(client_address(LATE_FLOW_PORT, 0, IDLE_INSERTED), idles);
+    $display("%0.1f ns: %0d cells still queued, %0d error blocks and %0d idle blocks in %0d runs in place of stream blocks while catching up (UNDERRUNS %0d, IDLE_INSERTED %0d)",
+             $realtime, count[9:0], errors, inserted, inserted_runs[queue], underruns, idles);
+    if (errors != 0 || inserted != 0 || underruns != 0 || idles != 0) begin
+      fail($sformatf("queue %0d underran %0d times inside frames and %0d times between frames from %0.1f to %0.1f ns (UNDERRUNS %0d, IDLE_INSERTED %0d), with %0d cells still queued; a lead of %0d blocks covers the round trip",
+                     queue, errors, inserted_runs[queue], window_start, $realtime, underruns, idles, count[9:0],
+                     lead_blocks[queue]));
+    end
+    check_late_deletions(queue, late_cells[queue] - cells_before, late_idle_cells[queue] - idle_cells_before,
+                         late_deletions[queue] - deletions_before, window_start);
+    finish_late_flow();
+  endtask
+
+  // The idle block of every cell is its last, so a deletion there plays the next cell's first block in the
+  // same slot, and that cell must still be compared
+  task automatic run_boundary();
+    int queue;
+    int cells_before;
+    int idle_cells_before;
+    int deletions_before;
+    int cells;
+    realtime window_start;
+    queue = LATE_FLOW_PORT * clients;
+    make_late_flow();
+    window_start = $realtime;
+    cells_before = late_cells[queue];
+    idle_cells_before = late_idle_cells[queue];
+    deletions_before = late_deletions[queue];
+    wait_ns(BOUNDARY_NS);
+
+    cells = late_cells[queue] - cells_before;
+    if (cells < BOUNDARY_LEAST_CELLS) begin
+      fail($sformatf("queue %0d played %0d cells more than %0d ticks late in %0.1f ns after the port reset, not %0d",
+                     queue, cells, LATE_TICKS, BOUNDARY_NS, BOUNDARY_LEAST_CELLS));
+    end
+    check_late_deletions(queue, cells, late_idle_cells[queue] - idle_cells_before,
+                         late_deletions[queue] - deletions_before, window_start);
+    finish_late_flow();
+  endtask
+
   // Stream blocks of a client must keep up with its slots over a window
   function automatic void check_progress(int queue, int played, realtime from, string rule);
     int due;
@@ -3747,7 +4150,7 @@ module fallback_switch_tb;
   bit      watchdog_set = 1'b0;
   string   known_tests [$] = '{"workload", "func25", "mixed", "core_reset", "cfg_reset", "port_reset", "limits",
                                "underrun", "axi", "offset", "rate_change", "playout", "faults", "wrap",
-                               "deletion", "priority"};
+                               "deletion", "priority", "turns", "catchup", "boundary"};
 
   task automatic run_test();
     reset_run_settings();
@@ -3767,6 +4170,9 @@ module fallback_switch_tb;
       "playout": setup_playout();
       "deletion": setup_deletion();
       "priority": setup_priority();
+      "turns": setup_turns();
+      "catchup": setup_catchup();
+      "boundary": setup_boundary();
       "faults", "wrap": setup_faults();
       default: ;
     endcase
@@ -3788,6 +4194,9 @@ module fallback_switch_tb;
       "playout": run_playout();
       "deletion": run_deletion();
       "priority": run_priority();
+      "turns": run_turns();
+      "catchup": run_catchup();
+      "boundary": run_boundary();
       "faults", "wrap": run_faults();
       default: run_offset();
     endcase
