@@ -14,7 +14,7 @@ define expect_miss
 	else echo "$(2): the check did not catch $(3) (exit $$status)"; exit 1; fi
 endef
 
-.PHONY: mux-pulse mux-pulse-fails reset-check reset-check-fails bench-wrap
+.PHONY: mux-pulse mux-pulse-fails reset-check reset-check-fails bench-wrap bench-clients12
 
 # Port clock mux pulses
 MUX_PULSE = $(PYTHON) tests/mux_pulse/run_mux_pulse.py --simulator '$(TESTS_SIMULATE)'
@@ -70,3 +70,31 @@ bench-wrap:
 	  ! tail -1 $(TESTS_BUILD)/wrap/run.log | grep -q "^BENCH PASS"; then \
 	  echo "bench-wrap: FAIL (exit $$status)"; exit 1; fi; \
 	echo "bench-wrap: PASS"
+
+# Request turns at 12 clients
+# The delivered netlist has 6 clients a port, so the run takes a copy of the
+# package with CLIENTS = 12 from the build folder. The turns run then adds a
+# 25G port pair with 12 clients beside its 50G pair. A build that does not
+# report 12 clients cannot run the check and exits with 2.
+CLIENTS12_BUILD = $(TESTS_BUILD)/clients12
+
+bench-clients12:
+	mkdir -p $(CLIENTS12_BUILD)
+	sed 's/^\(  parameter int CLIENTS = \)[0-9]*;/\112;/' rtl/common/fallback_pkg.sv > $(CLIENTS12_BUILD)/fallback_pkg.sv
+	@grep -q "^  parameter int CLIENTS = 12;" $(CLIENTS12_BUILD)/fallback_pkg.sv || \
+	  { echo "bench-clients12: CLIENTS not found in rtl/common/fallback_pkg.sv"; exit 2; }
+	$(PYTHON) -c "import json, sys; d = json.load(open('designs/fallback_switch.json')); \
+	  package = 'rtl/common/fallback_pkg.sv'; package in d['files'] or sys.exit('no ' + package); \
+	  files = ['$(CLIENTS12_BUILD)/fallback_pkg.sv' if f == package else f for f in d['files']]; \
+	  print('\n'.join(files + ['rtl/macro_models/%s.sv' % m for m in d['macros'] if m.startswith('fake')] + d['bench']['files']))" \
+	  > $(CLIENTS12_BUILD)/files.f || exit 2
+	@echo "bench-clients12: running +test=turns at 12 clients"
+	@$(TESTS_SIMULATE) -f $(CLIENTS12_BUILD)/files.f --top fallback_switch_tb --timescale 1ns/1ps \
+	  +test=turns +period_ns=0.8889 > $(CLIENTS12_BUILD)/run.log 2>&1; status=$$?; \
+	grep "^  client" $(CLIENTS12_BUILD)/run.log; tail -1 $(CLIENTS12_BUILD)/run.log; \
+	if ! grep -q "ports of 12 clients" $(CLIENTS12_BUILD)/run.log; then \
+	  echo "bench-clients12: the build did not run at 12 clients (exit $$status)"; exit 2; fi; \
+	if [ $$status -ne 0 ] || grep -q "BENCH FAIL" $(CLIENTS12_BUILD)/run.log || \
+	  ! tail -1 $(CLIENTS12_BUILD)/run.log | grep -q "^BENCH PASS"; then \
+	  echo "bench-clients12: FAIL (exit $$status)"; exit 1; fi; \
+	echo "bench-clients12: PASS"
