@@ -230,7 +230,8 @@ The playout rules are:
   underrun. Between frames it plays an idle block and counts
   ``IDLE_INSERTED``. Inside a frame it plays the error block and counts
   ``UNDERRUNS``, and the frame is lost to the receiver. Either way the next
-  cell is released by time again. After an underrun inside a cell, the rest
+  cell is released by time again, and a correction still owed is dropped.
+  After an underrun inside a cell, the rest
   of that cell is played once all of it is in place.
 * When a client plays the first block of a cell, the playout compares that
   cell's age (the time base minus its timestamp) with ``delay``. If the age
@@ -240,10 +241,12 @@ The playout rules are:
   block, and counts ``IDLE_INSERTED``. An owed deletion is made at the next
   slot between frames whose next block is the idle block, which is then
   skipped for the block after it, and counts ``IDLE_DELETED``. A correction
-  not made by the first block of the following cell is replaced by that
-  cell's comparison. The slot of the compared first block counts. An owed
-  idle block goes in front of it, and a first block that is the idle block is
-  deleted. The age is taken at a cell's first block only, because
+  still owed when the following cell's first block comes up is replaced by
+  that cell's comparison, in that slot. The slot of the compared first block
+  counts. An owed idle block goes in front of it, and a first block that is
+  the idle block is deleted. Where the deletion of a cell's last block plays
+  the following cell's first block, that cell is compared in the same slot
+  and its correction waits for a later slot. The age is taken at a cell's first block only, because
   later blocks of a slow client's cell arrived well after its timestamp.
 * Idle blocks are never inserted or deleted inside a frame, and blocks are
   never reordered, repeated or changed.
@@ -253,7 +256,9 @@ A cell whose CRC does not match is still played, and counts ``CRC_ERRORS``.
 Clients request their cells from the top ahead of time. A client asks for
 its next cell when the blocks left in its current cell and in its requested
 and resident cells fall to ``lead``, with at most three cells requested or
-resident. A resident cell stops counting once its copy into the current cell
+resident. While the last cell that it compared was late, ``lead`` counts one
+block more for each cell requested or resident and for a deletion still owed,
+because each of those cells plays in one slot less than it holds blocks. A resident cell stops counting once its copy into the current cell
 register has begun. A client also asks only while it holds fewer egress
 buffer slots than its share, which is 2 plus its part of the shared pool by
 its transmit slots in the last 64 port cycles, at most 4 (*Fallback switch

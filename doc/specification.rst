@@ -95,14 +95,18 @@ which a release crosses to the core clock. Such a request waits for the
 port's next calendar slot.
 
 The dequeue requester serves first the requests of clients whose share is
-above two and that have a cell in play, and serves the rest in round robin.
-A fast client then waits for at most the one request being served, and a
-slow client, whose cell lasts far longer than the round trip, takes the
-calendar slots that the fast clients leave. Polls of clients without a cell
-are served in round robin with the slow clients. The refill of the
-current-cell registers, one read of the egress macro a port cycle for the
-whole port, serves the clients of the two levels in the same order, with a
-round-robin turn of its own for each level.
+above two, that have a cell in play and whose last request was not answered
+empty, and serves the rest in round robin. Each level keeps a round-robin
+turn of its own. A fast client then waits for at most the one request being
+served, and a slow client, whose cell lasts far longer than the round trip,
+takes the calendar slots that the fast clients leave. Polls of clients
+without a cell are served in round robin with the slow clients. A fast client
+that holds every cell of its queue asks again after each empty answer, and
+those requests take their turns with the slow clients until a cell comes. The
+refill of the current-cell registers, one read of the egress macro a port
+cycle for the whole port, serves the clients whose share is above two and
+that have a cell in play first, with a round-robin turn of its own for each
+level.
 
 The core side marks each cell's idle words as it writes the cell, and the
 marks travel with the slot entry. The refill fills a marked position with the

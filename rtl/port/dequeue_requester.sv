@@ -60,8 +60,10 @@ module dequeue_requester
   logic [CLIENTS-1:0]     priority_synchronized;
   logic [CLIENTS-1:0]     urgent;
   logic [1:0]             pending [CLIENTS];
-  logic [CLIENTS-1:0]     served_after;
+  logic [CLIENTS-1:0]     urgent_after;
+  logic [CLIENTS-1:0]     common_after;
   logic                   choice_valid;
+  logic                   choice_urgent;
   logic [CLIENTS-1:0]     choice;
   logic [CLIENT_BITS-1:0] choice_client;
   logic [2*CLIENTS-1:0]   urgent_both;
@@ -110,9 +112,11 @@ module dequeue_requester
     .data_out (priority_synchronized)
   );
 
-  // Choose the next client with a request after the one served last,
-  // among the clients with priority first. A request counts from the cycle
-  // its toggle is seen.
+  // Choose the next client with a request after the one of its level served
+  // last, among the clients with priority first. Each level keeps its own
+  // turn, because a shared turn moved back by every fast request serves the
+  // slow clients in number order. A request counts from the cycle its
+  // toggle is seen.
   always_comb begin
     for (int client = 0; client < CLIENTS; client++) begin
       candidate[client] = pending[client] != 2'd0 || request_new[client];
@@ -123,8 +127,8 @@ module dequeue_requester
 
   // Take the lowest request of the doubled vector, whose lower half holds
   // the clients after the one served last
-  assign urgent_both = lowest_request({urgent, urgent & served_after});
-  assign candidate_both = lowest_request({candidate, candidate & served_after});
+  assign urgent_both = lowest_request({urgent, urgent & urgent_after});
+  assign candidate_both = lowest_request({candidate, candidate & common_after});
   assign next_choice = |urgent
     ? urgent_both[CLIENTS-1:0] | urgent_both[2*CLIENTS-1:CLIENTS]
     : candidate_both[CLIENTS-1:0] | candidate_both[2*CLIENTS-1:CLIENTS];
@@ -154,8 +158,10 @@ module dequeue_requester
       for (int client = 0; client < CLIENTS; client++) begin
         pending[client] <= 2'd0;
       end
-      served_after <= '0;
+      urgent_after <= '0;
+      common_after <= '0;
       choice_valid <= 1'b0;
+      choice_urgent <= 1'b0;
       choice <= '0;
       deq_valid <= 1'b0;
       deq_client <= '0;
@@ -167,11 +173,16 @@ module dequeue_requester
           - 2'(reserve && choice[client]);
       end
       choice_valid <= (|next_choice) & slot_available;
+      choice_urgent <= |urgent;
       choice <= next_choice;
       deq_valid <= reserve;
       if (reserve) begin
         for (int client = 0; client < CLIENTS; client++) begin
-          served_after[client] <= |(choice & ((CLIENTS'(1) << client) - CLIENTS'(1)));
+          if (choice_urgent) begin
+            urgent_after[client] <= |(choice & ((CLIENTS'(1) << client) - CLIENTS'(1)));
+          end else begin
+            common_after[client] <= |(choice & ((CLIENTS'(1) << client) - CLIENTS'(1)));
+          end
         end
         deq_client <= 4'(choice_client);
       end

@@ -154,6 +154,7 @@ module playout
   logic [POSITIONS-1:0]     fill_picks [CLIENTS];
   logic [CLIENTS-1:0]       fill_wanted;
   logic [CLIENTS-1:0]       head_finishing;
+  logic [CLIENTS-1:0]       refill_level;
   logic [CLIENTS-1:0]       urgent_after;
   logic [CLIENTS-1:0]       common_after;
   logic [CLIENTS-1:0]       level_after [CLIENTS];
@@ -606,10 +607,10 @@ module playout
   // clients in number order and starves the last of them.
   always_comb begin
     for (int client = 0; client < CLIENTS; client++) begin
-      level_after[client] = priority_level[client] ? urgent_after : common_after;
+      level_after[client] = refill_level[client] ? urgent_after : common_after;
       for (int other = 0; other < CLIENTS; other++) begin
-        if (priority_level[other] != priority_level[client]) begin
-          served_before[client][other] = priority_level[other];
+        if (refill_level[other] != refill_level[client]) begin
+          served_before[client][other] = refill_level[other];
         end else if (level_after[client][other] != level_after[client][client]) begin
           served_before[client][other] = level_after[client][other];
         end else begin
@@ -653,7 +654,7 @@ module playout
       fill_valid <= 1'b0;
     end else begin
       for (int client = 0; client < CLIENTS; client++) begin
-        if (|(grant & priority_level)) begin
+        if (|(grant & refill_level)) begin
           urgent_after[client] <= |(grant & ((CLIENTS'(1) << client) - CLIENTS'(1)));
         end else if (|grant) begin
           common_after[client] <= |(grant & ((CLIENTS'(1) << client) - CLIENTS'(1)));
@@ -793,6 +794,7 @@ module playout
     logic                 owe_insert_state;
     logic                 owe_delete_state;
     logic                 evaluated_state;
+    logic                 late_state;
     logic [SLOT_BITS-1:0] resident_state [4];
     logic [SLOT_BITS-1:0] resident_next [4];
     logic [POSITIONS-1:0] marks_state;
@@ -809,6 +811,9 @@ module playout
     logic                 toggle_state;
     logic                 request_recent;
     logic                 priority_state;
+    logic                 empty_state;
+    logic                 settled_state;
+    logic                 boundary_skip;
 
     logic [2:0]           following;
     logic [POSITIONS-1:0] pointer_mask;
@@ -858,6 +863,7 @@ module playout
     logic [2:0]           outstanding;
     logic                 has_cell;
     logic                 lead_reached;
+    logic [7:0]           lead_blocks;
     logic                 poll_due;
     logic                 request_ready;
     logic                 request_now;
@@ -886,7 +892,8 @@ module playout
     assign current_wrapped[client] = wrapped_state;
     assign current_upper = upper_age(current_parts[client]);
     assign request_toggle[client] = toggle_state;
-    assign priority_level[client] = priority_state;
+    assign refill_level[client] = priority_state;
+    assign priority_level[client] = priority_state & ~empty_state;
 
     // Decide the slot from this client's own state. Every client decides in
     // parallel and only the one in the slot takes effect, which keeps the
@@ -910,8 +917,11 @@ module playout
     // Apply the playout rules. A held client plays idle blocks and counts
     // none. It is released only with the rest of its current cell in place,
     // because the refill reads no faster than a full-rate client plays and
-    // could not catch up later.
-    assign hold = ~released_state & ~(block_present & due & cell_present);
+    // could not catch up later. A cell that is late already waits until the
+    // client's requests are answered and it asks for no more, or an answer
+    // came back empty. Released at once after a reset, a full-rate client
+    // with a backlog underran while its share was still rising.
+    assign hold = ~released_state & ~(block_present & due & cell_present & (~late | settled_state));
     assign underrun = released_state & ~block_present;
 
     // A disabled client plays out its cells and then idle blocks, and its
@@ -933,6 +943,11 @@ module playout
     // The refill reads one word a cycle, so a client that plays in every
     // cycle never has them, and late in a cell they belong to the next cell.
     assign skip = play & ~frame_state & want_delete & block_idle & following_present;
+
+    // A deletion at block 7 plays the next cell's first block in the same
+    // slot, so the head's comparison is taken there. The next cell becomes
+    // current with the wrap and is not compared again.
+    assign boundary_skip = skip & (pointer_state == 3'd7);
 
     // Track frames over the block that is played
     assign played_start = skip ? |(start_state & following_mask) : |(start_state & pointer_mask);
@@ -981,7 +996,12 @@ module playout
     // slot, and is then the one cell that does not count.
     assign outstanding = 3'(requested) + resident_count - 3'(|copied_state & ~finishing_state);
     assign has_cell = blocks_left > {1'b0, requested, 3'b000};
-    assign lead_reached = 8'(blocks_left) <= client_lead[8*client +: 8];
+    // A late client deletes one idle block a cell, so its cells play in one
+    // slot less than they hold blocks. Its lead counts one block more for
+    // each cell ahead, so that the lead still covers the round trip in slots.
+    assign lead_blocks = client_lead[8*client +: 8]
+      + (late_state ? 8'(requested) + 8'(resident_count) + 8'(owe_delete_state) : 8'd0);
+    assign lead_reached = 8'(blocks_left) <= lead_blocks;
     assign poll_due = lower_zero & upper_zero;
     assign request_ready = tx_enable[client]
       && !request_recent
@@ -1026,6 +1046,28 @@ module playout
         priority_state <= 1'b0;
       end else begin
         priority_state <= share_state > 3'd2 && (current_state || head_present[client]);
+      end
+    end
+
+    // Note when the requests have settled for a late start
+    always_ff @(posedge port_clk) begin
+      if (port_reset) begin
+        settled_state <= 1'b0;
+      end else begin
+        settled_state <= empty_state || (requested == 2'd0 && !request_ready);
+      end
+    end
+
+    // Drop the request priority after an empty answer until a cell comes.
+    // A fast client that holds every cell of its queue asks again at once,
+    // and at the priority level such clients would take every calendar slot.
+    always_ff @(posedge port_clk) begin
+      if (port_reset) begin
+        empty_state <= 1'b0;
+      end else if (emptied) begin
+        empty_state <= 1'b1;
+      end else if (pushed) begin
+        empty_state <= 1'b0;
       end
     end
 
@@ -1100,6 +1142,7 @@ module playout
         owe_insert_state <= 1'b0;
         owe_delete_state <= 1'b0;
         evaluated_state <= 1'b0;
+        late_state <= 1'b0;
         resident_count <= '0;
         finishing_state <= 1'b0;
         requested <= '0;
@@ -1130,7 +1173,10 @@ module playout
         end
 
         // Owed corrections, dropped when the client is held again
-        if (decided && next_released) begin
+        if (decided && next_released && boundary_skip) begin
+          owe_insert_state <= compare_head_early;
+          owe_delete_state <= compare_head_late;
+        end else if (decided && next_released) begin
           owe_insert_state <= want_insert & ~(insert & ~frame_state);
           owe_delete_state <= want_delete & ~skip;
         end else if (decided) begin
@@ -1138,9 +1184,14 @@ module playout
           owe_delete_state <= 1'b0;
         end
         if (wrapped) begin
-          evaluated_state <= 1'b0;
+          evaluated_state <= boundary_skip;
         end else if (decided && evaluation) begin
           evaluated_state <= 1'b1;
+        end
+        if (decided && boundary_skip) begin
+          late_state <= compare_head_late;
+        end else if (decided && evaluation) begin
+          late_state <= late;
         end
 
         // Take the next cell as current when the pointer wraps or a cell
