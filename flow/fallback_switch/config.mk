@@ -172,9 +172,12 @@ export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_SL
 # pins plus the partition's own insertion at the slow corner: about 65 ps
 # in the routed trunk, which weaves between M6 and M7 through the bus band,
 # and the rest inside the partition, whose pin is driven through a wire
-# where the partition's own view has an ideal edge.
+# where the partition's own view has an ideal edge. At the fast corner the
+# routed core pins of the egress share's layout came 33 ps later than
+# allowed for (325.1 ps against the scan pins' 287.1 ps), which left the
+# scan pins 38 ps ahead in shift in place of SCAN_CLOCK_LEAD.
 export CORE_TRUNK_ROUTING_SLOW = 87
-export CORE_TRUNK_ROUTING_FAST = 65
+export CORE_TRUNK_ROUTING_FAST = 98
 export SCAN_TRUNK_ROUTING_SLOW = -10.6
 export SCAN_TRUNK_ROUTING_FAST = 10
 # The top's registers came this much after the legalized estimate (ps).
