@@ -224,58 +224,65 @@ The playout rules are:
   already holds, and then plays idle blocks. Its first cell after a start, a
   reset or an underrun is held until the time base reaches the cell's
   timestamp plus the client's ``delay``, and idle blocks are played
-  meanwhile and are not counted.
+  meanwhile and are not counted. A first cell that is more than two ticks
+  late by then waits until the client's requests are answered and it asks
+  for no more, or until an answer comes back empty.
 * Once released, a client plays its stream in order, one block a slot.
-* If the next block is not there when the slot comes, the client has
-  underrun. Between frames it plays an idle block and counts
-  ``IDLE_INSERTED``. Inside a frame it plays the error block and counts
-  ``UNDERRUNS``, and the frame is lost to the receiver. Either way the next
-  cell is released by time again, and a correction still owed is dropped.
-  After an underrun inside a cell, the rest
-  of that cell is played once all of it is in place.
+* If the next block is not there when the slot comes, the client has underrun.
+  Between frames it plays an idle block and counts ``IDLE_INSERTED``. Inside a
+  frame it plays the error block and counts ``UNDERRUNS``, and the frame is
+  lost to the receiver. Either way the next cell is released by time again,
+  and a correction still owed is dropped. After an underrun inside a cell, the
+  rest of that cell is played once all of it is in place.
 * When a client plays the first block of a cell, the playout compares that
-  cell's age (the time base minus its timestamp) with ``delay``. If the age
-  is more than two ticks short, the client owes one idle block. If it is more
+  cell's age (the time base minus its timestamp) with ``delay``. If the age is
+  more than two ticks short, the client owes one idle block. If it is more
   than two ticks long, the client owes one deletion. An owed idle block is
-  played at the client's next slot between frames, in place of the next
-  block, and counts ``IDLE_INSERTED``. An owed deletion is made at the next
-  slot between frames whose next block is the idle block, which is then
-  skipped for the block after it, and counts ``IDLE_DELETED``. A correction
-  still owed when the following cell's first block comes up is replaced by
-  that cell's comparison, in that slot. The slot of the compared first block
-  counts. An owed idle block goes in front of it, and a first block that is
-  the idle block is deleted. Where the deletion of a cell's last block plays
-  the following cell's first block, that cell is compared in the same slot
-  and its correction waits for a later slot. The age is taken at a cell's first block only, because
-  later blocks of a slow client's cell arrived well after its timestamp.
+  played at the client's next slot between frames, in place of the next block,
+  and counts ``IDLE_INSERTED``. An owed deletion is made at the next slot
+  between frames whose next block is the idle block, which is then skipped for
+  the block after it, and counts ``IDLE_DELETED``. A correction still owed
+  when the following cell's first block comes up is replaced by that cell's
+  comparison, in that slot. The slot of the compared first block counts. An
+  owed idle block goes in front of it, and a first block that is the idle
+  block is deleted. Where the deletion of a cell's last block plays the
+  following cell's first block, that cell is compared in the same slot and its
+  correction waits for a later slot. The age is taken at a cell's first block
+  only, because later blocks of a slow client's cell arrived well after its
+  timestamp.
 * Idle blocks are never inserted or deleted inside a frame, and blocks are
   never reordered, repeated or changed.
 
 A cell whose CRC does not match is still played, and counts ``CRC_ERRORS``.
 
-Clients request their cells from the top ahead of time. A client asks for
-its next cell when the blocks left in its current cell and in its requested
-and resident cells fall to ``lead``, with at most three cells requested or
+Clients request their cells from the top ahead of time. A client asks for its
+next cell when the blocks left in its current cell and in its requested and
+resident cells fall to ``lead``, with at most three cells requested or
 resident. While the last cell that it compared was late, ``lead`` counts one
 block more for each cell requested or resident and for a deletion still owed,
-because each of those cells plays in one slot less than it holds blocks. A resident cell stops counting once its copy into the current cell
-register has begun. A client also asks only while it holds fewer egress
-buffer slots than its share, which is 2 plus its part of the shared pool by
-its transmit slots in the last 64 port cycles, at most 4 (*Fallback switch
-specification*, "Egress buffer share"). From a request to its cell's first
-block in the current-cell register takes at most 20 port cycles at 50G and
-13 at 25G, with the crossings, the calendar slot and the copy, and each
-request of the same priority served before it adds 5.6 and 2.8 port cycles,
-which gives 48 and 27 with all six clients of a port waiting. A client does
-not underrun while ``lead`` times its slot spacing covers that round trip.
-A client that has no cell asks once
-every ``poll`` port cycles until it gets one. An empty answer costs nothing
-but the request and its turn. Requests, empty ones included, take turns among
-the port's clients, one in eight core cycles, so polls take turns from the
-clients that have cells. At 50G the polls of ``k`` clients leave a full-rate
-client of the same port its requests when ``poll`` is at least ``18.2 * k``
-port cycles (91 for five clients, 200 for eleven), and at 25G at least
-``9.1 * k``.
+because each of those cells plays in one slot less than it holds blocks. A
+resident cell stops counting once its copy into the current cell register has
+begun. A client also asks only while it holds fewer egress buffer slots than
+its share, which is 2 plus its part of the shared pool by its transmit slots
+in the last 64 port cycles, at most 4 (*Fallback switch specification*,
+"Egress buffer share"). From a request to its cell's first block in the
+current-cell register takes at most 20 port cycles at 50G and 13 at 25G, with
+the crossings, the calendar slot and the copy, and each request of the same
+priority served before it adds 5.6 and 2.8 port cycles, which gives 48 and 27
+with all six clients of a port waiting. A client does not underrun while
+``lead`` times its slot spacing covers that round trip. From a cell's last
+block on the receive side to its queue at the top takes at most 98 core cycles
+at 50G and 166 at 25G with six clients (158 and 287 with twelve), most of it
+while the segmenter copies the port's other finished cells ahead of it. A
+client does not underrun while its ``delay`` covers the receive time of a
+cell, that time and two round trips, with ``poll`` no longer than a round
+trip. A client that has no cell asks once every ``poll`` port cycles until it
+gets one. An empty answer costs nothing but the request and its turn.
+Requests, empty ones included, take turns among the port's clients, one in
+eight core cycles, so polls take turns from the clients that have cells. At
+50G the polls of ``k`` clients leave a full-rate client of the same port its
+requests when ``poll`` is at least ``18.2 * k`` port cycles (91 for five
+clients, 200 for eleven), and at 25G at least ``9.1 * k``.
 
 Cell format
 -----------
