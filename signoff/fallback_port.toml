@@ -119,7 +119,7 @@ reason = "One request toggle per client, changed at most every other port cycle.
 scheme = "synchroniser"
 from = ["u_playout.g_client[*].priority_state"]
 to = ["u_dequeue_requester.u_priority_sync.stage1"]
-reason = "One priority level per client, set while its egress share is above two and it has a cell in play, and changed at most once a port cycle."
+reason = "One priority level per client, set while its egress share is above two, it has a cell in play and its last request was not answered empty, and changed at most once a port cycle."
 
 [[crossing]]
 scheme = "synchroniser"

@@ -811,9 +811,11 @@ module playout
     logic                 toggle_state;
     logic                 request_recent;
     logic                 priority_state;
+    logic                 refill_state;
     logic                 empty_state;
     logic                 settled_state;
     logic                 boundary_skip;
+    logic                 empty_next;
 
     logic [2:0]           following;
     logic [POSITIONS-1:0] pointer_mask;
@@ -892,8 +894,8 @@ module playout
     assign current_wrapped[client] = wrapped_state;
     assign current_upper = upper_age(current_parts[client]);
     assign request_toggle[client] = toggle_state;
-    assign refill_level[client] = priority_state;
-    assign priority_level[client] = priority_state & ~empty_state;
+    assign refill_level[client] = refill_state;
+    assign priority_level[client] = priority_state;
 
     // Decide the slot from this client's own state. Every client decides in
     // parallel and only the one in the slot takes effect, which keeps the
@@ -1040,12 +1042,23 @@ module playout
       end
     end
 
-    // Raise the priority of a fast client with a cell in play
+    // Raise the priority of a fast client with a cell in play. The request
+    // priority drops after an empty answer until a cell comes, because a
+    // fast client that holds every cell of its queue asks again at once, and
+    // at the priority level such clients would take every calendar slot.
+    // The request priority crosses to the core clock, so it comes straight
+    // from its own register.
+    assign empty_next = emptied || (empty_state && !pushed);
+
     always_ff @(posedge port_clk) begin
       if (port_reset) begin
+        refill_state <= 1'b0;
         priority_state <= 1'b0;
+        empty_state <= 1'b0;
       end else begin
-        priority_state <= share_state > 3'd2 && (current_state || head_present[client]);
+        refill_state <= share_state > 3'd2 && (current_state || head_present[client]);
+        priority_state <= share_state > 3'd2 && (current_state || head_present[client]) && !empty_next;
+        empty_state <= empty_next;
       end
     end
 
@@ -1055,19 +1068,6 @@ module playout
         settled_state <= 1'b0;
       end else begin
         settled_state <= empty_state || (requested == 2'd0 && !request_ready);
-      end
-    end
-
-    // Drop the request priority after an empty answer until a cell comes.
-    // A fast client that holds every cell of its queue asks again at once,
-    // and at the priority level such clients would take every calendar slot.
-    always_ff @(posedge port_clk) begin
-      if (port_reset) begin
-        empty_state <= 1'b0;
-      end else if (emptied) begin
-        empty_state <= 1'b1;
-      end else if (pushed) begin
-        empty_state <= 1'b0;
       end
     end
 
