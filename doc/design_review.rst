@@ -290,8 +290,10 @@ V12 from the top's third pass (``runs/16_top_third_pass.rst``), V13 to V16
 from the top's fourth pass (``runs/17_top_fourth_pass.rst``), V17 to V19
 from the fifth pass (``runs/18_top_fifth_pass.rst``), and V20 to V24 from the
 fifth pass's whole runs and the trials of the clock network
-(``runs/19_whole_runs_and_clock_trials.rst``), and V25 to V29 from the layout
-round of the egress share (``runs/20_egress_share_and_port_mends.rst``).
+(``runs/19_whole_runs_and_clock_trials.rst``), V25 to V29 from the layout
+round of the egress share (``runs/20_egress_share_and_port_mends.rst``), and
+V30 to V34 from the testbench runs and the layout round of the request turns
+(``runs/22_request_turns_and_catch_up.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -495,7 +497,13 @@ round of the egress share (``runs/20_egress_share_and_port_mends.rst``).
        registers still come at up to 651.4 ps at the slow corner, because
        the routed core trunk lags the estimate by 35 to 55 ps more than the
        trial measured (``runs/21_partition_signoff_and_slvt_clocks.rst``).
-       The trunk's lag needs to be measured again on this layout.
+       On the layout of the request turns the partitions' registers come at
+       593.6 to 605.4 ps, a top register at 625.1 ps (0.3 ps over), and the
+       skew is 39.2 ps at the fast corner. Over three builds of the same flow
+       the routed trunk's lag over the tree step's estimate at the fast
+       corner was 107, 93 and 65.5 ps, so no fixed allowance in
+       ``config.mk`` holds the trunk within a few ps. The trunk needs routes
+       fixed on its layers (``runs/22_request_turns_and_catch_up.rst``).
    * - V20
      - In shift the paths inside a partition from core-clock registers to
        port-clock registers, and those the other way, start and end on the
@@ -506,7 +514,13 @@ round of the egress share (``runs/20_egress_share_and_port_mends.rst``).
        meets both. The partition alone, with ideal pins, meets both.
      - Medium
      - Open. It needs hold margin for these crossings inside the partition,
-       or one trunk for both pins in shift.
+       or one trunk for both pins in shift. The allowance for the core
+       trunk's routed lag at the fast corner went from 65 to 98 ps, measured
+       on the layout of the egress share, where the scan pins led by 38 ps
+       and the miss was -61.5 ps. On the layout of the request turns the
+       trunk came out faster (V19), the scan pins followed the core pins by
+       28 ps, and the paths from core-clock to port-clock registers miss by
+       -53.2 ps (``runs/22_request_turns_and_catch_up.rst``).
    * - V21
      - In shift the configuration registers come 71 ps (slow) and 31 ps
        (fast) after the core registers on the fifth pass's layout, because
@@ -576,14 +590,21 @@ round of the egress share (``runs/20_egress_share_and_port_mends.rst``).
        53 times on the way, because deleting one block a cell uses cells
        faster than its lead of three cells covers the round trip.
      - Medium
-     - Open. The ``faults`` run checks the deletions and not the underruns
-       during the catch-up.
+     - Fixed. While its last compared cell was late, a client's lead counts
+       one block more for each cell ahead, and a late first cell waits until
+       its requests have settled. Testbench run ``catchup``, which fails on
+       ``076826a`` with 35 underruns.
    * - V28
      - The dequeue requester keeps one round-robin pointer for both priority
        levels, so among slow clients the lower numbers are served first
-       after each fast request. The refill keeps a turn for each level.
-     - Low
-     - Open. No run shows an underrun from it.
+       after each fast request, and the last slow client of a port got no
+       turn. A fast client that held every cell of its queue also asked
+       again at the priority level after each empty answer, and three such
+       clients took every calendar slot of a 25G port.
+     - High
+     - Fixed. Each level keeps its own turn, and an empty answer drops a
+       client to the round-robin level until a cell comes. Testbench run
+       ``turns``, and ``make bench-clients12`` for the 25G case.
    * - V29
      - The port clock can give a runt at power-on, before the port domain
        enters reset, if all eleven delay flops of the leg B clear or both leg
@@ -591,3 +612,49 @@ round of the egress share (``runs/20_egress_share_and_port_mends.rst``).
        a reset.
      - Low
      - Open. No check covers power-up before the first reset.
+   * - V30
+     - A deletion of a cell's block 7 plays the next cell's first block in
+       the same slot, and the wrap cleared that cell's comparison, so a late
+       client deleted in only every other cell of such a stream.
+     - Medium
+     - Fixed. The head's comparison is taken in the slot of such a
+       deletion. Testbench run ``boundary``.
+   * - V31
+     - At 12 clients, with a 25G port's every slot used and streams without
+       idle blocks, the first cells of the one-slot clients 3 to 10 start
+       300.7 and 423.6 ns after their delay. Every later cell keeps that
+       lateness, because no idle block can be deleted. The first cells of
+       eight clients complete together and each is released only once all
+       of it is copied, which the refill does after the fast clients' reads,
+       so the lateness comes most likely from the refill at the start.
+     - Low
+     - Open. ``make bench-clients12`` fails on it.
+   * - V32
+     - Run alone at seed 1, the ``catchup`` run counts 441 deletions in 443
+       late cells that hold an idle block, one more miss than it allows. In
+       its sign-off entry, after the ``faults`` run, it passes.
+     - Low
+     - Open. The two cells have not been traced.
+   * - V33
+     - In shift the partition's core-clock ports are budgeted against the
+       scan clock's mean arrival over all its registers, the port-clock
+       registers included, which lie about 100 ps later than the core
+       registers that the top drives and samples them with, so the outputs
+       need hold delay in shift that the top does not ask for. The ECO's
+       shift round of this layout inserted 1,701 hold buffers on 730
+       endpoints, the outputs ``cell_wr_data`` among them, and in a first
+       build of the same round three hold buffers left ``cell_wr_data[47]``
+       7.9 ps short of setup in func50.
+     - Low
+     - Open. The budgets of the core interface in shift need a reference on
+       the core tree.
+   * - V34
+     - With the ``priority`` pattern on all eight ports at once, each port
+       fed by its neighbour, and run alone, client 2 of port 4 underruns
+       once at its second cell, about 120 ns after it starts. Its lead of
+       four slots of twelve cycles equals the worst round trip of 48 port
+       cycles, so it has no margin at the start. The ``priority`` entry of
+       the sign-off keeps the pattern on port 0 alone.
+     - Low
+     - Open. Seen in a trial of the testbench that was not kept, because it
+       caught only one of the three surviving mutants it aimed at.
