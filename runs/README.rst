@@ -310,3 +310,39 @@ did not produce the figure.
      - -
      - 0 judged
      - 80,695 top cells; core skew 86.2 ps (fast); drop 1.76% / 1.95%
+   * - ``22_request_turns_and_catch_up``
+     - ``b480c09``
+     - fallback_port
+     - sign-off, whole run
+     - +4.4 in the flow
+     - +8.9 in the flow
+     - -
+     - 0 judged
+     - failed only the crossings check
+   * - ``22_request_turns_and_catch_up``
+     - ``b293e09``
+     - fallback_port
+     - sign-off, whole run
+     - +13.5 / 0 at sign-off; +3.9 in the flow
+     - +6.4
+     - -
+     - 0 judged
+     - 54,179 synthesized, 63,749 cells final, die 138.24 um
+   * - ``22_request_turns_and_catch_up``
+     - ``858e700``
+     - fallback_switch
+     - flat and clock checks
+     - flat +10.9 (func)
+     - flat +6.4 (func), -20.4 / -35.5 (shift, slow / fast)
+     - -
+     - -
+     - scan pins 0.8 ps after the core pins (fast); partition of ``b480c09``
+   * - ``22_request_turns_and_catch_up``
+     - ``b293e09``
+     - fallback_switch, SLVT clock network
+     - sign-off, whole run
+     - +1.0 at sign-off besides the client and scan pins; flat +2.8
+     - +9.0 at sign-off besides those pins; flat +8.7 (func), -53.2 (shift)
+     - -
+     - 0 judged
+     - 77,066 top cells; core skew 39.2 ps (fast); drop 1.76% / 1.95%

@@ -2,32 +2,32 @@ name,figure,value
 fallback_port,bench_switched_gcells_per_s,0.7812
 fallback_port,bench_window_end_ns,4655.3
 fallback_port,bench_window_start_ns,3155.3
-fallback_port,cell_area_um2,9415.81
+fallback_port,cell_area_um2,9429.06
 fallback_port,core_area_um2,17934.6
 fallback_port,die_area_um2,19110.3
-fallback_port,excepted_endpoints,3940
+fallback_port,excepted_endpoints,4012
 fallback_port,exceptions,28
-fallback_port,hold_slack_ns,0.008089
+fallback_port,hold_slack_ns,0.006396
 fallback_port,max_delays_ns,4.7289
 fallback_port,period_ns,0.8889
-fallback_port,power_mw,37.5842
-fallback_port,setup_slack_ns,0.007687
-fallback_port,synth_cells,54021
-fallback_port,timed_endpoints,80566
-fallback_port,wire_length_um,320310
+fallback_port,power_mw,37.623
+fallback_port,setup_slack_ns,0.013523
+fallback_port,synth_cells,54179
+fallback_port,timed_endpoints,80752
+fallback_port,wire_length_um,318430
 fallback_switch,bench_switched_gcells_per_s,0.7812
 fallback_switch,bench_window_end_ns,4655.3
 fallback_switch,bench_window_start_ns,3155.3
-fallback_switch,cell_area_um2,9831.41
+fallback_switch,cell_area_um2,9532.14
 fallback_switch,core_area_um2,367883
 fallback_switch,die_area_um2,374382
 fallback_switch,excepted_endpoints,1284
 fallback_switch,exceptions,18
-fallback_switch,hold_slack_ns,-0.272223
+fallback_switch,hold_slack_ns,-0.288692
 fallback_switch,max_delays_ns,7.0167
 fallback_switch,period_ns,0.8889
-fallback_switch,power_mw,402.22
-fallback_switch,setup_slack_ns,-5.54424
-fallback_switch,synth_cells,32406
+fallback_switch,power_mw,402.446
+fallback_switch,setup_slack_ns,-5.5198
+fallback_switch,synth_cells,32335
 fallback_switch,timed_endpoints,85914
-fallback_switch,wire_length_um,2.54439e+06
+fallback_switch,wire_length_um,2.53908e+06
