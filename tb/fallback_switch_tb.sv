@@ -421,6 +421,9 @@ module fallback_switch_tb;
   int total_errors [MAX_QUEUES];
   // Largest lateness of a cell's first block against the client's delay, in ps
   longint latest_start [MAX_QUEUES];
+  // Smallest lateness of a cell's first block, and that of the first cell after a start or a reset, in ps
+  longint earliest_start [MAX_QUEUES];
+  longint first_lateness [MAX_QUEUES];
   // Cells whose first block came more than LATE_TICKS past the delay, those of them that hold an idle block,
   // and the idle blocks deleted within them
   bit cell_late [MAX_QUEUES];
@@ -803,6 +806,10 @@ module fallback_switch_tb;
     if (entry.cell_start) begin
       lateness = now_ps() - longint'(entry.cell_ps) - longint'(delay_ticks[queue]) * tick_ps;
       latest_start[queue] = lateness > latest_start[queue] ? lateness : latest_start[queue];
+      earliest_start[queue] = lateness < earliest_start[queue] ? lateness : earliest_start[queue];
+      if (!started[queue]) begin
+        first_lateness[queue] = lateness;
+      end
     end
 
     if (!started[queue]) begin
@@ -1712,6 +1719,8 @@ module fallback_switch_tb;
       total_deleted[index] = 0;
       total_errors[index] = 0;
       latest_start[index] = 0;
+      earliest_start[index] = 0;
+      first_lateness[index] = 0;
       cell_late[index] = 1'b0;
       cell_idle[index] = 1'b0;
       late_cells[index] = 0;
@@ -1786,6 +1795,51 @@ module fallback_switch_tb;
       delay_ticks[queue] = int'($ceil(((CELL_BLOCKS + lead_blocks[queue]) * source_period +
                                        poll_cycles[queue] * active_period(queue / clients) + 120.0) / tick_ns)) + 2;
     end
+  endfunction
+
+  // Longest time in ns from the first to the last block of a cell of an ingress client on its calendar
+  function automatic realtime receive_span(int index);
+    int port;
+    int client;
+    int longest;
+    int blocks;
+    int span;
+    port = index / clients;
+    client = index % clients;
+    longest = 0;
+    if (calendar_count(1'b0, port, client) == 0) begin
+      return 0.0;
+    end
+    for (int slot = 0; slot < rx_length[port]; slot++) begin
+      if (rx_calendar[port][slot] != client) begin
+        continue;
+      end
+      blocks = 1;
+      span = 0;
+      while (blocks < CELL_BLOCKS) begin
+        span++;
+        blocks += int'(rx_calendar[port][(slot + span) % rx_length[port]] == client);
+      end
+      longest = span > longest ? span : longest;
+    end
+    return active_period(port) * longest;
+  endfunction
+
+  // Delay that covers the receive time of a cell, the time from its last block to its queue and two round trips
+  // with every other client of the egress port waiting, and one tick more
+  function automatic int rule_delay(int queue);
+    int source_port;
+    int port;
+    real core_ns;
+    real queue_ns;
+    real round_trip_ns;
+    core_ns = real'(tick_ps) / 8000.0;
+    source_port = egress_source[queue] / clients;
+    port = queue / clients;
+    queue_ns = (leg_b[source_port] ? (clients > 6 ? 287.0 : 166.0) : (clients > 6 ? 158.0 : 98.0)) * core_ns;
+    round_trip_ns = (leg_b[port] ? 13.0 + 2.8 * (clients - 1) : 20.0 + 5.6 * (clients - 1)) * active_period(port);
+    return int'($ceil((receive_span(egress_source[queue]) + queue_ns + 2.0 * round_trip_ns) * 1000.0 /
+                      real'(tick_ps))) + 1;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -2325,6 +2379,11 @@ module fallback_switch_tb;
       "turns": begin
         leg_b[TURNS_WIDE_SOURCE_PORT] = 1'b1;
         leg_b[TURNS_WIDE_PORT] = 1'b1;
+      end
+      "firstslot": begin
+        for (int port = 0; port < PORTS; port++) begin
+          leg_b[port] = 1'b1;
+        end
       end
       "wrap": ;
       "rate_change": begin
@@ -2921,6 +2980,116 @@ module fallback_switch_tb;
       long_hold[queue] = 1'b1;
       tx_held[queue] = 1'b1;
     end
+  endfunction
+
+  // Leadwrap and fullport reset the egress port as catchup does, and count underruns over a window that opens
+  // 0.5 us after the release
+  localparam realtime LATE_SETTLE_NS = 500.0;
+  localparam realtime LATE_WINDOW_NS = 4000.0;
+  localparam int LATE_POLL = 8;
+  localparam int LATE_QUEUE_LIMIT = 500;
+
+  // Frames of 2 to 6 data blocks with 2 to 5 idles between them
+  function automatic void set_short_frames(int index);
+    source_frame_min[index] = 4;
+    source_frame_max[index] = 8;
+    source_gap_min[index] = 2;
+    source_gap_max[index] = 5;
+  endfunction
+
+  // Half rate each way with the largest lead
+  localparam int LEADWRAP_LEAD = 255;
+
+  function automatic void setup_leadwrap();
+    int alternate [16] = '{0, -1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    int queue;
+    set_calendar(1'b0, LATE_FLOW_SOURCE_PORT, 2, alternate);
+    set_calendar(1'b1, LATE_FLOW_PORT, 2, alternate);
+    connect(LATE_FLOW_SOURCE_PORT, 0, LATE_FLOW_PORT, 0);
+    plan_clients(1e-6);
+    queue = LATE_FLOW_PORT * clients;
+    lead_blocks[queue] = LEADWRAP_LEAD;
+    poll_cycles[queue] = LATE_POLL;
+    delay_ticks[queue] = rule_delay(queue);
+    queue_limit[queue] = LATE_QUEUE_LIMIT;
+    set_short_frames(egress_source[queue]);
+    finish_traffic_enabled = 1'b0;
+  endfunction
+
+  // First slot: four 25G pairs, port 2k feeding every client of port 2k + 1 on one slot in twelve cycles each way,
+  // with streams without idle blocks. A first cell that is held wrongly at its due slot shows only when that slot
+  // comes while the client waits for an answer to an early request, so the delays run from 2 to 13 ticks over the
+  // rule's, one value for each client of a pair and the odd pairs one tick apart from the even ones.
+  localparam int FIRST_SLOT_PAIRS = 4;
+  localparam int FIRST_SLOT_CYCLES = 12;
+  localparam int FIRST_SLOT_LEAD = 16;
+  localparam int FIRST_SLOT_EXTRA = 2;
+  localparam realtime FIRST_SLOT_NS = 1500.0;
+
+  function automatic void setup_firstslot();
+    int source_port;
+    int port;
+    int queue;
+    plan_random = seed * 32'h2545_F491 + 32'h6C07_8965;
+    for (int pair = 0; pair < FIRST_SLOT_PAIRS; pair++) begin
+      source_port = 2 * pair;
+      port = source_port + 1;
+      rx_length[source_port] = FIRST_SLOT_CYCLES;
+      tx_length[port] = FIRST_SLOT_CYCLES;
+      for (int client = 0; client < clients; client++) begin
+        draw_slots(1'b0, source_port, client, 1, FIRST_SLOT_CYCLES);
+        connect(source_port, client, port, client);
+      end
+      for (int slot = 0; slot < FIRST_SLOT_CYCLES; slot++) begin
+        tx_calendar[port][slot] = rx_calendar[source_port][slot];
+      end
+    end
+    plan_clients(1e-6);
+    for (int pair = 0; pair < FIRST_SLOT_PAIRS; pair++) begin
+      for (int client = 0; client < clients; client++) begin
+        queue = (2 * pair + 1) * clients + client;
+        lead_blocks[queue] = FIRST_SLOT_LEAD;
+        poll_cycles[queue] = LATE_POLL;
+        delay_ticks[queue] = rule_delay(queue) + FIRST_SLOT_EXTRA + 2 * client + pair % 2;
+      end
+    end
+  endfunction
+
+  // Full port: port 2 feeds four clients of port 3 on one calendar of 48 cycles drawn from the seed. Client 0
+  // takes 40 cycles, or 39 in the run with the port reset, client 1 six and clients 2 and 3 one each.
+  localparam int FULL_CYCLES = 48;
+  localparam int FULL_CLIENTS = 4;
+  localparam realtime FULL_STEADY_NS = 6000.0;
+
+  function automatic void setup_fullport();
+    int slots [FULL_CLIENTS] = '{40, 6, 1, 1};
+    int leads [FULL_CLIENTS] = '{24, 16, 16, 16};
+    int queue;
+    plan_random = seed * 32'h2545_F491 + 32'h6C07_8965;
+    if (test_name == "fullport") begin
+      slots[0] = 39;
+    end
+
+    // Draw the small clients first, then client 0, which leaves one cycle free when it takes 39
+    rx_length[LATE_FLOW_SOURCE_PORT] = FULL_CYCLES;
+    tx_length[LATE_FLOW_PORT] = FULL_CYCLES;
+    for (int client = FULL_CLIENTS - 1; client >= 0; client--) begin
+      draw_slots(1'b0, LATE_FLOW_SOURCE_PORT, client, slots[client], FULL_CYCLES);
+      connect(LATE_FLOW_SOURCE_PORT, client, LATE_FLOW_PORT, client);
+    end
+    for (int slot = 0; slot < FULL_CYCLES; slot++) begin
+      tx_calendar[LATE_FLOW_PORT][slot] = rx_calendar[LATE_FLOW_SOURCE_PORT][slot];
+    end
+    plan_clients(1e-6);
+    for (int client = 0; client < FULL_CLIENTS; client++) begin
+      queue = LATE_FLOW_PORT * clients + client;
+      lead_blocks[queue] = leads[client];
+      poll_cycles[queue] = LATE_POLL;
+      delay_ticks[queue] = rule_delay(queue);
+      queue_limit[queue] = LATE_QUEUE_LIMIT;
+      set_short_frames(egress_source[queue]);
+    end
+    finish_traffic_enabled = 1'b0;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -3911,6 +4080,158 @@ module fallback_switch_tb;
     finish_late_flow();
   endtask
 
+  // Count the underruns of clients first to first + count - 1 over a window, in the model and in UNDERRUNS and
+  // IDLE_INSERTED. The counters are read just before and after the window, so they can count a little more than
+  // the model. A client owes an idle block only for a cell that is early at its first block, and the idle then
+  // delays the cell by one slot. Where late is set, a client whose every cell in the window starts more than
+  // LATE_TICKS and its longest slot gap late owes none, and each idle that it inserts is an underrun too. The
+  // deletions can be checked as well.
+  task automatic watch_underruns(int first, int count, realtime length, bit late, bit deletions_checked,
+                                 string rule);
+    int errors_before [MAX_CLIENTS];
+    int inserted_before [MAX_CLIENTS];
+    int runs_before [MAX_CLIENTS];
+    int cells_before [MAX_CLIENTS];
+    int idle_cells_before [MAX_CLIENTS];
+    int deletions_before [MAX_CLIENTS];
+    logic [31:0] underruns_before [MAX_CLIENTS];
+    logic [31:0] idles_before [MAX_CLIENTS];
+    logic [31:0] underruns;
+    logic [31:0] idles;
+    logic [31:0] queued;
+    int errors [MAX_CLIENTS];
+    int inserted [MAX_CLIENTS];
+    int runs [MAX_CLIENTS];
+    int cells [MAX_CLIENTS];
+    int idle_cells [MAX_CLIENTS];
+    int deletions [MAX_CLIENTS];
+    bit always_late [MAX_CLIENTS];
+    int queue;
+    int port;
+    realtime window_start;
+    realtime window_end;
+
+    // Take the counters, then the model's counts
+    for (int n = 0; n < count; n++) begin
+      queue = first + n;
+      port = queue / clients;
+      read_register(client_address(port, queue % clients, UNDERRUNS), underruns_before[n]);
+      read_register(client_address(port, queue % clients, IDLE_INSERTED), idles_before[n]);
+    end
+    window_start = $realtime;
+    for (int n = 0; n < count; n++) begin
+      queue = first + n;
+      earliest_start[queue] = 64'h7FFF_FFFF_FFFF_FFFF;
+      latest_start[queue] = 0;
+      errors_before[n] = total_errors[queue];
+      inserted_before[n] = total_inserted[queue];
+      runs_before[n] = inserted_runs[queue];
+      cells_before[n] = late_cells[queue];
+      idle_cells_before[n] = late_idle_cells[queue];
+      deletions_before[n] = late_deletions[queue];
+    end
+    $display("%0.1f ns: counting underruns of %0d clients for %0.1f ns", $realtime, count, length);
+    wait_ns(length);
+
+    // Take the model's counts at one time, then the counters
+    window_end = $realtime;
+    for (int n = 0; n < count; n++) begin
+      queue = first + n;
+      errors[n] = total_errors[queue] - errors_before[n];
+      inserted[n] = total_inserted[queue] - inserted_before[n];
+      runs[n] = inserted_runs[queue] - runs_before[n];
+      cells[n] = late_cells[queue] - cells_before[n];
+      always_late[n] = late && real'(earliest_start[queue]) / 1000.0 >
+                       real'(LATE_TICKS * tick_ps) / 1000.0 + longest_gap(queue / clients, queue % clients);
+      idle_cells[n] = late_idle_cells[queue] - idle_cells_before[n];
+      deletions[n] = late_deletions[queue] - deletions_before[n];
+    end
+    for (int n = 0; n < count; n++) begin
+      queue = first + n;
+      port = queue / clients;
+      read_register(client_address(port, queue % clients, UNDERRUNS), underruns);
+      read_register(client_address(port, queue % clients, IDLE_INSERTED), idles);
+      read_register(QUEUE_COUNT + 16'(4 * queue), queued);
+      underruns -= underruns_before[n];
+      idles -= idles_before[n];
+      $display("  client %0d of port %0d, lead %0d, delay %0d: %0d error blocks, %0d idle blocks in %0d runs (UNDERRUNS %0d, IDLE_INSERTED %0d), cells %0.1f to %0.1f ns late, %0d deletions in %0d late cells, %0d of them with an idle block, %0d cells queued",
+               queue % clients, port, lead_blocks[queue], delay_ticks[queue], errors[n], inserted[n], runs[n],
+               underruns, idles, real'(earliest_start[queue]) / 1000.0, real'(latest_start[queue]) / 1000.0,
+               deletions[n], cells[n], idle_cells[n], queued[9:0]);
+      if (errors[n] != 0 || underruns != 0 || always_late[n] && (inserted[n] != 0 || idles != 0)) begin
+        fail($sformatf("queue %0d (client %0d of port %0d, lead %0d, delay %0d) played %0d error blocks inside frames and %0d idle blocks in %0d runs between frames from %0.1f to %0.1f ns (UNDERRUNS %0d, IDLE_INSERTED %0d), deleting %0d idle blocks in %0d late cells, with %0d cells still queued; %s",
+                       queue, queue % clients, port, lead_blocks[queue], delay_ticks[queue], errors[n], inserted[n],
+                       runs[n], window_start, window_end, underruns, idles, deletions[n], cells[n], queued[9:0], rule));
+      end
+      if (deletions_checked) begin
+        check_late_deletions(queue, cells[n], idle_cells[n], deletions[n], window_start);
+      end
+    end
+  endtask
+
+  // A late client with a lead of 255 blocks still requests a round trip ahead
+  task automatic run_leadwrap();
+    int queue;
+    queue = LATE_FLOW_PORT * clients;
+    make_late_flow();
+    wait_ns(LATE_SETTLE_NS);
+    watch_underruns(queue, 1, LATE_WINDOW_NS, 1'b1, 1'b1,
+                    $sformatf("lead counts 0 to 255 blocks, and one more for each cell ahead of a late client, so %0d blocks of %0.2f ns cover the round trip",
+                              lead_blocks[queue], block_period(1'b1, queue)));
+    finish_late_flow();
+  endtask
+
+  // Every first cell plays at the first slot after its delay, and no later cell starts later than that
+  task automatic run_firstslot();
+    int port;
+    int client;
+    realtime limit_ns;
+    start_traffic();
+    wait_all_started(3000.0);
+    wait_ns(FIRST_SLOT_NS);
+    for (int queue = 0; queue < queues; queue++) begin
+      if (!egress_on[queue]) begin
+        continue;
+      end
+      port = queue / clients;
+      client = queue % clients;
+
+      // Allow one slot spacing and the eight port cycles of the pipelines
+      limit_ns = longest_gap(port, client) + 8.0 * active_period(port);
+      $display("  client %0d of port %0d, delay %0d: first cell %0.1f ns past its delay, every cell at most %0.1f ns, %0d underruns",
+               client, port, delay_ticks[queue], real'(first_lateness[queue]) / 1000.0,
+               real'(latest_start[queue]) / 1000.0, total_inserted[queue] + total_errors[queue]);
+      if (real'(first_lateness[queue]) / 1000.0 > limit_ns) begin
+        fail($sformatf("queue %0d (client %0d of port %0d, delay %0d, lead %0d): first cell played at %0.1f ns, %0.1f ns past its delay and over %0.1f ns; a first cell in place when it falls due plays at the client's first slot after it",
+                       queue, client, port, delay_ticks[queue], lead_blocks[queue], first_played[queue],
+                       real'(first_lateness[queue]) / 1000.0, limit_ns));
+      end
+      if (real'(latest_start[queue]) / 1000.0 > limit_ns) begin
+        fail($sformatf("queue %0d (client %0d of port %0d): a cell starts %0.1f ns past its delay, over %0.1f ns",
+                       queue, client, port, real'(latest_start[queue]) / 1000.0, limit_ns));
+      end
+    end
+  endtask
+
+  // Every slot of the port is used, and the refill must keep every client supplied
+  task automatic run_fullport();
+    realtime started_at;
+    started_at = $realtime;
+    start_traffic();
+    wait_all_started(3000.0);
+    if (test_name == "fullport_steady") begin
+      watch_underruns(LATE_FLOW_PORT * clients, FULL_CLIENTS, started_at + FULL_STEADY_NS - $realtime, 1'b0, 1'b0,
+                      "with every slot used the port takes a cell every 8 core cycles, and each lead and delay covers the rule");
+    end else begin
+      wait_ns(started_at + LATE_FLOW_RUN_NS - $realtime);
+      hold_port_reset(LATE_FLOW_PORT, LATE_FLOW_RESET_NS);
+      wait_ns(LATE_SETTLE_NS);
+      watch_underruns(LATE_FLOW_PORT * clients, FULL_CLIENTS, LATE_WINDOW_NS, 1'b1, 1'b0,
+                      "with 47 of 48 slots used the port takes a cell every 8 core cycles, and each lead and delay covers the rule");
+    end
+    finish_late_flow();
+  endtask
+
   // Stream blocks of a client must keep up with its slots over a window
   function automatic void check_progress(int queue, int played, realtime from, string rule);
     int due;
@@ -4150,7 +4471,8 @@ module fallback_switch_tb;
   bit      watchdog_set = 1'b0;
   string   known_tests [$] = '{"workload", "func25", "mixed", "core_reset", "cfg_reset", "port_reset", "limits",
                                "underrun", "axi", "offset", "rate_change", "playout", "faults", "wrap",
-                               "deletion", "priority", "turns", "catchup", "boundary"};
+                               "deletion", "priority", "turns", "catchup", "boundary", "leadwrap", "firstslot",
+                               "fullport", "fullport_steady"};
 
   task automatic run_test();
     reset_run_settings();
@@ -4173,6 +4495,9 @@ module fallback_switch_tb;
       "turns": setup_turns();
       "catchup": setup_catchup();
       "boundary": setup_boundary();
+      "leadwrap": setup_leadwrap();
+      "firstslot": setup_firstslot();
+      "fullport", "fullport_steady": setup_fullport();
       "faults", "wrap": setup_faults();
       default: ;
     endcase
@@ -4197,6 +4522,9 @@ module fallback_switch_tb;
       "turns": run_turns();
       "catchup": run_catchup();
       "boundary": run_boundary();
+      "leadwrap": run_leadwrap();
+      "firstslot": run_firstslot();
+      "fullport", "fullport_steady": run_fullport();
       "faults", "wrap": run_faults();
       default: run_offset();
     endcase
