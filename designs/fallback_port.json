@@ -95,7 +95,9 @@
       "+test=playout,deletion,priority,turns",
       "+test=faults,catchup,boundary",
       "+test=limits,playout +seed=3",
-      "+test=offset,mixed +seed=5"
+      "+test=offset,mixed +seed=5",
+      "+test=leadwrap,fullport",
+      "+test=firstslot,fullport_steady"
     ],
     "timescale": "1ns/1ps"
   },
