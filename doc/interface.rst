@@ -224,16 +224,20 @@ The playout rules are:
   already holds, and then plays idle blocks. Its first cell after a start, a
   reset or an underrun is held until the time base reaches the cell's
   timestamp plus the client's ``delay``, and idle blocks are played
-  meanwhile and are not counted. A first cell that is more than two ticks
-  late by then waits until the client's requests are answered and it asks
-  for no more, or until an answer comes back empty.
+  meanwhile and are not counted. It must also be in place in the
+  current-cell register: the rest of the cell for a client whose share is
+  above two and that has a cell in play, and its next block for any other
+  client. A first cell that is in place before it is more than two ticks
+  late plays at the client's next slot once it is due. One that is in place
+  only later waits until the client's requests are answered and it asks for
+  no more, or until an answer comes back empty.
 * Once released, a client plays its stream in order, one block a slot.
 * If the next block is not there when the slot comes, the client has underrun.
   Between frames it plays an idle block and counts ``IDLE_INSERTED``. Inside a
   frame it plays the error block and counts ``UNDERRUNS``, and the frame is
   lost to the receiver. Either way the next cell is released by time again,
   and a correction still owed is dropped. After an underrun inside a cell, the
-  rest of that cell is played once all of it is in place.
+  rest of that cell is held in the same way as a first cell.
 * When a client plays the first block of a cell, the playout compares that
   cell's age (the time base minus its timestamp) with ``delay``. If the age is
   more than two ticks short, the client owes one idle block. If it is more

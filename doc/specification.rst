@@ -109,9 +109,15 @@ that have a cell in play first, with a round-robin turn of its own for each
 level.
 
 The core side marks each cell's idle words as it writes the cell, and the
-marks travel with the slot entry. The refill fills a marked position with the
-idle block without a read, so a client that deletes idle blocks never needs
-more reads than it plays, even when it owns every slot of its port.
+marks travel with the slot entry. The refill fills a client's lowest free
+position together with the next one whenever either of them holds the idle
+block, and reads only the other. A single free position that could form such
+a pair waits until the next position is played, which comes a whole cell
+before its word is needed. Every cell that holds an idle block therefore takes
+at least one refill cycle less than it has blocks, so a client that deletes
+one idle block a cell never needs more refill cycles than it plays slots, even
+when it owns every slot of its port. A stream without idle blocks needs one
+refill cycle a block.
 
 Units
 -----

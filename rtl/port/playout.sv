@@ -149,6 +149,8 @@ module playout
   logic [POSITIONS-1:0]     fillable [CLIENTS];
   logic [POSITIONS-1:0]     fill_first [CLIENTS];
   logic [CLIENTS-1:0]       fill_pair;
+  logic [CLIENTS-1:0]       fill_back;
+  logic [CLIENTS-1:0]       fill_wait;
   logic [CLIENTS-1:0]       pair_finishing;
   logic [CLIENTS-1:0]       fill_alone;
   logic [POSITIONS-1:0]     fill_picks [CLIENTS];
@@ -164,14 +166,17 @@ module playout
   logic [2:0]               grant_position;
   logic [SLOT_BITS-1:0]     grant_slot;
   logic                     grant_pair;
+  logic                     grant_back;
   logic                     grant_alone;
   logic                     read_valid;
   logic [CLIENT_BITS-1:0]   read_client;
   logic                     read_last;
   logic                     read_pair;
+  logic                     read_back;
   logic                     read_alone;
   logic                     load_valid;
   logic                     load_pair;
+  logic                     load_back;
   logic                     load_alone;
   logic [CLIENT_BITS-1:0]   load_client;
   logic [2:0]               load_position;
@@ -185,7 +190,9 @@ module playout
   logic [SLOT_BITS-1:0]     fill_slot;
   logic                     fill_last;
   logic                     fill_paired;
+  logic                     fill_backward;
   logic [POSITIONS-1:0]     fill_lower;
+  logic [POSITIONS-1:0]     fill_upper;
   logic                     fill_control;
   logic [15:0]              fill_term;
   logic [63:0]              fill_data;
@@ -197,6 +204,8 @@ module playout
   logic                     crc_first;
   logic                     crc_pair;
   logic                     crc_pair_first;
+  logic                     crc_back;
+  logic                     crc_back_first;
   logic                     crc_last;
   logic [15:0]              crc_upper_term;
   logic [15:0]              crc_lower_term;
@@ -227,11 +236,14 @@ module playout
   // CRC masks. The bit-serial functions of the package map to long XOR
   // chains, so each CRC bit is built as one XOR tree over the inputs in its
   // mask instead.
-  function automatic logic [16*64-1:0] word_masks();
+  function automatic logic [16*64-1:0] word_masks(input bit followed);
     logic [15:0] image;
     word_masks = '0;
     for (int source = 0; source < 64; source++) begin
       image = crc16_word(16'h0000, 64'(1) << source);
+      if (followed) begin
+        image = crc16_word(image, 64'd0);
+      end
       for (int bit_index = 0; bit_index < 16; bit_index++) begin
         word_masks[64*bit_index + source] = image[bit_index];
       end
@@ -261,18 +273,23 @@ module playout
     end
   endfunction
 
-  localparam logic [16*64-1:0] WORD_MASKS = word_masks();
+  localparam logic [16*64-1:0] WORD_MASKS = word_masks(1'b0);
+  localparam logic [16*64-1:0] FOLLOWED_WORD_MASKS = word_masks(1'b1);
   localparam logic [16*16-1:0] WORD_SHIFT_MASKS = shift_masks(1'b0);
   localparam logic [16*16-1:0] DOUBLE_SHIFT_MASKS = double_shift_masks();
   localparam logic [15:0] CRC_FIRST = crc16_word(CRC_INIT, 64'd0);
   localparam logic [15:0] CRC_IDLE_FIRST = crc16_word(crc16_word(CRC_INIT, IDLE_BLOCK), 64'd0);
   localparam logic [15:0] CRC_IDLE_SHARE = crc16_word(crc16_word(16'h0000, IDLE_BLOCK), 64'd0);
+  localparam logic [15:0] CRC_IDLE_AFTER_FIRST = crc16_word(crc16_word(CRC_INIT, 64'd0), IDLE_BLOCK);
+  localparam logic [15:0] CRC_IDLE_LAST = crc16_word(16'h0000, IDLE_BLOCK);
   localparam logic [16*16-1:0] HEADER_SHIFT_MASKS = shift_masks(1'b1);
 
-  // Share of a word in the CRC, from a CRC of zero
-  function automatic logic [15:0] word_share(input logic [63:0] word);
+  // Share of a word in the CRC, from a CRC of zero, alone or followed by a
+  // zero word
+  function automatic logic [15:0] word_share(input logic [63:0] word, input bit followed);
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      word_share[bit_index] = ^(word & WORD_MASKS[64*bit_index +: 64]);
+      word_share[bit_index] = followed ? ^(word & FOLLOWED_WORD_MASKS[64*bit_index +: 64])
+                                       : ^(word & WORD_MASKS[64*bit_index +: 64]);
     end
   endfunction
 
@@ -557,22 +574,33 @@ module playout
   // Find each client's first position that its head cell can fill. A
   // position stays pending from its pick to its copy, so that the next head
   // cannot take it meanwhile.
+  //
+  // The positions that a head can fill always form one run, from its next
+  // word up to the current cell's pointer, because words are picked in order
+  // and played in order. A run of one position that is idle or has an idle
+  // word after it waits for the next played block, so that the two are
+  // filled as a pair. The word waited for is needed a whole cell later.
   always_comb begin
     for (int client = 0; client < CLIENTS; client++) begin
       fillable[client] = ~word_valid[client] & ~word_pending[client] & ~word_copied[client] & {POSITIONS{head_present[client]}};
       fill_first[client] = lowest_position(fillable[client]);
-      fill_wanted[client] = |fillable[client];
+      fill_wait[client] = |(fillable[client] & ~(fillable[client] >> 1) & ~(fillable[client] << 1)
+        & (head_idle[client] | (head_idle[client] >> 1)) & ~(POSITIONS'(1) << (POSITIONS - 1)));
+      fill_wanted[client] = |fillable[client] & ~fill_wait[client];
     end
   end
 
-  // Fill a position whose word is the idle block without a read, together
-  // with the position after it when that one can be filled too. The read
-  // then serves the second position, so a client that deletes idle blocks
-  // needs no more reads than it plays. An idle block that is filled alone
-  // also skips the read.
+  // Fill every idle position together with a neighbour, without a read of
+  // its own. An idle first position goes with the word after it, and a word
+  // followed by an idle position goes with that one, so the read serves the
+  // other position of the pair. Every cell with an idle word then takes at
+  // least one pair, and a client that deletes one idle block a cell needs no
+  // more refill cycles than it plays slots. An idle block that is filled
+  // alone, which only the last position can be, also skips the read.
   always_comb begin
     for (int client = 0; client < CLIENTS; client++) begin
-      fill_pair[client] = |(fill_first[client] & head_idle[client] & (fillable[client] >> 1));
+      fill_pair[client] = |(fill_first[client] & (head_idle[client] | (head_idle[client] >> 1)) & (fillable[client] >> 1));
+      fill_back[client] = fill_pair[client] & ~|(fill_first[client] & head_idle[client]);
       fill_alone[client] = |(fill_first[client] & head_idle[client]) & ~fill_pair[client];
       fill_picks[client] = fill_first[client] | (fill_pair[client] ? fill_first[client] << 1 : '0);
     end
@@ -590,7 +618,7 @@ module playout
           | (word_copied[client] == ~(POSITIONS'(3) << position)
              && fillable[client][position]
              && fillable[client][position + 1]
-             && head_idle[client][position]);
+             && (head_idle[client][position] || head_idle[client][position + 1]));
       end
       head_finishing[client] = &(word_copied[client] | fill_first[client]) | pair_finishing[client];
     end
@@ -626,16 +654,18 @@ module playout
     grant_position = '0;
     grant_slot = '0;
     grant_pair = 1'b0;
+    grant_back = 1'b0;
     grant_alone = 1'b0;
     for (int client = 0; client < CLIENTS; client++) begin
       if (grant[client]) begin
         grant_client = grant_client | CLIENT_BITS'(client);
         grant_slot = grant_slot | head_slot[client];
-        grant_pair = grant_pair | fill_pair[client];
+        grant_pair = grant_pair | (fill_pair[client] & ~fill_back[client]);
+        grant_back = grant_back | fill_back[client];
         grant_alone = grant_alone | fill_alone[client];
         for (int position = 0; position < POSITIONS; position++) begin
           if (fill_first[client][position]) begin
-            grant_position = grant_position | 3'(fill_pair[client] ? position + 1 : position);
+            grant_position = grant_position | 3'(fill_pair[client] & ~fill_back[client] ? position + 1 : position);
           end
         end
       end
@@ -643,7 +673,7 @@ module playout
   end
 
   // Read the word, then hold it for one cycle before the copy. A pair reads
-  // its second position.
+  // the position that is not the idle one.
   always_ff @(posedge port_clk) begin
     if (port_reset) begin
       urgent_after <= '0;
@@ -670,12 +700,14 @@ module playout
     read_index <= grant_position;
     read_last <= |(grant & head_finishing);
     read_pair <= grant_pair;
+    read_back <= grant_back;
     read_alone <= grant_alone;
     load_client <= read_client;
     load_slot <= read_slot;
     load_position <= read_index;
     load_last <= read_last;
     load_pair <= read_pair;
+    load_back <= read_back;
     load_alone <= read_alone;
     load_control <= slot_control[8*read_slot + 32'(read_index)];
     load_term <= slot_term[16*read_slot +: 16];
@@ -684,12 +716,14 @@ module playout
     fill_position <= load_position;
     fill_last <= load_last;
     fill_paired <= load_pair;
+    fill_backward <= load_back;
     fill_control <= load_control;
     fill_term <= load_term;
     fill_data <= load_alone ? IDLE_BLOCK : read_data;
   end
 
   assign fill_lower = fill_paired ? POSITIONS'(1) << (fill_position - 3'd1) : '0;
+  assign fill_upper = fill_backward ? POSITIONS'(1) << (fill_position + 3'd1) : '0;
 
   // Classify the word for the playout rules
   assign fill_idle = fill_control && fill_data == IDLE_BLOCK;
@@ -713,15 +747,19 @@ module playout
   // cycle ahead and the client's state is only shifted and added to them.
   // The state is fetched a cycle ahead too, and the result just written
   // replaces it when the same client copied a word in the cycle before.
-  // An idle block filled with the word in front of it is taken into the
-  // state first.
+  // An idle block filled with the word after it is taken into the state
+  // first, and one filled with the word in front of it last.
   always_comb begin
     if (crc_pair_first) begin
       crc_next = CRC_IDLE_FIRST;
+    end else if (crc_back_first) begin
+      crc_next = CRC_IDLE_AFTER_FIRST;
     end else if (crc_first) begin
       crc_next = CRC_FIRST;
     end else if (crc_pair) begin
       crc_next = crc_double_shift(crc_bypass ? crc_result : crc_base) ^ CRC_IDLE_SHARE;
+    end else if (crc_back) begin
+      crc_next = crc_double_shift(crc_bypass ? crc_result : crc_base) ^ CRC_IDLE_LAST;
     end else begin
       crc_next = crc_shift(crc_bypass ? crc_result : crc_base);
     end
@@ -765,8 +803,10 @@ module playout
     crc_first <= fill_position == 3'd0;
     crc_pair <= fill_paired;
     crc_pair_first <= fill_paired && fill_position == 3'd1;
-    crc_upper_term <= word_share({fill_data[63:32], 32'd0});
-    crc_lower_term <= word_share({32'd0, fill_data[31:0]});
+    crc_back <= fill_backward;
+    crc_back_first <= fill_backward && fill_position == 3'd0;
+    crc_upper_term <= word_share({fill_data[63:32], 32'd0}, fill_backward);
+    crc_lower_term <= word_share({32'd0, fill_data[31:0]}, fill_backward);
     check_client <= crc_client;
     check_term <= last_term;
   end
@@ -814,6 +854,9 @@ module playout
     logic                 refill_state;
     logic                 empty_state;
     logic                 settled_state;
+    logic                 in_time_state;
+    logic                 on_time_state;
+    logic [16:0]          current_span;
     logic                 boundary_skip;
     logic                 empty_next;
 
@@ -865,7 +908,7 @@ module playout
     logic [2:0]           outstanding;
     logic                 has_cell;
     logic                 lead_reached;
-    logic [7:0]           lead_blocks;
+    logic [8:0]           lead_blocks;
     logic                 poll_due;
     logic                 request_ready;
     logic                 request_now;
@@ -917,13 +960,16 @@ module playout
     assign late = fresh ? compare_head_late : compare_current_late;
 
     // Apply the playout rules. A held client plays idle blocks and counts
-    // none. It is released only with the rest of its current cell in place,
-    // because the refill reads no faster than a full-rate client plays and
-    // could not catch up later. A cell that is late already waits until the
-    // client's requests are answered and it asks for no more, or an answer
-    // came back empty. Released at once after a reset, a full-rate client
-    // with a backlog underran while its share was still rising.
-    assign hold = ~released_state & ~(block_present & due & cell_present & (~late | settled_state));
+    // none. A client at the priority level of the refill is released only
+    // with the rest of its current cell in place, because the refill fills
+    // no faster than a full-rate client plays and could not catch up later.
+    // Any other client is released with its next block, because its copy
+    // gets only the refill cycles that the fast clients leave. A cell that
+    // is in place only once it is late also waits until the client's
+    // requests are answered and it asks for no more, or an answer came back
+    // empty. Released at once after a reset, a full-rate client with a
+    // backlog underran while its share was still rising.
+    assign hold = ~released_state & ~(block_present & due & (cell_present | ~refill_state) & (~late | settled_state | on_time_state));
     assign underrun = released_state & ~block_present;
 
     // A disabled client plays out its cells and then idle blocks, and its
@@ -982,7 +1028,7 @@ module playout
     assign emptied = answered && arrival_empty;
     assign freed = fill_valid && fill_last && fill_client == CLIENT_BITS'(client);
     assign pick_mask = picked ? fill_picks[client] : '0;
-    assign fill_mask = filled ? (POSITIONS'(1) << fill_position) | fill_lower : '0;
+    assign fill_mask = filled ? (POSITIONS'(1) << fill_position) | fill_lower | fill_upper : '0;
     assign clear_mask = played ? played_mask : '0;
 
     // Ask for a cell by lead, or by poll while the client has none. Played
@@ -1001,9 +1047,10 @@ module playout
     // A late client deletes one idle block a cell, so its cells play in one
     // slot less than they hold blocks. Its lead counts one block more for
     // each cell ahead, so that the lead still covers the round trip in slots.
-    assign lead_blocks = client_lead[8*client +: 8]
-      + (late_state ? 8'(requested) + 8'(resident_count) + 8'(owe_delete_state) : 8'd0);
-    assign lead_reached = 8'(blocks_left) <= lead_blocks;
+    // The sum has a ninth bit, because a lead of 255 plus one would wrap.
+    assign lead_blocks = 9'(client_lead[8*client +: 8])
+      + (late_state ? 9'(requested) + 9'(resident_count) + 9'(owe_delete_state) : 9'd0);
+    assign lead_reached = 9'(blocks_left) <= lead_blocks;
     assign poll_due = lower_zero & upper_zero;
     assign request_ready = tx_enable[client]
       && !request_recent
@@ -1071,6 +1118,21 @@ module playout
       end
     end
 
+    // Note a held cell that is in place before it is late. The age is
+    // compared in every cycle, not only in the client's slots, because slots
+    // can lie more than two ticks apart.
+    assign current_span = {wrapped_state, joined_age(current_parts[client])};
+
+    always_ff @(posedge port_clk) begin
+      if (port_reset) begin
+        in_time_state <= 1'b0;
+        on_time_state <= 1'b0;
+      end else begin
+        in_time_state <= 18'(current_span) <= 18'(client_delay[16*client +: 16]) + 18'd2;
+        on_time_state <= ~released_state & (on_time_state | (block_present & (cell_present | ~refill_state) & in_time_state));
+      end
+    end
+
     // Queue the resident cells in arrival order. The head leaves the queue
     // when its last word is picked, and its slot is released once that word
     // is copied.
@@ -1090,7 +1152,7 @@ module playout
     // Current-cell words and their classes
     always_ff @(posedge port_clk) begin
       for (int position = 0; position < POSITIONS; position++) begin
-        if (filled && fill_lower[position]) begin
+        if (filled && (fill_lower[position] || fill_upper[position])) begin
           word_state[position] <= IDLE_BLOCK;
           control_state[position] <= 1'b1;
           idle_state[position] <= 1'b1;
