@@ -88,16 +88,14 @@
       "+test=func25",
       "+test=mixed",
       "+test=core_reset,cfg_reset",
-      "+test=port_reset",
-      "+test=limits",
+      "+test=port_reset,firstslot,fullport_steady",
+      "+test=limits,leadwrap,fullport",
       "+test=underrun,rate_change",
       "+test=axi,offset",
       "+test=playout,deletion,priority,turns",
       "+test=faults,catchup,boundary",
       "+test=limits,playout +seed=3",
-      "+test=offset,mixed +seed=5",
-      "+test=leadwrap,fullport",
-      "+test=firstslot,fullport_steady"
+      "+test=offset,mixed +seed=5"
     ],
     "timescale": "1ns/1ps"
   },
