@@ -40,7 +40,7 @@ endef
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_RESULTS := $$($(1)_DIR)/flow/results
-$(1)_FLOW_FILES = flow/$(1)/config.mk $$(sort $$(filter-out flow/$(1)/eco_edits.tcl,$$(wildcard flow/$(1)/*.tcl flow/common/*.tcl))) \
+$(1)_FLOW_FILES = flow/$(1)/config.mk $$(sort $$(filter-out flow/$(1)/eco_edits.tcl flow/$(1)/eco_last_edits.tcl,$$(wildcard flow/$(1)/*.tcl flow/common/*.tcl))) \
   $$($(1)_SDC) $$($(1)_VIEWS) $$(wildcard tools/hooks/$(1)_*.tcl)
 $(1)_FLOW = $$(layout_flow) DESIGN_CONFIG=$$(abspath flow/$(1)/config.mk) \
   WORK_HOME=$$(abspath $$($(1)_DIR)/flow) \
@@ -137,7 +137,8 @@ $$($(1)_DIR)/routed.def: $$($(1)_DIR)/routed.inputs
 # ECO rounds on the routed database
 # A round for each mode of LEVEL_ECO_MODES repairs what misses on extracted
 # wires, hold alone in the modes of LEVEL_ECO_HOLD_MODES, and the first round
-# applies the hand edits in flow/LEVEL/eco_edits.tcl if there are any. A round
+# applies the hand edits in flow/LEVEL/eco_edits.tcl if there are any, the
+# last round those in flow/LEVEL/eco_last_edits.tcl. A round
 # with nothing to do passes the database on unchanged.
 # LEVEL_ECO_PARASITICS may name a folder of sign-off parasitics, one SPEF a
 # corner, to repair against. With LEVEL_ECO_OPEN_EXTRACTION set, each round
@@ -146,7 +147,7 @@ $$($(1)_DIR)/routed.def: $$($(1)_DIR)/routed.inputs
 # round, and LEVEL_ECO_HOLD_SETTINGS those of the hold-only rounds, which
 # override the former. A mode may come more than once; each round's database
 # and log carry its number.
-$(1)_ECO_FILES = $$($(1)_DIR)/routed.def $$($(1)_FLOW_FILES) $$(wildcard flow/$(1)/eco_edits.tcl) \
+$(1)_ECO_FILES = $$($(1)_DIR)/routed.def $$($(1)_FLOW_FILES) $$(wildcard flow/$(1)/eco_edits.tcl flow/$(1)/eco_last_edits.tcl) \
   $$(if $$($(1)_ECO_PARASITICS),$$(wildcard $$($(1)_ECO_PARASITICS)/*.spef))
 
 $$($(1)_DIR)/eco.inputs: FORCE | $$($(1)_DIR)/routed.def
@@ -245,6 +246,8 @@ define eco_rounds
 	@input=$(abspath $($(1)_DIR)/routed); edits=ECO_EDITS=$(abspath flow/$(1)/eco_edits.tcl); round=0; \
 	for mode in $(or $($(1)_ECO_MODES),layout); do \
 	  round=$$((round + 1)); settings="$($(1)_ECO_SETTINGS)"; \
+	  if [ $$round -eq $(words $(or $($(1)_ECO_MODES),layout)) ] && [ -f flow/$(1)/eco_last_edits.tcl ]; then \
+	    edits=ECO_EDITS=$(abspath flow/$(1)/eco_last_edits.tcl); fi; \
 	  case " $($(1)_ECO_HOLD_MODES) " in *" $$mode "*) settings="$$settings $($(1)_ECO_HOLD_SETTINGS)";; esac; \
 	  parasitics=$(if $($(1)_ECO_PARASITICS),ECO_PARASITICS=$(abspath $($(1)_ECO_PARASITICS))); \
 	  if [ -n "$($(1)_ECO_OPEN_EXTRACTION)" ]; then \

@@ -1,28 +1,26 @@
 # Hand edits of the top's first ECO round
 
-# Delay cfg_phase
-# cfg_phase leaves a register on the divider's early tap, about 180 ps
-# before the mean core clock arrival at the fast corner, and the master
-# samples it on every core_clk edge. Flat timing counts that mean over the
-# registers of both levels, which the top's own timing cannot see behind
-# the partitions' views, and on the fourth pass's second build it found the
-# output's hold 33.8 ps short at the fast corner. Four delay cells at the
-# port give it about 50 ps at that corner. In the clock trial, whose
-# partitions' registers come level with the top's, the fourth cell cost the
-# output 12.6 ps of setup at the slow corner, so three go in.
-set port_net [get_nets -of_objects [get_ports cfg_phase]]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set box [[lindex [[$block findBTerm cfg_phase] getBPins] 0] getBBox]
 set core [$block getCoreArea]
-set x [expr {double(min(max([$box xMin], [$core xMin]), [$core xMax] - $units)) / $units}]
-set y [expr {double(min(max([$box yMin], [$core yMin]), [$core yMax] - $units)) / $units}]
-set cells [expr {[info exists ::env(CLOCK_TRIAL)] && $::env(CLOCK_TRIAL) eq "1" ? 3 : 4}]
-for {set index 0} {$index < $cells} {incr index} {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name $port_net] -location [list $x $y] \
-    -buffer_name cfg_phase_delay -net_name cfg_phase_delay_net
+
+# Delay the scan inputs
+# Each scan input is timed in shift from 0 ps against the mean scan clock
+# arrival, and the first flop of a chain on the top or in a partition can be
+# clocked later than that mean. A buffer at each scan input port takes part
+# of the hold that the shift rounds insert. Those rounds repair to just under
+# 0 on the open extractor's parasitics, where sign-off found 14 scan inputs
+# up to 5.1 ps short at the fast corner, so the last round adds a second
+# buffer (eco_last_edits.tcl).
+foreach port [get_ports scan_in*] {
+  set port_name [get_full_name $port]
+  set box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+  set x [expr {double(min(max([$box xMin], [$core xMin]), [$core xMax] - $units)) / $units}]
+  set y [expr {double(min(max([$box yMin], [$core yMin]), [$core yMax] - $units)) / $units}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $port]] \
+    -location [list $x $y] -buffer_name scan_in_delay -net_name scan_in_delay_net
 }
-puts "cfg_phase: $cells delay cells at ($x, $y)"
+puts "[llength [get_ports scan_in*]] scan inputs: a delay buffer each"
 
 # Delay the read answer into u_port4
 # Flat timing of the layout round of the egress share found the read answer
