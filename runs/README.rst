@@ -346,3 +346,39 @@ did not produce the figure.
      - -
      - 0 judged
      - 77,066 top cells; core skew 39.2 ps (fast); drop 1.76% / 1.95%
+   * - ``23_playout_lead_first_cell_and_refill``
+     - ``77e3b49``
+     - fallback_port
+     - sign-off, whole run
+     - +8.3 / 0 at sign-off; +2.0 in the flow
+     - +9.1
+     - -
+     - 0 judged
+     - 55,319 synthesized, 65,620 cells final, die 138.24 um; first run failed only the record check
+   * - ``23_playout_lead_first_cell_and_refill``
+     - ``77e3b49``
+     - fallback_switch, ECO edits of ``745dc3f``
+     - sign-off slack and flat checks
+     - -0.2 in the last layout round; flat -60.5 (``cfg_phase``)
+     - -5.1 at sign-off on 14 scan inputs (shift, fast); flat -45.1 (shift)
+     - -
+     - -
+     - core insertion 640.0 ps (slow); skew 70.6 ps (fast)
+   * - ``23_playout_lead_first_cell_and_refill``
+     - ``77e3b49``
+     - fallback_switch, scan buffers in the first round
+     - sign-off slack and flat checks
+     - -4.4 in the last layout round; flat -38.9 (``cfg_phase``)
+     - -2.8 at sign-off on 10 scan inputs (shift, fast); flat -45.4 (shift)
+     - -
+     - -
+     - same routed database as the build before
+   * - ``23_playout_lead_first_cell_and_refill``
+     - ``a387f79``
+     - fallback_switch, SLVT clock network
+     - sign-off, whole run
+     - +2.5 at sign-off besides the client and scan pins; flat -38.9 (``cfg_phase``)
+     - +6.8 at sign-off besides those pins; flat +4.7 (func), -45.4 (shift)
+     - -
+     - 0 judged
+     - 79,469 top cells; clock slew 96.0 ps at two flops; routing check not ended at the record
