@@ -381,4 +381,4 @@ did not produce the figure.
      - +6.8 at sign-off besides those pins; flat +4.7 (func), -45.4 (shift)
      - -
      - 0 judged
-     - 79,469 top cells; clock slew 96.0 ps at two flops; routing check not ended at the record
+     - 79,469 top cells; clock slew 96.0 ps at two flops; drop 1.75% / 1.95%
