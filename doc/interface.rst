@@ -244,8 +244,9 @@ The playout rules are:
   than two ticks long, the client owes one deletion. An owed idle block is
   played at the client's next slot between frames, in place of the next block,
   and counts ``IDLE_INSERTED``. An owed deletion is made at the next slot
-  between frames whose next block is the idle block, which is then skipped for
-  the block after it, and counts ``IDLE_DELETED``. A correction still owed
+  between frames whose next block is the idle block and the block after it is
+  in place, which is then skipped for the block after it, and counts
+  ``IDLE_DELETED``. A correction still owed
   when the following cell's first block comes up is replaced by that cell's
   comparison, in that slot. The slot of the compared first block counts. An
   owed idle block goes in front of it, and a first block that is the idle
@@ -271,14 +272,19 @@ its share, which is 2 plus its part of the shared pool by its transmit slots
 in the last 64 port cycles, at most 4 (*Fallback switch specification*,
 "Egress buffer share"). From a request to its cell's first block in the
 current-cell register takes at most 20 port cycles at 50G and 13 at 25G, with
-the crossings, the calendar slot and the copy, and each request of the same
-priority served before it adds 5.6 and 2.8 port cycles, which gives 48 and 27
-with all six clients of a port waiting. A client does not underrun while
-``lead`` times its slot spacing covers that round trip. From a cell's last
-block on the receive side to its queue at the top takes at most 98 core cycles
-at 50G and 166 at 25G with six clients (158 and 287 with twelve), most of it
-while the segmenter copies the port's other finished cells ahead of it. A
-client does not underrun while its ``delay`` covers the receive time of a
+the crossings, the calendar slot and the copy, and each request served before
+it adds 5.6 and 2.8 port cycles. With ``P`` clients of the port at the
+priority level of *Fallback switch specification*, "Egress buffer share", at
+most ``2P - 1`` requests are served before a priority request, which gives
+48 and 27 port cycles for three priority clients. At most ``2B + 2`` requests
+are served before a request of one of the ``B`` clients below that level that
+have a cell in play, which gives 87.2 and 46.6 port cycles for five such
+clients and 132.0 and 69.0 for nine. A client does not underrun while every
+run of ``lead`` of its slots lasts that round trip. From a cell's last block on
+the receive side to its queue at the top takes at most 98 core cycles at 50G
+and 166 at 25G with six clients (158 and 287 with twelve), most of it while the
+segmenter copies the port's other finished cells ahead of it. A client does
+not underrun while its ``delay`` covers the receive time of a
 cell, that time and two round trips, with ``poll`` no longer than a round
 trip. A client that has no cell asks once every ``poll`` port cycles until it
 gets one. An empty answer costs nothing but the request and its turn.

@@ -7,6 +7,7 @@ module dequeue_requester
   input  logic                  path_reset,
   input  logic [CLIENTS-1:0]    request_toggle,
   input  logic [CLIENTS-1:0]    priority_level,
+  input  logic [CLIENTS-1:0]    play_level,
   input  logic                  deq_slot,
   output logic                  deq_valid,
   output logic [3:0]            deq_client,
@@ -32,6 +33,7 @@ module dequeue_requester
 );
 
   localparam int CLIENT_BITS = $clog2(CLIENTS);
+  localparam int PASS_LIMIT = 4;
 
   // Header fields taken into each CRC bit, from a CRC of zero
   function automatic logic [16*48-1:0] header_masks();
@@ -58,7 +60,13 @@ module dequeue_requester
   logic [CLIENTS-1:0]     request_seen;
   logic [CLIENTS-1:0]     request_new;
   logic [CLIENTS-1:0]     priority_synchronized;
+  logic [CLIENTS-1:0]     play_synchronized;
   logic [CLIENTS-1:0]     urgent;
+  logic [CLIENTS-1:0]     waiting;
+  logic [2:0]             passed [CLIENTS];
+  logic [CLIENTS-1:0]     due;
+  logic                   due_first;
+  logic                   choice_below;
   logic [1:0]             pending [CLIENTS];
   logic [CLIENTS-1:0]     urgent_after;
   logic [CLIENTS-1:0]     common_after;
@@ -112,6 +120,15 @@ module dequeue_requester
     .data_out (priority_synchronized)
   );
 
+  sync_2ff #(
+    .WIDTH (CLIENTS)
+  ) u_play_sync (
+    .clk      (core_clk),
+    .reset    (path_reset),
+    .data_in  (play_level),
+    .data_out (play_synchronized)
+  );
+
   // Choose the next client with a request after the one of its level served
   // last, among the clients with priority first. Each level keeps its own
   // turn, because a shared turn moved back by every fast request serves the
@@ -124,12 +141,28 @@ module dequeue_requester
   end
 
   assign urgent = candidate & priority_synchronized;
+  assign waiting = candidate & ~priority_synchronized & play_synchronized;
+
+  // Serve a request below the level, of a client with a cell in play, ahead
+  // of the priority level once PASS_LIMIT priority requests have been served
+  // while it waited, but not twice in a row while a priority request waits.
+  // Without the bound such a request waits for every priority request that
+  // comes meanwhile. Polls of clients without a cell do not count.
+  always_comb begin
+    for (int client = 0; client < CLIENTS; client++) begin
+      due[client] = waiting[client] && passed[client] == 3'(PASS_LIMIT);
+    end
+  end
+
+  assign due_first = |due && (choice_below || !(|urgent));
 
   // Take the lowest request of the doubled vector, whose lower half holds
   // the clients after the one served last
   assign urgent_both = lowest_request({urgent, urgent & urgent_after});
-  assign candidate_both = lowest_request({candidate, candidate & common_after});
-  assign next_choice = |urgent
+  assign candidate_both = due_first
+    ? lowest_request({due, due & common_after})
+    : lowest_request({candidate & ~urgent, candidate & ~urgent & common_after});
+  assign next_choice = |urgent && !due_first
     ? urgent_both[CLIENTS-1:0] | urgent_both[2*CLIENTS-1:CLIENTS]
     : candidate_both[CLIENTS-1:0] | candidate_both[2*CLIENTS-1:CLIENTS];
 
@@ -160,6 +193,10 @@ module dequeue_requester
       end
       urgent_after <= '0;
       common_after <= '0;
+      for (int client = 0; client < CLIENTS; client++) begin
+        passed[client] <= '0;
+      end
+      choice_below <= 1'b0;
       choice_valid <= 1'b0;
       choice_urgent <= 1'b0;
       choice <= '0;
@@ -173,7 +210,17 @@ module dequeue_requester
           - 2'(reserve && choice[client]);
       end
       choice_valid <= (|next_choice) & slot_available;
-      choice_urgent <= |urgent;
+      choice_urgent <= |urgent && !due_first;
+      for (int client = 0; client < CLIENTS; client++) begin
+        if (!waiting[client] || (reserve && choice[client])) begin
+          passed[client] <= '0;
+        end else if (reserve && choice_urgent && passed[client] != 3'(PASS_LIMIT)) begin
+          passed[client] <= passed[client] + 3'd1;
+        end
+      end
+      if (reserve) begin
+        choice_below <= !choice_urgent;
+      end
       choice <= next_choice;
       deq_valid <= reserve;
       if (reserve) begin

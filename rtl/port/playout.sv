@@ -22,6 +22,7 @@ module playout
   // Requests to the dequeue requester
   output logic [CLIENTS-1:0]    request_toggle,
   output logic [CLIENTS-1:0]    priority_level,
+  output logic [CLIENTS-1:0]    play_level,
 
   // Egress buffer, port side
   input  logic                  arrival_valid,
@@ -53,6 +54,7 @@ module playout
 
   localparam int CLIENT_BITS = $clog2(CLIENTS);
   localparam int POSITIONS = 8;
+  localparam int PAIRS = CLIENTS * (CLIENTS - 1) / 2;
   localparam int WINDOW_CYCLES = 64;
   localparam int SHARE_THREE = SHARE_POOL > 0 ? (WINDOW_CYCLES + SHARE_POOL - 1) / SHARE_POOL : WINDOW_CYCLES + 1;
   localparam int SHARE_FOUR = SHARE_POOL > 0 ? (2 * WINDOW_CYCLES + SHARE_POOL - 1) / SHARE_POOL : WINDOW_CYCLES + 1;
@@ -156,10 +158,13 @@ module playout
   logic [POSITIONS-1:0]     fill_picks [CLIENTS];
   logic [CLIENTS-1:0]       fill_wanted;
   logic [CLIENTS-1:0]       head_finishing;
-  logic [CLIENTS-1:0]       refill_level;
-  logic [CLIENTS-1:0]       urgent_after;
-  logic [CLIENTS-1:0]       common_after;
-  logic [CLIENTS-1:0]       level_after [CLIENTS];
+  logic [9:0]               slot_spacing [CLIENTS];
+  logic [3:0]               fill_ahead [CLIENTS];
+  logic [12:0]              fill_need [CLIENTS];
+  logic [PAIRS-1:0]         pair_sooner;
+  logic [PAIRS-1:0]         pair_equal;
+  logic [PAIRS-1:0]         pair_lower_first;
+  logic [CLIENTS-1:0]       fill_after;
   logic [CLIENTS-1:0]       served_before [CLIENTS];
   logic [CLIENTS-1:0]       grant;
   logic [CLIENT_BITS-1:0]   grant_client;
@@ -230,6 +235,16 @@ module playout
   function automatic logic [2*CLIENTS-1:0] lowest_request(input logic [2*CLIENTS-1:0] mask);
     for (int index = 0; index < 2 * CLIENTS; index++) begin
       lowest_request[index] = mask[index] & ~|(mask & (((2*CLIENTS)'(1) << index) - (2*CLIENTS)'(1)));
+    end
+  endfunction
+
+  // Slot spacing for a slot count of the window, in 1/1023 of the window
+  function automatic logic [9:0] slot_spacing_of(input logic [6:0] rate);
+    slot_spacing_of = 10'd1023;
+    for (int count = 1; count <= WINDOW_CYCLES; count++) begin
+      if (rate == 7'(count)) begin
+        slot_spacing_of = 10'(1023 / count);
+      end
     end
   endfunction
 
@@ -624,25 +639,57 @@ module playout
     end
   end
 
-  // Serve the clients with the priority level first, and within each level
-  // in turn after the one of that level served last. The order of every
-  // pair of clients is decoded from registers, so a request passes only one
-  // AND-OR on its way to the grant, which keeps the path to the resident
-  // queues short.
+  // Serve first the client whose first free position is needed soonest.
+  // That time is the words ahead of the position, the ones in place and the
+  // ones picked, times the client's slot spacing, which comes from its slot
+  // count as the share does. Clients that need their words equally soon are
+  // served in turn after the one served last.
   //
-  // Each level keeps its own turn. A shared turn would be moved back by
-  // every fast client served between two slow ones, which serves the slow
-  // clients in number order and starves the last of them.
+  // The order of every pair is registered, so a request passes only one
+  // AND-OR on its way to the grant, which keeps the path to the resident
+  // queues short. It lags the picks by a cycle, so a client can take one
+  // pick more than its turn.
   always_comb begin
     for (int client = 0; client < CLIENTS; client++) begin
-      level_after[client] = refill_level[client] ? urgent_after : common_after;
+      fill_ahead[client] = '0;
+      for (int position = 0; position < POSITIONS; position++) begin
+        fill_ahead[client] = fill_ahead[client] + 4'(word_valid[client][position] | word_pending[client][position]);
+      end
+      fill_need[client] = 13'(fill_ahead[client]) * 13'(slot_spacing[client]);
+    end
+  end
+
+  // Order each pair of clients, the lower number first on a tie unless
+  // the turn has passed it
+  always_ff @(posedge port_clk) begin
+    if (port_reset) begin
+      pair_sooner <= '0;
+      pair_equal <= '1;
+    end else begin
+      for (int client = 1; client < CLIENTS; client++) begin
+        for (int other = 0; other < client; other++) begin
+          pair_sooner[client * (client - 1) / 2 + other] <= fill_need[other] < fill_need[client];
+          pair_equal[client * (client - 1) / 2 + other] <= fill_need[other] == fill_need[client];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int client = 1; client < CLIENTS; client++) begin
+      for (int other = 0; other < client; other++) begin
+        pair_lower_first[client * (client - 1) / 2 + other] = pair_sooner[client * (client - 1) / 2 + other]
+          | (pair_equal[client * (client - 1) / 2 + other] & (fill_after[other] | ~fill_after[client]));
+      end
+    end
+    for (int client = 0; client < CLIENTS; client++) begin
       for (int other = 0; other < CLIENTS; other++) begin
-        if (refill_level[other] != refill_level[client]) begin
-          served_before[client][other] = refill_level[other];
-        end else if (level_after[client][other] != level_after[client][client]) begin
-          served_before[client][other] = level_after[client][other];
+        if (other < client) begin
+          served_before[client][other] = pair_lower_first[client * (client - 1) / 2 + other];
+        end else if (other > client) begin
+          served_before[client][other] = ~pair_lower_first[other * (other - 1) / 2 + client];
         end else begin
-          served_before[client][other] = other < client;
+          served_before[client][other] = 1'b0;
         end
       end
       grant[client] = fill_wanted[client] & ~|(fill_wanted & served_before[client]);
@@ -676,18 +723,15 @@ module playout
   // the position that is not the idle one.
   always_ff @(posedge port_clk) begin
     if (port_reset) begin
-      urgent_after <= '0;
-      common_after <= '0;
+      fill_after <= '0;
       read_valid <= 1'b0;
       read_enable <= 1'b0;
       load_valid <= 1'b0;
       fill_valid <= 1'b0;
     end else begin
-      for (int client = 0; client < CLIENTS; client++) begin
-        if (|(grant & refill_level)) begin
-          urgent_after[client] <= |(grant & ((CLIENTS'(1) << client) - CLIENTS'(1)));
-        end else if (|grant) begin
-          common_after[client] <= |(grant & ((CLIENTS'(1) << client) - CLIENTS'(1)));
+      if (|grant) begin
+        for (int client = 0; client < CLIENTS; client++) begin
+          fill_after[client] <= |(grant & ((CLIENTS'(1) << client) - CLIENTS'(1)));
         end
       end
       read_valid <= |grant;
@@ -851,6 +895,7 @@ module playout
     logic                 toggle_state;
     logic                 request_recent;
     logic                 priority_state;
+    logic                 play_state;
     logic                 refill_state;
     logic                 empty_state;
     logic                 settled_state;
@@ -915,6 +960,8 @@ module playout
     logic [2:0]           push_at;
     logic                 announced;
     logic [6:0]           slot_count;
+    logic [6:0]           rate_state;
+    logic [9:0]           spacing_state;
     logic [2:0]           share_state;
     logic [2:0]           share_now;
     logic [2:0]           held;
@@ -937,8 +984,9 @@ module playout
     assign current_wrapped[client] = wrapped_state;
     assign current_upper = upper_age(current_parts[client]);
     assign request_toggle[client] = toggle_state;
-    assign refill_level[client] = refill_state;
+    assign slot_spacing[client] = spacing_state;
     assign priority_level[client] = priority_state;
+    assign play_level[client] = play_state;
 
     // Decide the slot from this client's own state. Every client decides in
     // parallel and only the one in the slot takes effect, which keeps the
@@ -960,11 +1008,11 @@ module playout
     assign late = fresh ? compare_head_late : compare_current_late;
 
     // Apply the playout rules. A held client plays idle blocks and counts
-    // none. A client at the priority level of the refill is released only
-    // with the rest of its current cell in place, because the refill fills
-    // no faster than a full-rate client plays and could not catch up later.
-    // Any other client is released with its next block, because its copy
-    // gets only the refill cycles that the fast clients leave. A cell that
+    // none. A client whose share is above two and that has a cell in play is
+    // released only with the rest of its current cell in place, because the
+    // refill fills no faster than a full-rate client plays and could not
+    // catch up later. Any other client is released with its next block, and
+    // the refill order brings the rest of its cell in time. A cell that
     // is in place only once it is late also waits until the client's
     // requests are answered and it asks for no more, or an answer came back
     // empty. Released at once after a reset, a full-rate client with a
@@ -1089,6 +1137,20 @@ module playout
       end
     end
 
+    // Keep the slot rate of the refill order by the same window rule, and
+    // the spacing that it gives in 1/1023 of a window
+    always_ff @(posedge port_clk) begin
+      if (port_reset) begin
+        rate_state <= '0;
+        spacing_state <= 10'd1023;
+      end else begin
+        if (window_turn || slot_count > rate_state) begin
+          rate_state <= slot_count;
+        end
+        spacing_state <= slot_spacing_of(rate_state);
+      end
+    end
+
     // Raise the priority of a fast client with a cell in play. The request
     // priority drops after an empty answer until a cell comes, because a
     // fast client that holds every cell of its queue asks again at once, and
@@ -1101,10 +1163,12 @@ module playout
       if (port_reset) begin
         refill_state <= 1'b0;
         priority_state <= 1'b0;
+        play_state <= 1'b0;
         empty_state <= 1'b0;
       end else begin
         refill_state <= share_state > 3'd2 && (current_state || head_present[client]);
         priority_state <= share_state > 3'd2 && (current_state || head_present[client]) && !empty_next;
+        play_state <= (current_state || head_present[client]) && !empty_next;
         empty_state <= empty_next;
       end
     end
