@@ -361,6 +361,66 @@ proc build_cluster_tree {root_name name} {
   puts [format "Tree of %s: %d sinks in %d groups around (%.1f, %.1f)" $root_name $count $index $centre_x $centre_y]
 }
 
+# Gather the configuration reset synchronizer at the configuration registers
+# Placement put its two flops by the cfg_rst_n pin, 250 um from the AXI
+# slave's cluster, and the cluster tree hung them on a leaf there, whose wire
+# gave their clock pins 96 ps of slew against 60. Beside the cluster they
+# share its leaves, and the asynchronous reset takes the long wire instead.
+set cfg_sinks {}
+foreach iterm [[$block findNet $::cfg_clock_root] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [$iterm getAvgXY] found x y
+    lappend cfg_sinks [list [$iterm getInst] [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  }
+}
+set reset_flops {}
+set others {}
+foreach sink $cfg_sinks {
+  if {[string match u_cfg_reset_sync.* [[lindex $sink 0] getName]]} {
+    lappend reset_flops [lindex $sink 0]
+  } else {
+    lappend others $sink
+  }
+}
+if {[llength $reset_flops] != 2} {
+  error "clock preparation: found [llength $reset_flops] flops of u_cfg_reset_sync on cfg_clk, not 2"
+}
+set others_x [lsort -real [lmap sink $others {lindex $sink 1}]]
+set others_y [lsort -real [lmap sink $others {lindex $sink 2}]]
+set middle [expr {[llength $others] / 2}]
+set row 0
+foreach inst $reset_flops {
+  place_near $inst [lindex $others_x $middle] [expr {[lindex $others_y $middle] + $row * 0.27}]
+  incr row
+}
+puts [format "Configuration reset synchronizer gathered at (%.1f, %.1f)" [lindex $others_x $middle] [lindex $others_y $middle]]
+
+# Put the cfg_phase register by its pin
+# The register stood by the divider, 470 um from the pin, and its output
+# took twelve repeaters to the port, which keeps only 55% of the core period
+# inside. Its data path from the divider has the whole period.
+set phase_x [lindex [pin_middle cfg_phase] 0]
+set phase_y [expr {[lindex [pin_middle cfg_phase] 1] - $::env(PHASE_REGISTER_INSET)}]
+set pin [get_pins -of_objects [get_nets -of_objects [get_ports cfg_phase]] -filter "direction == output"]
+set moved {}
+while {[llength $pin] == 1} {
+  set cell [$pin instance]
+  lappend moved [get_full_name $cell]
+  place_near [sta::sta_to_db_inst $cell] $phase_x [expr {$phase_y - [llength $moved] * 0.27}]
+  if {[llength [get_pins -quiet [get_full_name $cell]/CLK]]} {
+    break
+  }
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  if {[llength $inputs] != 1} {
+    error "clock preparation: [get_full_name $cell] on the cfg_phase path is neither a register nor a buffer"
+  }
+  set pin [get_pins -of_objects [get_nets -of_objects $inputs] -filter "direction == output"]
+}
+if {![llength [get_pins -quiet [lindex $moved end]/CLK]]} {
+  error "clock preparation: no register found behind cfg_phase"
+}
+puts "cfg_phase: [llength $moved] cells put by the pin, the last [lindex $moved end]"
+
 set ::trunk_nets {}
 build_cluster_tree $::cfg_clock_root cfg_clk_tree
 set partition_top [expr {$::env(PARTITION_SOUTH) + [[[$block findInst [lindex $::partitions 0]] getMaster] getHeight] / double($units)}]

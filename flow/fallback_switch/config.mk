@@ -130,6 +130,7 @@ export TRUNK_BUFFER_CELL = BUFx16f_ASAP7_75t_L
 export TRUNK_SPAN = 150
 export TRUNK_BAND_OFFSET = 9.0
 export CFG_LEAF_SIZE = 16
+export PHASE_REGISTER_INSET = 3.0
 export TRUNK_WIDTHS = M4 0.12 M5 0.12 M6 0.16 M7 0.16
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 # The routed core trunk came this much later than the tree step's estimate
