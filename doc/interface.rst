@@ -226,8 +226,8 @@ The playout rules are:
   timestamp plus the client's ``delay``, and idle blocks are played
   meanwhile and are not counted. It must also be in place in the
   current-cell register: the rest of the cell for a client whose share is
-  above two and that has a cell in play, and its next block for any other
-  client. A first cell that is in place before it is more than two ticks
+  above two and that has a cell in play or whose last two slots were at most
+  two port cycles apart, and its next block for any other client. A first cell that is in place before it is more than two ticks
   late plays at the client's next slot once it is due. One that is in place
   only later waits until the client's requests are answered and it asks for
   no more, or until an answer comes back empty.
@@ -276,10 +276,10 @@ the crossings, the calendar slot and the copy, and each request served before
 it adds 5.6 and 2.8 port cycles. With ``P`` clients of the port at the
 priority level of *Fallback switch specification*, "Egress buffer share", at
 most ``2P - 1`` requests are served before a priority request, which gives
-48 and 27 port cycles for three priority clients. At most ``2B + 2`` requests
-are served before a request of one of the ``B`` clients below that level that
-have a cell in play, which gives 87.2 and 46.6 port cycles for five such
-clients and 132.0 and 69.0 for nine. A client does not underrun while every
+48 and 27 port cycles for three priority clients. At most ``2B + 6`` requests
+are served before a request of one of ``B`` clients below that level, which
+gives 109.6 and 57.8 port cycles for five such clients and 154.4 and 80.2 for
+nine. A client does not underrun while every
 run of ``lead`` of its slots lasts that round trip. From a cell's last block on
 the receive side to its queue at the top takes at most 98 core cycles at 50G
 and 166 at 25G with six clients (158 and 287 with twelve), most of it while the

@@ -97,26 +97,27 @@ port's next calendar slot.
 The dequeue requester serves first the requests of clients whose share is
 above two, that have a cell in play and whose last request was not answered
 empty, and serves the rest in round robin. Each level keeps a round-robin
-turn of its own. A request below that level from a client with a cell in play
-becomes due once four priority requests have been served while it waited.
-Due requests go ahead of the priority level in their own turn, but never two
-in a row while a priority request waits. A priority request therefore waits
-for at most one request of each other priority client and one request below
-the level after each priority request. A request below the level waits for at
-most four priority requests and then, for each other client below the level,
-one of its requests and one priority request. Polls of clients without a cell
-are served in round robin with the slow clients and never become due. A fast
-client that holds every cell of its queue asks again after each empty answer,
-and those requests take their turns with the slow clients until a cell comes.
+turn of its own. A request below that level, a poll included, becomes due
+once eight priority requests have been served while it waited. Due requests
+go ahead of the priority level in their own turn, but never two in a row
+while a priority request waits. A priority request therefore waits for at
+most one request of each other priority client and one request below the
+level after each priority request. A request below the level waits for at
+most eight priority requests and then, for each other client below the level,
+one of its requests and one priority request. A fast client that holds every
+cell of its queue asks again after each empty answer, and those requests take
+their turns with the slow clients until a cell comes.
 
 The refill of the current-cell registers, one read of the egress macro a port
 cycle for the whole port, serves first the client whose first free position
 is needed soonest. That time is the number of words ahead of the position,
 those in the register and those already read for it, times the client's slot
-spacing, which is the length of the share window over the client's slot
-count by the same rule as the share. Clients whose words are needed equally
-soon are served in round robin. The order is registered, so a client can
-take one read more than its place in the order gives it.
+spacing. The spacing is the length of the share window over the client's
+slot count, by the same rule as the share, or the gap before the client's
+last slot where that is shorter, so that a run of slots is served as fast as
+it plays. Clients whose words are needed equally soon are served in round
+robin. The order is registered, so a client can take one read more than its
+place in the order gives it.
 
 The core side marks each cell's idle words as it writes the cell, and the
 marks travel with the slot entry. The refill fills a client's lowest free

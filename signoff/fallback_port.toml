@@ -123,12 +123,6 @@ reason = "One priority level per client, set while its egress share is above two
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_playout.g_client[*].play_state"]
-to = ["u_dequeue_requester.u_play_sync.stage1"]
-reason = "One level per client, set while it has a cell in play and its last request was not answered empty, and changed at most once a port cycle."
-
-[[crossing]]
-scheme = "synchroniser"
 from = ["port_reset_copy"]
 to = ["u_port_registers.u_port_reset_sync.stage1"]
 reason = "Registered copy of the port domain's reset, a level that PORT_STATUS and pending counter reads follow."

@@ -7,7 +7,6 @@ module dequeue_requester
   input  logic                  path_reset,
   input  logic [CLIENTS-1:0]    request_toggle,
   input  logic [CLIENTS-1:0]    priority_level,
-  input  logic [CLIENTS-1:0]    play_level,
   input  logic                  deq_slot,
   output logic                  deq_valid,
   output logic [3:0]            deq_client,
@@ -33,7 +32,7 @@ module dequeue_requester
 );
 
   localparam int CLIENT_BITS = $clog2(CLIENTS);
-  localparam int PASS_LIMIT = 4;
+  localparam int PASS_LIMIT = 8;
 
   // Header fields taken into each CRC bit, from a CRC of zero
   function automatic logic [16*48-1:0] header_masks();
@@ -60,10 +59,9 @@ module dequeue_requester
   logic [CLIENTS-1:0]     request_seen;
   logic [CLIENTS-1:0]     request_new;
   logic [CLIENTS-1:0]     priority_synchronized;
-  logic [CLIENTS-1:0]     play_synchronized;
   logic [CLIENTS-1:0]     urgent;
   logic [CLIENTS-1:0]     waiting;
-  logic [2:0]             passed [CLIENTS];
+  logic [3:0]             passed [CLIENTS];
   logic [CLIENTS-1:0]     due;
   logic                   due_first;
   logic                   choice_below;
@@ -120,15 +118,6 @@ module dequeue_requester
     .data_out (priority_synchronized)
   );
 
-  sync_2ff #(
-    .WIDTH (CLIENTS)
-  ) u_play_sync (
-    .clk      (core_clk),
-    .reset    (path_reset),
-    .data_in  (play_level),
-    .data_out (play_synchronized)
-  );
-
   // Choose the next client with a request after the one of its level served
   // last, among the clients with priority first. Each level keeps its own
   // turn, because a shared turn moved back by every fast request serves the
@@ -141,16 +130,17 @@ module dequeue_requester
   end
 
   assign urgent = candidate & priority_synchronized;
-  assign waiting = candidate & ~priority_synchronized & play_synchronized;
+  assign waiting = candidate & ~priority_synchronized;
 
-  // Serve a request below the level, of a client with a cell in play, ahead
-  // of the priority level once PASS_LIMIT priority requests have been served
-  // while it waited, but not twice in a row while a priority request waits.
-  // Without the bound such a request waits for every priority request that
-  // comes meanwhile. Polls of clients without a cell do not count.
+  // Serve a request below the level ahead of the priority level once
+  // PASS_LIMIT priority requests have been served while it waited, but not
+  // twice in a row while a priority request waits. Without the bound such a
+  // request waits for every priority request that comes meanwhile. Polls
+  // count too, and with a limit of four the polls of four slow clients took
+  // half the calendar slots from a full-rate client.
   always_comb begin
     for (int client = 0; client < CLIENTS; client++) begin
-      due[client] = waiting[client] && passed[client] == 3'(PASS_LIMIT);
+      due[client] = waiting[client] && passed[client] == 4'(PASS_LIMIT);
     end
   end
 
@@ -214,8 +204,8 @@ module dequeue_requester
       for (int client = 0; client < CLIENTS; client++) begin
         if (!waiting[client] || (reserve && choice[client])) begin
           passed[client] <= '0;
-        end else if (reserve && choice_urgent && passed[client] != 3'(PASS_LIMIT)) begin
-          passed[client] <= passed[client] + 3'd1;
+        end else if (reserve && choice_urgent && passed[client] != 4'(PASS_LIMIT)) begin
+          passed[client] <= passed[client] + 4'd1;
         end
       end
       if (reserve) begin

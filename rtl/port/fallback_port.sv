@@ -83,7 +83,6 @@ module fallback_port
 
   logic [CLIENTS-1:0]    request_toggle;
   logic [CLIENTS-1:0]    priority_level;
-  logic [CLIENTS-1:0]    play_level;
   logic                  slot_available;
   logic [SLOT_BITS-1:0]  free_slot;
   logic                  reserve;
@@ -235,7 +234,6 @@ module fallback_port
     .path_reset       (path_reset),
     .request_toggle   (request_toggle),
     .priority_level   (priority_level),
-    .play_level       (play_level),
     .deq_slot         (deq_slot),
     .deq_valid        (deq_valid),
     .deq_client       (deq_client),
@@ -313,7 +311,6 @@ module fallback_port
     .tx_data             (tx_data),
     .request_toggle      (request_toggle),
     .priority_level      (priority_level),
-    .play_level          (play_level),
     .arrival_valid       (arrival_valid),
     .arrival_slot        (arrival_slot),
     .arrival_client      (arrival_client),

@@ -22,7 +22,6 @@ module playout
   // Requests to the dequeue requester
   output logic [CLIENTS-1:0]    request_toggle,
   output logic [CLIENTS-1:0]    priority_level,
-  output logic [CLIENTS-1:0]    play_level,
 
   // Egress buffer, port side
   input  logic                  arrival_valid,
@@ -641,9 +640,11 @@ module playout
 
   // Serve first the client whose first free position is needed soonest.
   // That time is the words ahead of the position, the ones in place and the
-  // ones picked, times the client's slot spacing, which comes from its slot
-  // count as the share does. Clients that need their words equally soon are
-  // served in turn after the one served last.
+  // ones picked, times the client's slot spacing. The spacing comes from its
+  // slot count as the share does, or from the gap before its last slot where
+  // that is shorter, so that a run of slots is served as fast as it plays.
+  // Clients that need their words equally soon are served in turn after the
+  // one served last.
   //
   // The order of every pair is registered, so a request passes only one
   // AND-OR on its way to the grant, which keeps the path to the resident
@@ -895,7 +896,6 @@ module playout
     logic                 toggle_state;
     logic                 request_recent;
     logic                 priority_state;
-    logic                 play_state;
     logic                 refill_state;
     logic                 empty_state;
     logic                 settled_state;
@@ -962,6 +962,9 @@ module playout
     logic [6:0]           slot_count;
     logic [6:0]           rate_state;
     logic [9:0]           spacing_state;
+    logic [5:0]           gap_count;
+    logic [5:0]           gap_state;
+    logic                 close_slots;
     logic [2:0]           share_state;
     logic [2:0]           share_now;
     logic [2:0]           held;
@@ -984,9 +987,9 @@ module playout
     assign current_wrapped[client] = wrapped_state;
     assign current_upper = upper_age(current_parts[client]);
     assign request_toggle[client] = toggle_state;
-    assign slot_spacing[client] = spacing_state;
+    assign close_slots = gap_state <= 6'd2;
+    assign slot_spacing[client] = {gap_state, 4'd0} < spacing_state ? {gap_state, 4'd0} : spacing_state;
     assign priority_level[client] = priority_state;
-    assign play_level[client] = play_state;
 
     // Decide the slot from this client's own state. Every client decides in
     // parallel and only the one in the slot takes effect, which keeps the
@@ -1008,16 +1011,17 @@ module playout
     assign late = fresh ? compare_head_late : compare_current_late;
 
     // Apply the playout rules. A held client plays idle blocks and counts
-    // none. A client whose share is above two and that has a cell in play is
-    // released only with the rest of its current cell in place, because the
-    // refill fills no faster than a full-rate client plays and could not
-    // catch up later. Any other client is released with its next block, and
-    // the refill order brings the rest of its cell in time. A cell that
+    // none. A client whose share is above two and that has a cell in play, or
+    // whose last two slots were at most two port cycles apart, is released
+    // only with the rest of its current cell in place, because the refill
+    // fills no faster than such a client plays and could not catch up later.
+    // Any other client is released with its next block, and the refill order
+    // brings the rest of its cell in time. A cell that
     // is in place only once it is late also waits until the client's
     // requests are answered and it asks for no more, or an answer came back
     // empty. Released at once after a reset, a full-rate client with a
     // backlog underran while its share was still rising.
-    assign hold = ~released_state & ~(block_present & due & (cell_present | ~refill_state) & (~late | settled_state | on_time_state));
+    assign hold = ~released_state & ~(block_present & due & (cell_present | ~refill_state & ~close_slots) & (~late | settled_state | on_time_state));
     assign underrun = released_state & ~block_present;
 
     // A disabled client plays out its cells and then idle blocks, and its
@@ -1151,6 +1155,19 @@ module playout
       end
     end
 
+    // Measure the gap before the client's last slot
+    always_ff @(posedge port_clk) begin
+      if (port_reset) begin
+        gap_count <= '0;
+        gap_state <= 6'd63;
+      end else if (announced) begin
+        gap_count <= '0;
+        gap_state <= gap_count == 6'd63 ? 6'd63 : gap_count + 6'd1;
+      end else if (gap_count != 6'd63) begin
+        gap_count <= gap_count + 6'd1;
+      end
+    end
+
     // Raise the priority of a fast client with a cell in play. The request
     // priority drops after an empty answer until a cell comes, because a
     // fast client that holds every cell of its queue asks again at once, and
@@ -1163,12 +1180,10 @@ module playout
       if (port_reset) begin
         refill_state <= 1'b0;
         priority_state <= 1'b0;
-        play_state <= 1'b0;
         empty_state <= 1'b0;
       end else begin
         refill_state <= share_state > 3'd2 && (current_state || head_present[client]);
         priority_state <= share_state > 3'd2 && (current_state || head_present[client]) && !empty_next;
-        play_state <= (current_state || head_present[client]) && !empty_next;
         empty_state <= empty_next;
       end
     end
@@ -1193,7 +1208,7 @@ module playout
         on_time_state <= 1'b0;
       end else begin
         in_time_state <= 18'(current_span) <= 18'(client_delay[16*client +: 16]) + 18'd2;
-        on_time_state <= ~released_state & (on_time_state | (block_present & (cell_present | ~refill_state) & in_time_state));
+        on_time_state <= ~released_state & (on_time_state | (block_present & (cell_present | ~refill_state & ~close_slots) & in_time_state));
       end
     end
 
