@@ -112,12 +112,14 @@ The refill of the current-cell registers, one read of the egress macro a port
 cycle for the whole port, serves first the client whose first free position
 is needed soonest. That time is the number of words ahead of the position,
 those in the register and those already read for it, times the client's slot
-spacing. The spacing is the length of the share window over the client's
+spacing. The spacing is the share window's 64 port cycles over the client's
 slot count, by the same rule as the share, or the gap before the client's
 last slot where that is shorter, so that a run of slots is served as fast as
-it plays. Clients whose words are needed equally soon are served in round
-robin. The order is registered, so a client can take one read more than its
-place in the order gives it.
+it plays. The product is taken as a sum of base-two logarithms, each to a
+quarter, and times are compared in steps of half a binary order.
+Clients whose times fall in the same step are served in number order, which
+starves none of them, because a client that is served has one word more
+ahead.
 
 The core side marks each cell's idle words as it writes the cell, and the
 marks travel with the slot entry. The refill fills a client's lowest free

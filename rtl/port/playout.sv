@@ -53,7 +53,6 @@ module playout
 
   localparam int CLIENT_BITS = $clog2(CLIENTS);
   localparam int POSITIONS = 8;
-  localparam int PAIRS = CLIENTS * (CLIENTS - 1) / 2;
   localparam int WINDOW_CYCLES = 64;
   localparam int SHARE_THREE = SHARE_POOL > 0 ? (WINDOW_CYCLES + SHARE_POOL - 1) / SHARE_POOL : WINDOW_CYCLES + 1;
   localparam int SHARE_FOUR = SHARE_POOL > 0 ? (2 * WINDOW_CYCLES + SHARE_POOL - 1) / SHARE_POOL : WINDOW_CYCLES + 1;
@@ -157,13 +156,9 @@ module playout
   logic [POSITIONS-1:0]     fill_picks [CLIENTS];
   logic [CLIENTS-1:0]       fill_wanted;
   logic [CLIENTS-1:0]       head_finishing;
-  logic [9:0]               slot_spacing [CLIENTS];
+  logic [5:0]               spacing_log [CLIENTS];
   logic [3:0]               fill_ahead [CLIENTS];
-  logic [12:0]              fill_need [CLIENTS];
-  logic [PAIRS-1:0]         pair_sooner;
-  logic [PAIRS-1:0]         pair_equal;
-  logic [PAIRS-1:0]         pair_lower_first;
-  logic [CLIENTS-1:0]       fill_after;
+  logic [5:0]               fill_need [CLIENTS];
   logic [CLIENTS-1:0]       served_before [CLIENTS];
   logic [CLIENTS-1:0]       grant;
   logic [CLIENT_BITS-1:0]   grant_client;
@@ -237,12 +232,15 @@ module playout
     end
   endfunction
 
-  // Slot spacing for a slot count of the window, in 1/1023 of the window
-  function automatic logic [9:0] slot_spacing_of(input logic [6:0] rate);
-    slot_spacing_of = 10'd1023;
-    for (int count = 1; count <= WINDOW_CYCLES; count++) begin
-      if (rate == 7'(count)) begin
-        slot_spacing_of = 10'(1023 / count);
+  // Base-two logarithm in quarters: the place of the leading one and the two
+  // bits after it. Adding two of them stands for a product to within 12%.
+  function automatic logic [5:0] binary_log(input logic [8:0] value);
+    logic [10:0] padded;
+    padded = {value, 2'b00};
+    binary_log = '0;
+    for (int place = 1; place < 9; place++) begin
+      if (value[place]) begin
+        binary_log = {4'(place), padded[place +: 2]};
       end
     end
   endfunction
@@ -640,55 +638,32 @@ module playout
 
   // Serve first the client whose first free position is needed soonest.
   // That time is the words ahead of the position, the ones in place and the
-  // ones picked, times the client's slot spacing. The spacing comes from its
-  // slot count as the share does, or from the gap before its last slot where
-  // that is shorter, so that a run of slots is served as fast as it plays.
-  // Clients that need their words equally soon are served in turn after the
-  // one served last.
-  //
-  // The order of every pair is registered, so a request passes only one
-  // AND-OR on its way to the grant, which keeps the path to the resident
-  // queues short. It lags the picks by a cycle, so a client can take one
-  // pick more than its turn.
+  // ones picked, times the client's slot spacing. The spacing is the share
+  // window over the client's slot count, or the gap before its last slot
+  // where that is shorter, so that a run of slots is served as fast as it
+  // plays. The product is taken as a sum of logarithms.
+  // A client served takes more words ahead, so number order on a tie starves
+  // nobody.
   always_comb begin
     for (int client = 0; client < CLIENTS; client++) begin
       fill_ahead[client] = '0;
       for (int position = 0; position < POSITIONS; position++) begin
         fill_ahead[client] = fill_ahead[client] + 4'(word_valid[client][position] | word_pending[client][position]);
       end
-      fill_need[client] = 13'(fill_ahead[client]) * 13'(slot_spacing[client]);
+      fill_need[client] = fill_ahead[client] == 4'd0 ? 6'd0
+        : 6'd1 + binary_log({5'd0, fill_ahead[client]}) + spacing_log[client];
     end
   end
 
-  // Order each pair of clients, the lower number first on a tie unless
-  // the turn has passed it
-  always_ff @(posedge port_clk) begin
-    if (port_reset) begin
-      pair_sooner <= '0;
-      pair_equal <= '1;
-    end else begin
-      for (int client = 1; client < CLIENTS; client++) begin
-        for (int other = 0; other < client; other++) begin
-          pair_sooner[client * (client - 1) / 2 + other] <= fill_need[other] < fill_need[client];
-          pair_equal[client * (client - 1) / 2 + other] <= fill_need[other] == fill_need[client];
-        end
-      end
-    end
-  end
-
+  // Order each pair of clients by their times in steps of half a binary
+  // order, the lower number first on a tie
   always_comb begin
-    for (int client = 1; client < CLIENTS; client++) begin
-      for (int other = 0; other < client; other++) begin
-        pair_lower_first[client * (client - 1) / 2 + other] = pair_sooner[client * (client - 1) / 2 + other]
-          | (pair_equal[client * (client - 1) / 2 + other] & (fill_after[other] | ~fill_after[client]));
-      end
-    end
     for (int client = 0; client < CLIENTS; client++) begin
       for (int other = 0; other < CLIENTS; other++) begin
         if (other < client) begin
-          served_before[client][other] = pair_lower_first[client * (client - 1) / 2 + other];
+          served_before[client][other] = fill_need[other][5:1] <= fill_need[client][5:1];
         end else if (other > client) begin
-          served_before[client][other] = ~pair_lower_first[other * (other - 1) / 2 + client];
+          served_before[client][other] = fill_need[other][5:1] < fill_need[client][5:1];
         end else begin
           served_before[client][other] = 1'b0;
         end
@@ -724,17 +699,11 @@ module playout
   // the position that is not the idle one.
   always_ff @(posedge port_clk) begin
     if (port_reset) begin
-      fill_after <= '0;
       read_valid <= 1'b0;
       read_enable <= 1'b0;
       load_valid <= 1'b0;
       fill_valid <= 1'b0;
     end else begin
-      if (|grant) begin
-        for (int client = 0; client < CLIENTS; client++) begin
-          fill_after[client] <= |(grant & ((CLIENTS'(1) << client) - CLIENTS'(1)));
-        end
-      end
       read_valid <= |grant;
       read_enable <= |grant & ~grant_alone;
       load_valid <= read_valid;
@@ -961,9 +930,10 @@ module playout
     logic                 announced;
     logic [6:0]           slot_count;
     logic [6:0]           rate_state;
-    logic [9:0]           spacing_state;
-    logic [5:0]           gap_count;
-    logic [5:0]           gap_state;
+    logic [5:0]           rate_log;
+    logic [5:0]           gap_log;
+    logic [2:0]           gap_count;
+    logic [2:0]           gap_state;
     logic                 close_slots;
     logic [2:0]           share_state;
     logic [2:0]           share_now;
@@ -987,8 +957,10 @@ module playout
     assign current_wrapped[client] = wrapped_state;
     assign current_upper = upper_age(current_parts[client]);
     assign request_toggle[client] = toggle_state;
-    assign close_slots = gap_state <= 6'd2;
-    assign slot_spacing[client] = {gap_state, 4'd0} < spacing_state ? {gap_state, 4'd0} : spacing_state;
+    assign close_slots = gap_state <= 3'd1;
+    assign rate_log = rate_state == '0 ? 6'd0 : binary_log({2'd0, rate_state});
+    assign gap_log = 6'd12 + binary_log(9'(gap_state) + 9'd1);
+    assign spacing_log[client] = gap_state != 3'd7 && gap_log < 6'd36 - rate_log ? gap_log : 6'd36 - rate_log;
     assign priority_level[client] = priority_state;
 
     // Decide the slot from this client's own state. Every client decides in
@@ -1141,30 +1113,23 @@ module playout
       end
     end
 
-    // Keep the slot rate of the refill order by the same window rule, and
-    // the spacing that it gives in 1/1023 of a window
+    // Keep the slot count of the refill order by the window rule of the
+    // share, and the gap before the client's last slot, less one, up to seven
     always_ff @(posedge port_clk) begin
       if (port_reset) begin
         rate_state <= '0;
-        spacing_state <= 10'd1023;
+        gap_count <= '0;
+        gap_state <= 3'd7;
       end else begin
         if (window_turn || slot_count > rate_state) begin
           rate_state <= slot_count;
         end
-        spacing_state <= slot_spacing_of(rate_state);
-      end
-    end
-
-    // Measure the gap before the client's last slot
-    always_ff @(posedge port_clk) begin
-      if (port_reset) begin
-        gap_count <= '0;
-        gap_state <= 6'd63;
-      end else if (announced) begin
-        gap_count <= '0;
-        gap_state <= gap_count == 6'd63 ? 6'd63 : gap_count + 6'd1;
-      end else if (gap_count != 6'd63) begin
-        gap_count <= gap_count + 6'd1;
+        if (announced) begin
+          gap_count <= '0;
+          gap_state <= gap_count;
+        end else if (gap_count != 3'd7) begin
+          gap_count <= gap_count + 3'd1;
+        end
       end
     end
 
