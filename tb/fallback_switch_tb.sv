@@ -424,13 +424,20 @@ module fallback_switch_tb;
   // Smallest lateness of a cell's first block, and that of the first cell after a start or a reset, in ps
   longint earliest_start [MAX_QUEUES];
   longint first_lateness [MAX_QUEUES];
-  // Cells whose first block came more than LATE_TICKS past the delay, those of them that hold an idle block,
-  // and the idle blocks deleted within them
-  bit cell_late [MAX_QUEUES];
-  bit cell_idle [MAX_QUEUES];
+  // Deletions by the rule of the age comparison. The owed correction is 1 for a deletion, 0 for none and -1 where
+  // the model cannot tell, and a gap between frames counts only if the model knew it from the gap's first block.
+  int rule_owed [MAX_QUEUES];
+  bit rule_follows [MAX_QUEUES];
+  bit in_gap [MAX_QUEUES];
+  bit gap_unsure [MAX_QUEUES];
+  longint gap_start_ps [MAX_QUEUES];
+  int gap_rule [MAX_QUEUES];
+  int gap_made [MAX_QUEUES];
+  // Cells whose first block came more than LATE_TICKS past the delay, and the deletions of the counted gaps
   int late_cells [MAX_QUEUES];
-  int late_idle_cells [MAX_QUEUES];
-  int late_deletions [MAX_QUEUES];
+  int rule_deletions [MAX_QUEUES];
+  int made_deletions [MAX_QUEUES];
+  int unsure_gaps [MAX_QUEUES];
 
   // Throughput window
   bit      window_open = 1'b0;
@@ -761,21 +768,72 @@ module fallback_switch_tb;
   // add up to one more, so a cell is surely late past this
   localparam int LATE_TICKS = 4;
 
-  // Count the late cells, their idle blocks and the deletions within them
-  function automatic void count_late(int queue, entry_t entry, bit deleted);
+  // Follow the age comparison over a client's stream blocks, played or deleted, in stream order. Idle blocks look
+  // alike, so each deletion is placed where the rule makes it and the count is compared gap by gap. Every block
+  // of a gap is taken to come up in the gap's first slot, which can only make a cell look less late.
+  function automatic void follow_rule(int queue, entry_t entry, bit deleted);
+    bit gap_block;
+    int compared;
     longint lateness;
+    gap_block = is_idle(entry.header, entry.data) && !inside_frame[queue];
+
+    // Open or close a gap
+    if (gap_block && !in_gap[queue]) begin
+      in_gap[queue] = 1'b1;
+      gap_unsure[queue] = 1'b0;
+      gap_start_ps[queue] = now_ps();
+      gap_rule[queue] = 0;
+      gap_made[queue] = 0;
+    end
+    if (!gap_block && in_gap[queue]) begin
+      in_gap[queue] = 1'b0;
+      if (gap_unsure[queue]) begin
+        unsure_gaps[queue]++;
+      end else begin
+        rule_deletions[queue] += gap_rule[queue];
+        made_deletions[queue] += gap_made[queue];
+      end
+    end
+
+    // Compare a first block
+    compared = 0;
     if (entry.cell_start) begin
-      lateness = now_ps() - longint'(entry.cell_ps) - longint'(delay_ticks[queue]) * tick_ps;
-      cell_late[queue] = lateness > LATE_TICKS * tick_ps;
-      cell_idle[queue] = 1'b0;
-      late_cells[queue] += int'(cell_late[queue]);
+      lateness = (gap_block ? gap_start_ps[queue] : now_ps()) - longint'(entry.cell_ps) -
+                 longint'(delay_ticks[queue]) * tick_ps;
+      compared = lateness > LATE_TICKS * tick_ps ? 1 : -1;
+      late_cells[queue] += int'(compared == 1);
     end
-    if (is_idle(entry.header, entry.data) && !cell_idle[queue]) begin
-      cell_idle[queue] = 1'b1;
-      late_idle_cells[queue] += int'(cell_late[queue]);
+
+    // A first block's comparison replaces the owed correction and applies in its own slot, so a late cell
+    // deletes a first block that is the idle block. The block after a deletion plays in the deletion's slot,
+    // and a first block that comes up that way waits a slot for its correction.
+    if (rule_follows[queue]) begin
+      rule_follows[queue] = 1'b0;
+      if (entry.cell_start) begin
+        rule_owed[queue] = compared;
+      end
+    end else begin
+      if (entry.cell_start) begin
+        rule_owed[queue] = compared;
+      end
+      if (gap_block && rule_owed[queue] == 1) begin
+        gap_rule[queue]++;
+        rule_owed[queue] = 0;
+        rule_follows[queue] = 1'b1;
+      end else if (gap_block && rule_owed[queue] < 0) begin
+        gap_unsure[queue] = 1'b1;
+      end
     end
-    if (deleted && cell_late[queue]) begin
-      late_deletions[queue]++;
+    gap_made[queue] += int'(deleted);
+  endfunction
+
+  // An inserted idle block, an error block or lost blocks leave the model without the owed correction
+  function automatic void lose_rule(int queue);
+    rule_owed[queue] = -1;
+    rule_follows[queue] = 1'b0;
+    if (in_gap[queue]) begin
+      in_gap[queue] = 1'b0;
+      unsure_gaps[queue]++;
     end
   endfunction
 
@@ -784,7 +842,7 @@ module fallback_switch_tb;
     longint earliest;
     longint lateness;
     entry = expected[queue].pop_front();
-    count_late(queue, entry, 1'b0);
+    follow_rule(queue, entry, 1'b0);
     consumed_count[queue]++;
     stream_count[queue]++;
     total_stream[queue]++;
@@ -870,7 +928,7 @@ module fallback_switch_tb;
         if (expected[queue][0].cell_start) begin
           cells_started[queue]++;
         end
-        count_late(queue, expected[queue].pop_front(), 1'b1);
+        follow_rule(queue, expected[queue].pop_front(), 1'b1);
         consumed_count[queue]++;
         deleted_count[queue]++;
         total_deleted[queue]++;
@@ -887,6 +945,8 @@ module fallback_switch_tb;
       if (!started[queue]) begin
         return;
       end
+
+      lose_rule(queue);
 
       // A client held after an underrun inside a frame may play idles until its next cell is released
       if (inside_frame[queue] && after_error[queue]) begin
@@ -925,6 +985,7 @@ module fallback_switch_tb;
       if (strict[queue]) begin
         fail($sformatf("queue %0d: underrun in steady state", queue));
       end
+      lose_rule(queue);
       error_count[queue]++;
       total_errors[queue]++;
       in_inserted_run[queue] = 1'b0;
@@ -957,6 +1018,7 @@ module fallback_switch_tb;
         end
         skipped_blocks[queue] += found;
         skipped_cells[queue] += found / CELL_BLOCKS;
+        lose_rule(queue);
         stream_block(queue);
         return;
       end
@@ -1721,11 +1783,10 @@ module fallback_switch_tb;
       latest_start[index] = 0;
       earliest_start[index] = 0;
       first_lateness[index] = 0;
-      cell_late[index] = 1'b0;
-      cell_idle[index] = 1'b0;
       late_cells[index] = 0;
-      late_idle_cells[index] = 0;
-      late_deletions[index] = 0;
+      rule_deletions[index] = 0;
+      made_deletions[index] = 0;
+      unsure_gaps[index] = 0;
       slots_seen[index] = 0;
       long_hold[index] = 1'b0;
     end
@@ -1753,6 +1814,9 @@ module fallback_switch_tb;
       consumed_count[queue] = 0;
       cells_started[queue] = 0;
       slots_after_start[queue] = 0;
+      rule_owed[queue] = -1;
+      rule_follows[queue] = 1'b0;
+      in_gap[queue] = 1'b0;
     end
   endfunction
 
@@ -3999,14 +4063,39 @@ module fallback_switch_tb;
     execute();
   endtask
 
-  // A late cell owes one deletion, made at its first idle block, so a late client deletes once in every
-  // late cell that holds an idle block
-  function automatic void check_late_deletions(int queue, int cells, int idle_cells, int deletions, realtime from);
-    $display("%0.1f ns: queue %0d played %0d cells more than %0d ticks late from %0.1f ns, %0d of them with an idle block, and deleted %0d idles in them",
-             $realtime, queue, cells, LATE_TICKS, from, idle_cells, deletions);
-    if (deletions < idle_cells - 1 || deletions > idle_cells) begin
-      fail($sformatf("queue %0d deleted %0d idle blocks in %0d late cells that hold one, from %0.1f to %0.1f ns; a cell more than two ticks late owes one deletion",
-                     queue, deletions, idle_cells, from, $realtime));
+  // Counts of the deletion model at the start of a window
+  int late_cells_mark [MAX_QUEUES];
+  int rule_deletions_mark [MAX_QUEUES];
+  int made_deletions_mark [MAX_QUEUES];
+  int unsure_gaps_mark [MAX_QUEUES];
+
+  function automatic void mark_deletions(int queue);
+    late_cells_mark[queue] = late_cells[queue];
+    rule_deletions_mark[queue] = rule_deletions[queue];
+    made_deletions_mark[queue] = made_deletions[queue];
+    unsure_gaps_mark[queue] = unsure_gaps[queue];
+  endfunction
+
+  // A cell more than two ticks late at its first block owes one deletion, made at the next slot between frames
+  // whose next block is the idle block, or replaced by the next cell's comparison. The deletions made in the
+  // gaps since the mark must equal the rule's, and a window of late cells must hold some.
+  function automatic void check_late_deletions(int queue, realtime from);
+    int cells;
+    int rule_count;
+    int made;
+    int unsure;
+    cells = late_cells[queue] - late_cells_mark[queue];
+    rule_count = rule_deletions[queue] - rule_deletions_mark[queue];
+    made = made_deletions[queue] - made_deletions_mark[queue];
+    unsure = unsure_gaps[queue] - unsure_gaps_mark[queue];
+    $display("%0.1f ns: queue %0d played %0d cells more than %0d ticks late from %0.1f ns and deleted %0d idle blocks where the rule makes %0d, %0d gaps not counted",
+             $realtime, queue, cells, LATE_TICKS, from, made, rule_count, unsure);
+    if (made != rule_count) begin
+      fail($sformatf("queue %0d deleted %0d idle blocks from %0.1f to %0.1f ns where the rule makes %0d in %0d late cells; a cell more than two ticks late owes one deletion, made at the next idle block between frames",
+                     queue, made, from, $realtime, rule_count, cells));
+    end else if (cells > 0 && rule_count == 0) begin
+      fail($sformatf("queue %0d played %0d late cells from %0.1f to %0.1f ns with no deletion counted by the rule",
+                     queue, cells, from, $realtime));
     end
   endfunction
 
@@ -4015,9 +4104,6 @@ module fallback_switch_tb;
     int queue;
     int errors_before;
     int inserted_before;
-    int cells_before;
-    int idle_cells_before;
-    int deletions_before;
     int errors;
     int inserted;
     realtime window_start;
@@ -4029,9 +4115,7 @@ module fallback_switch_tb;
     window_start = $realtime;
     errors_before = total_errors[queue];
     inserted_before = total_inserted[queue];
-    cells_before = late_cells[queue];
-    idle_cells_before = late_idle_cells[queue];
-    deletions_before = late_deletions[queue];
+    mark_deletions(queue);
     read_register(QUEUE_COUNT + 16'(4 * queue), count);
     $display("%0.1f ns: %0d cells queued for client 0 of port %0d", $realtime, count[9:0], LATE_FLOW_PORT);
     wait_ns(CATCHUP_NS);
@@ -4048,8 +4132,7 @@ module fallback_switch_tb;
                      queue, errors, inserted_runs[queue], window_start, $realtime, underruns, idles, count[9:0],
                      lead_blocks[queue]));
     end
-    check_late_deletions(queue, late_cells[queue] - cells_before, late_idle_cells[queue] - idle_cells_before,
-                         late_deletions[queue] - deletions_before, window_start);
+    check_late_deletions(queue, window_start);
     finish_late_flow();
   endtask
 
@@ -4057,26 +4140,20 @@ module fallback_switch_tb;
   // same slot, and that cell must still be compared
   task automatic run_boundary();
     int queue;
-    int cells_before;
-    int idle_cells_before;
-    int deletions_before;
     int cells;
     realtime window_start;
     queue = LATE_FLOW_PORT * clients;
     make_late_flow();
     window_start = $realtime;
-    cells_before = late_cells[queue];
-    idle_cells_before = late_idle_cells[queue];
-    deletions_before = late_deletions[queue];
+    mark_deletions(queue);
     wait_ns(BOUNDARY_NS);
 
-    cells = late_cells[queue] - cells_before;
+    cells = late_cells[queue] - late_cells_mark[queue];
     if (cells < BOUNDARY_LEAST_CELLS) begin
       fail($sformatf("queue %0d played %0d cells more than %0d ticks late in %0.1f ns after the port reset, not %0d",
                      queue, cells, LATE_TICKS, BOUNDARY_NS, BOUNDARY_LEAST_CELLS));
     end
-    check_late_deletions(queue, cells, late_idle_cells[queue] - idle_cells_before,
-                         late_deletions[queue] - deletions_before, window_start);
+    check_late_deletions(queue, window_start);
     finish_late_flow();
   endtask
 
@@ -4091,9 +4168,6 @@ module fallback_switch_tb;
     int errors_before [MAX_CLIENTS];
     int inserted_before [MAX_CLIENTS];
     int runs_before [MAX_CLIENTS];
-    int cells_before [MAX_CLIENTS];
-    int idle_cells_before [MAX_CLIENTS];
-    int deletions_before [MAX_CLIENTS];
     logic [31:0] underruns_before [MAX_CLIENTS];
     logic [31:0] idles_before [MAX_CLIENTS];
     logic [31:0] underruns;
@@ -4103,7 +4177,7 @@ module fallback_switch_tb;
     int inserted [MAX_CLIENTS];
     int runs [MAX_CLIENTS];
     int cells [MAX_CLIENTS];
-    int idle_cells [MAX_CLIENTS];
+    int rule_count [MAX_CLIENTS];
     int deletions [MAX_CLIENTS];
     bit always_late [MAX_CLIENTS];
     int queue;
@@ -4126,9 +4200,7 @@ module fallback_switch_tb;
       errors_before[n] = total_errors[queue];
       inserted_before[n] = total_inserted[queue];
       runs_before[n] = inserted_runs[queue];
-      cells_before[n] = late_cells[queue];
-      idle_cells_before[n] = late_idle_cells[queue];
-      deletions_before[n] = late_deletions[queue];
+      mark_deletions(queue);
     end
     $display("%0.1f ns: counting underruns of %0d clients for %0.1f ns", $realtime, count, length);
     wait_ns(length);
@@ -4140,11 +4212,11 @@ module fallback_switch_tb;
       errors[n] = total_errors[queue] - errors_before[n];
       inserted[n] = total_inserted[queue] - inserted_before[n];
       runs[n] = inserted_runs[queue] - runs_before[n];
-      cells[n] = late_cells[queue] - cells_before[n];
+      cells[n] = late_cells[queue] - late_cells_mark[queue];
       always_late[n] = late && real'(earliest_start[queue]) / 1000.0 >
                        real'(LATE_TICKS * tick_ps) / 1000.0 + longest_gap(queue / clients, queue % clients);
-      idle_cells[n] = late_idle_cells[queue] - idle_cells_before[n];
-      deletions[n] = late_deletions[queue] - deletions_before[n];
+      rule_count[n] = rule_deletions[queue] - rule_deletions_mark[queue];
+      deletions[n] = made_deletions[queue] - made_deletions_mark[queue];
     end
     for (int n = 0; n < count; n++) begin
       queue = first + n;
@@ -4154,17 +4226,17 @@ module fallback_switch_tb;
       read_register(QUEUE_COUNT + 16'(4 * queue), queued);
       underruns -= underruns_before[n];
       idles -= idles_before[n];
-      $display("  client %0d of port %0d, lead %0d, delay %0d: %0d error blocks, %0d idle blocks in %0d runs (UNDERRUNS %0d, IDLE_INSERTED %0d), cells %0.1f to %0.1f ns late, %0d deletions in %0d late cells, %0d of them with an idle block, %0d cells queued",
+      $display("  client %0d of port %0d, lead %0d, delay %0d: %0d error blocks, %0d idle blocks in %0d runs (UNDERRUNS %0d, IDLE_INSERTED %0d), cells %0.1f to %0.1f ns late, %0d deletions in %0d late cells where the rule makes %0d, %0d cells queued",
                queue % clients, port, lead_blocks[queue], delay_ticks[queue], errors[n], inserted[n], runs[n],
                underruns, idles, real'(earliest_start[queue]) / 1000.0, real'(latest_start[queue]) / 1000.0,
-               deletions[n], cells[n], idle_cells[n], queued[9:0]);
+               deletions[n], cells[n], rule_count[n], queued[9:0]);
       if (errors[n] != 0 || underruns != 0 || always_late[n] && (inserted[n] != 0 || idles != 0)) begin
         fail($sformatf("queue %0d (client %0d of port %0d, lead %0d, delay %0d) played %0d error blocks inside frames and %0d idle blocks in %0d runs between frames from %0.1f to %0.1f ns (UNDERRUNS %0d, IDLE_INSERTED %0d), deleting %0d idle blocks in %0d late cells, with %0d cells still queued; %s",
                        queue, queue % clients, port, lead_blocks[queue], delay_ticks[queue], errors[n], inserted[n],
                        runs[n], window_start, window_end, underruns, idles, deletions[n], cells[n], queued[9:0], rule));
       end
       if (deletions_checked) begin
-        check_late_deletions(queue, cells[n], idle_cells[n], deletions[n], window_start);
+        check_late_deletions(queue, window_start);
       end
     end
   endtask
