@@ -438,6 +438,17 @@ module fallback_switch_tb;
   int rule_deletions [MAX_QUEUES];
   int made_deletions [MAX_QUEUES];
   int unsure_gaps [MAX_QUEUES];
+  // Idle blocks owed by early cells. A stretch between frames runs from its first idle block, played, deleted or
+  // inserted, to the next stream block that is not one of the stream's idle blocks. It may hold the idle block owed
+  // by the last cell compared before it and one for each cell compared within it, and any more are underruns.
+  bit idle_owed [MAX_QUEUES];
+  bit in_stretch [MAX_QUEUES];
+  longint stretch_start_ps [MAX_QUEUES];
+  int stretch_owed [MAX_QUEUES];
+  int stretch_inserted [MAX_QUEUES];
+  int stray_idles [MAX_QUEUES];
+  // Time of the first error block or idle block owed by no cell since watch_underruns opened its window
+  realtime first_underrun [MAX_QUEUES];
 
   // Throughput window
   bit      window_open = 1'b0;
@@ -827,7 +838,8 @@ module fallback_switch_tb;
     gap_made[queue] += int'(deleted);
   endfunction
 
-  // An inserted idle block, an error block or lost blocks leave the model without the owed correction
+  // An error block or lost blocks leave the model without the owed correction, and so does an inserted idle block
+  // for the deletions
   function automatic void lose_rule(int queue);
     rule_owed[queue] = -1;
     rule_follows[queue] = 1'b0;
@@ -842,6 +854,7 @@ module fallback_switch_tb;
     longint earliest;
     longint lateness;
     entry = expected[queue].pop_front();
+    follow_owed(queue, entry);
     follow_rule(queue, entry, 1'b0);
     consumed_count[queue]++;
     stream_count[queue]++;
@@ -879,6 +892,47 @@ module fallback_switch_tb;
     inside_frame[queue] = next_frame_state(inside_frame[queue], entry.header, entry.data);
     if (window_open) begin
       window_blocks++;
+    end
+  endfunction
+
+  // A cell counts as early unless it is a tick late, which covers the tick of the timestamp and the pipelines
+  function automatic bit maybe_early(int queue, entry_t entry, longint at_ps);
+    return at_ps - longint'(entry.cell_ps) - longint'(delay_ticks[queue]) * tick_ps < tick_ps;
+  endfunction
+
+  function automatic void open_stretch(int queue);
+    if (!in_stretch[queue]) begin
+      in_stretch[queue] = 1'b1;
+      stretch_start_ps[queue] = now_ps();
+      stretch_owed[queue] = int'(idle_owed[queue]);
+      stretch_inserted[queue] = 0;
+      idle_owed[queue] = 1'b0;
+    end
+  endfunction
+
+  // Follow the idle blocks owed over the stream blocks, played or deleted, in stream order. An idle block is only
+  // seen once the stream's idle blocks run out, so a stretch is settled at its end, and a first block within it or
+  // ending it is taken as compared at its start. A first block that ends a stretch has its owed idle block in
+  // front of it, within the stretch.
+  function automatic void follow_owed(int queue, entry_t entry);
+    if (is_idle(entry.header, entry.data) && !inside_frame[queue]) begin
+      open_stretch(queue);
+      if (entry.cell_start) begin
+        stretch_owed[queue] += int'(maybe_early(queue, entry, stretch_start_ps[queue]));
+      end
+    end else if (in_stretch[queue]) begin
+      if (entry.cell_start) begin
+        stretch_owed[queue] += int'(maybe_early(queue, entry, stretch_start_ps[queue]));
+      end
+      if (stretch_inserted[queue] > stretch_owed[queue]) begin
+        stray_idles[queue] += stretch_inserted[queue] - stretch_owed[queue];
+        if (first_underrun[queue] == 0.0) begin
+          first_underrun[queue] = real'(stretch_start_ps[queue]) / 1000.0;
+        end
+      end
+      in_stretch[queue] = 1'b0;
+    end else if (entry.cell_start) begin
+      idle_owed[queue] = maybe_early(queue, entry, now_ps());
     end
   endfunction
 
@@ -928,6 +982,7 @@ module fallback_switch_tb;
         if (expected[queue][0].cell_start) begin
           cells_started[queue]++;
         end
+        follow_owed(queue, expected[queue][0]);
         follow_rule(queue, expected[queue].pop_front(), 1'b1);
         consumed_count[queue]++;
         deleted_count[queue]++;
@@ -963,6 +1018,8 @@ module fallback_switch_tb;
       if (strict[queue]) begin
         fail($sformatf("queue %0d: idle block inserted in steady state", queue));
       end
+      open_stretch(queue);
+      stretch_inserted[queue]++;
       inserted_count[queue]++;
       total_inserted[queue]++;
 
@@ -986,6 +1043,9 @@ module fallback_switch_tb;
         fail($sformatf("queue %0d: underrun in steady state", queue));
       end
       lose_rule(queue);
+      if (first_underrun[queue] == 0.0) begin
+        first_underrun[queue] = $realtime;
+      end
       error_count[queue]++;
       total_errors[queue]++;
       in_inserted_run[queue] = 1'b0;
@@ -1019,6 +1079,8 @@ module fallback_switch_tb;
         skipped_blocks[queue] += found;
         skipped_cells[queue] += found / CELL_BLOCKS;
         lose_rule(queue);
+        in_stretch[queue] = 1'b0;
+        idle_owed[queue] = 1'b0;
         stream_block(queue);
         return;
       end
@@ -1743,7 +1805,9 @@ module fallback_switch_tb;
       tx_slot_client[port] = '0;
       port_rst_n[port] = 1'b0;
     end
-    for (int index = 0; index < queues; index++) begin
+
+    // Clear every queue, because the client count of this test is read only after power-on
+    for (int index = 0; index < MAX_QUEUES; index++) begin
       source_kind[index] = SOURCE_NONE;
       source_queue[index] = -1;
       source_state[index] = STATE_IDLE;
@@ -1787,6 +1851,8 @@ module fallback_switch_tb;
       rule_deletions[index] = 0;
       made_deletions[index] = 0;
       unsure_gaps[index] = 0;
+      stray_idles[index] = 0;
+      first_underrun[index] = 0.0;
       slots_seen[index] = 0;
       long_hold[index] = 1'b0;
     end
@@ -1817,6 +1883,8 @@ module fallback_switch_tb;
       rule_owed[queue] = -1;
       rule_follows[queue] = 1'b0;
       in_gap[queue] = 1'b0;
+      idle_owed[queue] = 1'b0;
+      in_stretch[queue] = 1'b0;
     end
   endfunction
 
@@ -1920,6 +1988,13 @@ module fallback_switch_tb;
 
   task automatic wait_ns(realtime length);
     #(length);
+  endtask
+
+  // A start can run past the time, and a negative delay would not return
+  task automatic wait_until(realtime time_ns);
+    if (time_ns > $realtime) begin
+      #(time_ns - $realtime);
+    end
   endtask
 
   task automatic wait_core_cycles(int count);
@@ -2448,6 +2523,14 @@ module fallback_switch_tb;
         for (int port = 0; port < PORTS; port++) begin
           leg_b[port] = 1'b1;
         end
+      end
+      "refill12": begin
+        leg_b[REFILL_25G_PORT - 1] = 1'b1;
+        leg_b[REFILL_25G_PORT] = 1'b1;
+      end
+      "resetrelease": begin
+        leg_b[LATE_FLOW_SOURCE_PORT] = 1'b1;
+        leg_b[LATE_FLOW_PORT] = 1'b1;
       end
       "wrap": ;
       "rate_change": begin
@@ -3153,6 +3236,109 @@ module fallback_switch_tb;
       queue_limit[queue] = LATE_QUEUE_LIMIT;
       set_short_frames(egress_source[queue]);
     end
+    finish_traffic_enabled = 1'b0;
+  endfunction
+
+  // Placed pairs: ingress port 2k feeds every client of egress port 2k + 1 on one calendar of 48 cycles, with each
+  // client's slots drawn at random, poll 8 and the rule's delays
+  localparam int PLACED_CYCLES = 48;
+  localparam int PLACED_CLIENTS = 12;
+  localparam realtime PLACED_SETTLE_NS = 1500.0;
+  localparam realtime REFILL_NS = 6000.0;
+  localparam realtime RELEASE_RUN_NS = 2000.0;
+  localparam int RELEASE_ROUNDS = 3;
+  localparam int REFILL_50G_PORT = 1;
+  localparam int REFILL_25G_PORT = 3;
+
+  // A client released too early underruns only where its first cell's copy meets its slots badly, so the reset
+  // release run takes its calendar from draws that showed it, one for each seed in turn
+  localparam int RELEASE_DRAWS = 8;
+  int release_draws [RELEASE_DRAWS] = '{3, 7, 3, 10, 10, 3, 7, 10};
+
+  int placement = 0;
+
+  // Start the calendar draw of a placed run from the plusarg's placement, or else from the run's own
+  function automatic void start_placement(int unsigned draw);
+    int unsigned chosen;
+    chosen = placement > 0 ? placement : draw;
+    plan_random = chosen * 32'h2545_F491 + 32'h6C07_8965;
+    $display("%0.1f ns: placement %0d", $realtime, chosen);
+  endfunction
+
+  // Draw the clients with fewest slots first, so that the large ones take what is left
+  function automatic void place_pair(int source_port, int port, int slots [PLACED_CLIENTS]);
+    rx_length[source_port] = PLACED_CYCLES;
+    tx_length[port] = PLACED_CYCLES;
+    for (int client = clients - 1; client >= 0; client--) begin
+      if (client < PLACED_CLIENTS && slots[client] > 0) begin
+        draw_slots(1'b0, source_port, client, slots[client], PLACED_CYCLES);
+        connect(source_port, client, port, client);
+      end
+    end
+    for (int slot = 0; slot < PLACED_CYCLES; slot++) begin
+      tx_calendar[port][slot] = rx_calendar[source_port][slot];
+    end
+  endfunction
+
+  // Run once plan_clients has seen every pair
+  function automatic void plan_placed(int port, int leads [PLACED_CLIENTS], bit short_frames);
+    int queue;
+    for (int client = 0; client < clients && client < PLACED_CLIENTS; client++) begin
+      queue = port * clients + client;
+      if (!egress_on[queue]) begin
+        continue;
+      end
+      lead_blocks[queue] = leads[client];
+      poll_cycles[queue] = LATE_POLL;
+      delay_ticks[queue] = rule_delay(queue);
+      queue_limit[queue] = LATE_QUEUE_LIMIT;
+      if (short_frames) begin
+        set_short_frames(egress_source[queue]);
+      end
+    end
+  endfunction
+
+  // Refill: a 50G and a 25G pair of 12 clients on 16, 8, 8, 4 and 2 slots and seven of one, 45 of 48. The frames
+  // have no idle blocks between them, so that every block takes a refill cycle. With idle blocks the refill has
+  // cycles to spare and no draw showed a slow client left short.
+  function automatic void setup_refill();
+    int slots [PLACED_CLIENTS] = '{16, 8, 8, 4, 2, 1, 1, 1, 1, 1, 1, 1};
+    int leads [PLACED_CLIENTS] = '{24, 24, 24, 17, 13, 11, 11, 11, 11, 11, 11, 11};
+    if (clients < PLACED_CLIENTS) begin
+      stop_bench($sformatf("refill12 needs ports of %0d clients, and this build has %0d", PLACED_CLIENTS, clients));
+    end
+    start_placement(seed);
+    place_pair(REFILL_50G_PORT - 1, REFILL_50G_PORT, slots);
+    place_pair(REFILL_25G_PORT - 1, REFILL_25G_PORT, slots);
+    plan_clients(1e-6);
+    plan_placed(REFILL_50G_PORT, leads, 1'b0);
+    plan_placed(REFILL_25G_PORT, leads, 1'b0);
+    finish_traffic_enabled = 1'b0;
+  endfunction
+
+  // Reset release: a 25G pair of six clients on 17, 13, 7, 4, 1 and 1 slots, 43 of 48
+  function automatic void setup_release();
+    int slots [PLACED_CLIENTS] = '{17, 13, 7, 4, 1, 1, 0, 0, 0, 0, 0, 0};
+    int leads [PLACED_CLIENTS] = '{default: 16};
+    start_placement(release_draws[(seed - 1) % RELEASE_DRAWS]);
+    place_pair(LATE_FLOW_SOURCE_PORT, LATE_FLOW_PORT, slots);
+    plan_clients(1e-6);
+    plan_placed(LATE_FLOW_PORT, leads, 1'b1);
+    finish_traffic_enabled = 1'b0;
+  endfunction
+
+  // Late catch-up: a 50G pair of 12 clients on 16, 8, 8, 4, 4 and 2 slots and six of one, every slot used
+  function automatic void setup_late_catchup();
+    int slots [PLACED_CLIENTS] = '{16, 8, 8, 4, 4, 2, 1, 1, 1, 1, 1, 1};
+    int leads [PLACED_CLIENTS] = '{default: 16};
+    if (clients < PLACED_CLIENTS) begin
+      stop_bench($sformatf("latecatchup12 needs ports of %0d clients, and this build has %0d", PLACED_CLIENTS,
+                           clients));
+    end
+    start_placement(seed);
+    place_pair(LATE_FLOW_SOURCE_PORT, LATE_FLOW_PORT, slots);
+    plan_clients(1e-6);
+    plan_placed(LATE_FLOW_PORT, leads, 1'b1);
     finish_traffic_enabled = 1'b0;
   endfunction
 
@@ -4157,83 +4343,95 @@ module fallback_switch_tb;
     finish_late_flow();
   endtask
 
-  // Count the underruns of clients first to first + count - 1 over a window, in the model and in UNDERRUNS and
-  // IDLE_INSERTED. The counters are read just before and after the window, so they can count a little more than
-  // the model. A client owes an idle block only for a cell that is early at its first block, and the idle then
-  // delays the cell by one slot. Where late is set, a client whose every cell in the window starts more than
-  // LATE_TICKS and its longest slot gap late owes none, and each idle that it inserts is an underrun too. The
-  // deletions can be checked as well.
+  // Count the underruns of the egress clients among queues first to first + count - 1 over a window, in the model
+  // and in UNDERRUNS and IDLE_INSERTED. The window opens with the model's counts, and the counters are read after
+  // that and once it closes, so that the reads of many clients do not delay the window. A client owes an idle block only for a cell that is early at its first block, and
+  // the idle then delays the cell by one slot. Where late is set, a client whose every cell in the window starts
+  // more than LATE_TICKS and its longest slot gap late owes none, and each idle that it inserts is an underrun too.
+  // Where idles_checked is set, every idle block that no early cell owed is an underrun. The deletions can be
+  // checked as well.
   task automatic watch_underruns(int first, int count, realtime length, bit late, bit deletions_checked,
-                                 string rule);
-    int errors_before [MAX_CLIENTS];
-    int inserted_before [MAX_CLIENTS];
-    int runs_before [MAX_CLIENTS];
-    logic [31:0] underruns_before [MAX_CLIENTS];
-    logic [31:0] idles_before [MAX_CLIENTS];
+                                 string rule, bit idles_checked = 1'b0);
+    int errors_before [MAX_QUEUES];
+    int inserted_before [MAX_QUEUES];
+    int runs_before [MAX_QUEUES];
+    int strays_before [MAX_QUEUES];
+    logic [31:0] underruns_before [MAX_QUEUES];
+    logic [31:0] idles_before [MAX_QUEUES];
     logic [31:0] underruns;
     logic [31:0] idles;
     logic [31:0] queued;
-    int errors [MAX_CLIENTS];
-    int inserted [MAX_CLIENTS];
-    int runs [MAX_CLIENTS];
-    int cells [MAX_CLIENTS];
-    int rule_count [MAX_CLIENTS];
-    int deletions [MAX_CLIENTS];
-    bit always_late [MAX_CLIENTS];
-    int queue;
+    int errors [MAX_QUEUES];
+    int inserted [MAX_QUEUES];
+    int runs [MAX_QUEUES];
+    int strays [MAX_QUEUES];
+    int cells [MAX_QUEUES];
+    int rule_count [MAX_QUEUES];
+    int deletions [MAX_QUEUES];
+    bit always_late [MAX_QUEUES];
     int port;
+    int watched;
     realtime window_start;
     realtime window_end;
 
-    // Take the counters, then the model's counts
-    for (int n = 0; n < count; n++) begin
-      queue = first + n;
-      port = queue / clients;
-      read_register(client_address(port, queue % clients, UNDERRUNS), underruns_before[n]);
-      read_register(client_address(port, queue % clients, IDLE_INSERTED), idles_before[n]);
-    end
+    // Take the model's counts, then the counters
     window_start = $realtime;
-    for (int n = 0; n < count; n++) begin
-      queue = first + n;
+    watched = 0;
+    for (int queue = first; queue < first + count; queue++) begin
       earliest_start[queue] = 64'h7FFF_FFFF_FFFF_FFFF;
       latest_start[queue] = 0;
-      errors_before[n] = total_errors[queue];
-      inserted_before[n] = total_inserted[queue];
-      runs_before[n] = inserted_runs[queue];
+      first_underrun[queue] = 0.0;
+      errors_before[queue] = total_errors[queue];
+      inserted_before[queue] = total_inserted[queue];
+      runs_before[queue] = inserted_runs[queue];
+      strays_before[queue] = stray_idles[queue];
       mark_deletions(queue);
+      watched += int'(egress_on[queue]);
     end
-    $display("%0.1f ns: counting underruns of %0d clients for %0.1f ns", $realtime, count, length);
-    wait_ns(length);
+    $display("%0.1f ns: counting underruns of %0d clients for %0.1f ns", $realtime, watched, length);
+    for (int queue = first; queue < first + count; queue++) begin
+      if (egress_on[queue]) begin
+        port = queue / clients;
+        read_register(client_address(port, queue % clients, UNDERRUNS), underruns_before[queue]);
+        read_register(client_address(port, queue % clients, IDLE_INSERTED), idles_before[queue]);
+      end
+    end
+    wait_until(window_start + length);
 
     // Take the model's counts at one time, then the counters
     window_end = $realtime;
-    for (int n = 0; n < count; n++) begin
-      queue = first + n;
-      errors[n] = total_errors[queue] - errors_before[n];
-      inserted[n] = total_inserted[queue] - inserted_before[n];
-      runs[n] = inserted_runs[queue] - runs_before[n];
-      cells[n] = late_cells[queue] - late_cells_mark[queue];
-      always_late[n] = late && real'(earliest_start[queue]) / 1000.0 >
-                       real'(LATE_TICKS * tick_ps) / 1000.0 + longest_gap(queue / clients, queue % clients);
-      rule_count[n] = rule_deletions[queue] - rule_deletions_mark[queue];
-      deletions[n] = made_deletions[queue] - made_deletions_mark[queue];
+    for (int queue = first; queue < first + count; queue++) begin
+      errors[queue] = total_errors[queue] - errors_before[queue];
+      inserted[queue] = total_inserted[queue] - inserted_before[queue];
+      runs[queue] = inserted_runs[queue] - runs_before[queue];
+      strays[queue] = idles_checked ? stray_idles[queue] - strays_before[queue] : 0;
+      cells[queue] = late_cells[queue] - late_cells_mark[queue];
+      always_late[queue] = late && real'(earliest_start[queue]) / 1000.0 >
+                           real'(LATE_TICKS * tick_ps) / 1000.0 + longest_gap(queue / clients, queue % clients);
+      rule_count[queue] = rule_deletions[queue] - rule_deletions_mark[queue];
+      deletions[queue] = made_deletions[queue] - made_deletions_mark[queue];
     end
-    for (int n = 0; n < count; n++) begin
-      queue = first + n;
+    for (int queue = first; queue < first + count; queue++) begin
+      if (!egress_on[queue]) begin
+        continue;
+      end
       port = queue / clients;
       read_register(client_address(port, queue % clients, UNDERRUNS), underruns);
       read_register(client_address(port, queue % clients, IDLE_INSERTED), idles);
       read_register(QUEUE_COUNT + 16'(4 * queue), queued);
-      underruns -= underruns_before[n];
-      idles -= idles_before[n];
-      $display("  client %0d of port %0d, lead %0d, delay %0d: %0d error blocks, %0d idle blocks in %0d runs (UNDERRUNS %0d, IDLE_INSERTED %0d), cells %0.1f to %0.1f ns late, %0d deletions in %0d late cells where the rule makes %0d, %0d cells queued",
-               queue % clients, port, lead_blocks[queue], delay_ticks[queue], errors[n], inserted[n], runs[n],
-               underruns, idles, real'(earliest_start[queue]) / 1000.0, real'(latest_start[queue]) / 1000.0,
-               deletions[n], cells[n], rule_count[n], queued[9:0]);
-      if (errors[n] != 0 || underruns != 0 || always_late[n] && (inserted[n] != 0 || idles != 0)) begin
-        fail($sformatf("queue %0d (client %0d of port %0d, lead %0d, delay %0d) played %0d error blocks inside frames and %0d idle blocks in %0d runs between frames from %0.1f to %0.1f ns (UNDERRUNS %0d, IDLE_INSERTED %0d), deleting %0d idle blocks in %0d late cells, with %0d cells still queued; %s",
-                       queue, queue % clients, port, lead_blocks[queue], delay_ticks[queue], errors[n], inserted[n],
-                       runs[n], window_start, window_end, underruns, idles, deletions[n], cells[n], queued[9:0], rule));
+      underruns -= underruns_before[queue];
+      idles -= idles_before[queue];
+      $display("  client %0d of port %0d, %0d slots, lead %0d, delay %0d: %0d error blocks, %0d idle blocks in %0d runs, %0d of them owed by no cell (UNDERRUNS %0d, IDLE_INSERTED %0d), cells %0.1f to %0.1f ns late, %0d deletions in %0d late cells where the rule makes %0d, %0d cells queued",
+               queue % clients, port, calendar_count(1'b1, port, queue % clients), lead_blocks[queue],
+               delay_ticks[queue], errors[queue], inserted[queue], runs[queue], strays[queue], underruns, idles,
+               real'(earliest_start[queue]) / 1000.0, real'(latest_start[queue]) / 1000.0, deletions[queue],
+               cells[queue], rule_count[queue], queued[9:0]);
+      if (errors[queue] != 0 || underruns != 0 || strays[queue] != 0 ||
+          always_late[queue] && (inserted[queue] != 0 || idles != 0)) begin
+        fail($sformatf("queue %0d (client %0d of port %0d, lead %0d, delay %0d) played %0d error blocks inside frames and %0d idle blocks in %0d runs between frames, %0d of them owed by no cell, from %0.1f to %0.1f ns, the first at %0.1f ns (UNDERRUNS %0d, IDLE_INSERTED %0d), deleting %0d idle blocks in %0d late cells, with %0d cells still queued; %s",
+                       queue, queue % clients, port, lead_blocks[queue], delay_ticks[queue], errors[queue],
+                       inserted[queue], runs[queue], strays[queue], window_start, window_end, first_underrun[queue],
+                       underruns, idles, deletions[queue], cells[queue], queued[9:0], rule));
       end
       if (deletions_checked) begin
         check_late_deletions(queue, window_start);
@@ -4301,6 +4499,83 @@ module fallback_switch_tb;
       watch_underruns(LATE_FLOW_PORT * clients, FULL_CLIENTS, LATE_WINDOW_NS, 1'b1, 1'b0,
                       "with 47 of 48 slots used the port takes a cell every 8 core cycles, and each lead and delay covers the rule");
     end
+    finish_late_flow();
+  endtask
+
+  // The refill of the current-cell registers must keep every client of a full port supplied in steady state
+  task automatic run_refill();
+    realtime started_at;
+    started_at = $realtime;
+    start_traffic();
+    wait_all_started(3000.0);
+    wait_until(started_at + PLACED_SETTLE_NS);
+    watch_underruns(REFILL_50G_PORT * clients, (REFILL_25G_PORT - REFILL_50G_PORT + 1) * clients, REFILL_NS, 1'b0,
+                    1'b0, "with 45 of 48 slots used each lead and delay covers the rule, so the refill must serve every client in time",
+                    1'b1);
+    finish_late_flow();
+  endtask
+
+  // A port released with cells queued must not release a client before its first cell is copied in time. The
+  // port is reset again as each window closes, and the reset clears the port's counters, so each window counts
+  // from its release.
+  task automatic run_release();
+    int errors_before [MAX_CLIENTS];
+    int strays_before [MAX_CLIENTS];
+    logic [31:0] underruns;
+    realtime started_at;
+    realtime released_at;
+    int queue;
+    started_at = $realtime;
+    start_traffic();
+    wait_all_started(RELEASE_RUN_NS);
+    wait_until(started_at + RELEASE_RUN_NS);
+    for (int round = 0; round < RELEASE_ROUNDS; round++) begin
+      for (int client = 0; client < clients; client++) begin
+        queue = LATE_FLOW_PORT * clients + client;
+        errors_before[client] = total_errors[queue];
+        strays_before[client] = stray_idles[queue];
+        first_underrun[queue] = 0.0;
+      end
+      hold_port_reset(LATE_FLOW_PORT, LATE_FLOW_RESET_NS);
+      released_at = $realtime;
+      wait_ns(RELEASE_RUN_NS);
+
+      // Check each client from the release on
+      for (int client = 0; client < clients; client++) begin
+        queue = LATE_FLOW_PORT * clients + client;
+        if (!egress_on[queue]) begin
+          continue;
+        end
+        read_register(client_address(LATE_FLOW_PORT, client, UNDERRUNS), underruns);
+        $display("  release %0d, client %0d, %0d slots: first cell %0.1f ns past its delay, %0d error blocks, %0d idle blocks owed by no cell (UNDERRUNS %0d)",
+                 round + 1, client, calendar_count(1'b1, LATE_FLOW_PORT, client), real'(first_lateness[queue]) / 1000.0,
+                 total_errors[queue] - errors_before[client], stray_idles[queue] - strays_before[client], underruns);
+        if (total_errors[queue] != errors_before[client] || stray_idles[queue] != strays_before[client] ||
+            underruns != 0) begin
+          fail($sformatf("queue %0d (client %0d of port %0d, %0d slots, lead %0d, delay %0d) played %0d error blocks inside frames and %0d idle blocks owed by no cell from the release %0d at %0.1f ns to %0.1f ns, the first at %0.1f ns (UNDERRUNS %0d); a client is released only with its first cell in place",
+                         queue, client, LATE_FLOW_PORT, calendar_count(1'b1, LATE_FLOW_PORT, client), lead_blocks[queue],
+                         delay_ticks[queue], total_errors[queue] - errors_before[client],
+                         stray_idles[queue] - strays_before[client], round + 1, released_at, $realtime,
+                         first_underrun[queue], underruns));
+        end
+      end
+    end
+    finish_late_flow();
+  endtask
+
+  // Every client of a full 50G port comes back late from the reset, deletes one idle block a cell, and must still
+  // be refilled in time
+  task automatic run_late_catchup();
+    realtime started_at;
+    started_at = $realtime;
+    start_traffic();
+    wait_all_started(3000.0);
+    wait_until(started_at + LATE_FLOW_RUN_NS);
+    hold_port_reset(LATE_FLOW_PORT, LATE_FLOW_RESET_NS);
+    wait_ns(LATE_SETTLE_NS);
+    watch_underruns(LATE_FLOW_PORT * clients, clients, LATE_WINDOW_NS, 1'b1, 1'b0,
+                    "with every slot used a late client deletes one idle block a cell, and each lead and delay covers the rule",
+                    1'b1);
     finish_late_flow();
   endtask
 
@@ -4544,7 +4819,7 @@ module fallback_switch_tb;
   string   known_tests [$] = '{"workload", "func25", "mixed", "core_reset", "cfg_reset", "port_reset", "limits",
                                "underrun", "axi", "offset", "rate_change", "playout", "faults", "wrap",
                                "deletion", "priority", "turns", "catchup", "boundary", "leadwrap", "firstslot",
-                               "fullport", "fullport_steady"};
+                               "fullport", "fullport_steady", "refill12", "resetrelease", "latecatchup12"};
 
   task automatic run_test();
     reset_run_settings();
@@ -4552,6 +4827,9 @@ module fallback_switch_tb;
     setup_clocks();
     power_on();
     read_configuration();
+    for (int port = 0; port < PORTS; port++) begin
+      reset_egress_model(port);
+    end
 
     case (test_name)
       "workload", "core_reset", "cfg_reset", "port_reset": setup_standard();
@@ -4570,6 +4848,9 @@ module fallback_switch_tb;
       "leadwrap": setup_leadwrap();
       "firstslot": setup_firstslot();
       "fullport", "fullport_steady": setup_fullport();
+      "refill12": setup_refill();
+      "resetrelease": setup_release();
+      "latecatchup12": setup_late_catchup();
       "faults", "wrap": setup_faults();
       default: ;
     endcase
@@ -4597,6 +4878,9 @@ module fallback_switch_tb;
       "leadwrap": run_leadwrap();
       "firstslot": run_firstslot();
       "fullport", "fullport_steady": run_fullport();
+      "refill12": run_refill();
+      "resetrelease": run_release();
+      "latecatchup12": run_late_catchup();
       "faults", "wrap": run_faults();
       default: run_offset();
     endcase
@@ -4630,6 +4914,9 @@ module fallback_switch_tb;
     end
     if ($value$plusargs("lead_ns=%f", lead_ns)) begin
       $display("requests %0.1f ns ahead", lead_ns);
+    end
+    if ($value$plusargs("placement=%d", value)) begin
+      placement = int'(value);
     end
     if ($value$plusargs("window_ns=%f", window_length)) begin
       $display("window of %0.1f ns", window_length);
