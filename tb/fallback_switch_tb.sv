@@ -2471,6 +2471,12 @@ module fallback_switch_tb;
   localparam int SETTLE_TICKS = 1100;
   localparam int LONG_DELAY_TICKS = 260;
 
+  // Refill: ports 0 and 2 feed a 50G and a 25G port. Reset release: port 2 feeds a 25G port that is reset.
+  localparam int REFILL_50G_PORT = 1;
+  localparam int REFILL_25G_PORT = 3;
+  localparam int RELEASE_SOURCE_PORT = 2;
+  localparam int RELEASE_PORT = 3;
+
   int      limited_queue = 0;
 
   function automatic void setup_clocks();
@@ -2529,8 +2535,8 @@ module fallback_switch_tb;
         leg_b[REFILL_25G_PORT] = 1'b1;
       end
       "resetrelease": begin
-        leg_b[LATE_FLOW_SOURCE_PORT] = 1'b1;
-        leg_b[LATE_FLOW_PORT] = 1'b1;
+        leg_b[RELEASE_SOURCE_PORT] = 1'b1;
+        leg_b[RELEASE_PORT] = 1'b1;
       end
       "wrap": ;
       "rate_change": begin
@@ -3247,8 +3253,6 @@ module fallback_switch_tb;
   localparam realtime REFILL_NS = 6000.0;
   localparam realtime RELEASE_RUN_NS = 2000.0;
   localparam int RELEASE_ROUNDS = 3;
-  localparam int REFILL_50G_PORT = 1;
-  localparam int REFILL_25G_PORT = 3;
 
   // A client released too early underruns only where its first cell's copy meets its slots badly, so the reset
   // release run takes its calendar from draws that showed it, one for each seed in turn
@@ -3321,9 +3325,9 @@ module fallback_switch_tb;
     int slots [PLACED_CLIENTS] = '{17, 13, 7, 4, 1, 1, 0, 0, 0, 0, 0, 0};
     int leads [PLACED_CLIENTS] = '{default: 16};
     start_placement(release_draws[(seed - 1) % RELEASE_DRAWS]);
-    place_pair(LATE_FLOW_SOURCE_PORT, LATE_FLOW_PORT, slots);
+    place_pair(RELEASE_SOURCE_PORT, RELEASE_PORT, slots);
     plan_clients(1e-6);
-    plan_placed(LATE_FLOW_PORT, leads, 1'b1);
+    plan_placed(RELEASE_PORT, leads, 1'b1);
     finish_traffic_enabled = 1'b0;
   endfunction
 
@@ -4531,29 +4535,29 @@ module fallback_switch_tb;
     wait_until(started_at + RELEASE_RUN_NS);
     for (int round = 0; round < RELEASE_ROUNDS; round++) begin
       for (int client = 0; client < clients; client++) begin
-        queue = LATE_FLOW_PORT * clients + client;
+        queue = RELEASE_PORT * clients + client;
         errors_before[client] = total_errors[queue];
         strays_before[client] = stray_idles[queue];
         first_underrun[queue] = 0.0;
       end
-      hold_port_reset(LATE_FLOW_PORT, LATE_FLOW_RESET_NS);
+      hold_port_reset(RELEASE_PORT, LATE_FLOW_RESET_NS);
       released_at = $realtime;
       wait_ns(RELEASE_RUN_NS);
 
       // Check each client from the release on
       for (int client = 0; client < clients; client++) begin
-        queue = LATE_FLOW_PORT * clients + client;
+        queue = RELEASE_PORT * clients + client;
         if (!egress_on[queue]) begin
           continue;
         end
-        read_register(client_address(LATE_FLOW_PORT, client, UNDERRUNS), underruns);
+        read_register(client_address(RELEASE_PORT, client, UNDERRUNS), underruns);
         $display("  release %0d, client %0d, %0d slots: first cell %0.1f ns past its delay, %0d error blocks, %0d idle blocks owed by no cell (UNDERRUNS %0d)",
-                 round + 1, client, calendar_count(1'b1, LATE_FLOW_PORT, client), real'(first_lateness[queue]) / 1000.0,
+                 round + 1, client, calendar_count(1'b1, RELEASE_PORT, client), real'(first_lateness[queue]) / 1000.0,
                  total_errors[queue] - errors_before[client], stray_idles[queue] - strays_before[client], underruns);
         if (total_errors[queue] != errors_before[client] || stray_idles[queue] != strays_before[client] ||
             underruns != 0) begin
           fail($sformatf("queue %0d (client %0d of port %0d, %0d slots, lead %0d, delay %0d) played %0d error blocks inside frames and %0d idle blocks owed by no cell from the release %0d at %0.1f ns to %0.1f ns, the first at %0.1f ns (UNDERRUNS %0d); a client is released only with its first cell in place",
-                         queue, client, LATE_FLOW_PORT, calendar_count(1'b1, LATE_FLOW_PORT, client), lead_blocks[queue],
+                         queue, client, RELEASE_PORT, calendar_count(1'b1, RELEASE_PORT, client), lead_blocks[queue],
                          delay_ticks[queue], total_errors[queue] - errors_before[client],
                          stray_idles[queue] - strays_before[client], round + 1, released_at, $realtime,
                          first_underrun[queue], underruns));
