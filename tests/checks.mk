@@ -71,12 +71,14 @@ bench-wrap:
 	  echo "bench-wrap: FAIL (exit $$status)"; exit 1; fi; \
 	echo "bench-wrap: PASS"
 
-# Request turns at 12 clients
+# Request turns and refill at 12 clients
 # The delivered netlist has 6 clients a port, so the run takes a copy of the
 # package with CLIENTS = 12 from the build folder. The turns run then adds a
-# 25G port pair with 12 clients beside its 50G pair. A build that does not
-# report 12 clients cannot run the check and exits with 2.
+# 25G port pair with 12 clients beside its 50G pair, and refill12 and
+# latecatchup12 run only at 12 clients. A build that does not report 12
+# clients cannot run the check and exits with 2.
 CLIENTS12_BUILD = $(TESTS_BUILD)/clients12
+CLIENTS12_TESTS = turns,refill12,latecatchup12
 
 bench-clients12:
 	mkdir -p $(CLIENTS12_BUILD)
@@ -88,9 +90,9 @@ bench-clients12:
 	  files = ['$(CLIENTS12_BUILD)/fallback_pkg.sv' if f == package else f for f in d['files']]; \
 	  print('\n'.join(files + ['rtl/macro_models/%s.sv' % m for m in d['macros'] if m.startswith('fake')] + d['bench']['files']))" \
 	  > $(CLIENTS12_BUILD)/files.f || exit 2
-	@echo "bench-clients12: running +test=turns at 12 clients"
+	@echo "bench-clients12: running +test=$(CLIENTS12_TESTS) at 12 clients"
 	@$(TESTS_SIMULATE) -f $(CLIENTS12_BUILD)/files.f --top fallback_switch_tb --timescale 1ns/1ps \
-	  +test=turns +period_ns=0.8889 > $(CLIENTS12_BUILD)/run.log 2>&1; status=$$?; \
+	  +test=$(CLIENTS12_TESTS) +period_ns=0.8889 > $(CLIENTS12_BUILD)/run.log 2>&1; status=$$?; \
 	grep "^  client" $(CLIENTS12_BUILD)/run.log; tail -1 $(CLIENTS12_BUILD)/run.log; \
 	if ! grep -q "ports of 12 clients" $(CLIENTS12_BUILD)/run.log; then \
 	  echo "bench-clients12: the build did not run at 12 clients (exit $$status)"; exit 2; fi; \
