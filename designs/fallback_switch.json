@@ -199,7 +199,7 @@
       "+test=core_reset,cfg_reset",
       "+test=port_reset,firstslot,fullport_steady",
       "+test=limits,leadwrap,fullport",
-      "+test=underrun,rate_change",
+      "+test=underrun,rate_change,resetrelease",
       "+test=axi,offset",
       "+test=playout,deletion,priority,turns",
       "+test=faults,catchup,boundary",
