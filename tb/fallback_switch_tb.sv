@@ -3254,6 +3254,12 @@ module fallback_switch_tb;
   localparam realtime RELEASE_RUN_NS = 2000.0;
   localparam int RELEASE_ROUNDS = 3;
 
+  // Start the late catch-up reset 150 ns after 2 us, when most 1-slot clients have fetched their next cell. The
+  // reset drops that cell, so they come back about 0.3 us less late than the others, poll from early in the window
+  // and fill the request calendar. At 2 us their next cells stayed queued at the top and they polled only at the
+  // end of the window.
+  localparam realtime LATE_CATCHUP_RUN_NS = 2150.0;
+
   // A client released too early underruns only where its first cell's copy meets its slots badly, so the reset
   // release run takes its calendar from draws that showed it, one for each seed in turn
   localparam int RELEASE_DRAWS = 8;
@@ -4574,7 +4580,7 @@ module fallback_switch_tb;
     started_at = $realtime;
     start_traffic();
     wait_all_started(3000.0);
-    wait_until(started_at + LATE_FLOW_RUN_NS);
+    wait_until(started_at + LATE_CATCHUP_RUN_NS);
     hold_port_reset(LATE_FLOW_PORT, LATE_FLOW_RESET_NS);
     wait_ns(LATE_SETTLE_NS);
     watch_underruns(LATE_FLOW_PORT * clients, clients, LATE_WINDOW_NS, 1'b1, 1'b0,
