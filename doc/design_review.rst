@@ -638,11 +638,12 @@ testbench runs and the layout round of the playout mends
        of it is copied, which the refill does after the fast clients' reads,
        so the lateness comes most likely from the refill at the start.
      - Low
-     - Fixed. A client at the refill's common level is released once its
-       next block is in place, so a one-slot client no longer waits for its
-       whole first cell. ``make bench-clients12`` passes, the one-slot
-       clients at most 54.9 ns late against 171.8 ns allowed
-       (``runs/23_playout_lead_first_cell_and_refill.rst``).
+     - Fixed. A client whose share is two and whose slots are not close is
+       released once its next block is in place, and the refill serves the
+       client whose next free word is needed soonest. ``make
+       bench-clients12`` passes, the one-slot clients of the 25G port at
+       most 135.3 ns late against 171.8 ns allowed
+       (``runs/24_refill_order_and_request_bound.rst``).
    * - V32
      - The testbench's count of deletions in late cells expects one deletion
        in every late cell that holds an idle block and credits a deletion to
@@ -656,8 +657,11 @@ testbench runs and the layout round of the playout mends
        "Client transmit" from the played blocks, the deletions equal the
        rule's count (234 of 234 at ``leadwrap`` seed 7).
      - Low
-     - Open. The check needs the rule's count. The sign-off entries use
-       seeds at which it passes.
+     - Fixed. The testbench counts the deletions by the rule from the blocks
+       played, gap by gap. ``leadwrap`` and ``catchup`` pass alone at every
+       seed from 1 to 16, and the count fails on copies of the RTL that
+       delete one too many or one too few
+       (``runs/24_refill_order_and_request_bound.rst``).
    * - V33
      - In shift the partition's core-clock ports are budgeted against the
        scan clock's mean arrival over all its registers, the port-clock
@@ -720,8 +724,10 @@ testbench runs and the layout round of the playout mends
        rule. Seeds 2 and 3 pass, and at 6 clients every seed from 1 to 16
        passes.
      - Low
-     - Open. Not part of the sign-off's bench, because the 12-client copy
-       of these runs works only as the second test of a run (V40).
+     - Open. On the RTL of the refill order, ``fullport_steady`` at 12
+       clients still underruns once at seed 1 and ``fullport`` at seed 3, of
+       seeds 1 to 8, each with one error block of client 0. Not part of the
+       sign-off's bench.
    * - V39
      - ``fullport`` checks underruns only, and ``fullport_steady`` counts
        only error blocks and ``UNDERRUNS``, because the testbench cannot
@@ -738,15 +744,16 @@ testbench runs and the layout round of the playout mends
        only as many queues as the previous test had. ``bench-clients12``
        runs ``turns`` first and is not affected.
      - Low
-     - Open.
+     - Fixed. The testbench clears every queue before each test.
    * - V41
      - On the layout of the playout mends the tree step hung the two flops of
        ``u_cfg_reset_sync``, placed at the north edge near ``cfg_rst_n``, on
        the leaf buffer of the AXI slave's flops about 225 um away, and their
        clock pins see 96.0 ps of slew at the typical corner against 60 ps.
      - Medium
-     - Open. The top's sign-off fails its clocks check on it. A buffer on the
-       branch beside the two flops is the mend.
+     - Mended in the layout of the refill order. The clock tree's preparation
+       places the two flops beside the configuration registers, so they share
+       the cluster's leaves (``runs/24_refill_order_and_request_bound.rst``).
    * - V42
      - Flat timing counts the ``cfg_phase`` output's budget from the mean
        clock arrival over both levels, and the top's own timing from the
@@ -756,5 +763,33 @@ testbench runs and the layout round of the playout mends
        23 ps later than on the layout before, and its path to the port runs
        through twelve repeaters.
      - Medium
-     - Open. Three delay cells set for hold on an earlier layout were taken
-       off, which gained 21.6 ps.
+     - Mended in the layout of the refill order. The clock tree's preparation
+       places the ``cfg_phase`` register and its repeaters by the pin, and the
+       register's data path from the divider takes the whole core period
+       (``runs/24_refill_order_and_request_bound.rst``).
+   * - V43
+     - With every slot of a 50G port used at 12 clients, every client late
+       after a port reset, and six one-slot clients whose cells run out and
+       that then poll every 8 port cycles, the port's requests fill every
+       calendar slot. ``latecatchup12`` then has a 4-slot client, whose
+       answers take 125 to 168 port cycles, play the error block or an
+       inserted idle block at 5 of 8 seeds on the RTL of the refill order (6
+       of 8 on ``c321f06``), and at seed 7 the 16-slot client as well. The
+       polls of the one-slot clients are below the rule's ``18.2 * k`` port
+       cycles, which is given for a full-rate client only.
+     - Medium
+     - Open. The polls take the calendar slots that the 4-slot clients' own
+       requests need. A trial in which only requests of clients with a cell
+       in play became due, after four priority requests, left a one-slot
+       client's polls after an empty answer waiting past its delay in
+       ``refill12``. A separate turn for such requests needs a level from the
+       playout that no longer fits the partition's core at 54%.
+   * - V44
+     - "Client transmit" bounds the round trip of a request below the
+       priority level by ``2B + 6`` requests, 154.4 port cycles at 50G for
+       nine such clients. Sixteen slots in a row of a client with 4 of 48
+       slots last 144 port cycles, so a ``lead`` of 16 covers that client
+       only with eight clients or fewer below the level.
+     - Low
+     - Open. The bound is a worst case, in which every client below the
+       level waits through eight priority requests at once.

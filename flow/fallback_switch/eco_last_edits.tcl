@@ -19,3 +19,19 @@ foreach port [get_ports scan_in*] {
     -location [list $x $y] -buffer_name scan_in_margin -net_name scan_in_margin_net
 }
 puts "[llength [get_ports scan_in*]] scan inputs: a second delay buffer each"
+
+# Delay the cfg_phase output
+# The register stands by its pin, and flat timing of both levels, which
+# counts the output's hold from the mean clock arrival over both levels,
+# found it 11.4 ps short at the fast corner, where the register is clocked
+# about 90 ps before that mean. Two buffers at the pin give about 25 ps,
+# and the path from the register to the port holds only two other cells,
+# so setup at the slow corner can spare them.
+set phase_box [[lindex [[$block findBTerm cfg_phase] getBPins] 0] getBBox]
+set x [expr {double([$phase_box xMin]) / $units}]
+set y [expr {double(min([$phase_box yMin], [$core yMax] - $units)) / $units}]
+foreach name {cfg_phase_delay cfg_phase_margin} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name [get_nets -of_objects [get_ports cfg_phase]]] \
+    -location [list $x $y] -buffer_name $name -net_name ${name}_net
+}
+puts "cfg_phase: two delay buffers at ($x, $y)"
