@@ -510,7 +510,12 @@ testbench runs and the layout round of the playout mends
        On the layout of the playout mends the trunk came later at the slow
        corner: the partitions' registers come at 608.5 to 619.5 ps, the
        insertion reaches 640.0 ps and the skew 70.5 ps at the fast corner
-       (``runs/23_playout_lead_first_cell_and_refill.rst``).
+       (``runs/23_playout_lead_first_cell_and_refill.rst``). On the layout
+       of the refill order the routed trunk reaches the east partitions'
+       core_clk pins about 37 ps after the west ones, their registers come
+       at up to 651.8 ps, and the tree step left no delay buffer on the
+       partitions' branch to take out
+       (``runs/24_refill_order_and_request_bound.rst``).
    * - V20
      - In shift the paths inside a partition from core-clock registers to
        port-clock registers, and those the other way, start and end on the
@@ -530,7 +535,10 @@ testbench runs and the layout round of the playout mends
        -53.2 ps (``runs/22_request_turns_and_catch_up.rst``). On the layout
        of the playout mends the scan pins follow by 1.6 to 27.8 ps and the
        miss is -45.4 ps
-       (``runs/23_playout_lead_first_cell_and_refill.rst``).
+       (``runs/23_playout_lead_first_cell_and_refill.rst``). On the layout
+       of the refill order the miss is -33.8 ps at the slow corner and
+       -33.2 ps at the fast corner
+       (``runs/24_refill_order_and_request_bound.rst``).
    * - V21
      - In shift the configuration registers come 71 ps (slow) and 31 ps
        (fast) after the core registers on the fifth pass's layout, because

@@ -382,3 +382,39 @@ did not produce the figure.
      - -
      - 0 judged
      - 79,469 top cells; clock slew 96.0 ps at two flops; drop 1.75% / 1.95%
+   * - ``24_refill_order_and_request_bound``
+     - ``3e2e943``
+     - fallback_port, order by a 13-bit product
+     - floorplan
+     - -
+     - -
+     - -
+     - -
+     - 57,714 synthesized, core 136.08 um for 9,043 um2; the top's floorplan stopped (memory row outside the core)
+   * - ``24_refill_order_and_request_bound``
+     - ``21d3f43``
+     - fallback_port
+     - sign-off, whole run
+     - +7.5 / 0 at sign-off; +1.4 in the flow
+     - +8.2
+     - -
+     - 0 judged
+     - 56,054 synthesized, 67,109 cells final, die 138.24 um
+   * - ``24_refill_order_and_request_bound``
+     - ``a7d1f15``
+     - fallback_switch, first build
+     - flat and clock checks
+     - flat -8.0 (read answer bit 176 into ``u_port7``)
+     - flat -11.4 (``cfg_phase``, func, fast), -46.2 (shift)
+     - -
+     - -
+     - core insertion 651.8 ps (slow); skew 90.2 ps (fast); cfg_clk 419.4 ps
+   * - ``24_refill_order_and_request_bound``
+     - ``82065a7``
+     - fallback_switch, SLVT clock network
+     - sign-off, whole run
+     - -9.7 at sign-off on read answer bit 176 besides the client and scan pins; flat -8.0
+     - flat +7.0 (func), -33.8 (shift)
+     - -
+     - 0 judged
+     - 75,965 top cells; clocks pass; drop 1.96%

@@ -18,16 +18,16 @@ fallback_port,wire_length_um,328495
 fallback_switch,bench_switched_gcells_per_s,0.7812
 fallback_switch,bench_window_end_ns,4655.3
 fallback_switch,bench_window_start_ns,3155.3
-fallback_switch,cell_area_um2,9679.71
+fallback_switch,cell_area_um2,9438.83
 fallback_switch,core_area_um2,367883
 fallback_switch,die_area_um2,374382
 fallback_switch,excepted_endpoints,1284
 fallback_switch,exceptions,18
-fallback_switch,hold_slack_ns,-0.270395
+fallback_switch,hold_slack_ns,-0.281004
 fallback_switch,max_delays_ns,7.0167
 fallback_switch,period_ns,0.8889
-fallback_switch,power_mw,402.611
-fallback_switch,setup_slack_ns,-5.58218
-fallback_switch,synth_cells,32396
+fallback_switch,power_mw,403.809
+fallback_switch,setup_slack_ns,-5.58586
+fallback_switch,synth_cells,32361
 fallback_switch,timed_endpoints,85914
-fallback_switch,wire_length_um,2.52583e+06
+fallback_switch,wire_length_um,2.53661e+06
